@@ -58,3 +58,7 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_lane_rate"
 min = 0.7
+
+[[goal]]
+figure = "die_area_um2"
+max = 160800

@@ -26,3 +26,7 @@ name = "*"
 modes = ["func"]
 period_ns = 1.111
 uncertainty_ns = [0.008, 0.040]
+
+[[goal]]
+figure = "die_area_um2"
+max = 16727
