@@ -59,18 +59,18 @@ set_output_delay {*}$core_edge -max 445 [get_ports vec_ready]
 set_output_delay {*}$core_edge -max 500 [get_ports {res_valid res_data[*]}]
 set_input_delay {*}$core_edge -max 500 [get_ports res_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports {mat_valid mat_data[*] vec_valid vec_data[*] res_ready}]
-# The layout flow repairs hold in func only, and shift mode reaches the
-# same port registers through the PLL's bypass with a later tree: the
-# first sign-off missed hold there by up to 10.4 ps on vec_data, each bit
-# into one register. The flow alone gives the data buses a hold margin
-# (FLOW_PORT_HOLD_MARGIN, ps); on every input, res_ready and the valids
-# included, hold repair ran into its buffer limit.
+# The layout flow repairs hold in func only, so it alone gives every east
+# input a hold margin (FLOW_PORT_HOLD_MARGIN, ps), derived in the plan's
+# port budget section: shift mode's clock passes ref_clk's input and the
+# PLL's bypass arc, whose early and late derates took 9.5 ps more from
+# every east input at FF than func did, and the flow's placement estimate
+# overstated the data buses' hold slack by up to 14 ps against sign-off.
 if {[info exists ::env(FLOW_PORT_HOLD_MARGIN)]} {
-    set_input_delay {*}$core_edge -min [expr {-$::env(FLOW_PORT_HOLD_MARGIN)}] [get_ports {mat_data[*] vec_data[*]}]
+    set_input_delay {*}$core_edge -min [expr {-$::env(FLOW_PORT_HOLD_MARGIN)}] [get_ports {mat_valid mat_data[*] vec_valid vec_data[*] res_ready}]
 }
 # Likewise the flow alone gives res_ready, which enables the whole result
-# skid entry, a setup margin (FLOW_PORT_SETUP_MARGIN, ps): the second
-# sign-off missed setup from it by 6.2 ps after the flow's estimate met it.
+# skid entry, a setup margin (FLOW_PORT_SETUP_MARGIN, ps): sign-off once
+# missed setup from it by 6.2 ps after the flow's estimate met it.
 if {[info exists ::env(FLOW_PORT_SETUP_MARGIN)]} {
     set_input_delay {*}$core_edge -max [expr {500 + $::env(FLOW_PORT_SETUP_MARGIN)}] [get_ports res_ready]
 }

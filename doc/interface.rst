@@ -43,9 +43,14 @@ port               dir    bits   clock     use
 ``scan_out``       out    9      clk_scan  scan chain outputs
 =================  =====  =====  ========  ============================================
 
-The port delays count from the clock arrival at the port registers, and
-``clk_core_out`` leaves the east edge from the same branch of the clock tree,
-so the memory fabric launches and samples on that pin.
+The port delays count from the mean clock arrival at the port registers, and
+``clk_core_out`` leaves the east edge from the root of the same branch of the
+clock tree, so the memory fabric launches and samples on that pin. Each port
+register's own arrival may lie up to 55.6 ps from that mean (5% of the
+1,111 ps period, the port skew that sign-off allows), and ``clk_core_out`` is
+held to the same window: it is delayed onto the mean at the slow corner, so
+a budget taken from ``clk_core_out`` differs from one taken from the mean by
+no more than the window at any corner.
 
 ``mat_ready``, ``vec_ready`` and ``res_valid`` come from registers next to
 the port and are forced low while the core is in reset. ``apb_pready`` is

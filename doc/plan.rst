@@ -245,8 +245,15 @@ taps. Each tap drives the ``clk`` pins of its north and south tile and the
 spine registers nearby, so every tile sees the same trunk length. Spine
 registers that face a tile are clocked from a branch delayed to the mean
 arrival at that tile's port registers, so one set of tile port budgets holds
-in every position and the tile boundary sees no built-in skew.
-``clk_core_out`` leaves the east edge from the port registers' branch.
+in every position and the tile boundary sees no built-in skew. A clock gate
+is placed at the centre of its registers and joins the branch of most of
+them. ``clk_core_out`` leaves the east edge from the root of the port
+registers' branch, delayed onto their mean arrival, the middle of its
+window (see the interface specification, Engine ports).
+
+The scan chains take the registers of the facing and port branches first
+and the spine's own after them, so that a hop between branches launches on
+the later clock and captures on the earlier one and needs no hold buffers.
 
 Insertion from the PLL output must stay under 595 ps with derates. The
 budget is about 280 ps of trunk and 260 ps inside a tile, 567 ps with 5%.

@@ -34,29 +34,68 @@ foreach iterm [$root_net getITerms] {
   lappend sinks $iterm
 }
 
-# Registers that face a tile drive its inputs or take its outputs. The east
-# port registers are the first and last registers of the east ports.
-set tile_pins [get_pins -of_objects [get_cells u_tile_*]]
-set facing [engine::leaf_names [concat \
-  [get_fanin -to [get_pins $tile_pins -filter "direction == input"] -startpoints_only -only_cells] \
-  [get_fanout -from [get_pins $tile_pins -filter "direction == output"] -endpoints_only -only_cells]]]
-set east_inputs [get_ports {mat_valid mat_data[*] vec_valid vec_data[*] res_ready}]
-set east_outputs [get_ports {mat_ready vec_ready res_valid res_data[*]}]
-set port_registers [engine::leaf_names [concat \
-  [get_fanout -from $east_inputs -endpoints_only -only_cells] \
-  [get_fanin -to $east_outputs -startpoints_only -only_cells]]]
-
-# clock gates count as the registers behind them
-proc engine::faces { inst names } {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if { ![$iterm isOutputSignal] && [[$iterm getInst] getName] in $names } {
-        return 1
+# A clock gate with more than 160 registers is split into copies, each for
+# a run of them along the spine. The snapshot copies' 640 registers behind
+# one gate span 180 um, and their tree arrived 55 ps after that of the
+# spine's plain registers even with the gate at their centre.
+set gate_limit 160
+set copies {}
+foreach iterm $sinks {
+  set gate [$iterm getInst]
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set registers [engine::gated_registers $gate]
+  set parts [expr { int(ceil([llength $registers] / double($gate_limit))) }]
+  if { $parts < 2 } {
+    continue
+  }
+  set along [lsort -integer -index 0 [lmap register $registers { list [lindex [engine::centre $register] 0] $register }]]
+  set size [expr { int(ceil([llength $along] / double($parts))) }]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  for { set part 1 } { $part < $parts } { incr part } {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$part"]
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if { $net != "NULL" } {
+        [$copy findITerm $pin] connect $net
       }
     }
-    return 0
+    set net [odb::dbNet_create $block "[$gated_net getName]_$part"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach entry [lrange $along [expr { $part * $size }] [expr { ($part + 1) * $size - 1 }]] {
+      set clock_pin [[lindex $entry 1] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    lappend copies [$copy findITerm CLK]
   }
-  return [expr { [$inst getName] in $names }]
+  puts "engine clock: [$gate getName] split into $parts gates"
+}
+lappend sinks {*}$copies
+
+# Each clock gate goes to the centre of its registers, where the tree behind
+# it starts. The placer had put the snapshot copies' gate at the west end of
+# its 640 registers, 180 um long, and their tree arrived 160 ps after the
+# gate.
+set kinds [engine::register_kinds]
+foreach iterm $sinks {
+  set gate [$iterm getInst]
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set registers [engine::gated_registers $gate]
+  set x 0
+  set y 0
+  foreach register $registers {
+    lassign [engine::centre $register] register_x register_y
+    incr x $register_x
+    incr y $register_y
+  }
+  $gate setLocation [expr { $x / [llength $registers] }] [expr { $y / [llength $registers] }]
 }
 
 set groups [dict create]
@@ -70,12 +109,11 @@ foreach iterm $sinks {
       set column $candidate
     }
   }
-  if { [engine::faces $inst $port_registers] } {
+  set kind [engine::sink_kind $inst $kinds]
+  if { $kind == "port" } {
     dict lappend groups port $iterm
-  } elseif { [engine::faces $inst $facing] } {
-    dict lappend groups face_$column $iterm
   } else {
-    dict lappend groups spine_$column $iterm
+    dict lappend groups ${kind}_$column $iterm
   }
 }
 
@@ -110,13 +148,18 @@ for { set column 0 } { $column < 4 } { incr column } {
   }
 }
 
-# east port registers and clk_core_out on one branch from the east tap
-set port_sinks [dict get $groups port]
-if { $output_buffer != "NULL" } {
-  lappend port_sinks [$output_buffer findITerm A]
-}
+# The east port registers take one branch from the east tap. clk_core_out
+# leaves from that branch's root, ahead of the registers' tree, since as a
+# leaf of the tree it came 55 ps after them, at the edge of its window; the
+# tree's balancing then delays it onto their mean arrival.
 set port_x [expr { [dict get $plan core_w] - [dict get $plan east] / 2.0 }]
-lappend tree_nets {*}[engine::branch [lindex $tap_nets 0] $port_x $spine_y clk_port $port_sinks]
+lappend tree_nets {*}[engine::branch [lindex $tap_nets 0] $port_x $spine_y clk_port [dict get $groups port]]
+if { $output_buffer == "NULL" } {
+  utl::error FLW 825 "no buffer drives clk_core_out"
+}
+set forward_pin [$output_buffer findITerm A]
+$forward_pin disconnect
+$forward_pin connect [$block findNet clk_port]
 
 # the apb clock and the nets behind its clock gates
 set pclk_net [[$block findBTerm pclk] getNet]

@@ -162,8 +162,68 @@ foreach {branch column} $branches {
 detailed_placement
 estimate_parasitics -placement
 
-# insertion and skew at the tiles' registers, with derates, at the slow corner
+# clk_core_out leaves from the port branch's root and is delayed, one buffer
+# at a time ahead of its output buffer, until its arrival at the port comes
+# within half a buffer of the port registers' mean arrival at the slow
+# corner, the middle of its window. Arrivals are midway between early and
+# late, as the port budgets take them.
 set slow [lindex $::env(CORNERS) 0]
+proc engine::middle { pin corner clock } {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if { ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+    return ""
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+# the port registers on the core clock, the APB ones that gate the ready
+# outputs left out
+set port_arrivals {}
+dict for {name kind} [engine::register_kinds] {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  if { $kind != "port" || $clock_pin == "NULL" || [string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set arrival [engine::middle [sta::db_to_sta_pin $clock_pin] $slow clk_core]
+  if { $arrival != "" } {
+    lappend port_arrivals $arrival
+  }
+}
+set port_mean [expr { [tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] }]
+set forward_port [get_ports clk_core_out]
+set forward_buffer [[lindex [[[$block findBTerm clk_core_out] getNet] getITerms] 0] getInst]
+set added {}
+set step 20.0
+while { 1 } {
+  set forwarded [engine::middle $forward_port $slow clk_core_out]
+  if { $forwarded == "" } {
+    utl::error FLW 826 "no rising clk_core_out arrival at the port"
+  }
+  if { [llength $added] == 0 } {
+    set first $forwarded
+  } else {
+    set step [expr { max(5.0, $forwarded - $last) }]
+  }
+  if { $port_mean - $forwarded < $step / 2.0 || [llength $added] >= 20 } {
+    break
+  }
+  set last $forwarded
+  lassign [$forward_buffer getLocation] x y
+  set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [list [sta::db_to_sta_pin [$forward_buffer findITerm A]]] \
+    -buffer_cell $engine::delay_buffer -buffer_name clk_core_out_delay_buf -net_name clk_core_out_delay \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+  $buffer setDoNotTouch 1
+  lappend added $buffer
+  estimate_parasitics -placement
+}
+$forward_buffer setDoNotTouch 1
+puts [format "engine clock: clk_core_out %.1f ps before and %.1f ps after %d delay buffers, port registers' mean %.1f ps" \
+  $first $forwarded [llength $added] $port_mean]
+detailed_placement
+estimate_parasitics -placement
+
+# insertion and skew at the tiles' registers, with derates, at the slow corner
 set late {}
 set early {}
 foreach tile $tile_names {
@@ -183,10 +243,7 @@ puts [format "engine clock: insertion at most %.1f ps, skew across the tiles' re
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_CONSTRAINTS)
 estimate_parasitics -placement
-# Hold repair needs 5,990 buffers here, on the chains' scan
-# inputs and the port registers, more than the default limit of a fifth of
-# the cells (4,320), at which it stopped with -81 ps left.
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper
 source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 

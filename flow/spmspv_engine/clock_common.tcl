@@ -7,16 +7,7 @@ namespace eval engine {
   variable tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 }
 
-proc engine::leaf_names { cells } {
-  set names {}
-  foreach cell $cells {
-    set inst [sta::sta_to_db_inst $cell]
-    if { $inst != "NULL" } {
-      lappend names [$inst getName]
-    }
-  }
-  return [lsort -unique $names]
-}
+source [file join [file dirname [info script]] registers.tcl]
 
 proc engine::drives_port { inst port_name } {
   foreach iterm [$inst getITerms] {

@@ -52,12 +52,13 @@ export ENGINE_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(ENGINE_FLOW)/clock.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The flow repairs in func only. The constraints give the two data buses
-# 20 ps more hold than sign-off asks, since shift mode reached their port
-# registers up to 10.4 ps short of hold in the first sign-off, and those
-# were its only misses. Hold repair ran into its buffer limit (about 4,320)
-# with a margin of 25 ps on every path, with scan_en left free, which put
-# the chains' hops on the func clock, and with the margin on every input.
+# The flow repairs in func only, at estimated parasitics. At FF the first
+# sign-off runs found every east input's hold 9.5 ps worse in shift than in
+# func (the bypass arc's derates), and the data buses' hold up to 14 ps worse
+# than the flow's estimate. Every east input therefore takes a margin of
+# 9.5 + 14 + 5 (the aim at sign-off) - 10 (the flow's own margin) = 18.5 ps,
+# 20 ps rounded. res_ready's setup margin covers a 6.2 ps miss at sign-off
+# after the flow had met it.
 export HOLD_SLACK_MARGIN = 10
 export FLOW_PORT_HOLD_MARGIN = 20
 export FLOW_PORT_SETUP_MARGIN = 25

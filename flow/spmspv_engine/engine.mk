@@ -135,3 +135,10 @@ define engine_report
 	  || { tail -30 $(ENGINE_LOGS)/$(1)_engine_report.log; exit 1; }
 	grep "^engine " $(ENGINE_LOGS)/$(1)_engine_report.log
 endef
+
+# hold buffers of the final layout by the endpoint class that they serve
+.PHONY: report-hold-engine
+report-hold-engine: $(ENGINE_RESULTS)/6_final.gds
+	$(call run_on_layout,scripts/hold_buffers.tcl,$(ENGINE_LOGS)/6_hold_buffers.log,\
+	  LIB_FILES='$(SS_CELL_LIBS) $(SRAM_LIBS) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB)' DESIGN_ODB=$(ENGINE_RESULTS)/6_final.odb)
+	grep "^hold buffers" $(ENGINE_LOGS)/6_hold_buffers.log

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] registers.tcl]
 
 set plan [engine::derive]
 set block [ord::get_db_block]
@@ -76,9 +77,30 @@ proc engine::units { flops } {
   return $units
 }
 
+# A chain takes the registers of the facing and port branches first, east
+# to west, and then the spine's own. The tree delays the first onto the
+# tiles' registers, after the spine's, so a hop between two branches then
+# launches late and captures early. Stitched by place alone, 270 hold
+# buffers sat on hops from the spine into a facing branch.
+proc engine::branch_rank { inst } {
+  variable kinds
+  set clock_net [[$inst findITerm CLK] getNet]
+  set sink $inst
+  foreach iterm [$clock_net getITerms] {
+    if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      set sink [$iterm getInst]
+    }
+  }
+  return [expr { [engine::sink_kind $sink $kinds] == "spine" ? 1 : 0 }]
+}
+
 proc engine::flatten { units } {
+  set ranked {}
+  foreach unit $units {
+    lappend ranked [list [lindex $unit 0] [engine::branch_rank [lindex $unit 2 0]] [lindex $unit 2]]
+  }
   set flops {}
-  foreach unit [lsort -integer -decreasing -index 0 $units] {
+  foreach unit [lsort -integer -index 1 [lsort -integer -decreasing -index 0 $ranked]] {
     lappend flops {*}[lindex $unit 2]
   }
   return $flops
@@ -117,6 +139,7 @@ proc engine::stitch { from_net flops port_name } {
 # core flops to the eight chains: each column's chains take the flops
 # nearest that column, split at their middle row between the south tile's
 # chain and the north tile's
+set engine::kinds [engine::register_kinds]
 set core_flops [engine::scan_flops_on [engine::net_of u_pll clk_out]]
 set apb_flops [engine::scan_flops_on [[$block findBTerm pclk] getNet]]
 
