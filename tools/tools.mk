@@ -51,7 +51,8 @@ endef
 # the four tools must be on this machine before any step runs
 .PHONY: check-tools
 check-tools:
-	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQCHECK_EXE) $(SIM_EXE); do \
-	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
-	done
+	@status=0; for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQCHECK_EXE) $(SIM_EXE); do \
+	  command -v $$tool > /dev/null || { echo "missing from the machine image: $$tool"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then exit 1; fi
 	@echo "tools: all present"
