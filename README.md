@@ -93,9 +93,14 @@ that the run table gives for it.
 
 ## Building and testing
 
-The project needs the machine's sign-off command `signoff`, OpenROAD-flow-scripts
-with the ASAP7 platform, Verilator and the four tools listed in
-`tools/README.rst`. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
+The project needs the machine's sign-off command `signoff`, OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform, and the four tools listed in
+`tools/README.rst`. These come with the machine image, and `.ci/run` stops
+with a message naming any that is missing. The Debian packages that the
+build uses (Verilator with its compiler, KLayout, ImageMagick, Tcl, PyYAML
+and `time` for the layout flow, and a few base tools) are installed by
+`.ci/run` when they are missing, through `sudo` when it does not run as
+root. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 
 The test command, which CI runs through `.ci/run`, is
 
