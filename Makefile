@@ -42,3 +42,26 @@ doc/images/engine_placed.png: $(ENGINE_REPORTS)/3_place.png
 
 doc/images/engine_final.png: $(ENGINE_RESULTS)/6_final.gds
 	convert $(ENGINE_REPORTS)/6_final.png -resize 760x $@
+
+# The tile's picture and the close-up of one engine column are drawn from the
+# final DEF of each level, after make gds-tile and gds-engine, or from another
+# build through TILE_RESULTS, ENGINE_RESULTS and ENGINE_TILE_LEF.
+IMAGES := $(BUILD)/images
+IMAGE_COLUMN ?= 1
+
+# $(call layout_picture,script,def,picture,environment)
+define layout_picture
+	mkdir -p $(IMAGES)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(2) IMAGE_FILE=$(IMAGES)/$(3) $(4) \
+	  openroad -gui -no_init -exit $(1) > $(IMAGES)/$(3).log 2>&1 \
+	  || { tail -20 $(IMAGES)/$(3).log; exit 1; }
+	test -s $(IMAGES)/$(3) || { tail -20 $(IMAGES)/$(3).log; exit 1; }
+	convert $(IMAGES)/$(3) -resize 760x -colors 256 PNG8:$@
+endef
+
+doc/images/tile_final.png: $(TILE_RESULTS)/6_final.def flow/spmspv_tile/image.tcl
+	$(call layout_picture,flow/spmspv_tile/image.tcl,$<,tile_final.png,IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)')
+
+doc/images/engine_column.png: $(ENGINE_RESULTS)/6_final.def flow/spmspv_engine/column_image.tcl
+	$(call layout_picture,flow/spmspv_engine/column_image.tcl,$<,engine_column.png,\
+	  IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(ENGINE_TILE_LEF) $(ENGINE_PLL_LEF)' IMAGE_COLUMN=$(IMAGE_COLUMN))

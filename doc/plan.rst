@@ -211,6 +211,14 @@ in the tiles' M6 corridors, with repeaters and stage registers in the spine
 and the channels. The PLL and its halo hold no cells, and no signal wire or
 digital grid crosses them.
 
+.. figure:: images/engine_column.png
+
+   Column 1 (tiles 2 and 3) of the routed engine around the spine. The clock
+   tree is green, with the column tap at the centre, the column's copy of
+   the broadcast stage registers is yellow and the result queues of its two
+   tiles are magenta. Between the hatched bands of each tile's own M6 lie
+   the corridors left to the top.
+
 Clocking
 --------
 

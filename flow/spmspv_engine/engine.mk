@@ -29,7 +29,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
 # the pictures and reports change no layout
-ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/image.tcl flow/spmspv_engine/report_place.tcl,$(wildcard flow/spmspv_engine/*.tcl)) \
+ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl flow/spmspv_engine/report_place.tcl,$(wildcard flow/spmspv_engine/*.tcl)) \
   flow/common/scan_swap.tcl flow/spmspv_engine/config.mk
 
 SYNTH_TARGETS += synth-engine
