@@ -199,16 +199,24 @@ check-utilization-bad: $(STAGE_VIEWS)
 	@echo "utilization check: failed on the bad input as it must"
 
 # Scan shift and capture through every chain of the engine. SCAN_LEVEL=tile
-# runs the tile's four chains alone.
+# runs the tile's four chains alone. Each capture is compared with the
+# synthesized netlist, loaded with the same state and clocked once.
 SCAN_LEVEL ?= engine
 ASAP7_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 CHECK_TILE_CHAINS ?= $(TILE_RESULTS)/scan_chains.txt
 CHECK_ENGINE_CHAINS ?= $(ENGINE_RESULTS)/scan_chains.txt
 CHECK_TILE_PLACED_NETLIST ?= $(TILE_RESULTS)/3_place.v
+CHECK_TILE_REFERENCE ?= $(TILE_RESULTS)/1_2_yosys.v
+CHECK_ENGINE_REFERENCE ?= $(ENGINE_RESULTS)/1_2_yosys.v
 CHECK_TILE_SCAN_NETLIST = $(if $(filter final,$(CHECK_STAGE)),$(CHECK_TILE_NETLIST),$(CHECK_TILE_PLACED_NETLIST))
 CHECK_ENGINE_SCAN_NETLIST = $(CHECK_ENGINE_NETLIST)
-scan_netlists = $(if $(filter engine,$(SCAN_LEVEL)),$(CHECK_TILE_SCAN_NETLIST) $(CHECK_ENGINE_SCAN_NETLIST),$(CHECK_TILE_SCAN_NETLIST))
-scan_chains = $(if $(filter engine,$(SCAN_LEVEL)),$(CHECK_ENGINE_CHAINS),$(CHECK_TILE_CHAINS))
+scan_engine = $(filter engine,$(SCAN_LEVEL))
+scan_netlists = $(if $(scan_engine),$(CHECK_TILE_SCAN_NETLIST) $(CHECK_ENGINE_SCAN_NETLIST),$(CHECK_TILE_SCAN_NETLIST))
+scan_references = $(if $(scan_engine),$(CHECK_TILE_REFERENCE) $(CHECK_ENGINE_REFERENCE),$(CHECK_TILE_REFERENCE))
+scan_chains = $(if $(scan_engine),$(CHECK_ENGINE_CHAINS),$(CHECK_TILE_CHAINS))
+scan_arguments = +chains=$(scan_chains) $(if $(scan_engine),+tile_chains=$(CHECK_TILE_CHAINS))
+scan_inputs = $(scan_netlists) $(scan_references) $(scan_chains) $(if $(scan_engine),$(CHECK_TILE_CHAINS))
+SCAN_REFERENCE = $(CHECK_OUT)/scan_reference/reference.v
 
 # The kit has cell models for RVT alone. The LVT and SLVT cells behave the
 # same, so run-time copies are renamed, without the primitives that the RVT
@@ -217,43 +225,69 @@ $(CHECKS)/cells/cells_%.v: $(ASAP7_CELL_MODELS)
 	mkdir -p $(dir $@)
 	cat $^ | sed '/^primitive/,/^endprimitive/d' | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
-# $(call scan_files,folder,netlists)
+# The reference is a copy of the synthesized netlists with its modules
+# renamed, so that it can sit beside the netlist under test, and with a
+# flop model whose state the testbench can set.
+define scan_reference
+mkdir -p $(dir $(SCAN_REFERENCE)) && sed -E \
+  -e 's/^module (spmspv_[a-z_]+)/module reference_\1/' \
+  -e 's/^( +)(spmspv_[a-z_]+) /\1reference_\2 /' \
+  -e 's/^( +)DFFHQNx[0-9]_ASAP7_75t_(R|L|SL) /\1scan_reference_flop /' \
+  $(scan_references) > $(SCAN_REFERENCE)
+endef
+
+# $(call scan_files,folder,netlists) writes the file lists of the shift
+# run on the netlists and of the capture run on the reference
 define scan_files
 mkdir -p $(1) && { for model in $(ASAP7_CELL_MODELS) $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v; do echo "-v $$model"; done; \
-  ls models/*.sv; echo $(2); \
-  $(if $(filter engine,$(SCAN_LEVEL)),echo +define+SCAN_ENGINE;) echo tests/scan/scan_shift_tb.sv; } > $(1)/files.f
+  ls models/*.sv; $(if $(scan_engine),echo +define+SCAN_ENGINE;) } > $(1)/common.f && \
+  { cat $(1)/common.f; echo $(2) tests/scan/scan_shift_tb.sv; } > $(1)/shift.f && \
+  { cat $(1)/common.f; echo tests/scan/scan_reference_pkg.sv tests/scan/scan_reference_flop.sv; \
+    echo $(SCAN_REFERENCE) tests/scan/scan_capture_tb.sv; } > $(1)/capture.f
+endef
+
+# $(call scan_run,folder) runs the shift and then the capture comparison,
+# and fails if either fails
+define scan_run
+status=0; rm -f $(1)/captures.txt; \
+$(call simulate_netlist,scan_shift_tb,$(1)/shift.f,$(1)/shift.log,$(scan_arguments) +captures=$(1)/captures.txt) || status=1; \
+grep -E "^(scan:|ERROR|FATAL)" $(1)/shift.log || tail -20 $(1)/shift.log; \
+if [ -s $(1)/captures.txt ]; then \
+  $(call simulate_netlist,scan_capture_tb,$(1)/capture.f,$(1)/capture.log,+captures=$(1)/captures.txt) || status=1; \
+  grep -E "^(scan:|ERROR|FATAL)" $(1)/capture.log || tail -20 $(1)/capture.log; \
+else echo "scan: the shift run wrote no captures"; status=1; fi; \
+test $$status -eq 0
 endef
 
 check-scan: $(STAGE_VIEWS) $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v
-	@$(call need,$(scan_netlists) $(scan_chains))
+	@$(call need,$(scan_inputs))
+	@$(scan_reference)
 	@$(call scan_files,$(CHECK_OUT)/scan,$(scan_netlists))
-	@$(call simulate_netlist,scan_shift_tb,$(CHECK_OUT)/scan/files.f,$(CHECK_OUT)/scan/sim.log,+chains=$(scan_chains)); \
-	status=$$?; grep -E "^(scan:|ERROR|FATAL)" $(CHECK_OUT)/scan/sim.log || tail -20 $(CHECK_OUT)/scan/sim.log; \
+	@$(call scan_run,$(CHECK_OUT)/scan); status=$$?; \
 	echo "scan check: $(SCAN_LEVEL) level, $(CHECK_STAGE) netlist"; exit $$status
 
 # Two bad netlists: chain 1 cut in the middle, and the core's first reset
 # register loading 0 in every capture.
-SCAN_RESET_REGISTER = $(if $(filter engine,$(SCAN_LEVEL)),spine_rst_n$$_DFF_P_,reset_n$$_DFF_P_)
-scan_bad_netlist = $(if $(filter engine,$(SCAN_LEVEL)),$(CHECK_ENGINE_SCAN_NETLIST),$(CHECK_TILE_SCAN_NETLIST))
-scan_bad_other = $(if $(filter engine,$(SCAN_LEVEL)),$(CHECK_TILE_SCAN_NETLIST))
+SCAN_RESET_REGISTER = $(if $(scan_engine),spine_rst_n$$_DFF_P_,reset_n$$_DFF_P_)
+scan_bad_netlist = $(if $(scan_engine),$(CHECK_ENGINE_SCAN_NETLIST),$(CHECK_TILE_SCAN_NETLIST))
+scan_bad_other = $(if $(scan_engine),$(CHECK_TILE_SCAN_NETLIST))
 
 check-scan-bad: $(STAGE_VIEWS) $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v
-	@$(call need,$(scan_netlists) $(scan_chains))
+	@$(call need,$(scan_inputs))
+	@rm -rf $(CHECK_OUT)/bad/scan $(CHECK_OUT)/bad/scan_reset
 	@mkdir -p $(CHECK_OUT)/bad/scan $(CHECK_OUT)/bad/scan_reset
+	@$(scan_reference)
 	tclsh tests/cases/checks/scan_cut_link.tcl $(scan_bad_netlist) $(scan_chains) $(CHECK_OUT)/bad/scan/cut.v
 	@$(call scan_files,$(CHECK_OUT)/bad/scan,$(scan_bad_other) $(CHECK_OUT)/bad/scan/cut.v)
-	@if $(call simulate_netlist,scan_shift_tb,$(CHECK_OUT)/bad/scan/files.f,$(CHECK_OUT)/bad/scan/sim.log,+chains=$(scan_chains)); then \
-	  echo "scan check passed a netlist with a cut chain"; exit 1; fi
-	@grep -E "^(scan:|ERROR|FATAL)" $(CHECK_OUT)/bad/scan/sim.log || tail -20 $(CHECK_OUT)/bad/scan/sim.log
-	@grep -q -E "^scan: chain 1, .*, [1-9][0-9]* shift errors" $(CHECK_OUT)/bad/scan/sim.log \
+	@if $(call scan_run,$(CHECK_OUT)/bad/scan); then echo "scan check passed a netlist with a cut chain"; exit 1; fi
+	@grep -q -E "^scan: chain 1, .*, [1-9][0-9]* shift errors" $(CHECK_OUT)/bad/scan/shift.log \
 	  || { echo "scan check failed, but not on chain 1"; exit 1; }
 	tclsh tests/cases/checks/scan_reset_held.tcl $(scan_bad_netlist) '$(SCAN_RESET_REGISTER)' $(CHECK_OUT)/bad/scan_reset/held.v
 	@$(call scan_files,$(CHECK_OUT)/bad/scan_reset,$(scan_bad_other) $(CHECK_OUT)/bad/scan_reset/held.v)
-	@if $(call simulate_netlist,scan_shift_tb,$(CHECK_OUT)/bad/scan_reset/files.f,$(CHECK_OUT)/bad/scan_reset/sim.log,+chains=$(scan_chains)); then \
+	@if $(call scan_run,$(CHECK_OUT)/bad/scan_reset); then \
 	  echo "scan check passed a netlist whose core reset holds in capture"; exit 1; fi
-	@grep -E "^(scan:|ERROR|FATAL)" $(CHECK_OUT)/bad/scan_reset/sim.log | tail -3
-	@grep -q "capture loaded reset values" $(CHECK_OUT)/bad/scan_reset/sim.log \
-	  || { echo "scan check failed, but not on the capture"; exit 1; }
+	@grep -q -F 'scan: mismatch $(SCAN_RESET_REGISTER) captured 0 with rst_n released' $(CHECK_OUT)/bad/scan_reset/capture.log \
+	  || { echo "scan check failed, but not on the held reset register"; exit 1; }
 	@echo "scan check: failed on both bad inputs as it must"
 
 # four-state run of the engine RTL from all unknown, through reset and traffic

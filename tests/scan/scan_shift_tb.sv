@@ -78,42 +78,94 @@ module scan_shift_tb;
   );
 `endif
 
-  // chains as the stitch report gives them
-  int chains = 0;
+  // chains as the stitch report gives them, scan_in first
   int length [PORTS];
   bit invert [PORTS];
   int longest = 0;
+  string names [PORTS][$];
+  string tile_names [$];
 
-  task automatic read_chains();
-    string path;
+  function automatic string plain_name(input string name);
+    string result;
+    result = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] != "\\") begin
+        result = {result, name.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
+  // flop names of a chain report in order, where a tile line stands for the
+  // tile's four chains in turn
+  task automatic read_report(input string path, input int ports, output int report_length [PORTS],
+                             output bit report_invert [PORTS], ref string report_names [PORTS][$]);
     string line;
+    string word;
     int file;
     int chain;
+    int count;
     int chain_length;
     int chain_invert;
-    if (!$value$plusargs("chains=%s", path)) begin
-      $fatal(1, "scan: no +chains=FILE");
-    end
+    chain = -1;
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "scan: cannot read %s", path);
     end
     while ($fgets(line, file)) begin
-      if ($sscanf(line, "chain %d length %d inverting %d", chain, chain_length, chain_invert) == 3) begin
-        if (chain != chains || chain >= PORTS || chain_length < 1 || chain_length > MAX_LENGTH) begin
+      if ($sscanf(line, "chain %d length %d inverting %d", count, chain_length, chain_invert) == 3) begin
+        if (count != chain + 1 || count >= ports || chain_length < 1 || chain_length > MAX_LENGTH) begin
           $fatal(1, "scan: unexpected line in %s: %s", path, line);
         end
-        length[chain] = chain_length;
-        invert[chain] = chain_invert != 0;
-        longest = chain_length > longest ? chain_length : longest;
-        chains++;
+        chain = count;
+        report_length[chain] = chain_length;
+        report_invert[chain] = chain_invert != 0;
       end else if (line.substr(0, 4) == "chain") begin
         $fatal(1, "scan: cannot read this line of %s: %s", path, line);
+      end else if ($sscanf(line, " %s %d flops in its four chains", word, count) == 2 && chain >= 0) begin
+        if (tile_names.size() != count || word[word.len() - 1] != ":") begin
+          $fatal(1, "scan: %s names a tile of %0d flops, the tile's report lists %0d", path, count, tile_names.size());
+        end
+        word = word.substr(0, word.len() - 2);
+        foreach (tile_names[i]) begin
+          report_names[chain].push_back({word, ".", tile_names[i]});
+        end
+      end else if ($sscanf(line, " %s", word) == 1 && chain >= 0) begin
+        report_names[chain].push_back(plain_name(word));
       end
     end
     $fclose(file);
-    if (chains != PORTS) begin
-      $fatal(1, "scan: %s lists %0d chains, the design has %0d", path, chains, PORTS);
+    if (chain + 1 != ports) begin
+      $fatal(1, "scan: %s lists %0d chains, the design has %0d", path, chain + 1, ports);
+    end
+    for (int i = 0; i < ports; i++) begin
+      if (report_names[i].size() != report_length[i]) begin
+        $fatal(1, "scan: chain %0d of %s names %0d flops for a length of %0d", i, path, report_names[i].size(),
+               report_length[i]);
+      end
+    end
+  endtask
+
+  task automatic read_chains();
+    string path;
+`ifdef SCAN_ENGINE
+    int tile_length [PORTS];
+    bit tile_invert [PORTS];
+    string tile_chain_names [PORTS][$];
+    if (!$value$plusargs("tile_chains=%s", path)) begin
+      $fatal(1, "scan: no +tile_chains=FILE");
+    end
+    read_report(path, 4, tile_length, tile_invert, tile_chain_names);
+    for (int i = 0; i < 4; i++) begin
+      tile_names = {tile_names, tile_chain_names[i]};
+    end
+`endif
+    if (!$value$plusargs("chains=%s", path)) begin
+      $fatal(1, "scan: no +chains=FILE");
+    end
+    read_report(path, PORTS, length, invert, names);
+    foreach (length[i]) begin
+      longest = length[i] > longest ? length[i] : longest;
     end
   endtask
 
@@ -122,9 +174,13 @@ module scan_shift_tb;
   logic reset_captured [PORTS][$];
   int shift_errors [PORTS];
 
-  // one edge: inputs change at the falling edge, outputs are read before the next
+  // One edge: inputs change at the falling edge, outputs are read before the
+  // next. A call made at a falling edge uses that edge, so that the unload
+  // after a capture loses no shift.
   task automatic shift_edge(input int bit_index);
-    @(negedge clock);
+    if (clock) begin
+      @(negedge clock);
+    end
     for (int chain = 0; chain < PORTS; chain++) begin
       scan_in[chain] = pattern[chain][bit_index];
     end
@@ -158,10 +214,13 @@ module scan_shift_tb;
   initial begin
     int total;
     int failures;
-    int core_differences;
+    int file;
+    string path;
     failures = 0;
-    core_differences = 0;
     read_chains();
+    if (!$value$plusargs("captures=%s", path)) begin
+      $fatal(1, "scan: no +captures=FILE");
+    end
     total = longest + EXTRA;
     for (int chain = 0; chain < PORTS; chain++) begin
       for (int i = 0; i < total; i++) begin
@@ -191,46 +250,39 @@ module scan_shift_tb;
     capture(1'b0);
     unload(total, reset_captured);
 
+    // Flop p of a chain (0 at scan_in) holds its bit inverted when p is odd,
+    // and reaches scan_out after length - 1 - p shifts through QN. Each line
+    // gives a flop's load and its two captures for the reference run.
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      $fatal(1, "scan: cannot write %s", path);
+    end
     for (int chain = 0; chain < PORTS; chain++) begin
       int unknown;
-      int differences;
       unknown = 0;
-      differences = 0;
-      for (int i = 0; i < length[chain]; i++) begin
-        if ($isunknown(captured[chain][i])) begin
+      for (int position = 0; position < length[chain]; position++) begin
+        automatic int index = length[chain] - 1 - position;
+        automatic bit flip = (length[chain] - position) % 2 == 1;
+        automatic bit loaded = pattern[chain][total - 1 - position] ^ (position % 2 == 1);
+        automatic logic released = captured[chain][index] ^ flip;
+        automatic logic asserted = reset_captured[chain][index] ^ flip;
+        if ($isunknown(released) || $isunknown(asserted)) begin
           unknown++;
-        end else if (!$isunknown(reset_captured[chain][i]) && captured[chain][i] !== reset_captured[chain][i]) begin
-          differences++;
         end
+        $fdisplay(file, "%0d %0d %s %b %b %b", chain, position, names[chain][position], loaded, released, asserted);
       end
-      $display("scan: chain %0d, %0d flops, %s, %0d shift errors, capture: %0d unknown, %0d bits apart from a reset capture",
-               chain, length[chain], invert[chain] ? "inverting" : "not inverting", shift_errors[chain],
-               unknown, differences);
+      $display("scan: chain %0d, %0d flops, %s, %0d shift errors, capture: %0d unknown",
+               chain, length[chain], invert[chain] ? "inverting" : "not inverting", shift_errors[chain], unknown);
       if (shift_errors[chain] > 0) begin
         failures++;
       end
-`ifdef SCAN_ENGINE
-      // chain 8 holds the APB domain, which presetn resets on its own
-      if (chain == 8 && differences == 0) begin
-        $display("scan: chain 8 captured the same with and without presetn");
-        failures++;
-      end
-      if (chain < 8) begin
-        core_differences += differences;
-      end
-`else
-      core_differences += differences;
-`endif
     end
-    if (core_differences == 0) begin
-      $display("scan: the core chains captured the same with and without rst_n, so the capture loaded reset values");
-      failures++;
-    end
+    $fclose(file);
 
     if (failures > 0) begin
-      $error("scan: FAIL, %0d findings", failures);
+      $error("scan: FAIL, %0d chains with shift errors", failures);
     end else begin
-      $display("scan: PASS, %0d chains shift %0d bits each past their length and capture logic values", PORTS, EXTRA);
+      $display("scan: PASS, %0d chains shift %0d bits each past their length", PORTS, EXTRA);
     end
     $finish;
   end
