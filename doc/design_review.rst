@@ -150,8 +150,8 @@ not exist yet says so, and the runs are listed under Verification in the plan.
      - serious
      - In test mode the core reset follows ``rst_n`` alone and the divider
        is held at 9.
-     - scan simulation with a capture cycle (not written yet, it needs the
-       stitched chains)
+     - scan check: each capture compared with the synthesized netlist, and
+       its bad input with the core reset register held
    * - 17
      - After a core reset in mid-packet the sender still holds a data beat,
        which the idle load demux takes as a header. A half-sent vector is

@@ -171,3 +171,13 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 158.4 x 105.6 um, 56.3%
      - c23e2c2
+   * - scan-check-2
+     - engine, tile
+     - own scan check, final netlists
+     - 0 wrong capture bits, both bad inputs fail
+     -
+     -
+     -
+     -
+     -
+     - ec159e6

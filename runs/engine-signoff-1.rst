@@ -258,3 +258,5 @@ differed in 1 to 14 bits, with or without the fault, since the core reset
 reaches most registers through further reset registers in the tiles and
 the datapath registers have none. The check compares the two captures
 only, and needs expected values of its own to catch this fault.
+scan-check-2 gave it those values from the synthesized netlist, and it now
+fails on this input.

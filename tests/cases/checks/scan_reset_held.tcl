@@ -1,6 +1,7 @@
 # Ties the D input of the core's first reset register low, as if the core
 # reset stayed asserted in every capture cycle, the fault of design review
-# case 16. The capture with rst_n high must then look like a reset capture.
+# case 16. With rst_n high that register then captures 0, where the
+# synthesized netlist loaded with the same state gives 1.
 # Arguments: netlist, register instance, output netlist.
 lassign $argv netlist_path register output_path
 

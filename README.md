@@ -68,10 +68,6 @@ that the run table gives for it.
   and were not turned into tests yet: a counter's bit 29, the crossbar's
   round-robin pointer (whose order the specification leaves free), a
   column queue entry, and two reset terms of tile status logic.
-- The own scan check misses its second bad input, a netlist whose core
-  reset register is held in capture: it compares a capture with `rst_n`
-  released against one with it asserted, which differ in a few bits only,
-  with or without the fault. `make checks-bad` fails on it, a listed miss.
 - A transfer on the edge at which `presetn` falls completes no handshake
   but may still take effect; the interface specification states it.
 
@@ -111,6 +107,7 @@ then the project's own checks. The README's picture is generated from the
 engine's final layout by `make doc/images/engine_final.png`. `make checks` runs the
 project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
-the scan shift simulation and the four-state simulation), and
+the scan shift and capture simulation against the synthesized netlist,
+and the four-state simulation), and
 `make checks-bad` shows each of them failing on its bad input. Build output
 goes to `build/`.
