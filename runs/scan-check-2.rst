@@ -33,7 +33,7 @@ take their read data are counted as not predicted (the accumulator bank
 words and the word and column queue entries). They make 3.6% of the
 captured bits at the engine and 1.0% at the tile.
 
-Two faults of the bench came up on the way. The unload waited a whole
+Two problems came up on the way. The unload waited a whole
 cycle after the capture, so one extra shift ran before the first read and
 the first flop of each chain was never seen. This did not matter while the
 two captures were only compared with each other. The shift task now uses
@@ -89,7 +89,10 @@ with the figures of engine-signoff-3.
 Not checked
 -----------
 
-The 10% limit on bits that are not predicted was not seen to fail on a bad
-input. The memories' read data is not compared, and a fault that synthesis
-itself made would stand in both netlists (the equivalence check covers
-synthesis). The check was not run with ``CHECK_STAGE=placed`` or ``cts``.
+The 10% limit on bits that are not predicted has no bad input of its own.
+A copy of the bench with the limit at 1% failed on the engine's 3.6%, so
+the rule is seen to act. The memories' read data is not compared, and a
+fault that synthesis itself made would stand in both netlists (the
+equivalence check covers synthesis). At the placed stage only the tile was
+run (``CHECK_STAGE=placed``, its ``3_place.v``), and it passed with the same
+figures. The engine's placed netlist and the clock tree stage were not run.
