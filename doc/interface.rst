@@ -198,6 +198,19 @@ it once. The order in which one row's products are added is free. It
 depends on bank conflicts and arbitration, so results are bit-exact against
 any order only where every partial sum is exact.
 
+Bank grants
+-----------
+
+Each tile accumulates in four banks, and local row ``r`` belongs to bank
+``r mod 4``. A bank takes at most one product a cycle. A product is eligible
+when no earlier product of its row is still on its way to the bank, and the
+bank grants one product in every cycle in which some lane holds an eligible
+one for it. A lane whose product stays eligible is granted within ``LANES``
+cycles (four), however many lanes compete, and the order among the lanes is
+otherwise free. A granted product is written to its bank four
+cycles after its grant, and a later product of the same row becomes eligible
+only after that write.
+
 Register map
 ------------
 

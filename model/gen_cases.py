@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from spmspv_model import (  # noqa: E402
-    LANES, STORE_WORDS, TILES, Engine, Packet, bf16, column_image, matrix_images, slot,
+    LANES, STORE_WORDS, TILES, Engine, Packet, bf16, column_image, matrix_images, pointer_entry, slot,
     vector_beat,
 )
 
@@ -65,6 +65,8 @@ OP = {
     "pclk_cycles": 0x1B,
     "test_mode_reset": 0x1C,
     "core_period": 0x1D,
+    "busy_limit": 0x1E,
+    "core_reset_short": 0x1F,
 }
 
 
@@ -467,6 +469,32 @@ def core_reset():
     run.vectors([run.random_vector(list(other), 16) for _ in range(2)])
     run.wait_all()
     run.snapshot_check()
+
+    # Reset briefly while every tile's drain waits on a stalled result port.
+    # Six rows in words 0 to 5 fill the path to the port, so the drain stops
+    # on word 6 with eight rows still to send. Rows left over from before the
+    # reset would show up among the next vector's results.
+    held = [8 * word for word in range(6)] + list(range(48, 64))
+    stalled = {
+        0: [(local * TILES + tile, small_value(rng, (0,))) for tile in range(TILES) for local in held],
+        1: [(local * TILES + tile, small_value(rng, (0,))) for tile in range(TILES)
+            for local in rng.sample(range(512, 1024), 16)],
+    }
+    run.load_matrix(stalled)
+    run.op("wait_mat", len(run.mat))
+    run.swap()
+    run.op("gaps", 100 << 16)
+    run.vectors([[vector_beat(0, small_value(rng, (0,)), last=True)]])
+    run.op("wait_vec", len(run.vec))
+    run.op("cycles", 400)
+    run.core_reset_state()
+    run.op("core_reset_short", 1, 611)
+    run.op("gaps", 0)
+    run.vectors([[vector_beat(1, small_value(rng, (0,)), last=True)]], release=False)
+    run.op("vec", len(run.vec))
+    run.start()
+    run.wait_all()
+    run.snapshot_check()
     return run
 
 
@@ -633,7 +661,13 @@ def hazards():
             columns[4].append((one_row * TILES + tile, small_value(rng, (0,))))
             columns[5].append(((base + 4) * TILES + tile, small_value(rng, (0,))))
     columns.update(run.random_columns(range(8, 24), lambda tile, column: 4))
-    run.load_matrix(columns)
+    words, pointers = matrix_images(columns)
+    conflict_columns(random.Random(1091), words, pointers)
+    packets = []
+    for tile in range(TILES):
+        packets += run.packets(tile, 1, pointers[tile])
+        packets += run.packets(tile, 0, words[tile])
+    run.load(packets)
     run.op("wait_mat", len(run.mat))
     run.swap()
 
@@ -653,7 +687,57 @@ def hazards():
     vectors += [vector([rng.choice([0, 1, 2, 3, 4, 5] + list(range(8, 24))) for _ in range(16)]) for _ in range(4)]
     run.vectors(vectors)
     run.wait_all()
+    run.snapshot_check()
+
+    # one bank per vector under a persistent conflict, with lane 3 on one hot row
+    for bank in range(4):
+        run.vectors([vector([CONFLICT_COLUMN + bank])])
+        run.wait_all()
+        run.snapshot_check()
+        run.op("busy_limit", conflict_busy_limit())
     return run
+
+
+CONFLICT_COLUMN = 24
+WRITE_LATENCY = 4
+CONFLICT_WORDS = 32
+CONFLICT_HOT_EVERY = 4
+
+
+def conflict_columns(rng, words, pointers):
+    """Add columns whose words load one bank from every lane.
+
+    Column CONFLICT_COLUMN + b holds, in every tile, CONFLICT_WORDS words whose
+    slots 0 to 2 go to distinct rows of bank b and whose slot 3 goes to one hot
+    row of bank b in every CONFLICT_HOT_EVERY-th word and is invalid in the
+    others.
+    """
+    for tile in range(TILES):
+        address = max(words[tile]) + 1 if words[tile] else 0
+        for bank in range(4):
+            rows = rng.sample(range(bank, 1024, 4), 3 * CONFLICT_WORDS + 1)
+            hot = rows.pop()
+            pointers[tile][CONFLICT_COLUMN + bank] = pointer_entry(address, CONFLICT_WORDS)
+            for index in range(CONFLICT_WORDS):
+                word = 0
+                for position in range(3):
+                    word |= slot(rows[3 * index + position], small_value(rng, (0,))) << (32 * position)
+                if index % CONFLICT_HOT_EVERY == 0:
+                    word |= slot(hot, small_value(rng, (0,))) << 96
+                words[tile][address] = word
+                address += 1
+
+
+def conflict_busy_limit():
+    """Busy cycles allowed for one conflict column.
+
+    The bank grants in every cycle, since lanes 0 to 2 never wait for a row
+    and the hot row comes back only after its write, so the tile is busy for
+    its products plus the write latency. One round of the grant rule (LANES
+    cycles) is allowed on top.
+    """
+    products = 3 * CONFLICT_WORDS + -(-CONFLICT_WORDS // CONFLICT_HOT_EVERY)
+    return products + WRITE_LATENCY + LANES
 
 
 def arith():

@@ -60,6 +60,8 @@ module spmspv_engine_tb;
   localparam logic [7:0] OP_PCLK_CYCLES = 8'h1B;
   localparam logic [7:0] OP_TEST_MODE_RESET = 8'h1C;
   localparam logic [7:0] OP_CORE_PERIOD = 8'h1D;
+  localparam logic [7:0] OP_BUSY_LIMIT = 8'h1E;
+  localparam logic [7:0] OP_CORE_RESET_SHORT = 8'h1F;
 
   // engine ports
   logic         ref_clk = 1'b0;
@@ -395,6 +397,9 @@ module spmspv_engine_tb;
   // counters
   logic [31:0] snapshot [COUNT_WORDS];
   logic [31:0] busy_cycles [TILES];
+  logic [31:0] checked_products [TILES] = '{default: '0};
+  logic [31:0] checked_busy [TILES] = '{default: '0};
+  logic [31:0] busy_added [TILES] = '{default: '0};
   string       counter_names [COUNT_WORDS] = '{"VECTORS", "NONZEROS", "RESULTS", "LOAD_WORDS",
       "TILE_PRODUCTS[0]", "TILE_PRODUCTS[1]", "TILE_PRODUCTS[2]", "TILE_PRODUCTS[3]",
       "TILE_PRODUCTS[4]", "TILE_PRODUCTS[5]", "TILE_PRODUCTS[6]", "TILE_PRODUCTS[7]"};
@@ -414,6 +419,8 @@ module spmspv_engine_tb;
     end
   endtask
 
+  // Checked snapshots are taken with every tile idle, so a tile that was
+  // granted nothing since the last one must not have counted a busy cycle.
   task automatic check_snapshot(input int index);
     take_snapshot();
     for (int word = 0; word < COUNT_WORDS; word++) begin
@@ -422,6 +429,29 @@ module spmspv_engine_tb;
                        count_mem[index * COUNT_WORDS + word]));
       end
     end
+    for (int tile = 0; tile < TILES; tile++) begin
+      busy_added[tile] = busy_cycles[tile] - checked_busy[tile];
+      if (snapshot[4 + tile] == checked_products[tile] && busy_added[tile] != 0) begin
+        fail($sformatf("TILE_CYCLES[%0d] went from %0d to %0d with no product granted", tile,
+                       checked_busy[tile], busy_cycles[tile]));
+      end
+      checked_products[tile] = snapshot[4 + tile];
+      checked_busy[tile] = busy_cycles[tile];
+    end
+  endtask
+
+  task automatic check_busy_limit(input int limit);
+    logic [31:0] most = '0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (busy_added[tile] > most) begin
+        most = busy_added[tile];
+      end
+      if (busy_added[tile] > 32'(limit)) begin
+        fail($sformatf("tile %0d took %0d busy cycles since the last checked snapshot, at most %0d allowed",
+                       tile, busy_added[tile], limit));
+      end
+    end
+    $display("busy cycles since the last checked snapshot: at most %0d in a tile, limit %0d", most, limit);
   endtask
 
   // a snapshot under traffic must match one clock edge of the vector stream
@@ -474,12 +504,18 @@ module spmspv_engine_tb;
   // restart points for the streams after a reset
   task automatic restart_streams();
     ports_closed = 1'b1;
+    for (int tile = 0; tile < TILES; tile++) begin
+      checked_products[tile] = '0;
+      checked_busy[tile] = '0;
+    end
     mat_jump = 1'b1;
     vec_jump = 1'b1;
     res_jump = 1'b1;
   endtask
 
-  task automatic core_reset(input int hold_cycles, input int phase_ps);
+  // A short reset skips the register reads, which would hold rst_n for
+  // several pclk cycles.
+  task automatic core_reset(input int hold_cycles, input int phase_ps, input bit skip_reads);
     logic [31:0] value;
     @(posedge clk_core_out);
     #(real'(phase_ps) / 1000.0);
@@ -488,13 +524,15 @@ module spmspv_engine_tb;
     $display("rst_n asserted at %t", $time);
 
     // the APB side carries on during a core reset
-    apb_read(ADDR_ID, value);
-    if (value != ID_VALUE) begin
-      fail($sformatf("ID reads %h during a core reset", value));
-    end
-    apb_read(ADDR_STATUS, value);
-    if (!value[STATUS_CORE_RESET]) begin
-      fail("STATUS.CORE_RESET low during rst_n");
+    if (!skip_reads) begin
+      apb_read(ADDR_ID, value);
+      if (value != ID_VALUE) begin
+        fail($sformatf("ID reads %h during a core reset", value));
+      end
+      apb_read(ADDR_STATUS, value);
+      if (!value[STATUS_CORE_RESET]) begin
+        fail("STATUS.CORE_RESET low during rst_n");
+      end
     end
     repeat (hold_cycles) @(posedge clk_core_out);
     #0.29;
@@ -710,12 +748,14 @@ module spmspv_engine_tb;
           vec_target = int'(b);
         end
         OP_RESULT_TARGET: res_target = a;
-        OP_CORE_RESET: core_reset(a, int'(b));
+        OP_CORE_RESET: core_reset(a, int'(b), 1'b0);
+        OP_CORE_RESET_SHORT: core_reset(a, int'(b), 1'b1);
         OP_APB_RESET: apb_reset(a, int'(b));
         OP_PLL_DIV: change_divider(a);
         OP_SNAPSHOT_CHECK: check_snapshot(a);
         OP_SNAPSHOT_LIVE: check_live_snapshot(a, int'(b));
         OP_FIGURE: report_lane_rate(a);
+        OP_BUSY_LIMIT: check_busy_limit(a);
         OP_BEFORE_VEC: begin
           if (vec_pos >= a) begin
             give_up($sformatf("vector beat %0d went before the step that had to precede it", a));
