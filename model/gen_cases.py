@@ -456,12 +456,13 @@ def core_reset():
     run.op("read", PLL_DIV, 9)
     run.op("read_mask", STATUS, RUNNING << 16)
 
-    # same rows again, with both senders waiting before START
+    # same rows again, with both senders waiting well past the clear for START
     run.op("gaps", 0)
     run.vectors([victim, run.random_vector(list(columns), 16)], release=False)
     run.op("vec", len(run.vec))
     other = run.random_columns(range(32), lambda tile, column: rng.choice([1, 4]))
     run.load_matrix(other)
+    run.op("cycles", 400)
     run.start()
     run.op("wait_mat", len(run.mat))
     run.op("wait_vec", len(run.vec))
@@ -539,6 +540,7 @@ def apb_reset():
 
     run.op("gaps", 0)
     run.vectors([run.random_vector(list(columns), 12) for _ in range(2)])
+    run.op("cycles", 400)
     run.start()
     run.op("wait_vec", len(run.vec))
     run.wait_all()
