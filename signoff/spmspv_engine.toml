@@ -160,3 +160,36 @@ reason = "the chains are stitched after placement, and scan_en only shifts them"
 module = "spmspv_accumulate"
 text = ["default: begin"]
 reason = "the drain state has five codes in three bits, and every state assignment names one of them, so the default arm only returns an unused code to IDLE"
+
+# planted faults, each caught by the bench
+[[fault]]
+patch = "tests/faults/same_row_interlock.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/faults/two_cycle_grant.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/faults/core_reset_ports_open.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/apb_reset_ready.patch"
+fails = "bench:run/test=apb_reset"
+
+[[fault]]
+patch = "tests/faults/ports_open_without_start.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/swap_marker_mid_vector.patch"
+fails = "bench:run/test=swap_uneven"
+
+[[fault]]
+patch = "tests/faults/swap_marker_open_packet.patch"
+fails = "bench:run/test=swap_mid_packet"
+
+[[fault]]
+patch = "tests/faults/tile_swap_at_pointer.patch"
+fails = "bench:run/test=swap_uneven"
