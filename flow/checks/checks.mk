@@ -45,10 +45,12 @@ CHECK_MACRO_LEFS = $(ENGINE_TILE_LEF) $(ENGINE_PLL_LEF)
 need = for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
 
 .PHONY: checks checks-bad check-inputs placed-views check-flat-timing check-clock check-pll \
-        check-utilization check-scan check-xcheck check-flat-timing-bad check-clock-bad \
-        check-pll-bad check-utilization-bad check-scan-bad check-xcheck-bad signoff
+        check-utilization check-scan check-xcheck check-column-queue check-flat-timing-bad \
+        check-clock-bad check-pll-bad check-utilization-bad check-scan-bad check-xcheck-bad \
+        check-column-queue-bad signoff
 
-CHECK_TARGETS := check-flat-timing check-clock check-pll check-utilization check-scan check-xcheck
+CHECK_TARGETS := check-flat-timing check-clock check-pll check-utilization check-scan check-xcheck \
+  check-column-queue
 
 # $(call run_all,targets) runs every target, one after the other, and fails
 # at the end if any failed
@@ -285,3 +287,25 @@ check-xcheck-bad:
 	@grep -q "unknown control output .*res_valid x" $(CHECK_OUT)/bad/xcheck/sim.log \
 	  || { echo "four-state check failed, but not on res_valid"; exit 1; }
 	@echo "four-state check: failed on the bad input as it must"
+
+# proof by induction that the fetch never pushes its column queue while the
+# queue is full
+check-column-queue:
+	@mkdir -p $(CHECKS)/column_queue
+	@FORMAL_RTL=rtl sby -f -d $(CHECKS)/column_queue/proof tests/formal/column_queue_room.sby \
+	  > $(CHECKS)/column_queue/proof.log 2>&1; status=$$?; \
+	grep -E "failed assertion|summary: successful|DONE" $(CHECKS)/column_queue/proof.log; exit $$status
+
+# the same proof on a copy of the RTL whose pointer read overfills the queue
+check-column-queue-bad:
+	rm -rf $(CHECK_OUT)/bad/column_queue
+	mkdir -p $(CHECK_OUT)/bad/column_queue
+	cp -r rtl $(CHECK_OUT)/bad/column_queue/rtl
+	patch -s -p1 -d $(CHECK_OUT)/bad/column_queue < tests/cases/checks/column_queue_overfill.patch
+	@if FORMAL_RTL=$(CHECK_OUT)/bad/column_queue/rtl sby -f -d $(CHECK_OUT)/bad/column_queue/proof \
+	  tests/formal/column_queue_room.sby > $(CHECK_OUT)/bad/column_queue/proof.log 2>&1; then \
+	  echo "column queue proof passed the RTL that overfills the queue"; exit 1; fi
+	@grep -E "failed assertion|DONE" $(CHECK_OUT)/bad/column_queue/proof.log
+	@grep -q "failed assertion.*column_queue_room" $(CHECK_OUT)/bad/column_queue/proof.log \
+	  || { echo "column queue proof failed, but not on its assertion"; exit 1; }
+	@echo "column queue proof: failed on the bad input as it must"
