@@ -23,7 +23,7 @@ not exist yet says so, and the runs are listed under Verification in the plan.
      - While a swap is pending only header beats are refused. The open packet
        completes, and the swap waits until every tile has written its last
        load word.
-     - bench run ``swap_mid_packet``
+     - bench run ``swap_mid_packet``; fault ``swap_marker_open_packet``
    * - 2
      - Tiles end a vector at different times, so a swap applied at the top's
        vector boundary makes a slow tile read the rest of a column from the
@@ -32,7 +32,8 @@ not exist yet says so, and the runs are listed under Verification in the plan.
      - The swap travels as a marker in the vector broadcast. Each tile flips
        when its own fetch reaches it, and headers resume once all eight tiles
        report the flip.
-     - bench run ``swap_uneven``
+     - bench run ``swap_uneven``; faults ``swap_marker_mid_vector`` and
+       ``tile_swap_at_pointer``
    * - 3
      - A reset asserted just after a clock edge leaves a synchronously reset
        ready or valid output high until the next edge, where the partner
@@ -41,7 +42,8 @@ not exist yet says so, and the runs are listed under Verification in the plan.
      - ``mat_ready``, ``vec_ready`` and ``res_valid`` are ANDed with the
        asynchronously asserted core reset after their port registers, and
        ``apb_pready`` with the APB reset.
-     - bench runs ``core_reset`` and ``apb_reset``
+     - bench runs ``core_reset`` and ``apb_reset``; faults
+       ``core_reset_ports_open`` and ``apb_reset_ready``
    * - 4
      - The accumulator SRAMs keep their contents through reset, so the first
        vector after a reset adds onto old sums.
@@ -160,7 +162,7 @@ not exist yet says so, and the runs are listed under Verification in the plan.
      - After every core reset ``mat_ready`` and ``vec_ready`` stay low until
        software writes ``START``, once both senders are at a packet and
        vector boundary.
-     - bench run ``core_reset``
+     - bench run ``core_reset``; fault ``ports_open_without_start``
    * - 18
      - A divider write, or an APB reset that returns the divider to 9,
        changes the PLL's divider while the core runs, and the clock
@@ -177,3 +179,10 @@ not exist yet says so, and the runs are listed under Verification in the plan.
      - Successive words fill the lanes, each slot carrying its own vector
        value, so three full words take four cycles.
      - unit run of the tile at three lanes
+
+A fault named in the table is a patch in ``tests/faults/`` that the sign-off
+plants in a copy of the design, and the bench run beside it must fail on it.
+Two more faults cover hazards that the requirements name as risks and that
+have no row here. ``same_row_interlock`` lets a bank grant a row that is
+still between its read and its write, and ``two_cycle_grant`` lets a bank
+grant only every second cycle. The ``hazards`` run fails on both.

@@ -202,14 +202,13 @@ Bank grants
 -----------
 
 Each tile accumulates in four banks, and local row ``r`` belongs to bank
-``r mod 4``. A bank takes at most one product a cycle. A product is eligible
-when no earlier product of its row is still on its way to the bank, and the
-bank grants one product in every cycle in which some lane holds an eligible
-one for it. A lane whose product stays eligible is granted within ``LANES``
+``r mod 4``. A bank takes at most one product a cycle, and a granted product
+is written to the bank four cycles after its grant. A product is eligible
+once every product of its row granted before it has been written. The bank
+grants a product in every cycle in which some lane holds an eligible one
+for it. A lane whose product stays eligible is granted within ``LANES``
 cycles (four), however many lanes compete, and the order among the lanes is
-otherwise free. A granted product is written to its bank four
-cycles after its grant, and a later product of the same row becomes eligible
-only after that write.
+otherwise free.
 
 Register map
 ------------

@@ -351,8 +351,9 @@ every result beat bit-exact. It has these runs.
    * - ``swap_uneven``
      - a swap between vectors of very uneven column lengths
    * - ``core_reset``
-     - ``rst_n`` alone in mid-traffic, ``START``, the first access after
-       reset, no stale sums
+     - ``rst_n`` alone in mid-traffic, ports closed until ``START``, the
+       first access after reset, no stale sums, and a short reset while
+       every drain waits on a stalled result port
    * - ``apb_reset``
      - ``presetn`` alone in mid-traffic, the divider sequence, the first
        access after reset
@@ -363,7 +364,8 @@ every result beat bit-exact. It has these runs.
      - random ``res_ready``
    * - ``hazards``
      - one row updated many times in a row, one bank loaded heavily, two
-       rows of one word
+       rows of one word, and each bank under a persistent conflict from all
+       lanes, whose busy cycles must stay within the grant rule's bound
    * - ``arith``
      - rounding, cancellation, signed zeros, overflow, flush and NaN, on
        rows with exactly two products so that the order does not matter
@@ -376,3 +378,5 @@ every result beat bit-exact. It has these runs.
 ``LANES`` times its busy cycles, summed over the batch, where a tile's busy
 cycles for a vector run from its first grant to its last bank write, so the
 drain is left out. The tile is tested where it stands, through this bench.
+At every snapshot that the bench checks against the model, a tile that was
+granted nothing since the previous one must show no new busy cycle.

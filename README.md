@@ -64,10 +64,11 @@ that the run table gives for it.
   the lane rate is met there and the rest of the plan is sized for it.
 - The engine bench runs at four lanes only; two and three lanes are run in
   the tile's unit benches.
-- Mutant survivors (see the mutant notes of each sign-off run) are listed
-  and were not turned into tests yet: a counter's bit 29, the crossbar's
-  round-robin pointer (whose order the specification leaves free), a
-  column queue entry, and two reset terms of tile status logic.
+- Two mutants of the engine survive (runs/mutants-2.rst). Bit 29 of the
+  `NONZEROS` snapshot copy needs 2^29 nonzeros after a reset, 0.6 s at
+  900 MHz, which no bench run reaches. A column queue entry differs only
+  when the queue is pushed while full, which a proof by induction shows
+  never happens (`make check-column-queue`). The tile has no survivor.
 - The own scan check misses its second bad input, a netlist whose core
   reset register is held in capture: it compares a capture with `rst_n`
   released against one with it asserted, which differ in a few bits only,
@@ -83,6 +84,7 @@ that the run table gives for it.
 | `rtl/` | the RTL, one module per file; `spmspv_pkg.sv` holds the sizes (`LANES`) |
 | `models/` | simulation models of the SRAMs and the PLL |
 | `model/`, `tests/cases/` | the reference model and the bench cases that it generates (`python3 model/gen_cases.py`) |
+| `tests/faults/`, `tests/formal/` | faults that the sign-off plants in a copy of the design for the bench to catch, and the column queue proof |
 | `tb/` | the self-checking engine testbench |
 | `constraints/` | one constraint file per level, for the modes `func` and `shift` |
 | `flow/` | the layout flow's settings and hooks per level |
@@ -95,7 +97,7 @@ that the run table gives for it.
 
 The project needs the machine's sign-off command `signoff`, OpenROAD-flow-scripts
 with the ASAP7 platform, Verilator and the four tools listed in
-`tools/README.rst`. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
+`tools/README.rst`, and SymbiYosys with Yices for the column queue proof. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -111,6 +113,7 @@ then the project's own checks. The README's picture is generated from the
 engine's final layout by `make doc/images/engine_final.png`. `make checks` runs the
 project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
-the scan shift simulation and the four-state simulation), and
+the scan shift simulation, the four-state simulation and the column queue
+proof), and
 `make checks-bad` shows each of them failing on its bad input. Build output
 goes to `build/`.
