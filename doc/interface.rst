@@ -204,9 +204,9 @@ Bank grants
 Each tile accumulates in four banks, and local row ``r`` belongs to bank
 ``r mod 4``. A bank takes at most one product a cycle, and a granted product
 is written to the bank four cycles after its grant. A product is eligible
-once every product of its row granted before it has been written. The bank
-grants a product in every cycle in which some lane holds an eligible one
-for it. A lane whose product stays eligible is granted within ``LANES``
+once every product of its row granted before it has been written. Except
+while the tile drains its banks at the end of a vector, the bank grants a
+product in every cycle in which some lane holds an eligible one for it. A lane whose product stays eligible is granted within ``LANES``
 cycles (four), however many lanes compete, and the order among the lanes is
 otherwise free.
 
