@@ -171,3 +171,14 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 158.4 x 105.6 um, 56.3%
      - c23e2c2
+   * - mutants-2
+     - engine, tile
+     - mutants and faults
+     - 2 survivors of 50 (engine), none (tile); faults 8 of 8 and 3 of 3
+       caught, pass
+     -
+     -
+     -
+     -
+     -
+     - e46a94a

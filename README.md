@@ -40,7 +40,7 @@ that the run table gives for it.
 | engine size | about 222,000 cells | 231,952 (eight tiles and the top), 64 SRAMs | engine-signoff-3 | 4.5% over, from the tiles |
 | tile utilization | 54% at about 1.5:1 | 56.3% routed, 158.4 by 105.6 um | tile-signoff-5 | |
 | die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-3 | met |
-| function | bit-exact results, twelve bench runs | 12 of 12 pass; lines and branches 100% at both levels; mutants pass | every sign-off run | met |
+| function | bit-exact results, twelve bench runs | 12 of 12 pass; lines and branches 100% at both levels; mutants pass; 11 planted faults caught | every sign-off run, mutants-2 | met |
 | layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace | tile-signoff-5, engine-signoff-3 | met |
 
 ## What is open
