@@ -146,6 +146,8 @@ command                                                                         
                                                                                  no survivor
 ``signoff run signoff/spmspv_engine.toml --only faults -j 4``                    PASS, 8 of 8 caught, 94 s
 ``signoff run signoff/spmspv_tile.toml --only faults -j 4``                      PASS, 3 of 3 caught, 63 s
+``signoff run signoff/spmspv_tile.toml --only gatesim -j 4``                     PASS, 24 of 24, 186 s
+``signoff run signoff/spmspv_engine.toml --only gatesim -j 4``                   PASS, 24 of 24, 64 s
 ``make check-column-queue``, ``make check-column-queue-bad``                     proof by induction; fails at step 7
 ===============================================================================  ===========================================
 
@@ -154,6 +156,9 @@ second to the bench, whose check took 25 to 39 s on the shared machine, and
 the engine's mutant check took 418 to 548 s against 504 s before. The core
 reset fault removes all three port gates at once. Each of them removed
 alone was also tried once by hand and fails ``core_reset``, ``res_valid``
-only at the short reset, the one reset that meets it high. The gate-level
-runs were not repeated, so the new vectors and the short reset will first
-meet the netlists at the next whole sign-off.
+only at the short reset, the one reset that meets it high.
+
+The gate-level check was run with the new bench on the netlists of the
+signed-off build, whose RTL is unchanged. Both levels pass all 24 items
+(every run on the synthesized and the final netlist, from three random
+starts and from all ones), in 186 s for the tile and 64 s for the engine.
