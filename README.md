@@ -106,7 +106,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench and mutant checks, the
 tile's flow through placement with its floorplan and integrity checks, the
 equivalence of the placed tile with the RTL, and the early constraint checks
-of both levels, and the four-state reset simulation of the RTL.
+of both levels, the four-state reset simulation of the RTL and the column
+queue proof.
 `make place` builds both levels to placement, and `make signoff` builds
 both levels to GDS from a clean checkout, runs the sign-off of each and
 then the project's own checks. The README's picture is generated from the
