@@ -152,7 +152,7 @@ command                                                                         
 ===============================================================================  ===========================================
 
 The workload's ``lane_rate`` stays 0.745. The new vectors add well under a
-second to the bench, whose check took 25 to 39 s on the shared machine, and
+second to the bench, whose check took 25 to 39 s on a busy machine, and
 the engine's mutant check took 418 to 548 s against 504 s before. The core
 reset fault removes all three port gates at once. Each of them removed
 alone was also tried once by hand and fails ``core_reset``, ``res_valid``
