@@ -53,7 +53,7 @@ that the run table gives for it.
 | engine size | about 222,000 cells | 231,952 (eight tiles and the top), 64 SRAMs | engine-signoff-3 | 4.5% over, from the tiles |
 | tile utilization | 54% at about 1.5:1 | 56.3% routed, 158.4 by 105.6 um | tile-signoff-5 | |
 | die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-3 | met |
-| function | bit-exact results, twelve bench runs | 12 of 12 pass; lines and branches 100% at both levels; mutants pass | every sign-off run | met |
+| function | bit-exact results, twelve bench runs | 12 of 12 pass; lines and branches 100% at both levels; mutants pass; 11 planted faults caught | every sign-off run, mutants-2 | met |
 | layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace | tile-signoff-5, engine-signoff-3 | met |
 
 ## What is open
@@ -77,10 +77,11 @@ that the run table gives for it.
   the lane rate is met there and the rest of the plan is sized for it.
 - The engine bench runs at four lanes only; two and three lanes are run in
   the tile's unit benches.
-- Mutant survivors (see the mutant notes of each sign-off run) are listed
-  and were not turned into tests yet: a counter's bit 29, the crossbar's
-  round-robin pointer (whose order the specification leaves free), a
-  column queue entry, and two reset terms of tile status logic.
+- Two mutants of the engine survive (runs/mutants-2.rst). Bit 29 of the
+  `NONZEROS` snapshot copy needs 2^29 nonzeros after a reset, 0.6 s at
+  900 MHz, which no bench run reaches. A column queue entry differs only
+  when the queue is pushed while full, which a proof by induction shows
+  never happens (`make check-column-queue`). The tile has no survivor.
 - A transfer on the edge at which `presetn` falls completes no handshake
   but may still take effect; the interface specification states it.
 
@@ -92,6 +93,7 @@ that the run table gives for it.
 | `rtl/` | the RTL, one module per file; `spmspv_pkg.sv` holds the sizes (`LANES`) |
 | `models/` | simulation models of the SRAMs and the PLL |
 | `model/`, `tests/cases/` | the reference model and the bench cases that it generates (`python3 model/gen_cases.py`) |
+| `tests/faults/`, `tests/formal/` | faults that the sign-off plants in a copy of the design for the bench to catch, and the column queue proof |
 | `tb/` | the self-checking engine testbench |
 | `constraints/` | one constraint file per level, for the modes `func` and `shift` |
 | `flow/` | the layout flow's settings and hooks per level |
@@ -109,7 +111,7 @@ with a message naming any that is missing. The Debian packages that the
 build uses (Verilator with its compiler, KLayout, ImageMagick, Tcl, PyYAML
 and `time` for the layout flow, and a few base tools) are installed by
 `.ci/run` when they are missing, through `sudo` when it does not run as
-root. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
+root. The column queue proof needs SymbiYosys with Yices. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -118,7 +120,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench and mutant checks, the
 tile's flow through placement with its floorplan and integrity checks, the
 equivalence of the placed tile with the RTL, and the early constraint checks
-of both levels, and the four-state reset simulation of the RTL. From a
+of both levels, the four-state reset simulation of the RTL and the column
+queue proof. From a
 fresh clone with an empty `HOME`, `.ci/run` takes 8 to 10 minutes at eight
 threads, six or seven of them in the mutants.
 `make place` builds both levels to placement, and `make signoff` builds
@@ -130,6 +133,6 @@ level after `make gds-tile gds-engine`. `make checks` runs the
 project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
 the scan shift and capture simulation against the synthesized netlist,
-and the four-state simulation), and
+the four-state simulation and the column queue proof), and
 `make checks-bad` shows each of them failing on its bad input. Build output
 goes to `build/`.
