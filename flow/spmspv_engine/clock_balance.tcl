@@ -145,7 +145,62 @@ proc engine::delay_to { part target } {
     $part $target $first $arrival [llength $added]]
 }
 
+# The gates of one part are delayed, each at its own clock pin, onto the
+# latest of them, since their trees differ in size: the result data's gate
+# came 60 ps after the matrix beat's, and a chain hop between them was left
+# with 3.8 ps of hold at sign-off.
+proc engine::gates_below { net } {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      lappend gates $inst
+    } elseif { [string match BUF* $master] } {
+      lappend gates {*}[engine::gates_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $gates
+}
+
+proc engine::balance_gates { part } {
+  variable delay_buffer
+  set gates [engine::gates_below [[ord::get_db_block] findNet $part]]
+  if { [llength $gates] < 2 } {
+    return
+  }
+  set arrivals [lmap gate $gates { engine::mean_arrival [engine::clock_sinks [[$gate findITerm GCLK] getNet]] }]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  set count 0
+  foreach gate $gates arrival $arrivals {
+    set step 20.0
+    set added 0
+    while { $target - $arrival >= $step / 2.0 && $added < 10 } {
+      lassign [$gate getLocation] x y
+      set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [list [sta::db_to_sta_pin [$gate findITerm CLK]]] \
+        -buffer_cell $delay_buffer -buffer_name ${part}_gate_delay_buf -net_name ${part}_gate_delay \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+      $buffer setDoNotTouch 1
+      incr added
+      estimate_parasitics -placement
+      set last $arrival
+      set arrival [engine::mean_arrival [engine::clock_sinks [[$gate findITerm GCLK] getNet]]]
+      set step [expr { max(5.0, $arrival - $last) }]
+    }
+    incr count $added
+  }
+  set spread [expr { $target - [tcl::mathfunc::min {*}[lmap gate $gates { engine::mean_arrival [engine::clock_sinks [[$gate findITerm GCLK] getNet]] }]] }]
+  puts [format "engine clock: %s, %d gates onto %.1f ps with %d delay buffers, %.1f ps apart after" \
+    $part [llength $gates] $target $count $spread]
+}
+
 foreach {branch column} $branches {
+  if { [[ord::get_db_block] findNet ${branch}_gates] != "NULL" } {
+    engine::balance_gates ${branch}_gates
+  }
   set tiles [lrange $tile_names [expr { 2 * $column }] [expr { 2 * $column + 1 }]]
   set target [expr { [engine::mean_arrival [lmap tile $tiles { engine::tile_clock_pin $tile }]] + $tile_mean }]
   set parts {}
@@ -243,7 +298,40 @@ puts [format "engine clock: insertion at most %.1f ps, skew across the tiles' re
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_CONSTRAINTS)
 estimate_parasitics -placement
-repair_timing_helper
+# Setup and hold repair rebuild no logic: rebuilt cones came without
+# buffers on their new wires (an inverter drove 112 um at 0.47 ns of slew at
+# sign-off). The electrical repair follows the cell moves, and setup is
+# repaired once more after its buffers, since they took a reset recovery path
+# 57 ps over its bound.
+repair_timing_helper -skip_remap
+repair_design
+repair_timing_helper -setup -skip_remap -skip_buffer_removal
+
+# Buffer removal took the input buffers of two APB ports, which sign-off
+# wants between every port and its logic, so they are put back before the
+# last hold repair.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { [$port getIoType] != "INPUT" || $net == "NULL" || [$port getName] in {pclk ref_clk} } {
+    continue
+  }
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    lappend loads [sta::db_to_sta_pin $iterm]
+    if { ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { $bare } {
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_[string map {[ _ ] _} [$port getName]] \
+      -location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+    puts "engine clock: input [$port getName] buffered again"
+  }
+}
+estimate_parasitics -placement
+repair_timing_helper -hold
 source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 
