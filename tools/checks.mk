@@ -18,3 +18,9 @@ endef
 define layout_script
 $(3) $(PNR_EXE) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1
 endef
+
+# $(call elaborate,top,sources,log)
+# elaborates a model without running it; the exit status is the tool's
+define elaborate
+$(SIM_EXE) elab --top $(1) $(2) > $(3) 2>&1
+endef
