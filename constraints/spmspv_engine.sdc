@@ -47,7 +47,11 @@ set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with SDC_NO_DRIVER set, because a driving cell
+# on a clock port would be counted into every arc of the view.
+if {![info exists ::env(SDC_NO_DRIVER)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # data ports
