@@ -1,0 +1,55 @@
+read_lef $env(TECH_LEF)
+foreach lef $env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_lef $env(VIEW_LEF)
+
+set top $env(VIEW_TOP)
+set master [[ord::get_db] findMaster $top]
+if { $master == "NULL" } {
+  puts "FAIL read back $top: no macro $top in $env(VIEW_LEF)"
+  exit 1
+}
+set signal_pins {}
+set supply_pins {}
+foreach mterm [$master getMTerms] {
+  if { [$mterm getSigType] in {POWER GROUND} } {
+    lappend supply_pins [$mterm getName]
+  } else {
+    lappend signal_pins [$mterm getName]
+  }
+}
+set obstructed {}
+foreach box [$master getObstructions] {
+  set layer [[$box getTechLayer] getName]
+  if { [string match M* $layer] && $layer ni $obstructed } {
+    lappend obstructed $layer
+  }
+}
+puts [format "read back %s LEF: %s, %.3f by %.3f um, %d signal pins, supply pins %s, obstructions on %s" \
+  $top [$master getType] [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] \
+  [llength $signal_pins] [lsort $supply_pins] [lsort -dictionary $obstructed]]
+
+# every corner's model against the abstract, pin for pin
+set status 0
+set corners {SS TT FF}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $env(VIEW_LIB_$corner)
+}
+foreach corner $corners {
+  set library [file rootname [file tail $env(VIEW_LIB_$corner)]]
+  set lib_pins [lmap pin [get_lib_pins $library/$top/*] { get_name $pin }]
+  set missing [lmap pin $signal_pins { expr { $pin in $lib_pins ? [continue] : $pin } }]
+  set extra [lmap pin $lib_pins { expr { $pin in $signal_pins ? [continue] : $pin } }]
+  set clocks [lmap pin [get_lib_pins $library/$top/*] { expr { [get_property $pin is_clock] ? [get_name $pin] : [continue] } }]
+  puts "read back $top Liberty $corner: library $library, [llength $lib_pins] pins, clock pins [lsort $clocks]"
+  if { [llength $missing] || [llength $extra] } {
+    puts "FAIL read back $top Liberty $corner: not in the model [lrange $missing 0 9], not in the abstract [lrange $extra 0 9]"
+    set status 1
+  }
+}
+if { $status } {
+  exit 1
+}
+puts "PASS read back $top LEF and Liberty"
