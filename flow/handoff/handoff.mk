@@ -151,7 +151,8 @@ handoff-bad:
 	mkdir -p $(HANDOFF_BAD)/read
 	@if $(call read_gds,spmspv_engine,spmspv_tile,$(HANDOFF_BAD),$(HANDOFF_BAD)/read); then \
 	  echo "read-back passed an engine GDS without the tile"; exit 1; fi
-	@grep "^FAIL gds" $(HANDOFF_BAD)/read/spmspv_engine_gds.log
+	@grep "^FAIL gds spmspv_engine: spmspv_tile is not merged" $(HANDOFF_BAD)/read/spmspv_engine_gds.log \
+	  || { cat $(HANDOFF_BAD)/read/spmspv_engine_gds.log; echo "read-back failed, but not on the tile"; exit 1; }
 
 	awk '/^  PIN mat_valid$$/,/^  END mat_valid$$/ { next } { print }' $(handoff_engine)/spmspv_engine.lef \
 	  > $(HANDOFF_BAD)/spmspv_engine/spmspv_engine.lef
@@ -167,7 +168,8 @@ handoff-bad:
 	printf '%s\t%s\t%s\n' $(HANDOFF_BAD)/spmspv_tile/spmspv_tile.lef $(TILE_VIEWS)/spmspv_tile.lef $(HANDOFF_TILE_RUN) \
 	  > $(HANDOFF_BAD)/sources.txt
 	@if python3 flow/handoff/manifest.py --sources $(HANDOFF_BAD)/sources.txt --runs runs/README.rst \
-	  --signed $(SIGNOFF_RUNS)/spmspv_tile/report.json --run $(HANDOFF_RUN) --out $(HANDOFF_BAD)/spmspv_tile \
+	  --signed $(SIGNOFF_RUNS)/spmspv_tile/report.json $(SIGNOFF_RUNS)/spmspv_engine/report.json \
+	  --run $(HANDOFF_RUN) --out $(HANDOFF_BAD)/spmspv_tile \
 	  > $(HANDOFF_BAD)/manifest.log 2>&1; then echo "manifest passed a tile abstract changed after sign-off"; exit 1; fi
 	@grep "^FAIL manifest: .*differs" $(HANDOFF_BAD)/manifest.log \
 	  || { cat $(HANDOFF_BAD)/manifest.log; echo "manifest failed, but not on the changed abstract"; exit 1; }

@@ -44,8 +44,12 @@ foreach corner $corners {
   set extra [lmap pin $lib_pins { expr { $pin in $signal_pins ? [continue] : $pin } }]
   set clocks [lmap pin [get_lib_pins $library/$top/*] { expr { [get_property $pin is_clock] ? [get_name $pin] : [continue] } }]
   puts "read back $top Liberty $corner: library $library, [llength $lib_pins] pins, clock pins [lsort $clocks]"
-  if { [llength $missing] || [llength $extra] } {
-    puts "FAIL read back $top Liberty $corner: not in the model [lrange $missing 0 9], not in the abstract [lrange $extra 0 9]"
+  if { [llength $missing] } {
+    puts "FAIL read back $top Liberty $corner: [llength $missing] abstract pins not in the model, [lrange $missing 0 9]"
+    set status 1
+  }
+  if { [llength $extra] } {
+    puts "FAIL read back $top Liberty $corner: [llength $extra] model pins not in the abstract, [lrange $extra 0 9]"
     set status 1
   }
 }

@@ -5,5 +5,8 @@ import klayout.db as db
 # an engine streamed without the tile's GDS would.
 layout = db.Layout()
 layout.read(gds)
-layout.cell(cell).clear()
+emptied = layout.cell(cell)
+emptied.prune_subcells()
+emptied.clear_insts()
+emptied.clear_shapes()
 layout.write(out)
