@@ -127,6 +127,8 @@ handoff-read:
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call read_netlist,spmspv_tile,$(mode),$(corner),$(HANDOFF_KIT_LEFS),$(call handoff_libs,$(corner)))\
 	  $(call read_netlist,spmspv_engine,$(mode),$(corner),$(HANDOFF_ENGINE_MACRO_LEFS),$(call handoff_engine_libs,$(corner)))))
+	@if grep -H "not found" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_READ)/*_$(mode)_*.log); then \
+	  echo "a hand-off SDC names an object that the views lack"; exit 1; fi
 	$(call elaborate,core_pll,$(handoff_pll)/core_pll.sv,$(HANDOFF_READ)/core_pll_model.log) \
 	  || { cat $(HANDOFF_READ)/core_pll_model.log; exit 1; }
 	@echo "read back core_pll model: elaborated" >> $(HANDOFF_READ)/core_pll_model.log
