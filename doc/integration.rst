@@ -1,0 +1,591 @@
+Integration
+===========
+
+The engine ``spmspv_engine`` is a hardened block of 727.164 by 221.13 um,
+placed sixteen times on the die. It holds eight copies of the hardened tile
+``spmspv_tile`` in two rows around a central spine, the shared top logic in
+the spine and in two end strips, and the PLL ``core_pll`` at the west end.
+The PLL is a black box from the clocking team. Its views in ``views/`` are
+written from the figures of the requirements and are not characterized.
+
+Ports, formats, registers and reset rules are given in the interface
+specification, and sizes, clocking and budgets are derived in the plan. This
+note gives what the die needs to place, connect, time and test the engine.
+Figures name the run in ``runs/`` that made them. After a new release build
+the runs are renewed, and so are the tables here.
+
+Views
+-----
+
+``make handoff`` takes the layouts and sign-off runs that ``make signoff``
+leaves in ``build/`` and writes the views into ``build/handoff/``, one folder
+for each of ``spmspv_tile``, ``spmspv_engine`` and ``core_pll``. It rebuilds
+no layout. Each view is then read back once by a tool that uses it, and
+``manifest.csv`` lists every file with its size, SHA-256, the run and commit
+that made it, its source, and whether it is the file that sign-off judged.
+``SHA256SUMS`` beside it serves ``sha256sum -c``. The make variables
+``HANDOFF_TILE_RUN``, ``HANDOFF_ENGINE_RUN`` and ``HANDOFF_RUN`` name the
+runs, whose commits are taken from the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - view
+     - files
+     - source
+   * - GDS
+     - ``spmspv_tile.gds``, ``spmspv_engine.gds``
+     - the routed layouts. The engine's GDS has the tile merged in.
+   * - abstract
+     - ``spmspv_tile.lef``, ``spmspv_engine.lef``, ``core_pll.lef``
+     - the tile's as the engine read it at sign-off, with the M6 corridors
+       and pins open. The engine's is written by ``flow/handoff/engine_views.tcl``.
+   * - timing models
+     - ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``
+     - one session a corner, from the constraints without a driving cell.
+       The engine's read the tile's model of the same corner.
+   * - netlist
+     - ``spmspv_tile.v``, ``spmspv_engine.v``
+     - the sign-off runs' netlists. The engine's instantiates ``spmspv_tile``
+       and ``core_pll`` as modules, and the tile's is its own file.
+   * - parasitics
+     - ``*_SS.spef``, ``*_TT.spef``, ``*_FF.spef``
+     - the sign-off runs' extraction, against which timing was signed off
+   * - constraints
+     - ``*_func.sdc``, ``*_shift.sdc``
+     - the level's constraint file read with the mode fixed, on the routed
+       layout at SS, and written out resolved
+   * - PLL model
+     - ``core_pll.sv``
+     - the behavioural model that the testbench uses
+
+The kit has one set of extraction rules for ASAP7, so the three SPEF files of
+a level are the same extraction under three names, and the TT timing models
+rest on it too. The tile's timing models come from the layout flow's own
+extraction, since those are the views that the engine was signed off with.
+The engine's come from its sign-off extraction.
+
+The resolved constraints name the port register nearest the mean clock
+arrival as ``-reference_pin`` of every port delay, so they hold with the
+netlist of the same build only. The derates of the typical-only SRAM and PLL
+views name the cell in every library, so one file serves every corner.
+
+The GDS holds the SRAMs (``fakeram_256x128``, ``fakeram7_256x32``,
+``fakeregfile_128x64``) and ``core_pll`` as empty cells, because the kit and
+the clocking team deliver no layout for them. The die's GDS merge must fill
+them from their owners' GDS.
+
+Outline and pins
+----------------
+
+The origin is the lower left corner, and the abstract has no symmetry other
+than its own orientation. The PLL keep-out, which is the PLL and its 8 um
+halo, runs from 0.046 to 66.046 um in x and from 82.72 to 138.72 um in y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 38
+
+   * - pins
+     - edge
+     - layer
+     - y span, um
+   * - ``ref_clk``, ``pclk``, ``rst_n``, ``presetn``, ``apb_*``,
+       ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - west
+     - M4
+     - 0.78 to 82.57 and 138.83 to 220.33, none beside the keep-out
+   * - ``clk_core_out``, ``mat_*``, ``vec_*``, ``res_*``
+     - east
+     - M4
+     - 86.8 to 129.3
+   * - ``VDD``, ``VSS``
+     - top
+     - M8, M9
+     - every strap of the net (see Power hookup)
+   * - ``VDD_PLL``, ``VSS_PLL``
+     - top
+     - M8, M9
+     - the PLL's own straps, over the PLL
+
+The abstract has 528 signal pins and the four supply pins (engine-signoff-3).
+Each signal pin is 0.084 by 0.024 um at the die edge.
+
+Inside the engine the tiles stand as follows, the north row mirrored so that
+every tile's pins face the spine. A tile's signal pins are on M5 along its
+spine edge, with ``clk`` at its centre, and its supply pins are its M6
+straps. The spine lies between y = 105.57 and 115.56 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower left, um
+     - orientation
+   * - ``u_tile_0``, ``u_tile_1``
+     - 552.528, 0 and 552.528, 115.56
+     - R0, MX
+   * - ``u_tile_2``, ``u_tile_3``
+     - 391.824, 0 and 391.824, 115.56
+     - R0, MX
+   * - ``u_tile_4``, ``u_tile_5``
+     - 231.12, 0 and 231.12, 115.56
+     - R0, MX
+   * - ``u_tile_6``, ``u_tile_7``
+     - 70.416, 0 and 70.416, 115.56
+     - R0, MX
+   * - ``u_pll``
+     - 8.046, 90.72
+     - R0
+
+Blockages
+---------
+
+The engine routes signals on M1 to M7, so the abstract closes M1 to M7 over
+the whole outline. The only openings are strips of 1 um along the west and
+east edges on M4, where the pins are, and the wires inside those strips stay
+obstructions of their own. M8 and M9 carry power only. In the abstract they
+hold the supply straps as pins and a ring of obstruction over the PLL halo,
+which also closes the pad layer there. The die must route no signal over the
+engine and none across the PLL keep-out, and must put no cell or bump of the
+digital supplies over the keep-out.
+
+The tile's abstract closes M1 to M4, and M5 but for a 1 um strip along its
+pin edge. On M6 it leaves the routing corridors open, which are 33.7% of the
+tile's height (engine-route-2), and closes the rest of the layer but the
+straps.
+
+Power hookup
+------------
+
+The engine has two digital supplies and the PLL's pair. Every supply is
+brought in from bumps on M9, and the digital grid reaches the tiles'
+M6 straps through straight via stacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 14 56
+
+   * - layer
+     - nets
+     - width, um
+     - pitch and placement
+   * - M9
+     - VDD, VSS
+     - 2.0
+     - vertical, each net every 6.0 um, VDD centred at x = 1.0 + 6k um
+       and VSS at 4.0 + 6k um
+   * - M8
+     - VDD, VSS
+     - 2.0
+     - horizontal, each net every 6.48 um, the two nets 3.24 um apart. Over
+       each tile row the pattern starts on the row's lowest tile strap, so
+       every M8 strap lies over a tile strap of its own net
+   * - M7
+     - VDD, VSS
+     - 0.544
+     - vertical pairs every 5.4 um, which carry the via stacks from M8 onto
+       the tiles' M6 straps
+   * - M7 to M9
+     - VDD_PLL, VSS_PLL
+     - 0.544, 2.0
+     - over the PLL only, from its M6 pins up to M9
+   * - M6 (tile)
+     - VDD, VSS
+     - 0.576
+     - horizontal, the two nets by turns 3.24 um apart. In the tile's own
+       coordinates VSS is centred at y = 2.0 + 6.48k um and VDD at
+       5.24 + 6.48k um (k = 0 to 15)
+
+The bumps are 16 um pads, each digital rail on a 50 um grid, with VDD
+centred at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um. Pads
+that would touch the keep-out are left out, which leaves 54 VDD and 55 VSS
+pads. The PLL has its own pair over its body, VDD_PLL at (21.046, 110.72) um
+and VSS_PLL at (45.046, 110.72) um.
+
+The engine's drop is computed with ideal supplies at three points of each M9
+strap of the pad's net under every pad (483 VDD, 492 VSS, 9 VDD_PLL and
+6 VSS_PLL points, in ``signoff/spmspv_engine.bumps.toml``, which
+``make bumps-engine`` reads from the layout). The tile's drop is computed
+with its feeds at the via stacks, every 5.4 um along each M6 strap, at
+x = 2.7 + 5.4i um (i = 0 to 28) in the tile's coordinates. The die's bumps
+must therefore land on these straps at these pitches, or the drop figures
+below no longer hold.
+
+``VDD_PLL`` and ``VSS_PLL`` are nets of their own from their bumps to the
+PLL's pins, and were kept apart from VDD and VSS through LVS. The die must
+not join them to the digital supplies. The digital grid has a cut-out over
+the PLL and its halo.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 50
+
+   * - clock
+     - pin
+     - period
+     - use
+   * - ``clk_ref``
+     - ``ref_clk`` in
+     - 10 ns
+     - PLL reference in func mode, 100 MHz from a bump
+   * - ``clk_core``
+     - PLL output
+     - 1.111 ns
+     - the core, ``ref_clk`` times ``PLL_DIV`` (9 after reset)
+   * - ``clk_scan``
+     - ``ref_clk`` in
+     - 10 ns
+     - the core in shift mode, through the PLL bypass
+   * - ``clk_apb``
+     - ``pclk`` in
+     - 10 ns
+     - APB registers in both modes, asynchronous to the core
+   * - ``clk_core_out``
+     - ``clk_core_out`` out
+     - as ``clk_core``
+     - the core clock for the memory fabric
+
+``clk_core_out`` leaves the east edge from the branch of the core tree that
+clocks the port registers. Its edge must lie within 5% of the period (55.6
+ps) of the mean clock arrival at those registers, since the port budgets
+count from that mean. The PLL's 15 ps of period jitter is part of the 40 ps
+of setup uncertainty in the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+     - run
+   * - insertion from the PLL output to the tiles' registers
+     - 555.7 ps
+     - 363.2 ps
+     - 595 ps
+     - engine-signoff-3 (own check)
+   * - skew over the 53,072 tile registers
+     - 67.5 ps
+     - 43.3 ps
+     - 100 ps
+     - engine-signoff-3 (own check)
+   * - mean arrival at the 594 port registers
+     - 534.0 ps
+     - 350.9 ps
+     -
+     - engine-signoff-3 (own check)
+   * - ``clk_core_out`` against that mean
+     - +55.1 ps
+     - +35.8 ps
+     - 55.6 ps
+     - engine-signoff-3 (own check)
+
+Port budgets
+------------
+
+Engine
+~~~~~~
+
+Every streaming port has a register next to it in the east strip. The
+budgets count from the mean clock arrival at those registers and are the
+specification's. Minimum delays are 0. The constraints drive every input
+through ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
+
+Against the ``clk_core_out`` pin the fabric must take the window off every
+budget, since the pin may be up to 55.6 ps from the mean either way. With
+the edge 55.1 ps after the mean, as measured at SS, the fabric's hold from
+the engine's outputs is the short side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 28
+
+   * - ports
+     - dir
+     - clock
+     - budget
+     - against ``clk_core_out``
+   * - ``mat_valid``, ``mat_data``
+     - in
+     - clk_core
+     - 555 ps
+     - 499.4 ps
+   * - ``mat_ready``
+     - out
+     - clk_core
+     - 555 ps
+     - 499.4 ps
+   * - ``vec_valid``, ``vec_data``
+     - in
+     - clk_core
+     - 445 ps
+     - 389.4 ps
+   * - ``vec_ready``
+     - out
+     - clk_core
+     - 445 ps
+     - 389.4 ps
+   * - ``res_valid``, ``res_data``
+     - out
+     - clk_core
+     - 500 ps
+     - 444.4 ps
+   * - ``res_ready``
+     - in
+     - clk_core
+     - 500 ps
+     - 444.4 ps
+   * - ``apb_*``
+     - both
+     - clk_apb
+     - 5 ns
+     -
+   * - ``scan_in``, ``scan_out``
+     - both
+     - clk_scan, clk_apb
+     - 4 ns
+     -
+   * - minimum delay, every port above
+     -
+     -
+     - 0
+     - 55.6 ps of hold either way
+
+``rst_n`` and ``presetn`` are asynchronous. The constraints bound the path
+from ``rst_n`` to the gated ``mat_ready``, ``vec_ready`` and ``res_valid``
+to 2.5 ns and the path from ``presetn`` to ``apb_pready`` to 7 ns, each
+with the output's own budget included.
+
+The core clock starts at the PLL output inside the engine, so the engine's
+timing models have no arcs on the streaming ports in func mode. They model
+the APB ports against ``pclk``, the reset arcs to the gated outputs, and
+the clock pins. The streaming ports must be timed from the table above, or
+flat with the engine's netlist, parasitics and constraints.
+
+Tile
+~~~~
+
+Every tile port is registered inside the tile and faces a spine register
+clocked at the tile's mean port-register arrival, so one set of budgets
+holds in all eight positions. They are derived in the plan, section Timing
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - max
+     - min
+   * - every input but ``scan_in``
+     - both
+     - 250 ps
+     - 0
+   * - every output but ``scan_out``
+     - both
+     - 250 ps
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 250 ps
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 5 ns
+     - 0
+
+The tile's constraints load every output with 4 fF and drive every input
+through ``BUFx4_ASAP7_75t_R``. Its timing models are written without the
+driving cell, so that no buffer delay is counted into their arcs.
+
+Reset and start
+---------------
+
+The interface specification, sections Resets and Clocks and PLL, states the
+rules. The integrator's sequence from power-up is this.
+
+1. Hold ``rst_n`` and ``presetn`` low with ``ref_clk`` and ``pclk``
+   running and ``test_mode`` low.
+2. Release ``presetn``. The APB registers come out of reset with the
+   divider at 9, and ``apb_pready`` stays low until the fourth rising edge of
+   ``pclk`` after the release. The divider sequence holds the core in reset
+   for 64 ``pclk`` cycles and then until the PLL reports lock.
+3. Release ``rst_n``. The release is synchronized to ``clk_core``, and each
+   tile then clears its accumulators in 128 cycles.
+4. Write ``START`` to ``CTRL``. The ports open once every tile is clear, and
+   ``STATUS.RUNNING`` rises. The first beat after that is taken as a header
+   and as the first beat of a vector.
+
+While the core is in reset, ``mat_ready``, ``vec_ready`` and ``res_valid``
+are low. A loss of lock, a write of a new divider to ``PLL_DIV`` and an APB
+reset each put the core into reset, and ``START`` is needed again
+afterwards. The matrix stores keep their contents through a core reset, and
+buffer 0 becomes active.
+
+Scan
+----
+
+``test_mode`` is held high by the tester for the whole test. It bypasses
+the PLL, so the core shifts on ``ref_clk``, holds the divider at 9, lets
+``rst_n`` alone reset the core without its synchronizers, and with
+``scan_en`` high opens every clock gate. ``scan_en`` is high while the
+chains shift. Each scan register passes its bit on inverted, so a chain with
+an odd number of registers returns the complement of its input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - registers
+     - output
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``ref_clk``
+     - 7,455
+     - inverted
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``ref_clk``
+     - 7,456
+     - true
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``ref_clk``
+     - 7,143
+     - inverted
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``ref_clk``
+     - 7,144
+     - true
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``ref_clk``
+     - 7,319
+     - inverted
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``ref_clk``
+     - 7,320
+     - true
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``ref_clk``
+     - 7,204
+     - true
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ref_clk``
+     - 7,206
+     - true
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 72
+     - true
+
+Chain ``k`` (0 to 7) runs through the four chains of tile ``k`` and then
+part of the top's core registers. The tile's chains hold 1,658, 1,658, 1,658
+and 1,660 registers. Chain 8 holds the APB domain. The lengths and the
+polarity are those of engine-signoff-3, where the own scan check shifted
+every chain 64 bits past its length without error. The reset synchronizers
+are in no chain.
+
+Power and IR drop
+-----------------
+
+Power is computed on the testbench's sustained workload in func mode at SS.
+It rests on the SRAM views, which are typical only, and on the PLL's stated
+2 mW, so every power figure is an estimate. The static drop is computed with
+ideal supplies at the bump points above, so the die's drop ahead of the
+bumps comes on top. The limit of 3% per rail is split as 2.4% for the
+engine's grid and 0.6% inside a tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 26 28
+
+   * - figure
+     - value
+     - run
+   * - engine power, estimate
+     - 514.0 mW
+     - engine-signoff-3
+   * - of which the tiles and the PLL, estimate
+     - 508.9 mW
+     - engine-signoff-3
+   * - tile power, estimate
+     - 63.1 mW, 55.1 mW in its SRAMs
+     - tile-signoff-5
+   * - PLL power on VDD_PLL, estimate
+     - 2 mW, as stated
+     - views
+   * - engine drop, VDD and VSS
+     - 1.22% and 1.23% (7.75 mV)
+     - engine-signoff-3
+   * - engine drop, VDD_PLL and VSS_PLL
+     - 0.26% and 0.47%
+     - engine-signoff-3
+   * - tile drop, VDD and VSS
+     - 0.455% and 0.410%
+     - tile-signoff-5
+
+What was checked
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - check
+     - run
+     - result
+   * - whole sign-off of the tile, both modes, SS, TT and FF
+     - tile-signoff-5
+     - SIGNOFF PASS
+   * - whole sign-off of the engine on the tile's views
+     - engine-signoff-3
+     - SIGNOFF PASS
+   * - flat timing across the engine and all eight tiles
+     - engine-signoff-3 (own check)
+     - setup +22.2 ps, hold +5.0 ps
+   * - clock insertion, skew and ``clk_core_out``
+     - engine-signoff-3 (own check)
+     - met, see Clocks
+   * - PLL keep-out and supply
+     - engine-signoff-3 (own check)
+     - no cell, wire or digital grid in the keep-out, own supply nets
+   * - scan shift through every chain
+     - engine-signoff-3 (own check)
+     - 9 chains, no shift error
+   * - every hand-off view read back, manifest against sign-off's inputs
+     - handoff-1
+     - all read, 27 files listed
+
+These were not checked, or only in part.
+
+- The layout rules ran on the windows that the deck draws, 36 of 176 in the
+  tile and 336 of 1,679 in the engine. Markers in the rules that stock
+  blocks also break are not judged.
+- LVS traced the GDS's metal and vias to the cells' pins, and no device was
+  extracted. The SRAMs and the PLL were taken as their LEF pins in the rule
+  checks and in LVS.
+- One M9 supply strap at the west end reaches 9 nm below the die edge, and
+  the GDS of the engine (and of the tile) spans 23 nm (22 nm) beyond the
+  outline at the south and north edges. The die's rule check must look at
+  the engine's edges.
+- The engine's timing models were not checked against its layout, and have
+  no arcs on the streaming ports. No die-level timing with them was run.
+- The PLL's timing views are written from the requirements, not
+  characterized, and carry a 10% derate.
+- Hold in shift mode passes by 1.8 ps at FF (engine-signoff-3), and the
+  flat check ran with 769 of 275,945 nets without parasitics.
+- The own scan check misses a core reset register that is held in capture,
+  which is a listed miss of ``make checks-bad``.

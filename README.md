@@ -79,7 +79,7 @@ that the run table gives for it.
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`) and the design review (`design_review.rst`) |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`) and the integration note for the die (`integration.rst`) |
 | `rtl/` | the RTL, one module per file; `spmspv_pkg.sv` holds the sizes (`LANES`) |
 | `models/` | simulation models of the SRAMs and the PLL |
 | `model/`, `tests/cases/` | the reference model and the bench cases that it generates (`python3 model/gen_cases.py`) |
@@ -112,5 +112,8 @@ engine's final layout by `make doc/images/engine_final.png`. `make checks` runs 
 project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
 the scan shift simulation and the four-state simulation), and
-`make checks-bad` shows each of them failing on its bad input. Build output
-goes to `build/`.
+`make checks-bad` shows each of them failing on its bad input. `make handoff`
+writes the views that chip integration takes (GDS, abstracts, timing models,
+netlists, parasitics and constraints of both levels, the PLL's views and a
+manifest) from the layouts and sign-off runs that `make signoff` leaves, into
+`build/handoff/`, and reads each of them back. Build output goes to `build/`.
