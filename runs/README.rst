@@ -171,3 +171,13 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 158.4 x 105.6 um, 56.3%
      - c23e2c2
+   * - handoff-1
+     - both
+     - hand-off views, read back
+     - +22.2 (read back)
+     - 0
+     - +4.2 (FF, shift, read back)
+     - -
+     - -
+     - 27 files, 435 MB
+     - 1ba3cef
