@@ -72,6 +72,9 @@ that the run table gives for it.
   reset register is held in capture: it compares a capture with `rst_n`
   released against one with it asserted, which differ in a few bits only,
   with or without the fault. `make checks-bad` fails on it, a listed miss.
+- The engine's timing models (`make handoff`) have no arcs on the streaming
+  ports, since the core clock starts at the PLL inside the engine. The
+  integration note gives those ports' budgets against `clk_core_out`.
 - A transfer on the edge at which `presetn` falls completes no handshake
   but may still take effect; the interface specification states it.
 
