@@ -79,8 +79,8 @@ them from their owners' GDS.
 Outline and pins
 ----------------
 
-The origin is the lower left corner, and the abstract has no symmetry other
-than its own orientation. The PLL keep-out, which is the PLL and its 8 um
+The origin is the lower left corner, and the abstract declares no
+symmetry. The PLL keep-out, which is the PLL and its 8 um
 halo, runs from 0.046 to 66.046 um in x and from 82.72 to 138.72 um in y.
 
 .. list-table::

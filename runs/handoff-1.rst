@@ -81,8 +81,8 @@ Read-back
        ``spmspv_tile`` placed 8 times with 312,286 shapes of its own
    * - abstracts and timing models
      - a placement session with the kit's LEFs, three corners
-     - pins of every model equal to the abstract's: tile 237, engine 528,
-       PLL 10
+     - pins of every model equal to the abstract's (tile 237, engine 528,
+       PLL 10)
    * - netlists, parasitics, constraints
      - a timing session for each mode and corner
      - every net with a load annotated, see below
@@ -162,5 +162,5 @@ The engine's abstract was not used for a die-level placement, since no die
 exists here, and its timing models were not compared with flat timing. The
 GDS read-back checks the cells and the merge, not the shapes against the
 layout, which sign-off's rule checks did. The PLL model was elaborated
-only; the testbench runs it at every sign-off. The SRAMs and the PLL are
+only, and the testbench runs it at every sign-off. The SRAMs and the PLL are
 empty cells in the GDS.
