@@ -40,10 +40,11 @@ endef
 handoff_libs = $($(1)_CELL_LIBS) $(SRAM_LIBS)
 handoff_engine_libs = $(call handoff_libs,$(1)) $(handoff_tile)/spmspv_tile_$(1).lib $(handoff_pll)/core_pll_$(1).lib
 
-# $(call write_sdc,level,mode,layout results,constraints,libs)
+# $(call write_sdc,level,mode,layout results,constraints,libs function)
 define write_sdc
 $(call run_on_layout,flow/handoff/write_sdc.tcl,$(HANDOFF_WORK)/$(1)_$(2)_sdc.log,\
-  LIB_FILES='$(5)' DESIGN_ODB=$(3)/6_final.odb DESIGN_SPEF=$(SIGNOFF_RUNS)/$(1)/parasitics/SS.spef \
+  LIB_FILES_SS='$(call $(5),SS)' LIB_FILES_FF='$(call $(5),FF)' DESIGN_ODB=$(3)/6_final.odb \
+  DESIGN_SPEF_SS=$(SIGNOFF_RUNS)/$(1)/parasitics/SS.spef DESIGN_SPEF_FF=$(SIGNOFF_RUNS)/$(1)/parasitics/FF.spef \
   DESIGN_SDC=$(abspath $(4)) SIGNOFF_MODE=$(2) VIEW_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc)
 printf '%s\t%s\t%s\n' $(HANDOFF)/$(1)/$(1)_$(2).sdc flow/handoff/write_sdc.tcl $(HANDOFF_RUN) >> $(HANDOFF_WORK)/sources.txt
 
@@ -81,9 +82,9 @@ handoff-views:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call hand_over,views/core_pll_$(corner).lib,$(handoff_pll)/core_pll_$(corner).lib,$(HANDOFF_ENGINE_RUN)))
 	$(call hand_over,models/core_pll.sv,$(handoff_pll)/core_pll.sv,$(HANDOFF_ENGINE_RUN))
 
-	# constraints, one file for each mode, resolved on the routed layout at SS
-	$(foreach mode,$(HANDOFF_MODES),$(call write_sdc,spmspv_tile,$(mode),$(TILE_RESULTS),$(TILE_SDC),$(call handoff_libs,SS)))
-	$(foreach mode,$(HANDOFF_MODES),$(call write_sdc,spmspv_engine,$(mode),$(ENGINE_RESULTS),$(ENGINE_SDC),$(call handoff_engine_libs,SS)))
+	# constraints, one file for each mode, resolved on the routed layout
+	$(foreach mode,$(HANDOFF_MODES),$(call write_sdc,spmspv_tile,$(mode),$(TILE_RESULTS),$(TILE_SDC),handoff_libs))
+	$(foreach mode,$(HANDOFF_MODES),$(call write_sdc,spmspv_engine,$(mode),$(ENGINE_RESULTS),$(ENGINE_SDC),handoff_engine_libs))
 
 	# Engine timing models, one session a corner, with the abstract from the
 	# slow one. Each reads the tile's model and extraction of its own corner.

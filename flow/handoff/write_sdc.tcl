@@ -1,24 +1,35 @@
-foreach library $env(LIB_FILES) {
-  read_liberty $library
+# The port delays name the register nearest the mean clock arrival, which
+# needs the built tree and the wires as extracted. With the slow and fast
+# corners both loaded, one register serves both of them.
+set corners {SS FF}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $env(LIB_FILES_$corner) {
+    read_liberty -corner $corner $library
+  }
 }
 read_db $env(DESIGN_ODB)
 
-# The port delays name a register at the mean clock arrival, which needs the
-# built tree and the wires as extracted.
 set ::clock_tree_built 1
-read_spef $env(DESIGN_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $env(DESIGN_SPEF_$corner)
+}
 read_sdc $env(DESIGN_SDC)
-read_spef $env(DESIGN_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $env(DESIGN_SPEF_$corner)
+}
 set_propagated_clock [all_clocks]
 
 write_sdc $env(VIEW_SDC)
 
-# The derates of typical-only views name their library, which is the slow
-# corner's here, so they are widened to the cell in every library.
+# The driving cell and the derates of typical-only views name the slow
+# corner's library, so they are widened to the cell in every library.
 set stream [open $env(VIEW_SDC)]
 set text [read $stream]
 close $stream
-set stream [open $env(VIEW_SDC) w]
 set library_name {get_lib_cells \{[^/\}]+/}
-puts -nonewline $stream [regsub -all $library_name $text "get_lib_cells \{*/"]
+set text [regsub -all $library_name $text "get_lib_cells \{*/"]
+set text [regsub -all {set_driving_cell -library \S+ } $text {set_driving_cell }]
+set stream [open $env(VIEW_SDC) w]
+puts -nonewline $stream $text
 close $stream
