@@ -55,7 +55,7 @@ runs, whose commits are taken from the run table.
    * - constraints
      - ``*_func.sdc``, ``*_shift.sdc``
      - the level's constraint file read with the mode fixed, on the routed
-       layout at SS, and written out resolved
+       layout with the SS and FF extraction, and written out resolved
    * - PLL model
      - ``core_pll.sv``
      - the behavioural model that the testbench uses
@@ -67,9 +67,11 @@ extraction, since those are the views that the engine was signed off with.
 The engine's come from its sign-off extraction.
 
 The resolved constraints name the port register nearest the mean clock
-arrival as ``-reference_pin`` of every port delay, so they hold with the
-netlist of the same build only. The derates of the typical-only SRAM and PLL
-views name the cell in every library, so one file serves every corner.
+arrival at both SS and FF as ``-reference_pin`` of every port delay, so they
+hold with the netlist of the same build only. Sign-off picks its register at
+each corner, and at FF the two can differ by a few ps (see handoff-1). The
+driving cell and the derates of the typical-only SRAM and PLL views name the
+cell in every library, so one file serves every corner.
 
 The GDS holds the SRAMs (``fakeram_256x128``, ``fakeram7_256x32``,
 ``fakeregfile_128x64``) and ``core_pll`` as empty cells, because the kit and

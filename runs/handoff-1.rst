@@ -41,28 +41,34 @@ Constraints
 -----------
 
 Each level's constraint file is read with the mode fixed, on the routed
-layout with the sign-off extraction at SS, and written out resolved. The
-first files named the slow corner's library in the derates of the
-typical-only views, so the TT and FF read-back lost the PLL's derate with
-``library 'core_pll_SS' not found``. The derates now name the cell in every
-library, and the read-back fails on any such warning.
+layout with the sign-off extraction, and written out resolved. The first
+files were resolved at SS alone and named the slow corner's library in the
+derates of the typical-only views, so the TT and FF read-back lost the PLL's
+derate with ``library 'core_pll_SS' not found``. The port delays named the
+register nearest the SS mean, whose arrival is off the FF mean, and
+shift-mode hold at FF read 2.4 ps more than sign-off's. The files are now
+resolved with SS and FF loaded together, which picks a register near the
+mean at both, and the derates and the driving cell name the cell in every
+library. The read-back fails on any ``not found`` warning.
 
 .. list-table::
    :header-rows: 1
 
    * - read-back of the engine, shift mode, FF
-     - before
-     - after
+     - SS alone
+     - SS and FF
+     - sign-off
    * - warnings ``not found``
-     - 2 (in every TT and FF session)
+     - 2
      - 0
+     -
    * - worst hold slack
-     - +5.0 ps
      - +4.2 ps
+     - +2.4 ps
+     - +1.8 ps (engine-signoff-3)
 
-The port delays name the port register nearest the mean arrival at SS.
-Sign-off picks its register at each corner, so at FF its figures differ by
-a few ps from the read-back of the resolved file.
+Sign-off picks its register at each corner, so its FF figures still differ
+from the read-back of the resolved file by up to 2 ps.
 
 Read-back
 ---------
@@ -115,14 +121,14 @@ The unannotated drivers are nets without a load, such as the 26 bits of
      - +65.3, +41.2 (tile-signoff-5)
    * - tile func FF
      - +508.9
-     - +12.6
+     - +13.0
      - +510.9, +13.0
    * - engine func SS
      - +22.2
      - +31.8
      - +22.3, +31.8 (engine-signoff-3)
    * - engine func FF
-     - +252.9
+     - +254.8
      - +5.0
      - +255.6, +5.1
    * - engine shift SS
@@ -131,7 +137,7 @@ The unannotated drivers are nets without a load, such as the 26 bits of
      - +48.3, +31.8
    * - engine shift FF
      - +533.5
-     - +4.2
+     - +2.4
      - +533.5, +1.8
 
 Manifest
