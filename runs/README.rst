@@ -176,8 +176,8 @@ global-route congestion markers of the placement's trial route.
      - hand-off views, read back
      - +22.2 (read back)
      - 0
-     - +4.2 (FF, shift, read back)
+     - +2.4 (FF, shift, read back)
      - -
      - -
      - 27 files, 435 MB
-     - 1ba3cef
+     - 1933122

@@ -1,13 +1,13 @@
 handoff-1: the hand-off views written and read back
 ===================================================
 
-handoff-1 is ``make handoff`` and ``make handoff-bad`` at commit 1ba3cef,
+handoff-1 is ``make handoff`` and ``make handoff-bad`` at commit 1933122,
 on the layouts and sign-off runs of tile-signoff-5 and engine-signoff-3, as
 the last signed-off build (commit 91a95b4) left them, with four threads.
-The views took 35 seconds, 435 MB in 27 files. Every view was read back, the
+The views took 39 seconds, 435 MB in 27 files. Every view was read back, the
 manifest found every file that sign-off judged unchanged, and each of the
-three bad inputs failed as it must. A clean clone of the same commit gave
-the same result.
+three bad inputs failed as it must. A clean clone of the same commit wrote
+the same 27 checksums.
 
 Engine views
 ------------
