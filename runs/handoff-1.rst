@@ -29,7 +29,13 @@ where its bumps land.
 
 The engine's constraints drove every input through ``BUFx4_ASAP7_75t_R``
 whatever the session, so they now leave the driving cell out when
-``SDC_NO_DRIVER`` is set, as the tile's do. Sign-off does not set it.
+``SDC_NO_DRIVER`` is set, as the tile's do. Sign-off does not set it, and
+``signoff run --only slack,sdc`` on the engine with the changed file passed
+with the recorded figures::
+
+  PASS  slack        42 of 42 items passed, 114 s
+  PASS  sdc          21 of 21 items passed, 270 s
+  figures: period_ns=10 setup_slack_ns=0.022267 hold_slack_ns=0.001835
 
 The timing models have no arcs on the streaming ports in func mode, since
 ``clk_core`` is created at the PLL output inside the engine. They hold the
