@@ -25,7 +25,8 @@ no layout. Each view is then read back once by a tool that uses it, and
 that made it, its source, and whether it is the file that sign-off judged.
 ``SHA256SUMS`` beside it serves ``sha256sum -c``. The make variables
 ``HANDOFF_TILE_RUN``, ``HANDOFF_ENGINE_RUN`` and ``HANDOFF_RUN`` name the
-runs, whose commits are taken from the run table.
+runs, whose commits are taken from the run table. ``make handoff-bad``
+shows the read-back and the manifest failing on damaged copies.
 
 .. list-table::
    :header-rows: 1
