@@ -192,3 +192,13 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - e46a94a
+   * - handoff-1
+     - both
+     - hand-off views, read back
+     - +22.2 (read back)
+     - 0
+     - +2.4 (FF, shift, read back)
+     - -
+     - -
+     - 27 files, 435 MB
+     - 1933122

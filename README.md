@@ -82,6 +82,9 @@ that the run table gives for it.
   900 MHz, which no bench run reaches. A column queue entry differs only
   when the queue is pushed while full, which a proof by induction shows
   never happens (`make check-column-queue`). The tile has no survivor.
+- The engine's timing models (`make handoff`) have no arcs on the streaming
+  ports, since the core clock starts at the PLL inside the engine. The
+  integration note gives those ports' budgets against `clk_core_out`.
 - A transfer on the edge at which `presetn` falls completes no handshake
   but may still take effect; the interface specification states it.
 
@@ -89,7 +92,7 @@ that the run table gives for it.
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`) and the design review (`design_review.rst`) |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`) and the integration note for the die (`integration.rst`) |
 | `rtl/` | the RTL, one module per file; `spmspv_pkg.sv` holds the sizes (`LANES`) |
 | `models/` | simulation models of the SRAMs and the PLL |
 | `model/`, `tests/cases/` | the reference model and the bench cases that it generates (`python3 model/gen_cases.py`) |
@@ -134,5 +137,8 @@ project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
 the scan shift and capture simulation against the synthesized netlist,
 the four-state simulation and the column queue proof), and
-`make checks-bad` shows each of them failing on its bad input. Build output
-goes to `build/`.
+`make checks-bad` shows each of them failing on its bad input. `make handoff`
+writes the views that chip integration takes (GDS, abstracts, timing models,
+netlists, parasitics and constraints of both levels, the PLL's views and a
+manifest) from the layouts and sign-off runs that `make signoff` leaves, into
+`build/handoff/`, and reads each of them back. Build output goes to `build/`.
