@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] flat_read.tcl]
 set corner $env(FLAT_CORNER)
 set insertion_limit 595.0
 set skew_limit 100.0
-set failures 0
+set failures $parasitics_failed
 
 if { !$::clock_tree_built } {
   puts "clock insertion $corner: the netlists have no clock tree yet, so these figures are of unbuffered nets"

@@ -99,10 +99,10 @@ FLAT_SESSIONS := func-SS shift-SS func-FF shift-FF
 flat_libs_SS = $(SS_CELL_LIBS) $(SRAM_LIBS) views/core_pll_SS.lib
 flat_libs_FF = $(FF_CELL_LIBS) $(SRAM_LIBS) views/core_pll_FF.lib
 
-# $(call flat_session,script,log folder,mode,corner,tile netlist,engine netlist)
+# $(call flat_session,script,log folder,mode,corner,tile netlist,engine netlist[,tile spef])
 define flat_session
 mkdir -p $(2) && $(call layout_script,$(1),$(2)/$(3)-$(4).log,FLAT_LIBS='$(flat_libs_$(4))' \
-  TILE_NETLIST=$(5) ENGINE_NETLIST=$(6) TILE_SPEF=$(CHECK_TILE_SPEF_$(4)) ENGINE_SPEF=$(CHECK_ENGINE_SPEF_$(4)) \
+  TILE_NETLIST=$(5) ENGINE_NETLIST=$(6) TILE_SPEF=$(or $(7),$(CHECK_TILE_SPEF_$(4))) ENGINE_SPEF=$(CHECK_ENGINE_SPEF_$(4)) \
   ENGINE_SDC=$(ENGINE_SDC) SIGNOFF_MODE=$(3) FLAT_CORNER=$(4) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) \
   FLAT_PATHS=$(2)/$(3)-$(4).paths)
 endef
@@ -115,18 +115,25 @@ check-flat-timing: check-inputs
 	@status=0; \
 	$(foreach session,$(FLAT_SESSIONS),\
 	  $(call flat_session,scripts/flat_timing.tcl,$(CHECK_OUT)/flat,$(firstword $(subst -, ,$(session))),$(lastword $(subst -, ,$(session))),$(CHECK_TILE_NETLIST),$(CHECK_ENGINE_NETLIST)) || status=1; \
-	  $(call show_verdict,$(CHECK_OUT)/flat/$(session).log,flat ); )\
+	  $(call show_verdict,$(CHECK_OUT)/flat/$(session).log,parasitics); )\
 	exit $$status
 
 check-flat-timing-bad: check-inputs
-	mkdir -p $(CHECK_OUT)/bad
+	mkdir -p $(CHECK_OUT)/bad/dropped
 	tclsh tests/cases/checks/tile_input_detour.tcl $(CHECK_TILE_NETLIST) $(CHECK_OUT)/bad/tile_detour.v
 	@if $(call flat_session,scripts/flat_timing.tcl,$(CHECK_OUT)/bad,func,SS,$(CHECK_OUT)/bad/tile_detour.v,$(CHECK_ENGINE_NETLIST)); then \
 	  echo "flat timing passed a tile with an 80-buffer input detour"; exit 1; fi
-	@grep -E "^(FAIL|  u_tile_[0-7] boundary input)" $(CHECK_OUT)/bad/func-SS.log
+	@grep -E "^(FAIL|  u_tile_[0-7] (setup|hold) boundary input)" $(CHECK_OUT)/bad/func-SS.log
 	@grep -q "boundary input: .*u_fetch.in_valid" $(CHECK_OUT)/bad/func-SS.log \
 	  || { echo "flat timing failed, but not on the detoured input"; exit 1; }
 	@echo "flat timing: failed on the bad input as it must"
+	tclsh tests/cases/checks/tile_spef_drop_net.tcl $(CHECK_TILE_SPEF_SS) $(CHECK_OUT)/bad/dropped/tile.spef
+	@if $(call flat_session,scripts/flat_timing.tcl,$(CHECK_OUT)/bad/dropped,func,SS,$(CHECK_TILE_NETLIST),$(CHECK_ENGINE_NETLIST),$(CHECK_OUT)/bad/dropped/tile.spef); then \
+	  echo "flat timing passed a tile SPEF without one of its nets"; exit 1; fi
+	@grep -E "^(parasitics|  no parasitics on a loaded net|FAIL)" $(CHECK_OUT)/bad/dropped/func-SS.log
+	@test $$(grep -c "^  no parasitics on a loaded net: u_tile_" $(CHECK_OUT)/bad/dropped/func-SS.log) -eq 8 \
+	  || { echo "flat timing failed, but not on the dropped net in each tile"; exit 1; }
+	@echo "flat timing: failed on the dropped net as it must"
 
 # insertion and skew from the PLL output, slow and fast corners
 check-clock: check-inputs
