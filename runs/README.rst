@@ -171,3 +171,13 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 158.4 x 105.6 um, 56.3%
      - c23e2c2
+   * - flat-timing-2
+     - engine, flat
+     - own flat timing, extracted
+     - +22.2
+     - 0
+     - +1.8 (FF, shift)
+     -
+     -
+     -
+     - cf110cb

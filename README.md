@@ -29,7 +29,7 @@ that the run table gives for it.
 | core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +65.3 ps (func, SS), +4.74 ns (shift) | tile-signoff-5 | met |
 | hold, tile | 8 ps uncertainty, every corner | +13.0 ps (FF) | tile-signoff-5 | met |
 | core clock, engine | as above | setup +22.3 ps (func, SS), +48.3 ps (shift, SS); flat across the top and all tiles +22.2 ps | engine-signoff-3 | met |
-| hold, engine | as above | +5.1 ps (func, FF), +1.8 ps (shift, FF); flat +5.0 ps | engine-signoff-3 | met, with little margin in shift |
+| hold, engine | as above | +5.1 ps (func, FF), +1.8 ps (shift, FF); flat +5.0 ps (func) and +1.8 ps (shift), engine ports included | engine-signoff-3, flat-timing-2 | met, with little margin in shift |
 | insertion from the PLL | under 595 ps | 555.7 ps at SS to the tiles' registers (own check), 530.6 ps mean at the port registers | engine-signoff-3 | met |
 | skew across tiles | under 100 ps | 67.5 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 109.4 ps in shift, where no limit applies | engine-signoff-3 | met |
 | static IR drop | 0.6% in a tile, 2.4% for the top | 0.455% (tile); 1.22% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-5, engine-signoff-3 | met |
@@ -54,8 +54,9 @@ that the run table gives for it.
 - The router leaves one marker at the engine: an M9 supply strap reaching
   9 nm below the die edge at the west end, which sign-off's routing and
   rule checks do not count.
-- The own flat timing ran with 769 of 275,945 nets without parasitics, and
-  leaves the engine's ports to sign-off.
+- The own flat timing reads 769 of 275,945 nets without parasitics, all of
+  them without a load (flat-timing-2). It would not notice a tile SPEF that
+  lacks one of the tile's port nets.
 - Power and static drop rest on typical-only SRAM views and the PLL's
   stated figures; the PLL's timing views are written from the requirements,
   not characterized.
