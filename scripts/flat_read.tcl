@@ -104,6 +104,51 @@ foreach macro $sram_cells {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
 
+# Each tile pin joins two nets, the top's part from the engine's SPEF and
+# the part inside from the tile's. A part that is missing leaves its loads
+# with no wire delay at all, which no driver report shows.
+set joined 0
+set constant 0
+set unjoined {}
+foreach tile $tiles {
+  foreach boundary [get_pins $tile/*] {
+    set pins {}
+    foreach net [list [get_nets -of_objects $boundary] [get_nets [get_full_name $boundary]]] {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if { ![get_property $pin is_hierarchical] } {
+          lappend pins $pin
+        }
+      }
+    }
+    set driver [lsearch -inline -all -regexp [lmap pin $pins { expr { [get_property $pin direction] eq "output" ? [list $pin] : "" } }] .]
+    if { [llength $driver] != 1 } {
+      set driver [get_ports -quiet -of_objects [get_nets -of_objects $boundary]]
+    }
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set driver [lindex $driver 0]
+    foreach pin $pins {
+      if { [get_property $pin direction] ne "input" } {
+        continue
+      }
+      set start [get_property $driver arrival_max_rise]
+      set end [get_property $pin arrival_max_rise]
+      if { ![string is double -strict $start] || ![string is double -strict $end]
+           || abs($start) > 1e30 || abs($end) > 1e30 } {
+        incr constant
+      } elseif { $end > $start } {
+        incr joined
+      } else {
+        lappend unjoined [get_full_name $pin]
+      }
+    }
+  }
+}
+if { [llength $unjoined] > 0 } {
+  set parasitics_failed 1
+}
+
 # parasitics summary
 puts [format "parasitics: %d of %d nets without, %d of them with a load, %d partly annotated" \
   $unannotated $driven [llength $loaded] $partial]
@@ -112,4 +157,9 @@ foreach class [lsort [dict keys $unloaded]] {
 }
 foreach name [lrange $loaded 0 19] {
   puts "  no parasitics on a loaded net: $name"
+}
+puts [format "  tile pins: %d loads joined across the boundary, %d constant, %d not joined" \
+  $joined $constant [llength $unjoined]]
+foreach name [lrange $unjoined 0 19] {
+  puts "  no wire to a load across a tile pin: $name"
 }

@@ -129,11 +129,13 @@ check-flat-timing-bad: check-inputs
 	@echo "flat timing: failed on the bad input as it must"
 	tclsh tests/cases/checks/tile_spef_drop_net.tcl $(CHECK_TILE_SPEF_SS) $(CHECK_OUT)/bad/dropped/tile.spef
 	@if $(call flat_session,scripts/flat_timing.tcl,$(CHECK_OUT)/bad/dropped,func,SS,$(CHECK_TILE_NETLIST),$(CHECK_ENGINE_NETLIST),$(CHECK_OUT)/bad/dropped/tile.spef); then \
-	  echo "flat timing passed a tile SPEF without one of its nets"; exit 1; fi
-	@grep -E "^(parasitics|  no parasitics on a loaded net|FAIL)" $(CHECK_OUT)/bad/dropped/func-SS.log
+	  echo "flat timing passed a tile SPEF without two of its nets"; exit 1; fi
+	@grep -E "^(parasitics|  tile pins|  no parasitics on a loaded net|  no wire to a load|FAIL)" $(CHECK_OUT)/bad/dropped/func-SS.log
 	@test $$(grep -c "^  no parasitics on a loaded net: u_tile_" $(CHECK_OUT)/bad/dropped/func-SS.log) -eq 8 \
-	  || { echo "flat timing failed, but not on the dropped net in each tile"; exit 1; }
-	@echo "flat timing: failed on the dropped net as it must"
+	  || { echo "flat timing failed, but not on the dropped inner net in each tile"; exit 1; }
+	@test $$(grep -c "^  no wire to a load across a tile pin: u_tile_" $(CHECK_OUT)/bad/dropped/func-SS.log) -ge 8 \
+	  || { echo "flat timing failed, but not on the dropped pin net in each tile"; exit 1; }
+	@echo "flat timing: failed on the dropped nets as it must"
 
 # insertion and skew from the PLL output, slow and fast corners
 check-clock: check-inputs
