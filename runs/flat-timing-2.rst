@@ -40,24 +40,30 @@ Sign-off's timing check reports no net without parasitics either.
        top, whose sum alone is used, and the sum output of one top adder
        whose carry alone is used
 
-The check used to pass while fewer than 1% of the nets lacked parasitics.
-It now fails on any loaded net without parasitics and on any partly
-annotated driver, and lists each class. The new bad input
-``tile_spef_drop_net.tcl`` takes one net out of the tile's SPEF, and the
-check fails on it in all eight tiles.
-
-::
-
-   parasitics: 777 of 275945 nets without, 8 of them with a load, 0 partly annotated
-     no parasitics on a loaded net: u_tile_0/out_sum\[0\]$_DFFE_PP_/QN
-   FAIL flat timing func SS
-
 Nets that cross a tile's boundary are joined at the tile pin. The top part
 comes from the engine's SPEF and the part inside from the tile's, read under
 the instance path. On ``bc_valid`` into ``u_tile_0`` (func, FF) the wire
 from ``rebuffer3014/Y`` to ``u_tile_0/input72/A`` takes 13.9 ps with a slew
 of 54.0 ps. Without the tile's SPEF the same load has no wire delay and a
-slew of 31.1 ps.
+slew of 31.1 ps, and no driver is reported as unannotated or partly
+annotated, because the top's part still reaches the tile pin.
+
+The check used to pass while fewer than 1% of the nets lacked parasitics.
+It now lists each class and fails on any loaded net without parasitics, on
+any partly annotated driver, and on any load of a net at a tile pin that
+its driver reaches with no wire delay. Of the 2,664 such loads, 2,509 are
+joined in func and 2,517 in shift. The rest sit on nets that the mode holds
+constant (155 and 147), where no arrival can be compared. The new bad input
+``tile_spef_drop_net.tcl`` takes the first inner net and the first input pin
+net out of the tile's SPEF, and the check fails on both in all eight tiles:
+
+::
+
+   parasitics: 777 of 275945 nets without, 8 of them with a load, 0 partly annotated
+     no parasitics on a loaded net: u_tile_0/out_sum\[0\]$_DFFE_PP_/QN
+     tile pins: 2501 loads joined across the boundary, 155 constant, 8 not joined
+     no wire to a load across a tile pin: u_tile_0/input45/A
+   FAIL flat timing func SS
 
 Port timing
 -----------
@@ -176,9 +182,9 @@ FF, on ``res_ready``, as at sign-off.
 What is not checked
 -------------------
 
-- A tile SPEF that lacks one of its port nets is not caught: without the
-  net of ``bc_valid`` the count stays at 769 and no driver is partly
-  annotated, because the top's part of the net still reaches the tile pin.
+- Loads at tile pins on nets that the mode holds constant (155 in func,
+  147 in shift, on ``test_mode`` and ``scan_en`` among others) are not
+  checked for their wire across the pin.
 - In shift mode at SS, the bound from ``rst_n`` to ``mat_ready`` gives
   +567.0 ps flat and +584.5 ps at sign-off. The path lies wholly in the top,
   and a session of the engine with the tile's timing model gives +567.0 ps

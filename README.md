@@ -55,8 +55,8 @@ that the run table gives for it.
   9 nm below the die edge at the west end, which sign-off's routing and
   rule checks do not count.
 - The own flat timing reads 769 of 275,945 nets without parasitics, all of
-  them without a load (flat-timing-2). It would not notice a tile SPEF that
-  lacks one of the tile's port nets.
+  them without a load (flat-timing-2). Loads at tile pins on nets that a
+  mode holds constant are not checked for their wire across the pin.
 - Power and static drop rest on typical-only SRAM views and the PLL's
   stated figures; the PLL's timing views are written from the requirements,
   not characterized.
