@@ -183,15 +183,17 @@ What is not checked
 -------------------
 
 - Loads at tile pins on nets that the mode holds constant (155 in func,
-  147 in shift, on ``test_mode`` and ``scan_en`` among others) are not
+  147 in shift, such as those of ``scan_en``) are not
   checked for their wire across the pin.
 - In shift mode at SS, the bound from ``rst_n`` to ``mat_ready`` gives
-  +567.0 ps flat and +584.5 ps at sign-off. The path lies wholly in the top,
-  and a session of the engine with the tile's timing model gives +567.0 ps
-  too, also when the SPEF is read again after the constraints. The
-  difference therefore lies in sign-off's own session, which reads the
-  layout database and its own Liberty copies. It was not traced further,
-  since the bound is far from its limit.
+  +567.0 ps flat and +584.5 ps at sign-off. The path lies wholly in the top.
+  Read with the tile's timing model it gives +567.0 ps in the place-and-route
+  tool and +584.5 ps in OpenROAD on sign-off's layout database. Every
+  stage agrees within 0.5 ps but one, ``_14894_`` (OA222x2, A2 to Y, with an
+  input slew of 154 ps), which takes 115.2 ps in the first and 98.7 ps in
+  the second, with the same Liberty. The difference therefore lies between
+  the two timers, not in the constraints or the parasitics, and the bound is
+  far from its limit.
 - Sign-off's copies of the sequential cells' Liberty drop the condition on
   the clock gates' clock arcs. The flat run reads the kit's files, and the
   figures agree within 0.2 ps.
