@@ -61,7 +61,6 @@ foreach line [lrange [split $annotation \n] 1 end] {
   }
   dict lappend unloaded $class $name
 }
-set parasitics_failed [expr { [llength $loaded] + $partial > 0 }]
 
 # Sign-off times the engine with the tile's timing model, which is no sink
 # of the tree, so the port budgets count from the mean over the engine's own
@@ -109,57 +108,72 @@ foreach macro $sram_cells {
 # with no wire delay at all, which no driver report shows.
 set joined 0
 set constant 0
+set ideal 0
 set unjoined {}
+set undriven {}
 foreach tile $tiles {
   foreach boundary [get_pins $tile/*] {
-    set pins {}
+    set loads {}
     foreach net [list [get_nets -of_objects $boundary] [get_nets [get_full_name $boundary]]] {
       foreach pin [get_pins -quiet -of_objects $net] {
-        if { ![get_property $pin is_hierarchical] } {
-          lappend pins $pin
+        if { ![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input" } {
+          lappend loads $pin
         }
       }
     }
-    set driver [lsearch -inline -all -regexp [lmap pin $pins { expr { [get_property $pin direction] eq "output" ? [list $pin] : "" } }] .]
-    if { [llength $driver] != 1 } {
-      set driver [get_ports -quiet -of_objects [get_nets -of_objects $boundary]]
-    }
-    if { [llength $driver] != 1 } {
-      continue
-    }
-    set driver [lindex $driver 0]
-    foreach pin $pins {
-      if { [get_property $pin direction] ne "input" } {
+    foreach load $loads {
+      set end [get_property $load arrival_max_rise]
+      if { ![string is double -strict $end] || abs($end) > 1e30 } {
+        incr constant
         continue
       }
-      set start [get_property $driver arrival_max_rise]
-      set end [get_property $pin arrival_max_rise]
-      if { ![string is double -strict $start] || ![string is double -strict $end]
-           || abs($start) > 1e30 || abs($end) > 1e30 } {
-        incr constant
-      } elseif { $end > $start } {
+      if { !$::clock_tree_built && [get_property $load is_clock] } {
+        incr ideal
+        continue
+      }
+      set drivers [lsearch -all -inline -not -exact [get_fanin -to $load -flat -pin_levels 1] $load]
+      if { [llength $drivers] != 1 } {
+        lappend undriven [get_full_name $load]
+      } elseif { $end > [get_property [lindex $drivers 0] arrival_max_rise] } {
         incr joined
       } else {
-        lappend unjoined [get_full_name $pin]
+        lappend unjoined [get_full_name $load]
       }
     }
   }
 }
-if { [llength $unjoined] > 0 } {
-  set parasitics_failed 1
+# A loaded net that the mode holds constant, such as one from a tie cell,
+# carries no transition, so its parasitics reach no path.
+set held {}
+set missing {}
+foreach name $loaded {
+  set pin [get_pins -quiet $name]
+  set arrival [expr { $pin eq "" ? "" : [get_property $pin arrival_max_rise] }]
+  if { [string is double -strict $arrival] && abs($arrival) > 1e30 } {
+    lappend held $name
+  } else {
+    lappend missing $name
+  }
 }
+set parasitics_failed [expr { [llength $missing] + $partial + [llength $unjoined] + [llength $undriven] > 0 }]
 
 # parasitics summary
 puts [format "parasitics: %d of %d nets without, %d of them with a load, %d partly annotated" \
-  $unannotated $driven [llength $loaded] $partial]
+  $unannotated $driven [llength $missing] $partial]
 foreach class [lsort [dict keys $unloaded]] {
   puts [format "  %-14s %4d drive nothing" $class [llength [dict get $unloaded $class]]]
 }
-foreach name [lrange $loaded 0 19] {
+if { [llength $held] > 0 } {
+  puts [format "  %-14s %4d drive loads but are held constant" "constant" [llength $held]]
+}
+foreach name [lrange $missing 0 19] {
   puts "  no parasitics on a loaded net: $name"
 }
-puts [format "  tile pins: %d loads joined across the boundary, %d constant, %d not joined" \
-  $joined $constant [llength $unjoined]]
+puts [format "  tile pins: %d loads joined across the boundary, %d constant, %d not joined%s" \
+  $joined $constant [llength $unjoined] [expr { $ideal > 0 ? ", $ideal on ideal clocks" : "" }]]
 foreach name [lrange $unjoined 0 19] {
   puts "  no wire to a load across a tile pin: $name"
+}
+foreach name [lrange $undriven 0 19] {
+  puts "  no single driver for a load across a tile pin: $name"
 }
