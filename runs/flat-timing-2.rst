@@ -50,10 +50,13 @@ annotated, because the top's part still reaches the tile pin.
 
 The check used to pass while fewer than 1% of the nets lacked parasitics.
 It now lists each class and fails on any loaded net without parasitics, on
-any partly annotated driver, and on any load of a net at a tile pin that
-its driver reaches with no wire delay. Of the 2,664 such loads, 2,509 are
-joined in func and 2,517 in shift. The rest sit on nets that the mode holds
-constant (155 and 147), where no arrival can be compared. The new bad input
+any partly annotated driver, and on any load at a tile pin that its driver
+reaches with no wire delay. Loaded nets that the mode holds constant, such
+as those of tie cells, pass as their own class, since they carry no
+transition. Of the 2,688 loads at tile pins, 2,533 are joined in func and
+2,541 in shift, and the rest sit on constant nets (155 and 147), where no
+arrival can be compared. The scan links that leave a tile and enter it again
+through the top count among them. The new bad input
 ``tile_spef_drop_net.tcl`` takes the first inner net and the first input pin
 net out of the tile's SPEF, and the check fails on both in all eight tiles:
 
@@ -61,7 +64,7 @@ net out of the tile's SPEF, and the check fails on both in all eight tiles:
 
    parasitics: 777 of 275945 nets without, 8 of them with a load, 0 partly annotated
      no parasitics on a loaded net: u_tile_0/out_sum\[0\]$_DFFE_PP_/QN
-     tile pins: 2501 loads joined across the boundary, 155 constant, 8 not joined
+     tile pins: 2525 loads joined across the boundary, 155 constant, 8 not joined
      no wire to a load across a tile pin: u_tile_0/input45/A
    FAIL flat timing func SS
 
@@ -197,5 +200,7 @@ What is not checked
 - Sign-off's copies of the sequential cells' Liberty drop the condition on
   the clock gates' clock arcs. The flat run reads the kit's files, and the
   figures agree within 0.2 ps.
-- The placed and clock-tree stages of the check were not run again. Their
-  estimated parasitics may leave loaded nets out, which now fails.
+- The placed stage (``CHECK_STAGE=placed``) passes in all four sessions. Its
+  estimated parasitics leave out five nets from tie cells, which pass as
+  constant, and its 74,576 loads on ideal clocks are not checked for their
+  wire across a tile pin. The clock-tree stage was not run.
