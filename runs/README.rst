@@ -180,4 +180,4 @@ global-route congestion markers of the placement's trial route.
      -
      -
      -
-     - cf110cb
+     - e635801

@@ -7,7 +7,7 @@ tile-signoff-5, RTL unchanged since 91a95b4), one session for each mode and
 corner. The first flat run left the engine's ports to sign-off and counted
 six shift-mode hold misses there (worst -9.0 ps) where sign-off passes, and
 it read 769 of 275,945 nets without parasitics. Both are explained here,
-and the check changed in commit cf110cb.
+and the check changed in commits cf110cb to e635801.
 
 ::
 
@@ -72,7 +72,7 @@ Port timing
 -----------
 
 The port budgets count from the mean clock arrival at the registers, which
-the constraints take from sign-off's helper. Sign-off times the engine with
+the constraints compute with ``at_mean_arrival``. Sign-off times the engine with
 the tile's timing model, whose clock pin is no sink of the tree, so the mean
 runs over the 5,177 registers of the top. Read flat, the tiles' 53,136
 registers join that mean. In shift mode at FF the mean moves from 400.8 to
