@@ -202,3 +202,13 @@ global-route congestion markers of the placement's trial route.
      - -
      - 27 files, 435 MB
      - 1933122
+   * - flat-timing-2
+     - engine, flat
+     - own flat timing, extracted
+     - +22.2
+     - 0
+     - +1.8 (FF, shift)
+     -
+     -
+     -
+     - e635801
