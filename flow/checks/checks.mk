@@ -68,7 +68,8 @@ checks-bad:
 
 # Both levels built to GDS, the sign-off of each, then the project's own
 # checks on their views. The engine is run even when the tile fails, so
-# that every figure is seen.
+# that every figure is seen. SIGNOFF_FLAGS=--release runs both sign-offs
+# against the release bars.
 signoff: gds-tile views-tile gds-engine
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \

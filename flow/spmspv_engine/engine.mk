@@ -126,7 +126,7 @@ ENGINE_SIGNOFF := $(BUILD)/signoff/$(ENGINE)
 # the engine's sign-off reads the tile's views, layout and sign-off report
 signoff-engine: $(ENGINE_RESULTS)/6_final.gds views-tile
 	@test -s $(BUILD)/signoff/spmspv_tile/report.json || { echo "missing input: the tile's sign-off report"; exit 1; }
-	signoff run signoff/$(ENGINE).toml -j $(THREADS) --record --out $(ENGINE_SIGNOFF)
+	signoff run signoff/$(ENGINE).toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out $(ENGINE_SIGNOFF)
 
 # $(call engine_report,stage)
 define engine_report

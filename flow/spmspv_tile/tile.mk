@@ -128,7 +128,7 @@ $(TILE_VIEWS)/$(TILE)_TT.lib $(TILE_VIEWS)/$(TILE)_FF.lib: $(TILE_VIEWS)/$(TILE)
 # into the folder that the command uses by default, where the engine's
 # sign-off and the project's own checks read it
 signoff-tile: $(TILE_RESULTS)/6_final.gds $(TILE_NETLIST)
-	signoff run signoff/$(TILE).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TILE)
+	signoff run signoff/$(TILE).toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TILE)
 
 # the placed netlist against the RTL, with scan held off and the chain
 # outputs, which the RTL ties low, left out
