@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers outside it, who worked
-concrete cases through it and recomputed its budgets. A second review of the
-plan added cases 15 to 19. Each row gives the failing case, the fix that the
-plan took, and the test or run that covers it. A row whose covering run does
-not exist yet says so, and the runs are listed under Verification in the plan.
+The plan was reviewed before design work by working concrete cases through
+it and recomputing its budgets. A second review of the plan added cases 15
+to 19. Each row gives the failing case, the fix that the
+plan took, and the test or run that covers it. The runs are listed under
+Verification in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,8 @@ not exist yet says so, and the runs are listed under Verification in the plan.
      - serious
      - The skew budget with derates is 30 ps inside a tile, 15 ps between
        taps and up to 45 ps of variation on the unshared branches.
-     - flat timing script, skew across all tiles' registers (not written
-       yet)
+     - clock check script (``make check-clock``), insertion and skew across
+       all tiles' registers at SS and FF
    * - 8
      - Spine flops on the column taps are clocked a whole tile tree before
        the tile's port registers, so hold fails at the fast corner on about
@@ -86,8 +86,8 @@ not exist yet says so, and the runs are listed under Verification in the plan.
      - serious
      - Spine flops that face a tile are clocked from a branch delayed to that
        tile's mean port-register arrival.
-     - flat timing script in both modes at the slow and fast corners, tile
-       budgets in all eight positions (not written yet)
+     - flat timing script (``make check-flat-timing``) in both modes at the
+       slow and fast corners across all eight tiles (flat-timing-2)
    * - 9
      - At two lanes, slots 2 and 3 of each word have no lane and half the
        products are lost.
@@ -134,7 +134,8 @@ not exist yet says so, and the runs are listed under Verification in the plan.
      - The top's M8 straps lie over the tile's M6 straps at a stated pitch,
        the tile's drop is computed with feeds at those via points, and the
        limit is split as 2.4% for the top and 0.6% for the tile.
-     - sign-off IR drop at both levels with the stated sources (not run yet)
+     - sign-off IR drop at both levels with the stated sources
+       (tile-signoff-5, engine-signoff-3)
    * - 15
      - The 900 MHz ports have no clock at the boundary, so the memory fabric
        has no edge to launch or sample on, and port delays counted from the
@@ -144,8 +145,8 @@ not exist yet says so, and the runs are listed under Verification in the plan.
        registers. The engine drives ``clk_core_out`` on the east edge from
        the port registers' clock branch, so the fabric is timed against that
        pin.
-     - flat timing script, skew of ``clk_core_out`` against the port
-       registers (not written yet)
+     - clock check script, ``clk_core_out`` against the port registers'
+       mean at SS and FF; sign-off's port timing in both modes
    * - 16
      - Shifting chain 8 toggles the divider, the PLL loses lock, and the core
        reset from the lock term loads reset values in every capture cycle.

@@ -305,6 +305,9 @@ estimate_parasitics -placement
 # 57 ps over its bound.
 repair_timing_helper -skip_remap
 repair_design
+# the nets under case analysis too, since the copies of a split clock gate
+# took their scan enable 120 um along the spine (0.33 ns of slew at sign-off)
+source [file join [file dirname [info script]] static_nets.tcl]
 repair_timing_helper -setup -skip_remap -skip_buffer_removal
 
 # Buffer removal took the input buffers of two APB ports, which sign-off

@@ -53,16 +53,17 @@ export PRE_CTS_TCL = $(ENGINE_FLOW)/clock.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow repairs in func only, at estimated parasitics, so the constraints
-# take margins from the first sign-off runs at FF. Shift mode's clock passes
+# take margins from the sign-off runs at FF. Shift mode's clock passes
 # ref_clk's input and the PLL's bypass arc, whose derates took 9.5 ps more
-# hold from every east input than func did: 10 ps on all of them. The data
-# buses' hold came out up to 14 ps worse than the flow's estimate, against
-# 1 ps or better on res_ready and the valids: 14 + 5 (the aim) - 10 (the
-# flow's own margin) = 9 ps more on the buses, 10 ps rounded. res_ready's
-# setup margin covers a 6.2 ps miss at sign-off after the flow had met it.
+# hold from every east input than func did: 10 ps. The east inputs' hold
+# came out up to 14 ps worse than the flow's estimate (the data buses in
+# engine-signoff-3, vec_valid by 8.6 ps in a later run): 14 + 5 (the aim)
+# - 10 (the flow's own margin) = 9 ps more, 10 ps rounded, on all of them.
+# res_ready's setup margin covers a 6.2 ps miss at sign-off after the flow
+# had met it.
 export HOLD_SLACK_MARGIN = 10
 export FLOW_PORT_HOLD_MARGIN = 10
-export FLOW_BUS_HOLD_MARGIN = 10
+export FLOW_ESTIMATE_HOLD_MARGIN = 10
 export FLOW_PORT_SETUP_MARGIN = 25
 
 # routing
