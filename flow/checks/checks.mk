@@ -68,14 +68,28 @@ checks-bad:
 
 # Both levels built to GDS, the sign-off of each, then the project's own
 # checks on their views. The engine is run even when the tile fails, so
-# that every figure is seen. SIGNOFF_FLAGS=--release runs both sign-offs
-# against the release bars.
-signoff: gds-tile views-tile gds-engine
+# that every figure is seen. SIGNOFF_FLAGS adds flags to both sign-off runs.
+# The tile's views follow from the stage that exists when make reads this
+# file, so the engine is built by a second make once the tile is routed: in
+# an empty build folder the engine otherwise read views of the placed tile,
+# whose clock pin carried no tree latency (3.7 ns of insertion).
+signoff:
+	$(MAKE) --no-print-directory gds-tile
+	$(MAKE) --no-print-directory views-tile gds-engine
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-engine || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
 	exit $$status
+
+# The release bars on the build that make signoff leaves, each level in a
+# folder of its own. A release run cannot write the run record, so it
+# follows the recorded runs.
+.PHONY: release
+release:
+	@$(call need,$(BUILD)/signoff/spmspv_tile/report.json $(BUILD)/signoff/spmspv_engine/report.json)
+	signoff run signoff/spmspv_tile.toml --release -j $(THREADS) --out $(BUILD)/release/spmspv_tile
+	signoff run signoff/spmspv_engine.toml --release -j $(THREADS) --out $(BUILD)/release/spmspv_engine
 
 STAGE_VIEWS := $(if $(filter final,$(CHECK_STAGE)),,placed-views)
 

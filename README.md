@@ -59,17 +59,22 @@ that the run table gives for it.
 ## What is open
 
 - Nothing is pending at sign-off. The weaknesses below are not judged by it.
-- `clk_core_out` leaves 55.1 ps after the port registers' mean clock arrival at SS, 0.5 ps inside its 55.6 ps window (own check), and shift-mode hold on `res_ready` passes by 1.8 ps.
-- Flow-only margins stand in for timing the flow does not do: the engine's
-  flow repairs in func mode at estimated parasitics, so the constraints give
-  the data buses 20 ps of hold and `res_ready` 25 ps of setup beyond what
-  sign-off asks (`FLOW_PORT_HOLD_MARGIN`, `FLOW_PORT_SETUP_MARGIN`).
-- The router leaves one marker at the engine: an M9 supply strap reaching
-  9 nm below the die edge at the west end, which sign-off's routing and
-  rule checks do not count.
-- The own flat timing reads 769 of 275,945 nets without parasitics, all of
-  them without a load (flat-timing-2). Loads at tile pins on nets that a
-  mode holds constant are not checked for their wire across the pin.
+- The engine's flow repairs in func mode at estimated parasitics, so the
+  constraints give every east input 20 ps of hold and `res_ready` 25 ps of
+  setup beyond what sign-off asks (`FLOW_PORT_HOLD_MARGIN`,
+  `FLOW_ESTIMATE_HOLD_MARGIN`, `FLOW_PORT_SETUP_MARGIN`), derived in the
+  flow's settings from shift mode's clock spread and the flow's measured
+  estimate error (runs/engine-hold.rst). No repair runs on the extracted
+  parasitics of the routed engine.
+- About 2,000 of the engine's 2,500 hold buffers sit on the east input
+  paths. They follow from the port budget (0 ps of minimum input delay at
+  the port registers' mean arrival, against 5% of variation on a tree of
+  about 360 ps at FF) and the margins above, not from the layout.
+- Loads at tile pins on nets that a mode holds constant are not checked
+  for their wire across the pin in the own flat timing (flat-timing-2).
+- The own scan check cannot predict the bits that a memory's read data
+  loads in capture (3.6% of the engine's captured bits), and its limit of
+  10% unpredicted bits has no bad input of its own (scan-check-2).
 - Power and static drop rest on typical-only SRAM views and the PLL's
   stated figures; the PLL's timing views are written from the requirements,
   not characterized.
@@ -86,6 +91,10 @@ that the run table gives for it.
 - The engine's timing models (`make handoff`) have no arcs on the streaming
   ports, since the core clock starts at the PLL inside the engine. The
   integration note gives those ports' budgets against `clk_core_out`.
+- The SRAMs and the PLL are empty cells in both GDS files, and each
+  level's GDS reaches up to 23 nm past its outline at the south and north
+  edges (the rows' M1 and M2 rails by half a rail, M3 fill, and in the tile
+  its M5 straps), which the die's rule check must look at.
 - A transfer on the edge at which `presetn` falls completes no handshake
   but may still take effect; the interface specification states it.
 
