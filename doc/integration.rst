@@ -70,7 +70,7 @@ The engine's come from its sign-off extraction.
 The resolved constraints name the port register nearest the mean clock
 arrival at both SS and FF as ``-reference_pin`` of every port delay, so they
 hold with the netlist of the same build only. Sign-off picks its register at
-each corner, and at FF the two can differ by a few ps (see handoff-1). The
+each corner, and at FF the two can differ by a few ps (see handoff-1 and handoff-2). The
 driving cell and the derates of the typical-only SRAM and PLL views name the
 cell in every library, so one file serves every corner.
 
@@ -112,7 +112,7 @@ halo, runs from 0.046 to 66.046 um in x and from 82.72 to 138.72 um in y.
      - M8, M9
      - the PLL's own straps, over the PLL
 
-The abstract has 528 signal pins and the four supply pins (engine-signoff-3).
+The abstract has 528 signal pins and the four supply pins (handoff-2).
 Each signal pin is 0.084 by 0.024 um at the die edge.
 
 Inside the engine the tiles stand as follows, the north row mirrored so that
@@ -268,25 +268,25 @@ of setup uncertainty in the constraints.
      - limit
      - run
    * - insertion from the PLL output to the tiles' registers
-     - 555.7 ps
-     - 363.2 ps
+     - 562.1 ps
+     - 364.8 ps
      - 595 ps
-     - engine-signoff-3 (own check)
+     - engine-signoff-4 (own check)
    * - skew over the 53,072 tile registers
-     - 67.5 ps
-     - 43.3 ps
+     - 67.4 ps
+     - 42.4 ps
      - 100 ps
-     - engine-signoff-3 (own check)
+     - engine-signoff-4 (own check)
    * - mean arrival at the 594 port registers
-     - 534.0 ps
-     - 350.9 ps
+     - 568.9 ps
+     - 367.7 ps
      -
-     - engine-signoff-3 (own check)
+     - engine-signoff-4 (own check)
    * - ``clk_core_out`` against that mean
-     - +55.1 ps
-     - +35.8 ps
+     - -4.7 ps
+     - +3.3 ps
      - 55.6 ps
-     - engine-signoff-3 (own check)
+     - engine-signoff-4 (own check)
 
 Port budgets
 ------------
@@ -497,7 +497,7 @@ an odd number of registers returns the complement of its input.
 Chain ``k`` (0 to 7) runs through the four chains of tile ``k`` and then
 part of the top's core registers. The tile's chains hold 1,658, 1,658, 1,658
 and 1,660 registers. Chain 8 holds the APB domain. The lengths and the
-polarity are those of engine-signoff-3, where the own scan check shifted
+polarity are those of engine-signoff-4, where the own scan check shifted
 every chain 64 bits past its length without error. The reset synchronizers
 are in no chain.
 
@@ -520,25 +520,25 @@ engine's grid and 0.6% inside a tile.
      - run
    * - engine power, estimate
      - 514.0 mW
-     - engine-signoff-3
+     - engine-signoff-4
    * - of which the tiles and the PLL, estimate
      - 508.9 mW
-     - engine-signoff-3
+     - engine-signoff-4
    * - tile power, estimate
      - 63.1 mW, 55.1 mW in its SRAMs
-     - tile-signoff-5
+     - tile-signoff-6
    * - PLL power on VDD_PLL, estimate
      - 2 mW, as stated
      - views
    * - engine drop, VDD and VSS
-     - 1.22% and 1.23% (7.75 mV)
-     - engine-signoff-3
+     - 1.28% and 1.23% (8.09 mV)
+     - engine-signoff-4
    * - engine drop, VDD_PLL and VSS_PLL
      - 0.26% and 0.47%
-     - engine-signoff-3
+     - engine-signoff-4
    * - tile drop, VDD and VSS
      - 0.455% and 0.410%
-     - tile-signoff-5
+     - tile-signoff-6
 
 What was checked
 ----------------
@@ -551,25 +551,28 @@ What was checked
      - run
      - result
    * - whole sign-off of the tile, both modes, SS, TT and FF
-     - tile-signoff-5
+     - tile-signoff-6
      - SIGNOFF PASS
    * - whole sign-off of the engine on the tile's views
-     - engine-signoff-3
+     - engine-signoff-4
      - SIGNOFF PASS
-   * - flat timing across the engine and all eight tiles
-     - engine-signoff-3 (own check)
-     - setup +22.2 ps, hold +5.0 ps
+   * - release bars at both levels
+     - release-1
+     - SIGNOFF PASS, nothing open
+   * - flat timing across the engine and all eight tiles, ports included
+     - engine-signoff-4 (own check)
+     - setup +20.0 ps, hold +7.5 ps
    * - clock insertion, skew and ``clk_core_out``
-     - engine-signoff-3 (own check)
+     - engine-signoff-4 (own check)
      - met, see Clocks
    * - PLL keep-out and supply
-     - engine-signoff-3 (own check)
+     - engine-signoff-4 (own check)
      - no cell, wire or digital grid in the keep-out, own supply nets
-   * - scan shift through every chain
-     - engine-signoff-3 (own check)
-     - 9 chains, no shift error
+   * - scan shift and capture through every chain
+     - engine-signoff-4 (own check)
+     - 9 chains, no shift error, captures match the synthesized netlist
    * - every hand-off view read back, manifest against sign-off's inputs
-     - handoff-1
+     - handoff-2
      - all read, 27 files listed
 
 These were not checked, or only in part.
@@ -580,15 +583,13 @@ These were not checked, or only in part.
 - LVS traced the GDS's metal and vias to the cells' pins, and no device was
   extracted. The SRAMs and the PLL were taken as their LEF pins in the rule
   checks and in LVS.
-- One M9 supply strap at the west end reaches 9 nm below the die edge, and
-  the GDS of the engine (and of the tile) spans 23 nm (22 nm) beyond the
-  outline at the south and north edges. The die's rule check must look at
-  the engine's edges.
+- The GDS of each level reaches up to 23 nm beyond its outline at the
+  south and north edges (the rows' M1 and M2 rails, M3 fill, and in the tile
+  its M5 straps). The die's rule check must look at the engine's edges.
 - The engine's timing models were not checked against its layout, and have
   no arcs on the streaming ports. No die-level timing with them was run.
 - The PLL's timing views are written from the requirements, not
   characterized, and carry a 10% derate.
-- Hold in shift mode passes by 1.8 ps at FF (engine-signoff-3), and the
-  flat check ran with 769 of 275,945 nets without parasitics.
-- The own scan check misses a core reset register that is held in capture,
-  which is a listed miss of ``make checks-bad``.
+- Hold passes by 7.5 ps at FF in shift mode (engine-signoff-4). The
+  layout flow repairs at estimated parasitics only, with margins derived
+  from earlier sign-off runs.

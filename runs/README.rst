@@ -212,3 +212,63 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - e635801
+   * - engine-hold-1
+     - engine
+     - sign-off, timing and electrical
+     - +2.8
+     - 0
+     - +3.8 (FF)
+     -
+     - not run to the end
+     - 727.2 x 221.1 um
+     - 0df6a0a
+   * - engine-hold-2
+     - engine
+     - sign-off, timing and electrical
+     - +13.8
+     - 0
+     - +5.2 (FF)
+     -
+     - not run to the end
+     - 727.2 x 221.1 um
+     - 94fbb78
+   * - tile-signoff-6
+     - tile
+     - make signoff from an empty build, SIGNOFF PASS
+     - +65.3
+     - 0
+     - +13.0 (FF)
+     - 1 track
+     - 0
+     - 158.4 x 105.6 um, 56.3%
+     - 7fb32a0
+   * - engine-signoff-4
+     - engine
+     - make signoff from an empty build, SIGNOFF PASS
+     - +20.6
+     - 0
+     - +7.5 (FF, shift)
+     - 182 tracks
+     - 0
+     - 727.2 x 221.1 um
+     - 7fb32a0
+   * - release-1
+     - engine, tile
+     - release bars on that build, SIGNOFF PASS
+     - as above
+     - 0
+     - as above
+     -
+     - 0
+     -
+     - 7fb32a0
+   * - handoff-2
+     - both
+     - hand-off views of that build, read back
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - 7fb32a0

@@ -75,27 +75,35 @@ Hold buffers by class, from the final databases:
    * - class
      - engine-signoff-3
      - engine-hold-2
+     - engine-signoff-4
    * - port registers, directly and through logic
      - 1,616
      - 2,005
+     - 2,043
    * - snapshot copies behind their gate
      - 1,916
+     - 0
      - 0
    * - other registers
      - 51
      - 4
+     - 4
    * - chain hops between branches
      - 1,969
      - 84
+     - 83
    * - chain hops within one branch
      - 194
      - 438
+     - 439
    * - chain hop from a tile
      - 1
+     - 0
      - 0
    * - all
      - 5,747
      - 2,531
+     - 2,569
 
 Sign-off figures (ps, FF for hold, SS for setup):
 
@@ -106,33 +114,44 @@ Sign-off figures (ps, FF for hold, SS for setup):
      - engine-signoff-3
      - engine-hold-1
      - engine-hold-2
+     - engine-signoff-4
    * - hold, func
      - +5.1
      - +3.8
      - +5.2
+     - +8.1
    * - hold, shift
      - +1.8
      - +3.8
      - +5.2
+     - +7.5
    * - hold at ``vec_data``, shift
      - +6.3
      - not read
      - +9.3
+     - +7.5
    * - hold at ``res_ready``, shift
      - +1.8
      - not read
      - +17.4
+     - +28.4
    * - setup, func
      - +22.3
      - +2.8
      - +13.8
+     - +20.6
    * - hold buffers
      - 5,747 (limit 40%)
      - 2,429 (default limit)
      - 2,531 (default limit)
+     - 2,569 (default limit)
 
 engine-hold-2 still failed one electrical item: the scan enable of the
 snapshot gate's last copy, 120 um from the original gate, reached 0.33 ns of
 slew against 0.32, because the repairs after the tree skip nets under case
-analysis. The flow now repairs those nets once more after the tree. Its DRC
-was not run to the end; the release build judges the final layout.
+analysis. Its DRC was not run to the end. The flow now repairs those nets
+once more after the tree, and every east input takes the estimate's margin,
+since ``vec_valid`` came 8.6 ps short of the flow's estimate in a trial of
+that fix (hold +2.0 ps in shift). engine-signoff-4, the release build
+(7fb32a0, see release-1), then signed off with the figures above:
+``clk_core_out`` at the middle of its window and no router marker.

@@ -1,18 +1,18 @@
 name,figure,value
 spmspv_engine,bench_lane_rate,0.745
-spmspv_engine,cell_area_um2,3567.99
+spmspv_engine,cell_area_um2,3354.35
 spmspv_engine,core_area_um2,160798
 spmspv_engine,die_area_um2,160798
-spmspv_engine,excepted_endpoints,649
+spmspv_engine,excepted_endpoints,663
 spmspv_engine,exceptions,23
-spmspv_engine,hold_slack_ns,0.001835
+spmspv_engine,hold_slack_ns,0.007527
 spmspv_engine,max_delays_ns,22.833
 spmspv_engine,period_ns,10
-spmspv_engine,power_mw,514.031
-spmspv_engine,setup_slack_ns,0.022267
+spmspv_engine,power_mw,514.043
+spmspv_engine,setup_slack_ns,0.020633
 spmspv_engine,synth_cells,14331
-spmspv_engine,timed_endpoints,24165
-spmspv_engine,wire_length_um,370601
+spmspv_engine,timed_endpoints,24173
+spmspv_engine,wire_length_um,375177
 spmspv_tile,bench_lane_rate,0.745
 spmspv_tile,cell_area_um2,4699.99
 spmspv_tile,core_area_um2,16726.1

@@ -4,9 +4,9 @@ HANDOFF_WORK := $(BUILD)/handoff-work
 # Runs whose layouts the views come from, as named in runs/, and the run
 # that writes and reads the views. The manifest takes each run's commit from
 # the run table.
-HANDOFF_TILE_RUN ?= tile-signoff-5
-HANDOFF_ENGINE_RUN ?= engine-signoff-3
-HANDOFF_RUN ?= handoff-1
+HANDOFF_TILE_RUN ?= tile-signoff-6
+HANDOFF_ENGINE_RUN ?= engine-signoff-4
+HANDOFF_RUN ?= handoff-2
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift

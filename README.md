@@ -24,37 +24,42 @@ the column's broadcast stage registers in yellow and its tiles' result
 queues in magenta. The hatched bands are the tiles' own M6, and the dark
 bands between them are the corridors left to the top.
 
-Both levels are **signed off**: the whole sign-off run of the tile
-(tile-signoff-5) and of the engine built on the tile's views
-(engine-signoff-3) each give `SIGNOFF PASS` in both modes, and
-`signoff/pending` is empty. The project's own checks pass on the same
-views. The RTL is frozen (see the plan's RTL
-freeze section): tile 158.436 by 105.57 um (16,726.1 um2), die 727.164 by
-221.13 um (160,797.8 um2).
+This is **release 1.0**. Both levels are **signed off** on one
+`make signoff` run from an empty build folder at commit 7fb32a0: the whole
+sign-off of the tile (tile-signoff-6) and of the engine built on the tile's
+views (engine-signoff-4) each give `SIGNOFF PASS` in both modes with the
+die-area goals, the release bars pass at both levels with nothing open
+(release-1), and `signoff/pending` is empty. The project's own checks pass
+on the same views, and `make checks-bad` shows each of them failing on its
+bad input. The RTL is frozen (see the plan's RTL freeze section): tile
+158.436 by 105.57 um (16,726.1 um2), die 727.164 by 221.13 um
+(160,797.8 um2). The hand-off views and the integration note
+(`doc/integration.rst`) come from that build (handoff-2).
 
 ## Targets
 
-Figures name the run in `runs/` that made them and come from the commit
-that the run table gives for it.
+Figures come from the release build (commit 7fb32a0) and name the run in
+`runs/` that made them.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +65.3 ps (func, SS), +4.74 ns (shift) | tile-signoff-5 | met |
-| hold, tile | 8 ps uncertainty, every corner | +13.0 ps (FF) | tile-signoff-5 | met |
-| core clock, engine | as above | setup +22.3 ps (func, SS), +48.3 ps (shift, SS); flat across the top and all tiles +22.2 ps | engine-signoff-3 | met |
-| hold, engine | as above | +5.1 ps (func, FF), +1.8 ps (shift, FF); flat +5.0 ps (func) and +1.8 ps (shift), engine ports included | engine-signoff-3, flat-timing-2 | met, with little margin in shift |
-| insertion from the PLL | under 595 ps | 555.7 ps at SS to the tiles' registers (own check), 530.6 ps mean at the port registers | engine-signoff-3 | met |
-| skew across tiles | under 100 ps | 67.5 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 109.4 ps in shift, where no limit applies | engine-signoff-3 | met |
-| static IR drop | 0.6% in a tile, 2.4% for the top | 0.455% (tile); 1.22% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-5, engine-signoff-3 | met |
-| SLVT share | at most 25% of cells per level | 1.3% (tile), 3.5% (engine), final netlists (own check) | engine-signoff-3 | met |
+| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +65.3 ps (func, SS), +4.74 ns (shift) | tile-signoff-6 | met |
+| hold, tile | 8 ps uncertainty, every corner | +13.0 ps (FF) | tile-signoff-6 | met |
+| core clock, engine | as above | setup +20.6 ps (func, SS), +42.7 ps (shift, SS); flat across the top and all tiles +20.0 ps and +42.5 ps | engine-signoff-4 | met |
+| hold, engine | as above | +8.1 ps (func, FF), +7.5 ps (shift, FF); flat +8.2 ps and +7.5 ps, engine ports included | engine-signoff-4 | met |
+| insertion from the PLL | under 595 ps | 562.1 ps at SS to the tiles' registers (own check), 529.6 ps mean at the top's registers | engine-signoff-4 | met |
+| skew across tiles | under 100 ps | 67.4 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 87.1 ps | engine-signoff-4 | met |
+| `clk_core_out` | within the port window of 55.6 ps | -4.7 ps at SS, +3.3 ps at FF from the port registers' mean (own check) | engine-signoff-4 | met |
+| static IR drop | 0.6% in a tile, 2.4% for the top | 0.455% (tile); 1.28% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-6, engine-signoff-4 | met, estimate |
+| SLVT share | at most 25% of cells per level | 1.3% (tile), 3.3% (engine), final netlists (own check) | engine-signoff-4 | met |
 | sustained rate | 0.7 products per lane per cycle | 0.745 (lowest tile) | bench-2, every sign-off run since | met on the RTL and the gate-level runs |
-| tile size | about 26,000 cells | 27,208 at four lanes (24,311 at three, 21,726 at two) | tile-signoff-5 | four lanes kept, 4.6% over |
-| top size | about 14,000 cells | 14,331 after synthesis, 23,245 placed with the hold and repair buffers | engine-signoff-3 | |
-| engine size | about 222,000 cells | 231,952 (eight tiles and the top), 64 SRAMs | engine-signoff-3 | 4.5% over, from the tiles |
-| tile utilization | 54% at about 1.5:1 | 56.3% routed, 158.4 by 105.6 um | tile-signoff-5 | |
-| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-3 | met |
-| function | bit-exact results, twelve bench runs | 12 of 12 pass; lines and branches 100% at both levels; mutants pass; 11 planted faults caught | every sign-off run, mutants-2 | met |
-| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace | tile-signoff-5, engine-signoff-3 | met |
+| tile size | about 26,000 cells | 27,208 at four lanes (24,311 at three, 21,726 at two) | tile-signoff-6 | four lanes kept, 4.6% over |
+| top size | about 14,000 cells | 14,331 after synthesis, 20,316 placed with 2,569 hold buffers | engine-signoff-4 | |
+| engine size | about 222,000 cells | 231,952 (eight tiles and the top), 64 SRAMs | engine-signoff-4 | 4.5% over, from the tiles |
+| tile utilization | 54% at about 1.5:1 | 56.3% routed, 158.4 by 105.6 um | tile-signoff-6 | |
+| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-4 | met |
+| function | bit-exact results, twelve bench runs | 12 of 12 pass; lines and branches 100% at both levels; mutants pass; 11 planted faults caught | engine-signoff-4, mutants-2 | met |
+| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-6, engine-signoff-4 | met |
 
 ## What is open
 
