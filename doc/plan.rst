@@ -311,6 +311,16 @@ is longer than one tile edge.
 
 Minimum delays are 0, against a fast-corner clock to output of about 36 ps.
 
+The engine's layout flow repairs timing in func mode at estimated
+parasitics, so it adds margins that sign-off does not read. Every east input
+takes 20 ps of hold: 10 ps for shift mode's clock path ahead of the PLL
+output (the bypass arc of about 45 ps at FF under derates of 0.90 and 1.10,
+and the reference input's 5%, measured as 9.5 ps on every east input), and
+10 ps for the estimate's error against extraction (up to 14 ps, less the
+5 ps by which the flow's own hold margin of 10 ps exceeds the 5 ps aimed
+at). ``res_ready``, which enables the whole result skid entry, takes 25 ps
+of setup margin after a 6.2 ps miss at sign-off behind a met estimate.
+
 Power
 -----
 
