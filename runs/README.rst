@@ -271,4 +271,4 @@ global-route congestion markers of the placement's trial route.
      -
      -
      -
-     - 7fb32a0
+     - e68ab13
