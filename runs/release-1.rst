@@ -14,11 +14,13 @@ views then showed each own check failing on its bad input. The release bars
 
 ::
 
-   SIGNOFF PASS spmspv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-   PASS  goals        2 of 2 items passed, 0 s
-   PASS  faults       8 of 8 items passed, 67 s
-   SIGNOFF PASS spmspv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, record
-   SIGNOFF PASS spmspv_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   make signoff, tile:    SIGNOFF PASS spmspv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   make signoff, engine:  PASS  goals        2 of 2 items passed, 0 s
+                          PASS  faults       8 of 8 items passed, 67 s
+                          SIGNOFF PASS spmspv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   release, tile:         SIGNOFF PASS spmspv_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   release, engine:       PASS  record       16 of 16 items passed, 0 s
+                          SIGNOFF PASS spmspv_engine: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Two attempts before it did not get that far. The first passed
 ``--release`` with ``--record``, which the sign-off command refuses
