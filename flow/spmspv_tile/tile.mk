@@ -32,7 +32,7 @@ FLOORPLAN_TARGETS += floorplan-tile
 PLACE_TARGETS += place-tile
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile signoff-tile \
-        eqcheck-tile check-floorplan-tile check-floorplan-bad-tile check-placed-tile check-scan-tile \
+        equivalence-tile check-floorplan-tile check-floorplan-bad-tile check-placed-tile check-scan-tile \
         ci-tile clean-tile
 
 synth-tile: $(TILE_NETLIST)
@@ -134,7 +134,7 @@ signoff-tile: $(TILE_RESULTS)/6_final.gds $(TILE_NETLIST)
 # outputs, which the RTL ties low, left out
 TILE_EQUIVALENCE := $(realpath $(BUILD))/$(TILE)/equivalence
 
-eqcheck-tile: $(TILE_RESULTS)/3_place.def
+equivalence-tile: $(TILE_RESULTS)/3_place.def
 	$(call prove_equal,$(TILE),$(TILE_SOURCES),$(TILE_RESULTS)/3_place.v,$(TILE_SYNTH)/stages,$(TILE_EQUIVALENCE),scan_en=0,scan_out)
 
 # the placed tile against its floorplan and scan targets
