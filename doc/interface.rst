@@ -236,19 +236,22 @@ address    name             access  reset          contents
 0x060+4t   TILE_CYCLES      RO      0              busy cycles of tile ``t``
 =========  ===============  ======  =============  ===========================================
 
-A write sets only the bits that its register defines, bits 2 to 0 of
+A write sets only the bits that its register defines, bits 3 to 0 of
 ``CTRL`` and bits 5 to 0 of ``PLL_DIV``; the other bits of ``apb_pwdata``
-are ignored.
+are ignored. Release 1.1 added ``CTRL.CLEAR_EXCEPTION`` and
+``STATUS.SUM_EXCEPTION``. In release 1.0, CTRL bit 3 is ignored and STATUS
+bit 7 reads 0.
 
 CTRL bits, each a command when written as 1:
 
-=====  ==========  ===================================================
-bit    name        command
-=====  ==========  ===================================================
-0      START       open the data ports after a core reset
-1      SWAP        request a buffer swap
-2      SNAPSHOT    copy every counter into the readable registers
-=====  ==========  ===================================================
+=====  ===============  ===================================================
+bit    name             command
+=====  ===============  ===================================================
+0      START            open the data ports after a core reset
+1      SWAP             request a buffer swap
+2      SNAPSHOT         copy every counter into the readable registers
+3      CLEAR_EXCEPTION  clear ``STATUS.SUM_EXCEPTION``
+=====  ===============  ===================================================
 
 STATUS bits:
 
@@ -262,6 +265,7 @@ bit    name             meaning
 4      RUNNING          the data ports are open
 5      SWAP_PENDING     a swap was requested and is not complete
 6      ACTIVE_BUFFER    the buffer that vectors use
+7      SUM_EXCEPTION    a result with an infinite or NaN sum was sent
 =====  ===============  ================================================
 
 Commands cross to ``clk_core`` by a request and acknowledge handshake, and
@@ -270,6 +274,32 @@ write act together. A CTRL write while ``CMD_BUSY`` is high is refused with
 ``apb_pslverr`` and has no effect. A command that reaches the core while it
 is in reset is dropped. ``SWAP`` while ``SWAP_PENDING`` is high has no
 further effect.
+
+``SUM_EXCEPTION`` tells software after a batch whether any result that it
+received was infinite or NaN. The core sets it at a ``clk_core`` edge where
+``res_valid`` and ``res_ready`` are high and the beat holds an entry whose
+valid bit is set and whose sum has an exponent of all ones (bits 30 to 23 of
+the entry). Entries without the valid bit are ignored. The bit stays set
+until ``CLEAR_EXCEPTION`` acts or a core reset clears it. The transfer is
+registered twice on its way from the result port, so the bit is set in the
+core two ``clk_core`` cycles after the transfer, and STATUS shows it in
+every read whose setup phase starts three ``pclk`` cycles or more after the
+transfer.
+
+A command acts at one ``clk_core`` edge, the third after the ``pclk`` edge
+that completes its CTRL write when the request passes its synchronizer
+without delay. When ``CLEAR_EXCEPTION`` acts at the edge where the bit would
+be set, the bit is set, so a clear that acts at edge ``n`` leaves the bit set
+for an exception sent at edge ``n - 2`` or later. A STATUS read that shows
+``CMD_BUSY`` low after a clear also shows the cleared bit, unless a later
+exception set it again.
+
+A core reset clears ``SUM_EXCEPTION`` by the third ``clk_core`` edge after
+it asserts, since the reset reaches the bit through the spine's reset
+pipeline, and keeps it clear while it lasts. A STATUS read whose setup phase starts three ``pclk`` cycles or more after the
+reset asserted returns it as 0 until a transfer after the reset sets it. An
+APB reset clears the bit's synchronizer and resets the core, so the bit
+reads 0 once ``apb_pready`` is high again.
 
 The counters count in ``clk_core`` and wrap at 2^32. Reads of 0x010 to
 0x07C return the values that the last ``SNAPSHOT`` copied, all from one
@@ -361,6 +391,8 @@ a swap and an open packet                    the packet completes, and headers w
 a swap and the vectors                       between two vectors, the same two in every tile
 two commands                                 one at a time, a second is refused while CMD_BUSY is high
 a command and a core reset                   the command is acted on before the reset or dropped
+a clear and a core reset                     ``SUM_EXCEPTION`` is 0 after the reset either way
+a clear and a sum exception in one cycle     the exception wins and ``SUM_EXCEPTION`` stays set
 a divider write and traffic                  the core is reset first, and traffic is lost
 ===========================================  ==========================================================
 
