@@ -187,3 +187,111 @@ Two more faults cover hazards that the requirements name as risks and that
 have no row here. ``same_row_interlock`` lets a bank grant a row that is
 still between its read and its write, and ``two_cycle_grant`` lets a bank
 grant only every second cycle. The ``hazards`` run fails on both.
+
+Release 1.1
+-----------
+
+The rows from 20 on come from the review of release 1.1's change, which
+adds ``STATUS.SUM_EXCEPTION`` and ``CTRL.CLEAR_EXCEPTION`` as a functional
+ECO on the frozen engine. The new paragraphs of the interface specification
+and the RTL patch were worked through cycle by cycle for the crossings,
+every kind of reset, refusal, the cases where a clear meets an exception or
+a reset, and anything else that the patch might change. The bench runs
+named below as not written yet belong to the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 20
+     - At a divider of 1 (``clk_core`` at 100 MHz) a transfer sets the
+       core's bit 20 ns later, and the crossing's wire delay can move the
+       synchronizer's capture one ``pclk`` edge later. A STATUS read whose
+       setup phase starts 30 ns after the transfer then samples the
+       synchronizer on the edge where its output changes and returns 0. A
+       core reset at that divider needs up to 30 ns for its three
+       ``clk_core`` edges and misses its three-cycle rule the same way. A
+       reset from lost lock clears the bit only if the PLL keeps clocking
+       while lock is low, which the PLL's figures do not state.
+     - minor
+     - The specification is to state that both three-cycle read rules hold
+       for a divider of 2 or more, and that at a divider of 1 they take four
+       ``pclk`` cycles after a transfer and five after a reset. It is also
+       to state that a reset from lost lock clears the bit on ``clk_core``
+       edges, so its read rule holds only while the PLL output keeps
+       running. At the reset value of 9 the set rule has about 16 ns of
+       margin and the reset rule about 12 ns.
+     - bench runs ``sum_exception`` and ``exception_reset``, each repeated
+       at a divider of 1 (not written yet). The ``pll`` run only uses
+       dividers 8 and 9.
+   * - 21
+     - A testbench sees the ``pclk`` edge that completes the CTRL write, not
+       the ``clk_core`` edge ``n`` where the clear acts. The request crosses
+       with up to one ``clk_core`` period of wire delay (the 1,111 ps bound
+       of the constraints) and its synchronizer may resolve one edge late,
+       so in the netlist ``n`` is the third, fourth or fifth edge after that
+       ``pclk`` edge. A bench that takes ``n`` as the third edge and expects
+       an exception sent on the first or second edge after the write to be
+       cleared fails. The table row "in one cycle" also reads as a transfer
+       in the clear's cycle, two edges later than the case meant.
+     - minor
+     - The specification is to give the outcome by the write's edge: an
+       exception sent at or before the last ``clk_core`` edge before the
+       write completes is cleared, one sent at the third edge after it or
+       later leaves the bit set, and for the first and second edges the
+       outcome is free. The table row is to read "a clear and an exception
+       sent two ``clk_core`` edges before the clear acts". The read rules
+       are to say that a read inside their windows may return either value.
+     - bench run ``clear_meets_exception`` (not written yet), which moves
+       the transfer across the write from five edges before it to five
+       after, and checks every STATUS read with ``CMD_BUSY`` low
+   * - 22
+     - The ECO's sign-off configuration lists no synchroniser for
+       ``u_core_control.sum_exception``, so its crossing check finds an
+       unlisted crossing into ``u_apb_regs.u_exception_sync`` and fails. The
+       reason of its unread-input entry still says CTRL bits 2 to 0.
+     - minor
+     - Add ``u_core_control.sum_exception`` to the synchroniser entry for
+       single status bits, and give the unread-input reason as CTRL bits
+       3 to 0. The constraints need no change, since their ``u_*_sync`` and
+       ``cmd_bits`` patterns already bound both new crossings to 1,111 ps.
+     - sign-off crossing check of the ECO configuration
+       (``spmspv_engine-eco``)
+   * - 23
+     - Nothing checks that the ECO leaves the rest of the engine as it was.
+       The ECO's sign-off configuration has no ``[frozen]`` table, and it
+       lists none of release 1.0's eight planted faults and none for the new
+       logic. A patch that let the clear win over the exception, dropped the
+       valid bit from the test or kept the bit through a core reset would
+       pass its sign-off.
+     - serious
+     - Add ``[frozen]`` with the routed 1.0 engine as its start, keeping its
+       ports, pins, pin order and outline, and its logic with the new
+       registers excepted once the ECO's layout exists. List faults that
+       reach the patched copy: the eight of release 1.0, and three new ones
+       that reverse the clear's priority, ignore the valid bit and leave the
+       bit out of the core reset.
+     - sign-off frozen and fault checks of the ECO configuration, with the
+       new faults failing ``clear_meets_exception``, ``sum_exception`` and
+       ``exception_reset``
+   * - 24
+     - No bench run exercises the new bits. The ECO's bench list is the
+       twelve runs of release 1.0, and each of their STATUS reads is masked
+       to other bits, although ``arith`` sends infinite and NaN sums.
+       Coverage and mutants of the new lines would fail or survive.
+     - serious
+     - The patched bench and the reference model predict bit 7 and check
+       it. ``sum_exception`` covers +inf, -inf and NaN in entry 0 and in
+       entry 1, invalid entries and backpressure on ``res_ready``.
+       ``clear_meets_exception`` covers the cases of row 21, a clear refused
+       with ``apb_pslverr`` while ``CMD_BUSY`` is high, and a clear written
+       with ``SNAPSHOT`` and with ``START``. ``exception_reset`` covers
+       ``rst_n``, lost lock, a divider change and ``presetn`` with the bit
+       set, and a STATUS read in the first cycle after each reset ends.
+     - bench runs ``sum_exception``, ``clear_meets_exception`` and
+       ``exception_reset`` (not written yet)
