@@ -286,18 +286,28 @@ core two ``clk_core`` cycles after the transfer, and STATUS shows it in
 every read whose setup phase starts three ``pclk`` cycles or more after the
 transfer.
 
-A command acts at one ``clk_core`` edge, the third after the ``pclk`` edge
-that completes its CTRL write when the request passes its synchronizer
-without delay. When ``CLEAR_EXCEPTION`` acts at the edge where the bit would
-be set, the bit is set, so a clear that acts at edge ``n`` leaves the bit set
-for an exception sent at edge ``n - 2`` or later. A STATUS read that shows
+A command acts at one ``clk_core`` edge, the third, fourth or fifth after
+the ``pclk`` edge that completes its CTRL write (the third when the request
+meets no wire delay and no late synchronizer). When ``CLEAR_EXCEPTION`` acts
+at the edge where the bit would be set, the bit is set, so a clear that acts
+at edge ``n`` leaves the bit set for an exception sent at edge ``n - 2`` or
+later. Counted from the write, an exception sent at or before the last
+``clk_core`` edge before the write completes is cleared, one sent at the
+third edge after it or later leaves the bit set, and for the first and
+second edges after it the outcome is free. A read whose setup phase starts
+earlier than these rules allow may return either value. A STATUS read that shows
 ``CMD_BUSY`` low after a clear also shows the cleared bit, unless a later
 exception set it again.
 
 A core reset clears ``SUM_EXCEPTION`` by the third ``clk_core`` edge after
 it asserts, since the reset reaches the bit through the spine's reset
 pipeline, and keeps it clear while it lasts. A STATUS read whose setup phase starts three ``pclk`` cycles or more after the
-reset asserted returns it as 0 until a transfer after the reset sets it. An
+reset asserted returns it as 0 until a transfer after the reset sets it. These read rules
+hold for a ``PLL_DIV`` of 2 or more. At a divider of 1 a read shows the bit
+set four ``pclk`` cycles after the transfer and cleared five ``pclk``
+cycles after the reset asserts. A reset from lost lock clears the bit on
+``clk_core`` edges, so its read rule holds only while the PLL output keeps
+running without lock. An
 APB reset clears the bit's synchronizer and resets the core, so the bit
 reads 0 once ``apb_pready`` is high again.
 
@@ -392,7 +402,7 @@ a swap and the vectors                       between two vectors, the same two i
 two commands                                 one at a time, a second is refused while CMD_BUSY is high
 a command and a core reset                   the command is acted on before the reset or dropped
 a clear and a core reset                     ``SUM_EXCEPTION`` is 0 after the reset either way
-a clear and a sum exception in one cycle     the exception wins and ``SUM_EXCEPTION`` stays set
+a clear at edge n, an exception at n - 2     the exception wins and ``SUM_EXCEPTION`` stays set
 a divider write and traffic                  the core is reset first, and traffic is lost
 ===========================================  ==========================================================
 
