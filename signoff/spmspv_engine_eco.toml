@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/eco/synth/spmspv_engine.v"
-def = "build/eco/layout/spmspv_engine.def"
-gds = "build/eco/layout/spmspv_engine.gds"
+def = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/eco/6_final.def"
+gds = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/eco/6_final.gds"
 
 # tile, hardened
 [[macro]]

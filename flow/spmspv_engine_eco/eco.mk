@@ -28,3 +28,27 @@ synth-eco: $(ECO_NETLIST)
 
 $(ECO_NETLIST): $(ECO_SOURCE)/applied $(ENGINE_SDC) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB) tools/synth.tcl flow/common/asap7.mk
 	$(call synthesize,$(ENGINE),$(ECO_SYNTH),$(ECO_SOURCES),$(ENGINE_BLACKBOXES),$(ENGINE_SDC),$(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB))
+
+# The ECO runs on the routed 1.0 database as a variant of the engine's
+# layout flow, which then writes the final database, netlist, parasitics
+# and GDS as it did for 1.0.
+ECO_RESULTS := $(ENGINE_WORK)/results/asap7/$(ENGINE)/eco
+ECO_LOGS := $(ENGINE_WORK)/logs/asap7/$(ENGINE)/eco
+ECO_ORFS = $(ENGINE_ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco gds-eco
+eco: $(ECO_RESULTS)/6_1_fill.odb
+gds-eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.gds $(ECO_NETLIST) flow/spmspv_engine_eco/sum_exception.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(ENGINE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine_eco/sum_exception.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_CHAINS=$(ENGINE_RESULTS)/scan_chains.txt > /dev/null || { tail -40 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	grep "eco:" $(ECO_LOGS)/6_0_eco.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(ENGINE_TILE_GDS) flow/spmspv_engine/final_layers.tcl
+	$(ECO_ORFS) do-6_final.sdc
+	status=0; $(ECO_ORFS) do-6_report || status=$$?; \
+	  $(ECO_ORFS) do-gds TILE_GDS=$(abspath $(ENGINE_TILE_GDS)) && exit $$status
