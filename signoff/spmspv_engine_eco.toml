@@ -8,6 +8,17 @@ synth = "build/eco/synth/spmspv_engine.v"
 def = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/eco/6_final.def"
 gds = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/eco/6_final.gds"
 
+# The ECO starts from the routed 1.0 engine. Ports, pins, their order and
+# the outline stay, because the die-level views of 1.0 keep serving, and no
+# start cell moves or goes, so that the change stays local to its own cells.
+# Fill and decap cells (FILLER_*) give up the sites around the new cells and
+# are placed again in the gaps, so they are excepted from placement.
+[frozen]
+start = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill and decap cells are not logic: the ECO frees their sites for its own cells and fills the gaps again"
+
 # tile, hardened
 [[macro]]
 name = "spmspv_tile"
@@ -121,7 +132,7 @@ reason = "the command bits are held from the request toggle to the acknowledge a
 # core to apb
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_control.cmd_ack", "u_core_control.running", "u_load_demux.swap_pending", "u_load_demux.active_buffer", "u_core_reset_sync.stage[1]"]
+from = ["u_core_control.cmd_ack", "u_core_control.sum_exception", "u_core_control.running", "u_load_demux.swap_pending", "u_load_demux.active_buffer", "u_core_reset_sync.stage[1]"]
 reason = "the acknowledge toggle and single status bits, each read alone"
 
 [[crossing]]
@@ -147,7 +158,7 @@ reason = "each top chain starts in its tile, whose scan flops take scan_in only 
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register takes more than bits 5 to 0 of a write (CTRL bits 2 to 0, PLL_DIV bits 5 to 0); the other bits of a write are ignored, as the interface specification's register map states"
+reason = "no register takes more than bits 5 to 0 of a write (CTRL bits 3 to 0, PLL_DIV bits 5 to 0); the other bits of a write are ignored, as the interface specification's register map states"
 
 # scan
 [[inserted]]
@@ -162,3 +173,22 @@ module = "spmspv_accumulate"
 text = ["default: begin"]
 reason = "the drain state has five codes in three bits, and every state assignment names one of them, so the default arm only returns an unused code to IDLE"
 
+
+# ECO targets
+# The change is 62 cells written out in the ECO script (6 registers and 56
+# gates and buffers). Repair may add up to 20 buffers on the ECO's own nets,
+# and the freed fill sites take up to 120 new fill cells.
+[[goal]]
+figure = "cells_added"
+max = 202
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The new cells' nets and the old nets that they join, the clock leaves and
+# scan enables of six registers, the rewired D inputs and chain hops, and
+# any nets that the router moves around them.
+[[goal]]
+figure = "nets_rerouted"
+max = 250

@@ -8,15 +8,16 @@ SIGNOFF_RUNS ?= $(BUILD)/signoff
 # the clock tree instead, with parasitics estimated from the placement, which
 # serves to develop the checks but signs off nothing. Placed clocks are ideal.
 CHECK_STAGE ?= final
+CHECK_ENGINE_RUN ?= spmspv_engine
 
 ifeq ($(CHECK_STAGE),final)
 CHECK_TILE_NETLIST = $(SIGNOFF_RUNS)/spmspv_tile/layout/final.v
-CHECK_ENGINE_NETLIST = $(SIGNOFF_RUNS)/spmspv_engine/layout/final.v
+CHECK_ENGINE_NETLIST = $(SIGNOFF_RUNS)/$(CHECK_ENGINE_RUN)/layout/final.v
 CHECK_TILE_SPEF_SS = $(SIGNOFF_RUNS)/spmspv_tile/parasitics/SS.spef
 CHECK_TILE_SPEF_FF = $(SIGNOFF_RUNS)/spmspv_tile/parasitics/FF.spef
-CHECK_ENGINE_SPEF_SS = $(SIGNOFF_RUNS)/spmspv_engine/parasitics/SS.spef
-CHECK_ENGINE_SPEF_FF = $(SIGNOFF_RUNS)/spmspv_engine/parasitics/FF.spef
-CHECK_ENGINE_DEF = $(SIGNOFF_RUNS)/spmspv_engine/layout/final.def
+CHECK_ENGINE_SPEF_SS = $(SIGNOFF_RUNS)/$(CHECK_ENGINE_RUN)/parasitics/SS.spef
+CHECK_ENGINE_SPEF_FF = $(SIGNOFF_RUNS)/$(CHECK_ENGINE_RUN)/parasitics/FF.spef
+CHECK_ENGINE_DEF = $(SIGNOFF_RUNS)/$(CHECK_ENGINE_RUN)/layout/final.def
 CHECK_CLOCK_TREE = 1
 else ifneq ($(filter placed cts,$(CHECK_STAGE)),)
 CHECK_TILE_NETLIST = $(CHECKS)/$(CHECK_STAGE)/spmspv_tile/final.v
@@ -38,7 +39,7 @@ CHECK_ENGINE_PLACED_DEF ?= $(ENGINE_RESULTS)/$(STAGE_DATABASE).odb.def
 CHECK_TILE_FLOORPLAN_DEF ?= $(TILE_RESULTS)/2_floorplan.def
 
 # results of each stage are kept apart, so that none reads another stage's logs
-CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
+CHECK_OUT ?= $(CHECKS)/$(CHECK_STAGE)
 CHECK_MACRO_LEFS = $(ENGINE_TILE_LEF) $(ENGINE_PLL_LEF)
 
 # $(call need,files) fails on the first file that is missing
@@ -66,9 +67,12 @@ checks:
 checks-bad:
 	@$(call run_all,$(addsuffix -bad,$(CHECK_TARGETS)))
 
-# Both levels built to GDS, the sign-off of each, then the project's own
-# checks on their views. The engine is run even when the tile fails, so
-# that every figure is seen. SIGNOFF_FLAGS adds flags to both sign-off runs.
+# Both levels built to GDS and the ECO of release 1.1 run on the routed
+# engine, the sign-off of the tile, of the 1.0 engine and of the ECO'd
+# engine (the two engines side by side), then the project's own checks on
+# the views of 1.0 and of the ECO'd engine. Every run goes on when an
+# earlier one fails, so that every figure is seen. SIGNOFF_FLAGS adds flags
+# to every sign-off run.
 # The tile's views follow from the stage that exists when make reads this
 # file, so the engine is built by a second make once the tile is routed: in
 # an empty build folder the engine otherwise read views of the placed tile,
@@ -76,10 +80,12 @@ checks-bad:
 signoff:
 	$(MAKE) --no-print-directory gds-tile
 	$(MAKE) --no-print-directory views-tile gds-engine
+	$(MAKE) --no-print-directory gds-eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	$(MAKE) --no-print-directory signoff-engine || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-engine signoff-eco || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
 # The release bars on the build that make signoff leaves, each level in a
@@ -87,9 +93,10 @@ signoff:
 # follows the recorded runs.
 .PHONY: release
 release:
-	@$(call need,$(BUILD)/signoff/spmspv_tile/report.json $(BUILD)/signoff/spmspv_engine/report.json)
+	@$(call need,$(BUILD)/signoff/spmspv_tile/report.json $(BUILD)/signoff/spmspv_engine/report.json $(BUILD)/signoff/spmspv_engine-eco/report.json)
 	signoff run signoff/spmspv_tile.toml --release -j $(THREADS) --out $(BUILD)/release/spmspv_tile
 	signoff run signoff/spmspv_engine.toml --release -j $(THREADS) --out $(BUILD)/release/spmspv_engine
+	signoff run signoff/spmspv_engine_eco.toml --release -j $(THREADS) --out $(BUILD)/release/spmspv_engine-eco
 
 STAGE_VIEWS := $(if $(filter final,$(CHECK_STAGE)),,placed-views)
 
@@ -317,6 +324,7 @@ check-scan-bad: $(STAGE_VIEWS) $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_S
 	@echo "scan check: failed on both bad inputs as it must"
 
 # four-state run of the engine RTL from all unknown, through reset and traffic
+XCHECK_RTL ?= rtl
 XCHECK_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
@@ -328,15 +336,15 @@ mkdir -p $(1) && { for source in $(filter-out rtl/core_pll.sv,$(ENGINE_SOURCES))
 endef
 
 check-xcheck:
-	@$(call xcheck_files,$(CHECKS)/xcheck,rtl)
-	@$(call simulate,xcheck_tb,$(CHECKS)/xcheck/files.f,$(CHECKS)/xcheck/sim.log); status=$$?; \
-	grep -E "^(xcheck:|ERROR|FATAL)" $(CHECKS)/xcheck/sim.log || tail -20 $(CHECKS)/xcheck/sim.log; exit $$status
+	@$(call xcheck_files,$(CHECK_OUT)/xcheck,$(XCHECK_RTL))
+	@$(call simulate,xcheck_tb,$(CHECK_OUT)/xcheck/files.f,$(CHECK_OUT)/xcheck/sim.log); status=$$?; \
+	grep -E "^(xcheck:|ERROR|FATAL)" $(CHECK_OUT)/xcheck/sim.log || tail -20 $(CHECK_OUT)/xcheck/sim.log; exit $$status
 
 # the same run on a copy of the RTL with one reset removed
 check-xcheck-bad:
 	rm -rf $(CHECK_OUT)/bad/xcheck
 	mkdir -p $(CHECK_OUT)/bad/xcheck
-	cp -r rtl $(CHECK_OUT)/bad/xcheck/rtl
+	cp -r $(XCHECK_RTL) $(CHECK_OUT)/bad/xcheck/rtl
 	patch -s -p1 -d $(CHECK_OUT)/bad/xcheck < tests/cases/checks/xcheck_merge_no_reset.patch
 	@$(call xcheck_files,$(CHECK_OUT)/bad/xcheck,$(CHECK_OUT)/bad/xcheck/rtl)
 	@if $(call simulate,xcheck_tb,$(CHECK_OUT)/bad/xcheck/files.f,$(CHECK_OUT)/bad/xcheck/sim.log); then \

@@ -49,6 +49,30 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.gds $(ECO_NETLIST) flow/s
 	grep "eco:" $(ECO_LOGS)/6_0_eco.log
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(ENGINE_TILE_GDS) flow/spmspv_engine/final_layers.tcl
-	$(ECO_ORFS) do-6_final.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	status=0; $(ECO_ORFS) do-6_report || status=$$?; \
 	  $(ECO_ORFS) do-gds TILE_GDS=$(abspath $(ENGINE_TILE_GDS)) && exit $$status
+
+# the ECO'd engine's sign-off reads the tile's views and sign-off report too
+ECO_SIGNOFF := $(BUILD)/signoff/spmspv_engine-eco
+
+.PHONY: signoff-eco checks-eco checks-bad-eco ci-eco
+
+signoff-eco: $(ECO_RESULTS)/6_final.gds views-tile
+	@test -s $(BUILD)/signoff/spmspv_tile/report.json || { echo "missing input: the tile's sign-off report"; exit 1; }
+	signoff run signoff/$(ECO).toml -j $(THREADS) --record $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+
+# the own checks on the ECO'd engine, against its synthesized netlist and
+# its patched RTL
+ECO_CHECKS = CHECK_STAGE=final CHECK_ENGINE_RUN=spmspv_engine-eco CHECK_OUT=$(CHECKS)/eco \
+  ENGINE_RESULTS=$(ECO_RESULTS) CHECK_ENGINE_REFERENCE=$(ECO_NETLIST) XCHECK_RTL=$(ECO_SOURCE)/rtl
+
+checks-eco: eco-source
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+checks-bad-eco: eco-source
+	$(MAKE) --no-print-directory checks-bad $(ECO_CHECKS)
+
+# continuous integration: the patched copy's lock, design and bench
+ci-eco: eco-source
+	signoff run signoff/$(ECO).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/eco-function

@@ -436,6 +436,7 @@ eco::report_endpoints "placed"
 # the 1.0 layout holds is marked dont_touch for it.
 estimate_parasitics -placement
 set new_names [lmap inst $eco::cells { $inst getName }]
+set_dont_use $::env(DONT_USE_CELLS)
 set_dont_touch [get_nets *]
 set_dont_touch [get_cells *]
 unset_dont_touch [get_nets [lmap net $eco::nets { $net getName }]]
