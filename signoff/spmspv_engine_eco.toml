@@ -14,7 +14,7 @@ gds = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/eco/6_final.gds"
 # Fill and decap cells (FILLER_*) give up the sites around the new cells and
 # are placed again in the gaps, so they are excepted from placement.
 [frozen]
-start = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/base/6_final.odb"
+start = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
 reason = "fill and decap cells are not logic: the ECO frees their sites for its own cells and fills the gaps again"
@@ -192,3 +192,45 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 250
+
+# planted faults of 1.0, each caught by the patched bench
+
+[[fault]]
+patch = "tests/faults/same_row_interlock.patch"
+build = "make eco-source"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/faults/two_cycle_grant.patch"
+build = "make eco-source"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/faults/core_reset_ports_open.patch"
+build = "make eco-source"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/apb_reset_ready.patch"
+build = "make eco-source"
+fails = "bench:run/test=apb_reset"
+
+[[fault]]
+patch = "tests/faults/ports_open_without_start.patch"
+build = "make eco-source"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/swap_marker_mid_vector.patch"
+build = "make eco-source"
+fails = "bench:run/test=swap_uneven"
+
+[[fault]]
+patch = "tests/faults/swap_marker_open_packet.patch"
+build = "make eco-source"
+fails = "bench:run/test=swap_mid_packet"
+
+[[fault]]
+patch = "tests/faults/tile_swap_at_pointer.patch"
+build = "make eco-source"
+fails = "bench:run/test=swap_uneven"

@@ -1,6 +1,7 @@
 # Release 1.1 is an ECO on the routed 1.0 engine. The patches in eco/ apply
 # to a copy of the frozen sources, which the ECO's synthesis, bench and
-# sign-off read.
+# sign-off read. A planted fault of 1.0 patches rtl/ and reaches the copy
+# when make eco-source runs again.
 ECO := spmspv_engine_eco
 ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/source

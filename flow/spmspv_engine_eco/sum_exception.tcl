@@ -71,7 +71,7 @@ proc eco::nearest_copy { net x y } {
     }
     set distance [expr { abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) }]
     if { $best_distance < 0 || $distance < $best_distance } {
-      set best $current
+      set best [list $current $location $distance]
       set best_distance $distance
     }
   }
@@ -114,7 +114,7 @@ proc eco::cell { master name anchor inputs output {output_pin Y} } {
     $iterm connect $net
     eco::touch $net
   }
-  set output_net [eco::new_net $output]
+  set output_net [eco::new_net ${output}_net]
   [$inst findITerm $output_pin] connect $output_net
   foreach pin {VDD VSS} {
     [$inst findITerm $pin] connect [$block findNet $pin]
@@ -252,9 +252,20 @@ proc eco::nearest_core_flop { x y } {
   return $best
 }
 
+# Where even the nearest copy is driven from afar, a buffer beside its
+# driver starts a net of the ECO's own, which repair may buffer further, so
+# that no existing net gets a long branch.
 proc eco::copy { net group } {
   lassign [dict get $eco::anchors $group] x y
-  return [eco::nearest_copy $net $x $y]
+  lassign [eco::nearest_copy $net $x $y] copy location distance
+  if { $distance <= 25 * [[ord::get_db_block] getDbUnitsPerMicron] } {
+    return $copy
+  }
+  set name "eco_feed_[string map {\\ {} \[ _ \] _ . _ \$ _} [$copy getName]]_$group"
+  dict set eco::anchors $name $location
+  utl::info FLW 978 [format "eco: %s is driven %.1f um from group %s, so %s feeds it" [$copy getName] \
+    [expr { double($distance) / [[ord::get_db_block] getDbUnitsPerMicron] }] $group $name]
+  return [eco::cell BUFx2_ASAP7_75t_R $name $name [list A $copy] $name]
 }
 
 proc eco::qn { inst_name } {
@@ -441,7 +452,7 @@ set_dont_touch [get_nets *]
 set_dont_touch [get_cells *]
 unset_dont_touch [get_nets [lmap net $eco::nets { $net getName }]]
 unset_dont_touch [get_cells $new_names]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_remap -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
