@@ -180,12 +180,12 @@ reason = "the drain state has five codes in three bits, and every state assignme
 
 
 # ECO targets
-# The change is 62 cells written out in the ECO script (6 registers and 56
-# gates and buffers). Repair may add up to 20 buffers on the ECO's own nets,
-# and the freed fill sites take up to 120 new fill cells.
+# The change is 66 cells written out in the ECO script (6 registers, 56
+# gates and 4 feed buffers). Repair may add up to 20 buffers on the ECO's
+# own nets, and the freed fill sites take up to 120 new fill cells.
 [[goal]]
 figure = "cells_added"
-max = 202
+max = 206
 
 [[goal]]
 figure = "cells_moved"
