@@ -11,13 +11,11 @@ gds = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/eco/6_final.gds"
 # The ECO starts from the routed 1.0 engine. Ports, pins, their order and
 # the outline stay, because the die-level views of 1.0 keep serving, and no
 # start cell moves or goes, so that the change stays local to its own cells.
-# Fill and decap cells (FILLER_*) give up the sites around the new cells and
-# are placed again in the gaps, so they are excepted from placement.
+# Fill and decap cells give up the sites around the new cells and are
+# placed again in the gaps, which placement does not count as a change.
 [frozen]
 start = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells are not logic: the ECO frees their sites for its own cells and fills the gaps again"
 
 # tile, hardened
 [[macro]]
@@ -30,22 +28,22 @@ lib = { slow = "build/spmspv_tile/views/spmspv_tile_SS.lib", typical = "build/sp
 # memories inside the tile
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
+model = ["build/eco/source/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
+model = ["build/eco/source/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
+model = ["build/eco/source/models/fakeregfile_128x64.sv"]
 
 # pll, black box
 [[macro]]
 name = "core_pll"
 lef = "views/core_pll.lef"
 lib = { slow = "views/core_pll_SS.lib", typical = "views/core_pll_TT.lib", fast = "views/core_pll_FF.lib" }
-model = ["models/core_pll.sv"]
+model = ["build/eco/source/models/core_pll.sv"]
 
 # modes
 [[mode]]
@@ -105,6 +103,13 @@ from = ["u_pll.lock", "u_pll_control.hold"]
 to = ["mat_ready", "vec_ready", "res_valid", "spine_rst_n"]
 modes = ["func"]
 reason = "a lost lock or a divider change asserts the core reset through the reset synchronizer's clear, which drops mat_ready, vec_ready and res_valid at once and feeds the spine reset register; the release is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_pll.lock", "u_pll_control.hold"]
+to = ["u_merge.result_exception"]
+modes = ["func"]
+reason = "the core reset's assertion drops res_valid at once, and a transfer is counted only while res_valid is high, so the exception flag's next state follows the asynchronous assertion as result_entries does; a capture that goes metastable as the reset asserts is cleared two core edges later by the spine's reset pipeline, with exception_near and sum_exception, and SUM_EXCEPTION reads 0 after every core reset"
 
 [[crossing]]
 scheme = "reset"
