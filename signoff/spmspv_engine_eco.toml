@@ -203,27 +203,27 @@ max = 250
 [[fault]]
 patch = "tests/faults/same_row_interlock.patch"
 build = "make eco-source"
-fails = "bench:run/test=hazards"
+fails = "bench:run/test=hazards,exception_finite"
 
 [[fault]]
 patch = "tests/faults/two_cycle_grant.patch"
 build = "make eco-source"
-fails = "bench:run/test=hazards"
+fails = "bench:run/test=hazards,exception_finite"
 
 [[fault]]
 patch = "tests/faults/core_reset_ports_open.patch"
 build = "make eco-source"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,exception_core_reset"
 
 [[fault]]
 patch = "tests/faults/apb_reset_ready.patch"
 build = "make eco-source"
-fails = "bench:run/test=apb_reset"
+fails = "bench:run/test=apb_reset,exception_apb_reset"
 
 [[fault]]
 patch = "tests/faults/ports_open_without_start.patch"
 build = "make eco-source"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,exception_core_reset"
 
 [[fault]]
 patch = "tests/faults/swap_marker_mid_vector.patch"
@@ -239,3 +239,4 @@ fails = "bench:run/test=swap_mid_packet"
 patch = "tests/faults/tile_swap_at_pointer.patch"
 build = "make eco-source"
 fails = "bench:run/test=swap_uneven"
+
