@@ -240,3 +240,20 @@ patch = "tests/faults/tile_swap_at_pointer.patch"
 build = "make eco-source"
 fails = "bench:run/test=swap_uneven"
 
+# planted faults of the new bit, each adding a patch that sorts after the RTL
+# patch, so that make eco-source applies it to the patched copy
+
+[[fault]]
+patch = "eco/faults/exception_clear_wins.patch"
+build = "make eco-source"
+fails = "bench:run/test=backpressure,exception_race"
+
+[[fault]]
+patch = "eco/faults/exception_entry_one.patch"
+build = "make eco-source"
+fails = "bench:run/test=arith,exception_inf,exception_nan"
+
+[[fault]]
+patch = "eco/faults/exception_lost_reset.patch"
+build = "make eco-source"
+fails = "bench:run/test=core_reset,exception_core_reset"
