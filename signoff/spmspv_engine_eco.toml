@@ -257,3 +257,8 @@ fails = "bench:run/test=arith,exception_inf,exception_nan"
 patch = "eco/faults/exception_lost_reset.patch"
 build = "make eco-source"
 fails = "bench:run/test=core_reset,exception_core_reset"
+
+[[fault]]
+patch = "eco/faults/exception_offered_beat.patch"
+build = "make eco-source"
+fails = "bench:run/test=backpressure,exception_race"
