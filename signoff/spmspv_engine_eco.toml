@@ -203,27 +203,27 @@ max = 250
 [[fault]]
 patch = "tests/faults/same_row_interlock.patch"
 build = "make eco-source"
-fails = "bench:run/test=hazards"
+fails = "bench:run/test=hazards,exception_finite"
 
 [[fault]]
 patch = "tests/faults/two_cycle_grant.patch"
 build = "make eco-source"
-fails = "bench:run/test=hazards"
+fails = "bench:run/test=hazards,exception_finite"
 
 [[fault]]
 patch = "tests/faults/core_reset_ports_open.patch"
 build = "make eco-source"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,exception_core_reset"
 
 [[fault]]
 patch = "tests/faults/apb_reset_ready.patch"
 build = "make eco-source"
-fails = "bench:run/test=apb_reset"
+fails = "bench:run/test=apb_reset,exception_apb_reset"
 
 [[fault]]
 patch = "tests/faults/ports_open_without_start.patch"
 build = "make eco-source"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,exception_core_reset"
 
 [[fault]]
 patch = "tests/faults/swap_marker_mid_vector.patch"
@@ -239,3 +239,26 @@ fails = "bench:run/test=swap_mid_packet"
 patch = "tests/faults/tile_swap_at_pointer.patch"
 build = "make eco-source"
 fails = "bench:run/test=swap_uneven"
+
+# planted faults of the new bit, each adding a patch that sorts after the RTL
+# patch, so that make eco-source applies it to the patched copy
+
+[[fault]]
+patch = "eco/faults/exception_clear_wins.patch"
+build = "make eco-source"
+fails = "bench:run/test=backpressure,exception_race"
+
+[[fault]]
+patch = "eco/faults/exception_entry_one.patch"
+build = "make eco-source"
+fails = "bench:run/test=arith,exception_inf,exception_nan"
+
+[[fault]]
+patch = "eco/faults/exception_lost_reset.patch"
+build = "make eco-source"
+fails = "bench:run/test=core_reset,exception_core_reset"
+
+[[fault]]
+patch = "eco/faults/exception_offered_beat.patch"
+build = "make eco-source"
+fails = "bench:run/test=backpressure,exception_race"
