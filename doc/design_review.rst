@@ -197,7 +197,8 @@ ECO on the frozen engine. The new paragraphs of the interface specification
 and the RTL patch were worked through cycle by cycle for the crossings,
 every kind of reset, refusal, the cases where a clear meets an exception or
 a reset, and anything else that the patch might change. The bench runs
-named below as not written yet belong to the patched bench.
+named below belong to the patched bench, whose runs each join a release 1.0
+case and the new cases nearest in subject.
 
 .. list-table::
    :header-rows: 1
@@ -226,9 +227,10 @@ named below as not written yet belong to the patched bench.
        edges, so its read rule holds only while the PLL output keeps
        running. At the reset value of 9 the set rule has about 16 ns of
        margin and the reset rule about 12 ns.
-     - bench runs ``sum_exception`` and ``exception_reset``, each repeated
-       at a divider of 1 (not written yet). The ``pll`` run only uses
-       dividers 8 and 9.
+     - bench run ``pll,exception_divider``: at a divider of 1 the bit is
+       read four ``pclk`` cycles after a transfer and five after a core
+       reset asserts. A reset from lost lock at a steady divider is not
+       produced, since the PLL model drops lock only on a divider change.
    * - 21
      - A testbench sees the ``pclk`` edge that completes the CTRL write, not
        the ``clk_core`` edge ``n`` where the clear acts. The request crosses
@@ -247,9 +249,11 @@ named below as not written yet belong to the patched bench.
        outcome is free. The table row is to read "a clear and an exception
        sent two ``clk_core`` edges before the clear acts". The read rules
        are to say that a read inside their windows may return either value.
-     - bench run ``clear_meets_exception`` (not written yet), which moves
-       the transfer across the write from five edges before it to five
-       after, and checks every STATUS read with ``CMD_BUSY`` low
+     - bench run ``backpressure,exception_race``, which moves the transfer
+       from four edges before the write to five after it and checks every
+       STATUS read with ``CMD_BUSY`` low. In the simulator without delays
+       the clear always acts at the third edge, so the fourth and fifth are
+       not produced.
    * - 22
      - The ECO's sign-off configuration lists no synchroniser for
        ``u_core_control.sum_exception``, so its crossing check finds an
@@ -276,9 +280,14 @@ named below as not written yet belong to the patched bench.
        reach the patched copy: the eight of release 1.0, and three new ones
        that reverse the clear's priority, ignore the valid bit and leave the
        bit out of the core reset.
-     - sign-off frozen and fault checks of the ECO configuration, with the
-       new faults failing ``clear_meets_exception``, ``sum_exception`` and
-       ``exception_reset``
+     - sign-off frozen and fault checks of the ECO configuration. The
+       frozen table keeps placement rather than logic, since the change adds
+       logic. The valid bit is zero only in entries that the merge sends as
+       zero, so no fault can show it dropped, and a fault that ignores
+       entry 1 stands in. The new faults fail ``backpressure,exception_race``
+       (the clear winning, and a bit set by a beat offered but not taken),
+       ``arith,exception_inf,exception_nan`` (entry 1 ignored) and
+       ``core_reset,exception_core_reset`` (no reset)
    * - 24
      - No bench run exercises the new bits. The ECO's bench list is the
        twelve runs of release 1.0, and each of their STATUS reads is masked
@@ -293,5 +302,9 @@ named below as not written yet belong to the patched bench.
        with ``SNAPSHOT`` and with ``START``. ``exception_reset`` covers
        ``rst_n``, lost lock, a divider change and ``presetn`` with the bit
        set, and a STATUS read in the first cycle after each reset ends.
-     - bench runs ``sum_exception``, ``clear_meets_exception`` and
-       ``exception_reset`` (not written yet)
+     - bench runs ``arith,exception_inf,exception_nan``,
+       ``hazards,exception_finite``, ``basic,exception_first``,
+       ``counters,exception_clear``, ``backpressure,exception_race``,
+       ``core_reset,exception_core_reset``, ``apb_reset,exception_apb_reset``
+       and ``pll,exception_divider``. Every case ends with the bit checked
+       against the reference model.
