@@ -3,10 +3,14 @@ HANDOFF_WORK := $(BUILD)/handoff-work
 
 # Runs whose layouts the views come from, as named in runs/, and the run
 # that writes and reads the views. The manifest takes each run's commit from
-# the run table.
+# the run table. Release 1.1 hands over the ECO'd engine, with its own
+# layout and sign-off folder. Release 1.0's views come from
+# HANDOFF_ENGINE_RESULTS=$(ENGINE_RESULTS) HANDOFF_ENGINE_SIGNOFF=spmspv_engine.
 HANDOFF_TILE_RUN ?= tile-signoff-6
-HANDOFF_ENGINE_RUN ?= engine-signoff-4
-HANDOFF_RUN ?= handoff-2
+HANDOFF_ENGINE_RUN ?= eco-signoff-1
+HANDOFF_RUN ?= handoff-3
+HANDOFF_ENGINE_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_ENGINE_SIGNOFF ?= spmspv_engine-eco
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -20,8 +24,8 @@ handoff_pll = $(HANDOFF)/core_pll
 # leaves, and none of them is rebuilt here
 HANDOFF_INPUTS = $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.odb \
   $(TILE_VIEWS)/spmspv_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/spmspv_tile_$(corner).lib) \
-  $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.odb \
-  $(foreach level,spmspv_tile spmspv_engine,$(SIGNOFF_RUNS)/$(level)/report.json $(SIGNOFF_RUNS)/$(level)/layout/final.v \
+  $(HANDOFF_ENGINE_RESULTS)/6_final.gds $(HANDOFF_ENGINE_RESULTS)/6_final.odb \
+  $(foreach level,spmspv_tile $(HANDOFF_ENGINE_SIGNOFF),$(SIGNOFF_RUNS)/$(level)/report.json $(SIGNOFF_RUNS)/$(level)/layout/final.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUNS)/$(level)/parasitics/$(corner).spef)) \
   views/core_pll.lef $(foreach corner,$(HANDOFF_CORNERS),views/core_pll_$(corner).lib) models/core_pll.sv
 
@@ -40,11 +44,11 @@ endef
 handoff_libs = $($(1)_CELL_LIBS) $(SRAM_LIBS)
 handoff_engine_libs = $(call handoff_libs,$(1)) $(handoff_tile)/spmspv_tile_$(1).lib $(handoff_pll)/core_pll_$(1).lib
 
-# $(call write_sdc,level,mode,layout results,constraints,libs function)
+# $(call write_sdc,level,mode,layout results,constraints,libs function,sign-off folder)
 define write_sdc
 $(call run_on_layout,flow/handoff/write_sdc.tcl,$(HANDOFF_WORK)/$(1)_$(2)_sdc.log,\
   LIB_FILES_SS='$(call $(5),SS)' LIB_FILES_FF='$(call $(5),FF)' DESIGN_ODB=$(3)/6_final.odb \
-  DESIGN_SPEF_SS=$(SIGNOFF_RUNS)/$(1)/parasitics/SS.spef DESIGN_SPEF_FF=$(SIGNOFF_RUNS)/$(1)/parasitics/FF.spef \
+  DESIGN_SPEF_SS=$(SIGNOFF_RUNS)/$(6)/parasitics/SS.spef DESIGN_SPEF_FF=$(SIGNOFF_RUNS)/$(6)/parasitics/FF.spef \
   DESIGN_SDC=$(abspath $(4)) SIGNOFF_MODE=$(2) VIEW_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc)
 printf '%s\t%s\t%s\n' $(HANDOFF)/$(1)/$(1)_$(2).sdc flow/handoff/write_sdc.tcl $(HANDOFF_RUN) >> $(HANDOFF_WORK)/sources.txt
 
@@ -53,8 +57,8 @@ endef
 # $(call engine_views,corner)
 define engine_views
 $(call run_on_layout,flow/handoff/engine_views.tcl,$(HANDOFF_WORK)/spmspv_engine_$(1)_views.log,\
-  LIB_FILES='$(call handoff_engine_libs,$(1))' DESIGN_ODB=$(ENGINE_RESULTS)/6_final.odb \
-  DESIGN_SPEF=$(SIGNOFF_RUNS)/spmspv_engine/parasitics/$(1).spef DESIGN_SDC=$(abspath $(ENGINE_SDC)) SDC_NO_DRIVER=1 \
+  LIB_FILES='$(call handoff_engine_libs,$(1))' DESIGN_ODB=$(HANDOFF_ENGINE_RESULTS)/6_final.odb \
+  DESIGN_SPEF=$(SIGNOFF_RUNS)/$(HANDOFF_ENGINE_SIGNOFF)/parasitics/$(1).spef DESIGN_SDC=$(abspath $(ENGINE_SDC)) SDC_NO_DRIVER=1 \
   VIEW_LIB=$(handoff_engine)/spmspv_engine_$(1).lib $(if $(filter SS,$(1)),VIEW_LEF=$(handoff_engine)/spmspv_engine.lef))
 printf '%s\t%s\t%s\n' $(handoff_engine)/spmspv_engine_$(1).lib flow/handoff/engine_views.tcl $(HANDOFF_RUN) >> $(HANDOFF_WORK)/sources.txt
 
@@ -73,9 +77,9 @@ handoff-views:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call hand_over,$(SIGNOFF_RUNS)/spmspv_tile/parasitics/$(corner).spef,$(handoff_tile)/spmspv_tile_$(corner).spef,$(HANDOFF_TILE_RUN)))
 
 	# engine, with the tile merged into its GDS
-	$(call hand_over,$(ENGINE_RESULTS)/6_final.gds,$(handoff_engine)/spmspv_engine.gds,$(HANDOFF_ENGINE_RUN))
-	$(call hand_over,$(SIGNOFF_RUNS)/spmspv_engine/layout/final.v,$(handoff_engine)/spmspv_engine.v,$(HANDOFF_ENGINE_RUN))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call hand_over,$(SIGNOFF_RUNS)/spmspv_engine/parasitics/$(corner).spef,$(handoff_engine)/spmspv_engine_$(corner).spef,$(HANDOFF_ENGINE_RUN)))
+	$(call hand_over,$(HANDOFF_ENGINE_RESULTS)/6_final.gds,$(handoff_engine)/spmspv_engine.gds,$(HANDOFF_ENGINE_RUN))
+	$(call hand_over,$(SIGNOFF_RUNS)/$(HANDOFF_ENGINE_SIGNOFF)/layout/final.v,$(handoff_engine)/spmspv_engine.v,$(HANDOFF_ENGINE_RUN))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call hand_over,$(SIGNOFF_RUNS)/$(HANDOFF_ENGINE_SIGNOFF)/parasitics/$(corner).spef,$(handoff_engine)/spmspv_engine_$(corner).spef,$(HANDOFF_ENGINE_RUN)))
 
 	# pll, as the engine's sign-off read it
 	$(call hand_over,views/core_pll.lef,$(handoff_pll)/core_pll.lef,$(HANDOFF_ENGINE_RUN))
@@ -83,8 +87,8 @@ handoff-views:
 	$(call hand_over,models/core_pll.sv,$(handoff_pll)/core_pll.sv,$(HANDOFF_ENGINE_RUN))
 
 	# constraints, one file for each mode, resolved on the routed layout
-	$(foreach mode,$(HANDOFF_MODES),$(call write_sdc,spmspv_tile,$(mode),$(TILE_RESULTS),$(TILE_SDC),handoff_libs))
-	$(foreach mode,$(HANDOFF_MODES),$(call write_sdc,spmspv_engine,$(mode),$(ENGINE_RESULTS),$(ENGINE_SDC),handoff_engine_libs))
+	$(foreach mode,$(HANDOFF_MODES),$(call write_sdc,spmspv_tile,$(mode),$(TILE_RESULTS),$(TILE_SDC),handoff_libs,spmspv_tile))
+	$(foreach mode,$(HANDOFF_MODES),$(call write_sdc,spmspv_engine,$(mode),$(HANDOFF_ENGINE_RESULTS),$(ENGINE_SDC),handoff_engine_libs,$(HANDOFF_ENGINE_SIGNOFF)))
 
 	# Engine timing models, one session a corner, with the abstract from the
 	# slow one. Each reads the tile's model and extraction of its own corner.
@@ -137,7 +141,7 @@ handoff-read:
 
 handoff-manifest:
 	python3 flow/handoff/manifest.py --sources $(HANDOFF_WORK)/sources.txt --runs runs/README.rst \
-	  --signed $(SIGNOFF_RUNS)/spmspv_tile/report.json $(SIGNOFF_RUNS)/spmspv_engine/report.json \
+	  --signed $(SIGNOFF_RUNS)/spmspv_tile/report.json $(SIGNOFF_RUNS)/$(HANDOFF_ENGINE_SIGNOFF)/report.json \
 	  --run $(HANDOFF_RUN) --out $(HANDOFF)
 
 # The read-back and the manifest, each on a damaged copy, must fail: an
@@ -171,7 +175,7 @@ handoff-bad:
 	printf '%s\t%s\t%s\n' $(HANDOFF_BAD)/spmspv_tile/spmspv_tile.lef $(TILE_VIEWS)/spmspv_tile.lef $(HANDOFF_TILE_RUN) \
 	  > $(HANDOFF_BAD)/sources.txt
 	@if python3 flow/handoff/manifest.py --sources $(HANDOFF_BAD)/sources.txt --runs runs/README.rst \
-	  --signed $(SIGNOFF_RUNS)/spmspv_tile/report.json $(SIGNOFF_RUNS)/spmspv_engine/report.json \
+	  --signed $(SIGNOFF_RUNS)/spmspv_tile/report.json $(SIGNOFF_RUNS)/$(HANDOFF_ENGINE_SIGNOFF)/report.json \
 	  --run $(HANDOFF_RUN) --out $(HANDOFF_BAD)/spmspv_tile \
 	  > $(HANDOFF_BAD)/manifest.log 2>&1; then echo "manifest passed a tile abstract changed after sign-off"; exit 1; fi
 	@grep "^FAIL manifest: .*differs" $(HANDOFF_BAD)/manifest.log \
