@@ -77,3 +77,30 @@ checks-bad-eco: eco-source
 # continuous integration: the patched copy's lock, design and bench
 ci-eco: eco-source
 	signoff run signoff/$(ECO).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/eco-function
+
+# Slack at the ECO's endpoints, before and after, in each mode and corner,
+# from the sign-off runs' extraction of both engines
+ECO_ENDPOINTS := $(ECO_BUILD)/endpoints
+ECO_CORNERS := SS TT FF
+ECO_MODES := func shift
+eco_libs = $($(1)_CELL_LIBS) $(SRAM_LIBS) $(BUILD)/spmspv_tile/views/spmspv_tile_$(1).lib views/core_pll_$(1).lib
+
+# $(call eco_endpoints,design,layout results,sign-off folder,mode,corner,list,from)
+define eco_endpoints
+$(call run_on_layout,flow/spmspv_engine_eco/endpoints.tcl,$(ECO_ENDPOINTS)/$(1)_$(4)_$(5).log,\
+  LIB_FILES='$(call eco_libs,$(5))' DESIGN_ODB=$(2)/6_final.odb DESIGN_SPEF=$(SIGNOFF_RUNS)/$(3)/parasitics/$(5).spef \
+  DESIGN_SDC=$(abspath $(ENGINE_SDC)) SIGNOFF_MODE=$(4) ENDPOINT_DESIGN=$(1) ENDPOINT_CORNER=$(5) \
+  ENDPOINT_LIST=$(6) ENDPOINT_FROM=$(7) ENDPOINT_OUT=$(ECO_ENDPOINTS)/endpoints.txt)
+
+endef
+
+.PHONY: eco-endpoints
+eco-endpoints:
+	@$(call need,$(ECO_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_nets.txt \
+	  $(foreach run,spmspv_engine spmspv_engine-eco,$(foreach corner,$(ECO_CORNERS),$(SIGNOFF_RUNS)/$(run)/parasitics/$(corner).spef)))
+	rm -rf $(ECO_ENDPOINTS)
+	mkdir -p $(ECO_ENDPOINTS)
+	$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
+	  $(call eco_endpoints,eco,$(ECO_RESULTS),spmspv_engine-eco,$(mode),$(corner),$(ECO_RESULTS)/eco_nets.txt,nets)\
+	  $(call eco_endpoints,base,$(ENGINE_RESULTS),spmspv_engine,$(mode),$(corner),$(ECO_ENDPOINTS)/endpoints.txt,pins)))
+	@grep -h "^\(endpoints\|setup\|hold\) " $(ECO_ENDPOINTS)/*.log
