@@ -13,6 +13,20 @@ spmspv_engine,setup_slack_ns,0.020633
 spmspv_engine,synth_cells,14331
 spmspv_engine,timed_endpoints,24173
 spmspv_engine,wire_length_um,375177
+spmspv_engine-eco,bench_lane_rate,0.745
+spmspv_engine-eco,cell_area_um2,3362.86
+spmspv_engine-eco,core_area_um2,160798
+spmspv_engine-eco,die_area_um2,160798
+spmspv_engine-eco,excepted_endpoints,678
+spmspv_engine-eco,exceptions,23
+spmspv_engine-eco,hold_slack_ns,0.007383
+spmspv_engine-eco,max_delays_ns,22.833
+spmspv_engine-eco,period_ns,10
+spmspv_engine-eco,power_mw,514.051
+spmspv_engine-eco,setup_slack_ns,0.015532
+spmspv_engine-eco,synth_cells,14313
+spmspv_engine-eco,timed_endpoints,24197
+spmspv_engine-eco,wire_length_um,377031
 spmspv_tile,bench_lane_rate,0.745
 spmspv_tile,cell_area_um2,4699.99
 spmspv_tile,core_area_um2,16726.1
