@@ -272,3 +272,53 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - e68ab13
+   * - eco-1
+     - engine
+     - ECO of release 1.1 on the routed 1.0 engine, 80 cells placed, none moved
+     - +15.5
+     - 0
+     - +7.4 (FF, shift)
+     - incremental
+     - 0
+     - 727.2 x 221.1 um
+     - 59d45b0
+   * - tile-signoff-7
+     - tile
+     - make signoff from an empty build, SIGNOFF PASS, as tile-signoff-6
+     - +65.3
+     - 0
+     - +13.0 (FF)
+     - 1 track
+     - 0
+     - 158.4 x 105.6 um, 56.3%
+     - 59d45b0
+   * - engine-signoff-5
+     - engine
+     - the same build, release 1.0's engine, SIGNOFF PASS, as engine-signoff-4
+     - +20.6
+     - 0
+     - +7.5 (FF, shift)
+     - 182 tracks
+     - 0
+     - 727.2 x 221.1 um
+     - 59d45b0
+   * - eco-signoff-1
+     - engine, ECO
+     - the same build, release 1.1's engine, SIGNOFF PASS with its goals
+     - +15.5
+     - 0
+     - +7.4 (FF, shift)
+     - incremental
+     - 0
+     - 727.2 x 221.1 um
+     - 59d45b0
+   * - release-2
+     - engine, ECO, tile
+     - release bars on that build
+     - as above
+     - 0
+     - as above
+     -
+     - 0
+     -
+     - 59d45b0

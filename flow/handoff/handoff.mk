@@ -6,7 +6,7 @@ HANDOFF_WORK := $(BUILD)/handoff-work
 # the run table. Release 1.1 hands over the ECO'd engine, with its own
 # layout and sign-off folder. Release 1.0's views come from
 # HANDOFF_ENGINE_RESULTS=$(ENGINE_RESULTS) HANDOFF_ENGINE_SIGNOFF=spmspv_engine.
-HANDOFF_TILE_RUN ?= tile-signoff-6
+HANDOFF_TILE_RUN ?= tile-signoff-7
 HANDOFF_ENGINE_RUN ?= eco-signoff-1
 HANDOFF_RUN ?= handoff-3
 HANDOFF_ENGINE_RESULTS ?= $(ECO_RESULTS)
