@@ -14,6 +14,14 @@ note gives what the die needs to place, connect, time and test the engine.
 Figures name the run in ``runs/`` that made them. After a new release build
 the runs are renewed, and so are the tables here.
 
+Release 1.1 adds ``STATUS.SUM_EXCEPTION`` and ``CTRL.CLEAR_EXCEPTION``
+(interface specification, Register map) by a functional ECO on the routed
+engine of release 1.0. No port, pin, pin order or outline changes, and no
+cell of 1.0 moves, so the die's floorplan and wiring stand as they are. The
+engine's GDS, netlist, parasitics, timing models and abstract are those of
+the ECO'd engine (eco-signoff-1). The tile and the PLL are unchanged. Scan
+chains 1, 5, 7 and 8 grow by the new registers (see Scan).
+
 Views
 -----
 
@@ -25,7 +33,9 @@ no layout. Each view is then read back once by a tool that uses it, and
 that made it, its source, and whether it is the file that sign-off judged.
 ``SHA256SUMS`` beside it serves ``sha256sum -c``. The make variables
 ``HANDOFF_TILE_RUN``, ``HANDOFF_ENGINE_RUN`` and ``HANDOFF_RUN`` name the
-runs, whose commits are taken from the run table. ``make handoff-bad``
+runs, whose commits are taken from the run table. ``HANDOFF_ENGINE_RESULTS``
+and ``HANDOFF_ENGINE_SIGNOFF`` choose the engine's layout and sign-off
+folder, by default those of the ECO'd engine. ``make handoff-bad``
 shows the read-back and the manifest failing on damaged copies.
 
 .. list-table::
@@ -268,25 +278,25 @@ of setup uncertainty in the constraints.
      - limit
      - run
    * - insertion from the PLL output to the tiles' registers
-     - 562.1 ps
+     - 562.2 ps
      - 364.8 ps
      - 595 ps
-     - engine-signoff-4 (own check)
+     - eco-signoff-1 (own check)
    * - skew over the 53,072 tile registers
      - 67.4 ps
      - 42.4 ps
      - 100 ps
-     - engine-signoff-4 (own check)
-   * - mean arrival at the 594 port registers
-     - 568.9 ps
-     - 367.7 ps
+     - eco-signoff-1 (own check)
+   * - mean arrival at the 595 port registers
+     - 568.2 ps
+     - 367.6 ps
      -
-     - engine-signoff-4 (own check)
+     - eco-signoff-1 (own check)
    * - ``clk_core_out`` against that mean
-     - -4.7 ps
-     - +3.3 ps
+     - -3.7 ps
+     - +3.6 ps
      - 55.6 ps
-     - engine-signoff-4 (own check)
+     - eco-signoff-1 (own check)
 
 Port budgets
 ------------
@@ -456,8 +466,8 @@ an odd number of registers returns the complement of its input.
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``ref_clk``
-     - 7,456
-     - true
+     - 7,457
+     - inverted
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``ref_clk``
@@ -476,8 +486,8 @@ an odd number of registers returns the complement of its input.
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``ref_clk``
-     - 7,320
-     - true
+     - 7,321
+     - inverted
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``ref_clk``
@@ -486,19 +496,21 @@ an odd number of registers returns the complement of its input.
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``ref_clk``
-     - 7,206
-     - true
+     - 7,207
+     - inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``pclk``
-     - 72
-     - true
+     - 75
+     - inverted
 
 Chain ``k`` (0 to 7) runs through the four chains of tile ``k`` and then
 part of the top's core registers. The tile's chains hold 1,658, 1,658, 1,658
-and 1,660 registers. Chain 8 holds the APB domain. The lengths and the
-polarity are those of engine-signoff-4, where the own scan check shifted
-every chain 64 bits past its length without error. The reset synchronizers
+and 1,660 registers. Chain 8 holds the APB domain. Release 1.1 put one
+new register into each of chains 1, 5 and 7 and three into chain 8, which
+turned their outputs to inverted. The lengths and the polarity are those of
+eco-signoff-1, where the own scan check shifted every chain 64 bits past
+its length without error. The reset synchronizers
 are in no chain.
 
 Power and IR drop
@@ -519,26 +531,26 @@ engine's grid and 0.6% inside a tile.
      - value
      - run
    * - engine power, estimate
-     - 514.0 mW
-     - engine-signoff-4
+     - 514.1 mW
+     - eco-signoff-1
    * - of which the tiles and the PLL, estimate
      - 508.9 mW
-     - engine-signoff-4
+     - eco-signoff-1
    * - tile power, estimate
      - 63.1 mW, 55.1 mW in its SRAMs
-     - tile-signoff-6
+     - tile-signoff-7
    * - PLL power on VDD_PLL, estimate
      - 2 mW, as stated
      - views
    * - engine drop, VDD and VSS
-     - 1.28% and 1.23% (8.09 mV)
-     - engine-signoff-4
+     - 1.29% and 1.23% (8.11 mV)
+     - eco-signoff-1
    * - engine drop, VDD_PLL and VSS_PLL
      - 0.26% and 0.47%
-     - engine-signoff-4
+     - eco-signoff-1
    * - tile drop, VDD and VSS
      - 0.455% and 0.410%
-     - tile-signoff-6
+     - tile-signoff-7
 
 What was checked
 ----------------
@@ -551,28 +563,29 @@ What was checked
      - run
      - result
    * - whole sign-off of the tile, both modes, SS, TT and FF
-     - tile-signoff-6
+     - tile-signoff-7
      - SIGNOFF PASS
-   * - whole sign-off of the engine on the tile's views
-     - engine-signoff-4
+   * - whole sign-off of the ECO'd engine on the tile's views, with the
+       frozen table against the 1.0 engine and the ECO's goals
+     - eco-signoff-1
      - SIGNOFF PASS
    * - release bars at both levels
-     - release-1
+     - release-2
      - SIGNOFF PASS, nothing open
    * - flat timing across the engine and all eight tiles, ports included
-     - engine-signoff-4 (own check)
-     - setup +20.0 ps, hold +7.5 ps
+     - eco-signoff-1 (own check)
+     - setup +8.5 ps, hold +7.4 ps
    * - clock insertion, skew and ``clk_core_out``
-     - engine-signoff-4 (own check)
+     - eco-signoff-1 (own check)
      - met, see Clocks
    * - PLL keep-out and supply
-     - engine-signoff-4 (own check)
+     - eco-signoff-1 (own check)
      - no cell, wire or digital grid in the keep-out, own supply nets
    * - scan shift and capture through every chain
-     - engine-signoff-4 (own check)
+     - eco-signoff-1 (own check)
      - 9 chains, no shift error, captures match the synthesized netlist
    * - every hand-off view read back, manifest against sign-off's inputs
-     - handoff-2
+     - handoff-3
      - all read, 27 files listed
 
 These were not checked, or only in part.
@@ -590,6 +603,6 @@ These were not checked, or only in part.
   no arcs on the streaming ports. No die-level timing with them was run.
 - The PLL's timing views are written from the requirements, not
   characterized, and carry a 10% derate.
-- Hold passes by 7.5 ps at FF in shift mode (engine-signoff-4). The
+- Hold passes by 7.4 ps at FF in shift mode (eco-signoff-1). The
   layout flow repairs at estimated parasitics only, with margins derived
   from earlier sign-off runs.

@@ -322,3 +322,13 @@ global-route congestion markers of the placement's trial route.
      - 0
      -
      - 59d45b0
+   * - handoff-3
+     - both
+     - hand-off views of the release 1.1 build, read back
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - 0072e46

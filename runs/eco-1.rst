@@ -2,7 +2,7 @@ eco-1: the functional ECO of release 1.1 on the routed engine
 =============================================================
 
 Release 1.1 adds ``STATUS.SUM_EXCEPTION`` and ``CTRL.CLEAR_EXCEPTION``
-(interface specification, Registers) to the frozen engine. The RTL change
+(interface specification, Register map) to the frozen engine. The RTL change
 is a patch in ``eco/`` that make applies to a copy under ``build/eco/``.
 ``make gds-eco`` synthesizes the patched RTL as release 1.0 was synthesized,
 then runs ``flow/spmspv_engine_eco/sum_exception.tcl`` on a copy of the

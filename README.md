@@ -24,42 +24,62 @@ the column's broadcast stage registers in yellow and its tiles' result
 queues in magenta. The hatched bands are the tiles' own M6, and the dark
 bands between them are the corridors left to the top.
 
-This is **release 1.0**. Both levels are **signed off** on one
-`make signoff` run from an empty build folder at commit 7fb32a0: the whole
-sign-off of the tile (tile-signoff-6) and of the engine built on the tile's
-views (engine-signoff-4) each give `SIGNOFF PASS` in both modes with the
-die-area goals, the release bars pass at both levels with nothing open
-(release-1), and `signoff/pending` is empty. The project's own checks pass
-on the same views, and `make checks-bad` shows each of them failing on its
-bad input. The RTL is frozen (see the plan's RTL freeze section): tile
-158.436 by 105.57 um (16,726.1 um2), die 727.164 by 221.13 um
+This is **release 1.1**. It adds `STATUS.SUM_EXCEPTION`, a sticky bit set
+by any result whose sum is infinite or NaN, and `CTRL.CLEAR_EXCEPTION`
+(interface specification, Register map and Where requests meet), as a
+functional ECO on the frozen engine of release 1.0. The RTL and the layout
+scripts of 1.0 stay as they are, and `rtl/` is locked. `make gds-eco`
+applies the patches in `eco/` to a copy of the RTL, bench, model and cases
+under `build/eco/`, synthesizes the patched RTL as 1.0 was synthesized, and
+runs the ECO script `flow/spmspv_engine_eco/sum_exception.tcl` on the routed
+1.0 engine. The script adds 80 cells on freed fill sites within 3.62 um of
+their start, moves no start cell, re-stitches four scan chains locally and
+routes the changed nets incrementally, leaving the tiles, the PLL, the grid,
+the pins and the outline as they were (runs/eco-1.rst). Its own sign-off
+configuration, `signoff/spmspv_engine_eco.toml`, includes the engine's
+locked limits unchanged, keeps ports, pins, pin order, outline and
+placement of the 1.0 DEF in its frozen table, proves the final netlist
+equal to the synthesized patched RTL and to the patched RTL, runs the
+patched bench, and plants twelve faults, four of them in the new bit.
+
+One `make signoff` from an empty build folder at commit 59d45b0 gives
+`SIGNOFF PASS` for the tile (tile-signoff-7), for release 1.0's engine
+(engine-signoff-5) and for the ECO'd engine (eco-signoff-1) with its goals
+of cells added, moved and nets rerouted. The tile's and 1.0 engine's figures
+equal those of the 1.0 release build (tile-signoff-6, engine-signoff-4).
+The release bars pass on that build (release-2), `signoff/pending` is
+empty, and the project's own checks pass on the views of both engines
+and fail on each of their bad inputs.
+Tile 158.436 by 105.57 um (16,726.1 um2), die 727.164 by 221.13 um
 (160,797.8 um2). The hand-off views and the integration note
-(`doc/integration.rst`) come from that build (handoff-2).
+(`doc/integration.rst`) are those of the ECO'd engine (handoff-3).
 
 ## Targets
 
-Figures come from the release build (commit 7fb32a0) and name the run in
-`runs/` that made them.
+Figures come from the release build (commit 59d45b0) and name the run in
+`runs/` that made them. The engine's figures are those of the ECO'd engine
+of release 1.1, and the own checks ran on its views (`make checks-eco`).
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +65.3 ps (func, SS), +4.74 ns (shift) | tile-signoff-6 | met |
-| hold, tile | 8 ps uncertainty, every corner | +13.0 ps (FF) | tile-signoff-6 | met |
-| core clock, engine | as above | setup +20.6 ps (func, SS), +42.7 ps (shift, SS); flat across the top and all tiles +20.0 ps and +42.5 ps | engine-signoff-4 | met |
-| hold, engine | as above | +8.1 ps (func, FF), +7.5 ps (shift, FF); flat +8.2 ps and +7.5 ps, engine ports included | engine-signoff-4 | met |
-| insertion from the PLL | under 595 ps | 562.1 ps at SS to the tiles' registers (own check), 529.6 ps mean at the top's registers | engine-signoff-4 | met |
-| skew across tiles | under 100 ps | 67.4 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 87.1 ps | engine-signoff-4 | met |
-| `clk_core_out` | within the port window of 55.6 ps | -4.7 ps at SS, +3.3 ps at FF from the port registers' mean (own check) | engine-signoff-4 | met |
-| static IR drop | 0.6% in a tile, 2.4% for the top | 0.455% (tile); 1.28% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-6, engine-signoff-4 | met, estimate |
-| SLVT share | at most 25% of cells per level | 1.3% (tile), 3.3% (engine), final netlists (own check) | engine-signoff-4 | met |
+| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +65.3 ps (func, SS), +4.74 ns (shift) | tile-signoff-7 | met |
+| hold, tile | 8 ps uncertainty, every corner | +13.0 ps (FF) | tile-signoff-7 | met |
+| core clock, engine | as above | setup +15.5 ps (func, SS), +40.7 ps (shift, SS); flat across the top and all tiles +8.5 ps and +40.4 ps | eco-signoff-1 | met |
+| hold, engine | as above | +8.0 ps (func, FF), +7.4 ps (shift, FF); flat +8.0 ps and +7.4 ps, engine ports included | eco-signoff-1 | met |
+| insertion from the PLL | under 595 ps | 562.2 ps at SS to the tiles' registers (own check), 529.6 ps mean at the top's registers | eco-signoff-1 | met |
+| skew across tiles | under 100 ps | 67.4 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 87.6 ps | eco-signoff-1 | met |
+| `clk_core_out` | within the port window of 55.6 ps | -3.7 ps at SS, +3.6 ps at FF from the 595 port registers' mean (own check) | eco-signoff-1 | met |
+| static IR drop | 0.6% in a tile, 2.4% for the top | 0.455% (tile); 1.29% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-7, eco-signoff-1 | met, estimate |
+| SLVT share | at most 25% of cells per level | 1.3% (tile), 3.3% (engine), final netlists (own check) | eco-signoff-1 | met |
 | sustained rate | 0.7 products per lane per cycle | 0.745 (lowest tile) | bench-2, every sign-off run since | met on the RTL and the gate-level runs |
-| tile size | about 26,000 cells | 27,208 at four lanes (24,311 at three, 21,726 at two) | tile-signoff-6 | four lanes kept, 4.6% over |
-| top size | about 14,000 cells | 14,331 after synthesis, 20,316 placed with 2,569 hold buffers | engine-signoff-4 | |
-| engine size | about 222,000 cells | 231,952 (eight tiles and the top), 64 SRAMs | engine-signoff-4 | 4.5% over, from the tiles |
-| tile utilization | 54% at about 1.5:1 | 56.3% routed, 158.4 by 105.6 um | tile-signoff-6 | |
-| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-4 | met |
-| function | bit-exact results, twelve bench runs | 12 of 12 pass; lines and branches 100% at both levels; mutants pass; 11 planted faults caught | engine-signoff-4, mutants-2 | met |
-| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-6, engine-signoff-4 | met |
+| tile size | about 26,000 cells | 27,208 at four lanes (24,311 at three, 21,726 at two) | tile-signoff-7 | four lanes kept, 4.6% over |
+| top size | about 14,000 cells | 14,313 after synthesis of the patched RTL, 20,396 placed with 2,573 hold buffers | eco-signoff-1 | |
+| engine size | about 222,000 cells | 232,032 (eight tiles and the top), 64 SRAMs | eco-signoff-1 | 4.5% over, from the tiles |
+| tile utilization | 54% at about 1.5:1 | 54.0% at the floorplan, where the plan sets it (cells after the scan swap and macros over the core, own check); 54.8% placed, 56.3% routed; 158.4 by 105.6 um | tile-signoff-7 | met at the floorplan |
+| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | eco-signoff-1 | met |
+| function | bit-exact results, twelve bench runs | 12 of 12 pass, each release 1.0 case with the new cases joined; lines and branches 100% at both levels; mutants pass; 12 planted faults caught at the engine | eco-signoff-1, mutants-2 | met |
+| ECO | frozen placement, pins and outline; cells added, moved and nets rerouted within their goals | 80 cells added (goal 206), 0 moved (0), 495 nets rerouted (560); no change to ports, pins, pin order, outline or any start cell's place | eco-signoff-1, eco-1 | met |
+| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-7, eco-signoff-1 | met |
 
 ## What is open
 
@@ -102,6 +122,23 @@ Figures come from the release build (commit 7fb32a0) and name the run in
   its M5 straps), which the die's rule check must look at.
 - A transfer on the edge at which `presetn` falls completes no handshake
   but may still take effect; the interface specification states it.
+- The ECO's worst setup path at SS is its own: the core reset's hold
+  register to the exception flag `u_merge.result_exception` under the reset
+  crossing's 1,111 ps bound, 15.5 ps in sign-off and 8.5 ps in the own flat
+  timing (runs/eco-1.rst).
+- The router's repair in the ECO moved the wires of 355 nets that the change
+  does not touch, beside the 140 that it routes. Their timing is judged by
+  sign-off, but no check compares them with release 1.0 one by one.
+- The patched bench runs without delays, so a clear always acts at the
+  third `clk_core` edge after its write. The fourth and fifth edges, which
+  the interface allows, are not produced. A core reset from lost lock at a
+  steady divider is not produced either, since the PLL model drops lock
+  only when the divider changes. An entry whose valid bit is low never
+  reaches the port with an all-ones exponent (the merge sends unused
+  entries as zero), so a design that ignored the valid bit would pass.
+- No mutant of the default draw falls in the new logic. The four planted
+  faults of the new bit and the bench's checks after every case stand for
+  it there.
 
 ## Layout of the repository
 
@@ -113,6 +150,7 @@ Figures come from the release build (commit 7fb32a0) and name the run in
 | `model/`, `tests/cases/` | the reference model and the bench cases that it generates (`python3 model/gen_cases.py`) |
 | `tests/faults/`, `tests/formal/` | faults that the sign-off plants in a copy of the design for the bench to catch, and the column queue proof |
 | `tb/` | the self-checking engine testbench |
+| `eco/` | the patches of release 1.1 to the RTL and to the bench, model and cases, applied to a copy by `make eco-source`, and the planted faults of the new bit |
 | `constraints/` | one constraint file per level, for the modes `func` and `shift` |
 | `flow/` | the layout flow's settings and hooks per level |
 | `views/` | the PLL's abstract and timing views |
@@ -138,16 +176,19 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
+lock, design and bench checks of the patched copy of release 1.1, the
 tile's flow through placement with its floorplan and integrity checks, the
 equivalence of the placed tile with the RTL, and the early constraint checks
 of both levels, the four-state reset simulation of the RTL and the column
 queue proof. From a fresh clone with an empty `HOME`, `.ci/run` takes 7
 to 10 minutes at eight threads, most of them in the mutants.
 `make place` builds both levels to placement, and `make signoff` builds
-both levels to GDS from a clean checkout, runs the sign-off of each and
-then the project's own checks (45 minutes at eight threads from an empty
-build folder). `make release` then judges that build against the release
-bars. The README's pictures are generated by
+both levels to GDS from a clean checkout, runs the ECO of release 1.1 on
+the routed engine (`make gds-eco`), then the sign-off of the tile, of the
+1.0 engine and of the ECO'd engine, and the project's own checks on the
+views of both engines (57 minutes at eight threads from an empty build
+folder, release-2). `make release` then judges that build against the
+release bars. The README's pictures are generated by
 `make doc/images/engine_final.png`, `doc/images/tile_final.png` and
 `doc/images/engine_column.png`, the last two from the final DEF of each
 level after `make gds-tile gds-engine`. `make checks` runs the
@@ -155,8 +196,11 @@ project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
 the scan shift and capture simulation against the synthesized netlist,
 the four-state simulation and the column queue proof), and
-`make checks-bad` shows each of them failing on its bad input. `make handoff`
+`make checks-bad` shows each of them failing on its bad input;
+`make checks-eco` and `make checks-bad-eco` do the same on the ECO'd engine
+against its synthesized netlist and patched RTL. `make handoff`
 writes the views that chip integration takes (GDS, abstracts, timing models,
-netlists, parasitics and constraints of both levels, the PLL's views and a
-manifest) from the layouts and sign-off runs that `make signoff` leaves, into
+netlists, parasitics and constraints of the tile and of the ECO'd engine,
+the PLL's views and a manifest) from the layouts and sign-off runs that
+`make signoff` leaves, into
 `build/handoff/`, and reads each of them back. Build output goes to `build/`.
