@@ -22,8 +22,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # cells, 4,399 um2 once the 6,634 flops are scan flops (0.073 um2 more each),
 # and 4,635 um2 of memories. At 54% that needs 16,730 um2, 158.4 by 105.6 um
 # at 1.5:1. The width is a whole number of sites and the height is 391 rows.
+# The core stops one row short of the south and north edges, because a cell
+# row's rails and its via stacks reach half a rail past the row: in a core
+# as tall as the die they stood up to 23 nm outside the outline. That leaves
+# 389 rows and 54.3% at the floorplan.
 export DIE_AREA = 0 0 158.436 105.57
-export CORE_AREA = 0 0 158.436 105.57
+export CORE_AREA = 0 0.27 158.436 105.3
 export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/macro_place.tcl

@@ -3,12 +3,15 @@
 # The nonzero stores stand at the west and east edges with their pin edges
 # turned inward, the pointer stores sit next to them on the spine side, and
 # the accumulator banks stand along the south edge around the adders.
+# Positions count from the die origin, where the tracks start, and not from
+# the core, which begins one row up: a memory moved by that row would have
+# its M4 pins between tracks.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_x [ord::dbu_to_microns [$core xMin]]
-set core_y [ord::dbu_to_microns [$core yMin]]
-set core_width [expr [ord::dbu_to_microns [$core xMax]] - $core_x]
-set core_height [expr [ord::dbu_to_microns [$core yMax]] - $core_y]
+set die [$block getDieArea]
+set die_x [ord::dbu_to_microns [$die xMin]]
+set die_y [ord::dbu_to_microns [$die yMin]]
+set die_width [expr [ord::dbu_to_microns [$die xMax]] - $die_x]
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 
 set site_width 0.054
 set row_height 0.27
@@ -30,6 +33,14 @@ proc memories_of { master_name } {
 proc macro_size { master_name } {
   set master [[ord::get_db] findMaster $master_name]
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# The south memories reach a row below the core, which place_macro refuses,
+# so every memory is placed on the database.
+proc place_at { name orientation x y } {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
 }
 
 proc snap { value grid } {
@@ -113,41 +124,36 @@ lassign [macro_size fakeram_256x128] nonzero_width nonzero_height
 lassign [macro_size fakeram7_256x32] pointer_width pointer_height
 lassign [macro_size fakeregfile_128x64] bank_width bank_height
 
-# nonzero stores, flush with the west and east core edges
-set west_inner [expr $core_x + $nonzero_width + $strip]
-set east_inner [expr $core_x + $core_width - $nonzero_width - $strip]
-place_macro -macro_name [lindex $nonzero_stores 0] -orientation MY -exact \
-  -location [list $core_x $core_y]
-place_macro -macro_name [lindex $nonzero_stores 1] -orientation R0 -exact \
-  -location [list [expr $core_x + $core_width - $nonzero_width] $core_y]
+# nonzero stores, flush with the west and east die edges
+set west_inner [expr $die_x + $nonzero_width + $strip]
+set east_inner [expr $die_x + $die_width - $nonzero_width - $strip]
+place_at [lindex $nonzero_stores 0] MY $die_x $die_y
+place_at [lindex $nonzero_stores 1] R0 [expr $die_x + $die_width - $nonzero_width] $die_y
 
 # Pointer stores, below the north edge, pins facing the nonzero stores. Their
 # M4 pins reach the router only on M4 tracks (0.048 um pitch), which meet
-# the rows every 2.16 um, so they stand 0.93 um short of the edge.
-set pointer_y [snap [expr $core_height - $pointer_height] 2.16]
-set pointer_west [snap [expr $west_inner - $core_x] $site_width]
-set pointer_east [snap [expr $east_inner - $pointer_width - $core_x] $site_width]
-place_macro -macro_name [lindex $pointer_stores 0] -orientation R0 -exact \
-  -location [list [expr $core_x + $pointer_west] [expr $core_y + $pointer_y]]
-place_macro -macro_name [lindex $pointer_stores 1] -orientation MY -exact \
-  -location [list [expr $core_x + $pointer_east] [expr $core_y + $pointer_y]]
+# the rows every 2.16 um, so they stand below the core's top on that grid.
+set pointer_y [snap [expr $core_top - $die_y - $pointer_height] 2.16]
+set pointer_west [snap [expr $west_inner - $die_x] $site_width]
+set pointer_east [snap [expr $east_inner - $pointer_width - $die_x] $site_width]
+place_at [lindex $pointer_stores 0] R0 [expr $die_x + $pointer_west] [expr $die_y + $pointer_y]
+place_at [lindex $pointer_stores 1] MY [expr $die_x + $pointer_east] [expr $die_y + $pointer_y]
 
 # accumulator banks on the south edge in two facing pairs; the middle pair
 # stands back to back at the centre line, each moving away from it
-set centre [snap [expr $core_width / 2] $site_width]
+set centre [snap [expr $die_width / 2] $site_width]
 set bank_x [list \
-  [snap [expr $west_inner - $core_x] $site_width] \
+  [snap [expr $west_inner - $die_x] $site_width] \
   [snap [expr $centre - $bank_width] $site_width] \
   $centre \
-  [snap [expr $east_inner - $bank_width - $core_x] $site_width]]
+  [snap [expr $east_inner - $bank_width - $die_x] $site_width]]
 set bank_orientation {MY R0 MY R0}
 set bank_direction {0 -1 1 0}
 set bank_x [lmap x $bank_x orientation $bank_orientation direction $bank_direction {
   bank_place fakeregfile_128x64 $orientation $x $direction
 }]
 foreach bank $banks x $bank_x orientation $bank_orientation {
-  place_macro -macro_name $bank -orientation $orientation -exact \
-    -location [list [expr $core_x + $x] $core_y]
+  place_at $bank $orientation [expr $die_x + $x] $die_y
 }
 
 foreach inst [concat $nonzero_stores $pointer_stores $banks] {

@@ -13,11 +13,18 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 # feed. The strap has 0.66 ohm/um; with each rail fed only every 32.4 um
 # across the rows, the register files read 4.8% of static drop against
 # 0.6%. The straps take 18% of M6, leaving most of it for signals.
+# Offsets count from the core's corner. The core starts one row above the
+# die, and the M6 straps keep their place from the die's edge (2.0 um), so
+# the top's mesh and the corridors find them where they were.
+set core [[ord::get_db_block] getCoreArea]
+set core_y [ord::dbu_to_microns [$core yMin]]
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.216} -spacing {0.072} -pitch {5.4} -offset {0.300}
-add_pdn_stripe -grid {core} -layer {M6} -width {0.576} -spacing {2.664} -pitch {6.48} -offset {2.0}
+add_pdn_stripe -grid {core} -layer {M5} -width {0.216} -spacing {0.072} -pitch {5.4} \
+  -offset [expr { 0.300 - [ord::dbu_to_microns [$core xMin]] }]
+add_pdn_stripe -grid {core} -layer {M6} -width {0.576} -spacing {2.664} -pitch {6.48} \
+  -offset [format %.3f [expr { 2.0 - $core_y }]]
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
