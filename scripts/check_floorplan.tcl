@@ -145,9 +145,10 @@ foreach line [lrange $misplaced 0 9] {
 
 # memories: nonzero stores flush with the west and east edges and pins
 # facing inward, pointer stores on the spine side facing the nonzero stores,
-# accumulator banks on the far edge
+# accumulator banks on the far edge; the edges are the die's, since the
+# core stops a row short of the south and north edges
 set tolerance [ord::microns_to_dbu 0.1]
-set centre [expr ([$core xMin] + [$core xMax]) / 2.0]
+set centre [expr ([$die xMin] + [$die xMax]) / 2.0]
 set wrong {}
 foreach macro $macros {
   set box [$macro getBBox]
@@ -157,17 +158,17 @@ foreach macro $macros {
   switch [[$macro getMaster] getName] {
     fakeram_256x128 {
       if { $west_half } {
-        set good [expr {abs([$box xMin] - [$core xMin]) <= $tolerance && $side eq "east"}]
+        set good [expr {abs([$box xMin] - [$die xMin]) <= $tolerance && $side eq "east"}]
       } else {
-        set good [expr {abs([$box xMax] - [$core xMax]) <= $tolerance && $side eq "west"}]
+        set good [expr {abs([$box xMax] - [$die xMax]) <= $tolerance && $side eq "west"}]
       }
     }
     fakeram7_256x32 {
-      set spine_side [expr {[$core yMax] - [$box yMax] <= [ord::microns_to_dbu 1.0]}]
+      set spine_side [expr {[$die yMax] - [$box yMax] <= [ord::microns_to_dbu 1.0]}]
       set good [expr {$spine_side && $side eq ($west_half ? "west" : "east")}]
     }
     fakeregfile_128x64 {
-      set good [expr {abs([$box yMin] - [$core yMin]) <= $tolerance}]
+      set good [expr {abs([$box yMin] - [$die yMin]) <= $tolerance}]
     }
     default {
       set good 0
@@ -181,6 +182,107 @@ foreach macro $macros {
 verdict orientation [expr [llength $wrong] > 0 || [llength $macros] != 8] \
   "[llength $macros] memories, [llength $wrong] misplaced or misturned"
 foreach line $wrong {
+  puts "  $line"
+}
+
+# Every memory signal pin holds a track of its layer across the preferred
+# direction, so that a wire on the track lies wholly on the pin. A memory
+# moved off the track grid has its pins between tracks, where the router
+# found no access.
+proc tracks_of { layer direction } {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if { $grid == "NULL" } {
+    return {}
+  }
+  return [lsort -integer -unique [expr { $direction == "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX] }]]
+}
+
+# whether a sorted list holds a value from low to high
+proc holds_between { values low high } {
+  set first 0
+  set last [expr [llength $values] - 1]
+  while { $first <= $last } {
+    set middle [expr ($first + $last) / 2]
+    set value [lindex $values $middle]
+    if { $value < $low } {
+      set first [expr $middle + 1]
+    } elseif { $value > $high } {
+      set last [expr $middle - 1]
+    } else {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a master's box placed in an instance's orientation
+proc placed_box { macro box } {
+  set bounds [$macro getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  switch [$macro getOrient] {
+    R0 { return [list [expr [$bounds xMin] + $x0] [expr [$bounds yMin] + $y0] [expr [$bounds xMin] + $x1] [expr [$bounds yMin] + $y1]] }
+    MY { return [list [expr [$bounds xMax] - $x1] [expr [$bounds yMin] + $y0] [expr [$bounds xMax] - $x0] [expr [$bounds yMin] + $y1]] }
+    MX { return [list [expr [$bounds xMin] + $x0] [expr [$bounds yMax] - $y1] [expr [$bounds xMin] + $x1] [expr [$bounds yMax] - $y0]] }
+    R180 { return [list [expr [$bounds xMax] - $x1] [expr [$bounds yMax] - $y1] [expr [$bounds xMax] - $x0] [expr [$bounds yMax] - $y0]] }
+  }
+  return {}
+}
+
+set track_lists [dict create]
+set pins_checked 0
+set off_track {}
+foreach macro $macros {
+  foreach mterm [[$macro getMaster] getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    incr pins_checked
+    set on_track 0
+    set where ""
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer == "NULL" || [$layer getType] != "ROUTING" } {
+          continue
+        }
+        set placed [placed_box $macro $box]
+        if { $placed == {} } {
+          set where "[$macro getOrient] is not a supported orientation"
+          continue
+        }
+        lassign $placed x0 y0 x1 y1
+        set direction [$layer getDirection]
+        set key "[$layer getName] $direction"
+        if { ![dict exists $track_lists $key] } {
+          dict set track_lists $key [tracks_of $layer $direction]
+        }
+        set half [expr [$layer getWidth] / 2]
+        if { $direction == "HORIZONTAL" } {
+          set low [expr $y0 + $half]
+          set high [expr $y1 - $half]
+        } else {
+          set low [expr $x0 + $half]
+          set high [expr $x1 - $half]
+        }
+        if { [holds_between [dict get $track_lists $key] $low $high] } {
+          set on_track 1
+        } else {
+          set where [format "%s %s at %.3f %.3f, no %s track across it" [$layer getName] \
+            [string tolower $direction] [um $x0] [um $y0] [$layer getName]]
+        }
+      }
+    }
+    if { !$on_track } {
+      lappend off_track "[$macro getName]/[$mterm getName]: $where"
+    }
+  }
+}
+verdict tracks [expr [llength $off_track] > 0 || $pins_checked == 0] \
+  "[expr $pins_checked - [llength $off_track]] of $pins_checked memory signal pins on a track of their layer"
+foreach line [lrange $off_track 0 9] {
   puts "  $line"
 }
 

@@ -152,6 +152,8 @@ check-floorplan-bad-tile: $(TILE_RESULTS)/3_place.def
 	  > $(TILE_BUILD)/bad/check.log 2>&1; then \
 	  cat $(TILE_BUILD)/bad/check.log; echo "floorplan check passed a damaged tile"; exit 1; fi
 	grep -E "^(FAIL|PASS)" $(TILE_BUILD)/bad/check.log
+	grep -q "^FAIL tracks" $(TILE_BUILD)/bad/check.log \
+	  || { echo "floorplan check missed the bank off its M4 tracks"; exit 1; }
 
 # integrity of the placed tile for CI
 check-placed-tile: $(TILE_RESULTS)/3_place.def

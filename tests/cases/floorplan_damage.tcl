@@ -1,6 +1,7 @@
 # A placed tile damaged on purpose for the floorplan check, which must fail
 # on each of these: a nonzero store turned to face the core edge, a pin moved
-# to the south edge, and a scan flop put back to a plain flop.
+# to the south edge, a scan flop put back to a plain flop, and an accumulator
+# bank moved half an M4 pitch north, which takes its pins off the tracks.
 read_db $env(DESIGN_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -48,6 +49,19 @@ foreach inst [$block getInsts] {
     $plain setLocation {*}$location
     $plain setPlacementStatus PLACED
     puts "damage: $name is a plain flop"
+    break
+  }
+}
+
+# first accumulator bank off the M4 tracks
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
+    set shift [expr [[[ord::get_db_tech] findLayer M4] getPitch] / 2]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr $y + $shift]
+    $inst setPlacementStatus FIRM
+    puts "damage: [$inst getName] moved [ord::dbu_to_microns $shift] um north"
     break
   }
 }
