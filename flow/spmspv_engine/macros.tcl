@@ -83,6 +83,20 @@ foreach name $tiles {
                          [expr { [$box xMax] + $half_gap }] [expr { [$box yMax] + 1 }]]
 }
 
+# The rows on the south and north die edges go as well. A row's rails and
+# their via stacks reach half a rail past it, so past the die, and the core
+# cannot shrink instead, since the tiles stand flush with those edges.
+set die [$block getDieArea]
+set edge_rows 0
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  if { [$bounds yMin] <= [$die yMin] || [$bounds yMax] >= [$die yMax] } {
+    odb::dbRow_destroy $row
+    incr edge_rows
+  }
+}
+puts "engine macros: $edge_rows rows on the south and north die edges removed"
+
 # pin access: a strip from each signal pin straight out to the keep-out edge, on the pin's own layer
 set pll_box [$pll getBBox]
 set margin [ord::microns_to_dbu 0.1]
