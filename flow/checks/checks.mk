@@ -48,10 +48,10 @@ need = for file in $(1); do test -s $$file || { echo "missing input: $$file"; ex
 .PHONY: checks checks-bad check-inputs placed-views check-flat-timing check-clock check-pll \
         check-utilization check-scan check-xcheck check-column-queue check-flat-timing-bad \
         check-clock-bad check-pll-bad check-utilization-bad check-scan-bad check-xcheck-bad \
-        check-column-queue-bad signoff
+        check-column-queue-bad check-outline check-outline-bad signoff
 
 CHECK_TARGETS := check-flat-timing check-clock check-pll check-utilization check-scan check-xcheck \
-  check-column-queue
+  check-column-queue check-outline
 
 # $(call run_all,targets) runs every target, one after the other, and fails
 # at the end if any failed
@@ -375,3 +375,31 @@ check-column-queue-bad:
 	@grep -q "failed assertion.*column_queue_room" $(CHECK_OUT)/bad/column_queue/proof.log \
 	  || { echo "column queue proof failed, but not on its assertion"; exit 1; }
 	@echo "column queue proof: failed on the bad input as it must"
+
+# every shape of each level's final GDS inside the die area of its DEF, at
+# any check stage, since only the final layout has a GDS
+OUTLINE_PYTHON ?= python3
+CHECK_TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
+CHECK_TILE_FINAL_DEF ?= $(TILE_RESULTS)/6_final.def
+CHECK_ENGINE_GDS ?= $(ENGINE_RESULTS)/6_final.gds
+CHECK_ENGINE_FINAL_DEF ?= $(ENGINE_RESULTS)/6_final.def
+outline_check = $(OUTLINE_PYTHON) scripts/check_outline.py $(1) > $(2) 2>&1
+
+check-outline:
+	@$(call need,$(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF) $(CHECK_ENGINE_GDS) $(CHECK_ENGINE_FINAL_DEF))
+	@mkdir -p $(CHECK_OUT)/outline
+	@$(call outline_check,spmspv_tile $(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF) \
+	  spmspv_engine $(CHECK_ENGINE_GDS) $(CHECK_ENGINE_FINAL_DEF),$(CHECK_OUT)/outline/check.log); status=$$?; \
+	cat $(CHECK_OUT)/outline/check.log; exit $$status
+
+# the tile's GDS with one shape pushed 1 nm past the north edge
+check-outline-bad:
+	@$(call need,$(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF))
+	@mkdir -p $(CHECK_OUT)/bad
+	$(OUTLINE_PYTHON) tests/cases/checks/outline_push.py $(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF) $(CHECK_OUT)/bad/tile_pushed.gds
+	@if $(call outline_check,spmspv_tile $(CHECK_OUT)/bad/tile_pushed.gds $(CHECK_TILE_FINAL_DEF),$(CHECK_OUT)/bad/outline.log); then \
+	  echo "outline check passed a tile with a shape past its north edge"; exit 1; fi
+	@grep -E "^(FAIL|PASS)|north" $(CHECK_OUT)/bad/outline.log
+	@grep -q "^FAIL outline spmspv_tile: 1 shape past the die, up to 1 nm" $(CHECK_OUT)/bad/outline.log \
+	  || { echo "outline check failed, but not on the pushed shape alone"; exit 1; }
+	@echo "outline check: failed on the bad input as it must"
