@@ -154,11 +154,15 @@ register files (8.36 by 33.6 um), 4,635 um2 together. Synthesis gives
 3,915 um2 of cells, and 4,399 um2 once the 6,634 flops are scan flops
 (0.073 um2 more each). At 54% the core needs 16,730 um2, which at 1.5 to 1
 is 158.436 by 105.57 um, a whole number of placement sites wide and 391 rows
-high. Placed, with the repair buffers, the utilization is 54.8%.
+high. The core stops one row short of the south and north edges, because
+the rails of a row and their via stacks reach half a rail past it, and
+nothing of the tile may reach past its outline. Its 389 rows give 54.3% at
+the floorplan. The memories are placed from the die origin, where the
+tracks start, so that their M4 pins stay on the M4 tracks.
 
 The long edge faces the spine and carries every signal pin, on M5, with
 ``clk`` at its centre. The nonzero stores stand at the west and east edges,
-flush with the core edge, with their pins (all on the left edge, M4) turned
+flush with the die edge, with their pins (all on the left edge, M4) turned
 inward, so the west one is mirrored. The pointer stores are next to them on
 the spine side, where the fetch logic sits. The accumulator banks are in the
 far half, around the crossbar and the adders. Every macro pin edge faces a
@@ -200,6 +204,10 @@ east end.
 Each tile stands on a multiple of 0.432 um, eight sites, where the site
 grid and the M5 tracks meet, since its pins are on M5; between whole sites
 the router found no way into them. This widens the channels from 2.16 um.
+
+The tiles stand flush with the south and north die edges, so the core
+equals the die. The strips have no row on either edge, since the rails of
+such a row would reach half a rail past the die.
 
 The channels hold no cells, since rows narrower than 14 um get no taps, so
 repeaters and stage registers go in the spine and the strips. The PLL
