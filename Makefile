@@ -26,7 +26,7 @@ CI := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early
 
-ci: check-tools ci-function ci-eco ci-tile equivalence-tile ci-early check-xcheck check-column-queue
+ci: check-tools ci-function ci-tile equivalence-tile ci-early check-xcheck check-column-queue
 
 ci-function:
 	signoff run signoff/spmspv_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/engine-function

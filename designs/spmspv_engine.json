@@ -64,16 +64,16 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=basic",
+      "+test=basic,exception_first",
       "+test=swap_mid_packet",
       "+test=swap_uneven",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=pll",
-      "+test=backpressure",
-      "+test=hazards",
-      "+test=arith",
-      "+test=counters",
+      "+test=core_reset,exception_core_reset",
+      "+test=apb_reset,exception_apb_reset",
+      "+test=pll,exception_divider",
+      "+test=backpressure,exception_race",
+      "+test=hazards,exception_finite",
+      "+test=arith,exception_inf,exception_nan",
+      "+test=counters,exception_clear",
       "+test=random +seed=7"
     ]
   },

@@ -35,7 +35,7 @@ that made it, its source, and whether it is the file that sign-off judged.
 ``HANDOFF_TILE_RUN``, ``HANDOFF_ENGINE_RUN`` and ``HANDOFF_RUN`` name the
 runs, whose commits are taken from the run table. ``HANDOFF_ENGINE_RESULTS``
 and ``HANDOFF_ENGINE_SIGNOFF`` choose the engine's layout and sign-off
-folder, by default those of the ECO'd engine. ``make handoff-bad``
+folder, by default those of the engine. ``make handoff-bad``
 shows the read-back and the manifest failing on damaged copies.
 
 .. list-table::

@@ -9,8 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from spmspv_model import (  # noqa: E402
-    LANES, STORE_WORDS, TILES, Engine, Packet, bf16, column_image, matrix_images, pointer_entry, slot,
-    vector_beat,
+    LANES, STORE_WORDS, TILES, Engine, Packet, beat_exception, bf16, column_image, entry_exception, matrix_images,
+    pointer_entry, slot, vector_beat,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -24,6 +24,7 @@ PLL_DIV = 0x00C
 START = 1
 SWAP = 2
 SNAPSHOT = 4
+CLEAR_EXCEPTION = 8
 
 PLL_LOCK = 1 << 0
 PLL_BUSY = 1 << 1
@@ -32,6 +33,7 @@ CORE_RESET = 1 << 3
 RUNNING = 1 << 4
 SWAP_PENDING = 1 << 5
 ACTIVE_BUFFER = 1 << 6
+SUM_EXCEPTION = 1 << 7
 
 # bench program
 OP = {
@@ -67,6 +69,14 @@ OP = {
     "core_period": 0x1D,
     "busy_limit": 0x1E,
     "core_reset_short": 0x1F,
+    "exception": 0x20,
+    "clear": 0x21,
+    "clear_refused": 0x22,
+    "hold_result": 0x23,
+    "race_clear": 0x24,
+    "core_reset_exception": 0x25,
+    "apb_reset_status": 0x26,
+    "read_delays": 0x27,
 }
 
 
@@ -105,10 +115,13 @@ class Run:
         if release:
             self.op("mat", len(self.mat))
 
-    def vectors(self, vectors, release=True):
+    def vectors(self, vectors, release=True, send=True):
         for beats in vectors:
             self.vec.extend(beats)
-            self.res.extend(self.engine.vector(beats))
+            results = self.engine.vector(beats)
+            self.res.extend(results)
+            if send:
+                self.engine.send(results)
             self.track.append([self.engine.counters.nonzeros, self.engine.counters.results]
                               + list(self.engine.counters.tile_products))
         if release:
@@ -138,6 +151,15 @@ class Run:
 
     def wait_swap(self):
         self.op("wait_status", SWAP_PENDING | ACTIVE_BUFFER, self.engine.active << 6)
+
+    def exception(self):
+        """STATUS.SUM_EXCEPTION once the results so far have left."""
+        self.op("wait_res", len(self.res))
+        self.op("exception", int(self.engine.sum_exception))
+
+    def clear(self, also=0):
+        self.engine.clear_exception()
+        self.op("clear", int(self.engine.sum_exception), CLEAR_EXCEPTION | also)
 
     def snapshot_check(self, name="snapshot_check"):
         self.op(name, len(self.counts))
@@ -205,6 +227,8 @@ class Run:
     # output
 
     def write(self, root):
+        # every run ends by checking SUM_EXCEPTION against the model
+        self.exception()
         self.op("end", len(self.res))
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -897,6 +921,342 @@ def random_mix(seed):
     return run
 
 
+# SUM_EXCEPTION runs
+
+ONE = bf16(1.0)
+FOUR = bf16(4.0)
+TOP = bf16(2.0 ** 127)
+INF = 0x7F80
+NEG_INF = 0xFF80
+NAN = 0x7FC1
+NEG_NAN = 0xFFC1
+EXCEPTION_GAPS = (30 << 16) | (20 << 8) | 10
+
+
+def vector_of(pairs):
+    beats = [vector_beat(column, value) for column, value in pairs]
+    beats[-1] |= 1 << 31
+    return beats
+
+
+def exception_places(results):
+    """(beat, entry) of every infinite or NaN entry."""
+    return [(index, half) for index, beat in enumerate(results) for half in range(2)
+            if entry_exception((beat >> (64 * half)) & ((1 << 64) - 1))]
+
+
+def send_checked(run, pairs, places, send=True):
+    """Send one vector whose results must hold exceptions at exactly these places."""
+    first = len(run.res)
+    run.vectors([vector_of(pairs)], send=send)
+    found = exception_places(run.res[first:])
+    if found != places:
+        raise ValueError("%s: exceptions at %s, planned at %s" % (run.name, found, places))
+
+
+def exception_boot(run, columns, both=False):
+    """Boot, check the bit is low, and load the matrix into the active buffer.
+
+    With both, the other buffer gets the same matrix, so that the matrix
+    survives a core reset, which makes buffer 0 active again.
+    """
+    run.boot()
+    run.exception()
+    run.load_matrix(columns)
+    run.op("wait_mat", len(run.mat))
+    run.swap()
+    if both:
+        run.load_matrix(columns)
+        run.op("wait_mat", len(run.mat))
+
+
+def finite_column(run, count):
+    return [(run.rng.randrange(8192), small_value(run.rng)) for _ in range(count)]
+
+
+def exception_inf():
+    run = Run("exception_inf", 201)
+    columns = {
+        0: finite_column(run, 12),
+        1: [(100, ONE), (101, TOP)],
+        2: [(200, TOP), (201, ONE)],
+        3: [(400, bf16(1.5 * 2.0 ** 127)), (400, bf16(1.5 * 2.0 ** 127))],
+        4: [(500, bf16(-2.0 ** 127))],
+        5: [(600, INF), (601, bf16(2.0)), (602, bf16(3.0))],
+        6: [(700, ONE), (701, bf16(-2.0 ** 127))],
+    }
+    exception_boot(run, columns)
+    run.op("gaps", 0)
+
+    send_checked(run, [(0, ONE)], [])
+    run.exception()
+
+    # product overflow in entry 1 and entry 0, then overflow of a sum
+    for pairs, places in (([(1, FOUR)], [(0, 1)]), ([(2, FOUR)], [(0, 0)]), ([(3, ONE)], [(0, 0)]),
+                          ([(6, FOUR)], [(0, 1)])):
+        send_checked(run, pairs, places)
+        run.exception()
+        run.clear()
+        run.exception()
+
+    # the bit stays set over later finite results
+    send_checked(run, [(4, FOUR)], [(0, 0)])
+    send_checked(run, [(0, bf16(2.0))], [])
+    run.exception()
+    run.clear()
+
+    # an infinite input
+    send_checked(run, [(5, ONE)], [(0, 0)])
+    run.wait_all()
+    run.exception()
+    return run
+
+
+def exception_nan():
+    run = Run("exception_nan", 202)
+    columns = {
+        0: finite_column(run, 12),
+        1: [(101, INF)],
+        2: [(200, 0x0000)],
+        3: [(300, INF), (300, NEG_INF)],
+        4: [(400, bf16(2.0)), (401, NAN)],
+        5: [(500, NEG_NAN)],
+        6: [(600, ONE), (601, bf16(2.0)), (602, bf16(3.0)), (603, NAN)],
+        7: [(100, bf16(3.0))],
+    }
+    exception_boot(run, columns)
+    run.op("gaps", 0)
+
+    send_checked(run, [(0, ONE)], [])
+    run.exception()
+
+    # infinity times zero either way, opposite infinities, and NaN inputs
+    for pairs, places in (([(7, ONE), (1, 0x0000)], [(0, 1)]), ([(2, INF)], [(0, 0)]), ([(3, ONE)], [(0, 0)]),
+                          ([(4, ONE)], [(0, 1)]), ([(5, ONE)], [(0, 0)]), ([(6, ONE)], [(1, 1)])):
+        send_checked(run, pairs, places)
+        run.exception()
+        run.clear()
+        run.exception()
+
+    send_checked(run, [(1, 0x8000), (0, ONE)], [(0, 0)])
+    run.wait_all()
+    run.exception()
+    return run
+
+
+def exception_finite():
+    run = Run("exception_finite", 203)
+
+    # one exponent bit low in each, in entry 0 and in entry 1 of a beat
+    large = []
+    for bit in range(8):
+        value = ((0xFF ^ (1 << bit)) << 7) | 0x7F
+        for row in (1000 + 2 * bit, 1001 + 2 * bit):
+            large.append((row, value | (0x8000 if row % 3 == 0 else 0)))
+    columns = {
+        0: finite_column(run, 12),
+        1: large,
+        2: [(1100, TOP), (1100, bf16(2.0 ** 126))],
+        3: [(1200, bf16(3.0)), (1200, bf16(-3.0)), (1201, bf16(2.0 ** -100))],
+        4: finite_column(run, 16),
+    }
+    exception_boot(run, columns)
+    run.op("gaps", EXCEPTION_GAPS)
+
+    send_checked(run, [(1, ONE)], [])
+    send_checked(run, [(1, bf16(-1.0))], [])
+    send_checked(run, [(2, ONE)], [])
+    run.exception()
+    send_checked(run, [(3, bf16(2.0 ** -30))], [])
+    send_checked(run, [(0, 0x0000)], [])
+    for _ in range(4):
+        send_checked(run, [(column, small_value(run.rng)) for column in (0, 4)], [])
+    run.vectors([[vector_beat(0, 0, last=True, empty=True)]])
+    run.wait_all()
+    run.exception()
+    return run
+
+
+def exception_clear():
+    run = Run("exception_clear", 204)
+    columns = {0: finite_column(run, 12), 1: [(100, ONE), (101, TOP)]}
+    run.boot()
+    run.exception()
+
+    # clears with nothing set
+    run.clear()
+    run.clear(also=SNAPSHOT)
+    run.op("read", 0x010, 0)
+    run.load_matrix(columns)
+    run.op("wait_mat", len(run.mat))
+    run.swap()
+    send_checked(run, [(0, ONE)], [])
+    run.exception()
+    run.clear()
+
+    # a clear refused while another command is on its way has no effect
+    send_checked(run, [(1, FOUR)], [(0, 1)])
+    run.exception()
+    run.op("clear_refused", int(run.engine.sum_exception))
+    run.op("write", CTRL, 0xFFFFFFF0)
+    run.exception()
+
+    # a clear and a snapshot in one write act together
+    run.clear(also=SNAPSHOT)
+    run.op("read", 0x010, run.engine.counters.vectors)
+    run.clear()
+
+    # and so do a clear and START, which has no effect while the ports are open
+    send_checked(run, [(1, FOUR)], [(0, 1)])
+    run.exception()
+    run.clear(also=START)
+    run.op("read_mask", STATUS, (RUNNING << 16) | RUNNING)
+    send_checked(run, [(0, bf16(2.0))], [])
+    run.wait_all()
+    return run
+
+
+# Offsets 7 to -2 send the exception from four clk_core edges before the
+# write completes to five after it.
+RACE_OFFSETS = (3, 2, 4, 1, 0, 5, 6, 7, -1, -2)
+
+
+def exception_race():
+    run = Run("exception_race", 205)
+    columns = {0: finite_column(run, 12), 1: [(100, TOP)], 2: [(200, ONE), (201, TOP)]}
+    exception_boot(run, columns)
+    run.op("gaps", 0)
+
+    # The exception's beat waits at the port until the bench sends it at
+    # edge n - offset, where n is the edge at which the clear acts.
+    for index, offset in enumerate(RACE_OFFSETS):
+        if run.engine.sum_exception:
+            raise ValueError("a race starts with the bit clear")
+        run.op("hold_result", len(run.res))
+        column = 1 + index % 2
+        send_checked(run, [(column, FOUR)], [(0, index % 2)], send=False)
+        run.engine.clear_exception([offset])
+        run.op("race_clear", offset, int(run.engine.sum_exception))
+        run.exception()
+        if run.engine.sum_exception:
+            run.clear()
+        send_checked(run, [(0, ONE)], [])
+    run.wait_all()
+    run.exception()
+    return run
+
+
+def exception_first():
+    run = Run("exception_first", 206)
+    columns = {0: finite_column(run, 12), 1: [(100, TOP), (101, ONE)], 2: [(200, ONE), (201, NAN)]}
+    exception_boot(run, columns, both=True)
+
+    # the first result after START
+    send_checked(run, [(1, FOUR)], [(0, 0)])
+    run.exception()
+
+    # and again after a core reset, in entry 1
+    run.core_reset_state()
+    run.op("core_reset", 25, 373)
+    run.exception()
+    run.vectors([vector_of([(2, ONE)])], release=False)
+    if exception_places(run.res[-1:]) != [(0, 1)]:
+        raise ValueError("the first result after the reset must hold the exception in entry 1")
+    run.op("vec", len(run.vec))
+    run.start()
+    run.exception()
+    run.clear()
+    run.wait_all()
+    return run
+
+
+def exception_traffic(run, columns):
+    """The bit set, then finite traffic left running with gaps."""
+    send_checked(run, [(1, FOUR)], [(0, 0)])
+    run.exception()
+    run.op("gaps", EXCEPTION_GAPS)
+    start = len(run.vec)
+    run.vectors([run.random_vector([0, 2, 3], 3) for _ in range(6)])
+    run.op("wait_vec", start + 8)
+
+
+def exception_after_reset(run):
+    """Finite results leave the bit low until an exception sets it again."""
+    run.op("gaps", 0)
+    run.exception()
+    run.vectors([vector_of([(0, ONE), (2, bf16(2.0))])], release=False)
+    run.op("vec", len(run.vec))
+    run.op("cycles", 400)
+    run.start()
+    run.exception()
+    send_checked(run, [(1, FOUR)], [(0, 0)])
+    run.exception()
+    run.clear()
+    run.wait_all()
+    run.snapshot_check()
+
+
+def exception_core_reset():
+    run = Run("exception_core_reset", 207)
+    columns = {0: finite_column(run, 24), 1: [(100, TOP)], 2: finite_column(run, 24), 3: finite_column(run, 24)}
+    exception_boot(run, columns, both=True)
+    exception_traffic(run, columns)
+    run.core_reset_state()
+    run.op("core_reset_exception", 60, 373)
+    exception_after_reset(run)
+    return run
+
+
+def exception_apb_reset():
+    run = Run("exception_apb_reset", 208)
+    columns = {0: finite_column(run, 24), 1: [(100, TOP)], 2: finite_column(run, 24), 3: finite_column(run, 24)}
+    exception_boot(run, columns, both=True)
+    exception_traffic(run, columns)
+    run.core_reset_state()
+    run.op("apb_reset_status", 7, 4130)
+    run.op("read", ID, 0x53504D56)
+    run.op("wait_status", PLL_LOCK | PLL_BUSY | CORE_RESET | RUNNING, PLL_LOCK)
+    exception_after_reset(run)
+    return run
+
+
+def exception_divider():
+    run = Run("exception_divider", 209)
+    columns = {0: finite_column(run, 12), 1: [(100, TOP), (101, ONE)], 2: [(200, ONE), (201, NAN)]}
+    exception_boot(run, columns, both=True)
+    run.op("gaps", 0)
+    send_checked(run, [(1, FOUR)], [(0, 0)])
+    run.exception()
+
+    # a divider change resets the core, which clears the bit
+    run.core_reset_state()
+    run.op("pll_div", 1)
+    run.op("pclk_cycles", 3)
+    run.exception()
+    run.op("wait_status", PLL_LOCK | PLL_BUSY | CORE_RESET | RUNNING, PLL_LOCK)
+    run.exception()
+
+    # At a divider of 1 the bit shows four pclk cycles after a transfer and
+    # reads 0 five pclk cycles after a core reset asserts.
+    run.op("read_delays", 4, 5)
+    run.start()
+    send_checked(run, [(2, ONE)], [(0, 1)])
+    run.exception()
+    run.clear()
+    send_checked(run, [(0, ONE)], [])
+    run.exception()
+    send_checked(run, [(1, bf16(-4.0))], [(0, 0)])
+    run.exception()
+    run.core_reset_state()
+    run.op("core_reset_exception", 8, 3730)
+    run.vectors([vector_of([(0, ONE), (2, bf16(2.0))])], release=False)
+    run.op("vec", len(run.vec))
+    run.start()
+    run.wait_all()
+    run.exception()
+    return run
+
+
 RUNS = {
     "workload": workload,
     "basic": basic,
@@ -910,6 +1270,15 @@ RUNS = {
     "arith": arith,
     "counters": counters,
     "random": lambda: random_mix(7),
+    "exception_inf": exception_inf,
+    "exception_nan": exception_nan,
+    "exception_finite": exception_finite,
+    "exception_clear": exception_clear,
+    "exception_race": exception_race,
+    "exception_first": exception_first,
+    "exception_core_reset": exception_core_reset,
+    "exception_apb_reset": exception_apb_reset,
+    "exception_divider": exception_divider,
 }
 
 
@@ -921,7 +1290,7 @@ def main():
     for name in args.runs:
         run = RUNS[name]()
         run.write(args.out)
-        print("%-16s mat %5d  vec %5d  res %6d  prog %4d" % (run.name, len(run.mat), len(run.vec), len(run.res), len(run.prog)))
+        print("%-20s mat %5d  vec %5d  res %6d  prog %4d" % (run.name, len(run.mat), len(run.vec), len(run.res), len(run.prog)))
     return 0
 
 

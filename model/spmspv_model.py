@@ -182,6 +182,15 @@ def result_entry(row, total, last):
     return (1 << 63) | (int(last) << 62) | ((row & 0x1FFF) << 32) | (total & MASK32)
 
 
+def entry_exception(entry):
+    """A valid result entry whose sum is infinite or NaN."""
+    return bool(entry >> 63) and (entry >> 23) & 0xFF == 0xFF
+
+
+def beat_exception(beat):
+    return entry_exception(beat & ((1 << 64) - 1)) or entry_exception(beat >> 64)
+
+
 class Packet:
     """One load packet: header plus data beats."""
 
@@ -234,17 +243,35 @@ class Counters:
 
 
 class Engine:
-    """Matrix stores, active buffer and counters of the whole engine."""
+    """Matrix stores, active buffer, counters and SUM_EXCEPTION of the whole engine."""
+
+    # a clear at core edge n leaves the bit set for a transfer at n - 2 or later
+    CLEAR_LOSES_WITHIN = 2
 
     def __init__(self):
         self.nonzero_store = [[[None] * STORE_WORDS for _ in range(2)] for _ in range(TILES)]
         self.pointer_store = [[[None] * STORE_WORDS for _ in range(2)] for _ in range(TILES)]
         self.active = 0
         self.counters = Counters()
+        self.sum_exception = False
 
     def core_reset(self):
         self.active = 0
         self.counters = Counters()
+        self.sum_exception = False
+
+    def send(self, beats):
+        """Result beats transferred at the port."""
+        if any(beat_exception(beat) for beat in beats):
+            self.sum_exception = True
+
+    def clear_exception(self, exception_ages=()):
+        """CLEAR_EXCEPTION acting at core edge n.
+
+        exception_ages holds n - m for each exception transfer at an edge m
+        that is not yet in sum_exception.
+        """
+        self.sum_exception = any(age <= self.CLEAR_LOSES_WITHIN for age in exception_ages)
 
     def forget_inactive(self, tiles=range(TILES)):
         """A load cut by a reset leaves the inactive stores unknown."""

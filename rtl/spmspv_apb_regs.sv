@@ -15,7 +15,7 @@ module spmspv_apb_regs (
 
   // commands to the core
   output logic              cmd_req,
-  output logic [2:0]        cmd_bits,
+  output logic [3:0]        cmd_bits,
   input  logic              cmd_ack,
 
   // pll control
@@ -30,6 +30,7 @@ module spmspv_apb_regs (
   input  logic              core_running,
   input  logic              core_swap_pending,
   input  logic              core_active_buffer,
+  input  logic              core_sum_exception,
   input  logic [19:0][31:0] counter_copy
 );
 
@@ -48,6 +49,7 @@ module spmspv_apb_regs (
   logic        running_sync;
   logic        swap_pending_sync;
   logic        active_buffer_sync;
+  logic        sum_exception_sync;
   logic [9:0]  word;
   logic        sample;
   logic        access;
@@ -96,6 +98,13 @@ module spmspv_apb_regs (
     .q(active_buffer_sync)
   );
 
+  spmspv_sync u_exception_sync (
+    .clk(pclk),
+    .rst_n(rst_n),
+    .d(core_sum_exception),
+    .q(sum_exception_sync)
+  );
+
   assign cmd_busy = cmd_req != ack_sync;
 
   // address decode
@@ -123,6 +132,7 @@ module spmspv_apb_regs (
         read_value[4] = running_sync;
         read_value[5] = swap_pending_sync;
         read_value[6] = active_buffer_sync;
+        read_value[7] = sum_exception_sync;
       end
       PLL_DIV_WORD: read_value[5:0] = divider;
       default: begin
@@ -172,9 +182,9 @@ module spmspv_apb_regs (
     if (!rst_n) begin
       cmd_req <= 1'b0;
       cmd_bits <= '0;
-    end else if (access && apb_pwrite && !error_reg && word == CTRL_WORD && apb_pwdata[2:0] != 3'b000) begin
+    end else if (access && apb_pwrite && !error_reg && word == CTRL_WORD && apb_pwdata[3:0] != 4'b0000) begin
       cmd_req <= !cmd_req;
-      cmd_bits <= apb_pwdata[2:0];
+      cmd_bits <= apb_pwdata[3:0];
     end
   end
 

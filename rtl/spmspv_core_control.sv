@@ -7,7 +7,7 @@ module spmspv_core_control
 
   // commands from the apb domain
   input  logic                   cmd_req,
-  input  logic [2:0]             cmd_bits,
+  input  logic [3:0]             cmd_bits,
   output logic                   cmd_ack,
 
   // tiles
@@ -20,9 +20,11 @@ module spmspv_core_control
   input  logic                   nonzero_taken,
   input  logic [1:0]             result_entries,
   input  logic [3:0]             load_words,
+  input  logic                   result_exception,
 
   output logic                   running,
   output logic                   swap_request,
+  output logic                   sum_exception,
   output logic [19:0][31:0]      counter_copy
 );
 
@@ -43,6 +45,7 @@ module spmspv_core_control
   logic                        nonzero_near;
   logic [1:0]                  results_near;
   logic [3:0]                  load_near;
+  logic                        exception_near;
   logic [COUNTERS-1:0][31:0]   counter;
   logic [COUNTERS-1:0][31:0]   increment;
   logic                        copy_enable;
@@ -111,11 +114,25 @@ module spmspv_core_control
       nonzero_near <= 1'b0;
       results_near <= '0;
       load_near <= '0;
+      exception_near <= 1'b0;
     end else begin
       vector_near <= vector_taken;
       nonzero_near <= nonzero_taken;
       results_near <= result_entries;
       load_near <= load_words;
+      exception_near <= result_exception;
+    end
+  end
+
+  // An exception that arrives in the cycle of a clear keeps the bit set, so
+  // a clear never hides a result that software has not seen yet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_exception <= 1'b0;
+    end else if (exception_near) begin
+      sum_exception <= 1'b1;
+    end else if (command && cmd_bits[3]) begin
+      sum_exception <= 1'b0;
     end
   end
 

@@ -65,7 +65,7 @@ module spmspv_engine
   logic                                       pll_hold;
 
   logic                                       cmd_req;
-  logic [2:0]                                 cmd_bits;
+  logic [3:0]                                 cmd_bits;
   logic                                       cmd_ack;
   logic                                       running;
   logic                                       swap_request;
@@ -77,6 +77,8 @@ module spmspv_engine
   logic                                       vector_taken;
   logic                                       nonzero_taken;
   logic [1:0]                                 result_entries;
+  logic                                       result_exception;
+  logic                                       sum_exception;
   logic [3:0]                                 load_words;
 
   logic [COLUMNS-1:0]                         column_bc_valid;
@@ -166,6 +168,7 @@ module spmspv_engine
     .core_running(running),
     .core_swap_pending(swap_pending),
     .core_active_buffer(active_buffer),
+    .core_sum_exception(sum_exception),
     .counter_copy(counter_copy)
   );
 
@@ -205,8 +208,10 @@ module spmspv_engine
     .nonzero_taken(nonzero_taken),
     .result_entries(result_entries),
     .load_words(load_words),
+    .result_exception(result_exception),
     .running(running),
     .swap_request(swap_request),
+    .sum_exception(sum_exception),
     .counter_copy(counter_copy)
   );
 
@@ -264,7 +269,8 @@ module spmspv_engine
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data),
-    .result_entries(result_entries)
+    .result_entries(result_entries),
+    .result_exception(result_exception)
   );
 
   // tiles, two to a column, each on its own reset register

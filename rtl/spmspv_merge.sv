@@ -18,7 +18,8 @@ module spmspv_merge
   input  logic                                      res_ready,
   output logic [127:0]                              res_data,
 
-  output logic [1:0]                                result_entries
+  output logic [1:0]                                result_entries,
+  output logic                                      result_exception
 );
 
   localparam int ENTRY_BITS = 1 + LOCAL_ROW_BITS + 32;
@@ -122,6 +123,7 @@ module spmspv_merge
   logic [63:0]                       entry_low;
   logic [63:0]                       entry_high;
   logic                              data_clk;
+  logic                              beat_exception;
 
   // res_ready only moves the port register and its skid entry, so the
   // packer sees registered state alone and the port keeps its budget.
@@ -197,11 +199,15 @@ module spmspv_merge
     end
   end
 
+  // a valid entry whose sum has an all-ones exponent
+  assign beat_exception = (res_data[63] && &res_data[30:23]) || (res_data[127] && &res_data[94:87]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid_reg <= 1'b0;
       skid_valid <= 1'b0;
       result_entries <= '0;
+      result_exception <= 1'b0;
     end else begin
       if (out_load) begin
         res_valid_reg <= skid_valid || emit;
@@ -210,6 +216,7 @@ module spmspv_merge
         skid_valid <= 1'b1;
       end
       result_entries <= res_fire ? 2'(res_data[63]) + 2'(res_data[127]) : 2'd0;
+      result_exception <= res_fire && beat_exception;
     end
   end
 

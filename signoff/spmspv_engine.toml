@@ -95,6 +95,13 @@ modes = ["func"]
 reason = "a lost lock or a divider change asserts the core reset through the reset synchronizer's clear, which drops mat_ready, vec_ready and res_valid at once and feeds the spine reset register; the release is synchronized"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "u_pll.lock", "u_pll_control.hold"]
+to = ["u_merge.result_exception"]
+modes = ["func"]
+reason = "the core reset's assertion drops res_valid at once, and a transfer is counted only while res_valid is high, so the exception flag's next state follows the asynchronous assertion as result_entries does; a capture that goes metastable as the reset asserts is cleared two core edges later by the spine's reset pipeline, with exception_near and sum_exception, and SUM_EXCEPTION reads 0 after every core reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn", "u_pll.lock", "u_pll_control.hold"]
 modes = ["func"]
@@ -120,7 +127,7 @@ reason = "the command bits are held from the request toggle to the acknowledge a
 # core to apb
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_control.cmd_ack", "u_core_control.running", "u_load_demux.swap_pending", "u_load_demux.active_buffer", "u_core_reset_sync.stage[1]"]
+from = ["u_core_control.cmd_ack", "u_core_control.sum_exception", "u_core_control.running", "u_load_demux.swap_pending", "u_load_demux.active_buffer", "u_core_reset_sync.stage[1]"]
 reason = "the acknowledge toggle and single status bits, each read alone"
 
 [[crossing]]
@@ -146,7 +153,7 @@ reason = "each top chain starts in its tile, whose scan flops take scan_in only 
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register takes more than bits 5 to 0 of a write (CTRL bits 2 to 0, PLL_DIV bits 5 to 0); the other bits of a write are ignored, as the interface specification's register map states"
+reason = "no register takes more than bits 5 to 0 of a write (CTRL bits 3 to 0, PLL_DIV bits 5 to 0); the other bits of a write are ignored, as the interface specification's register map states"
 
 # scan
 [[inserted]]
@@ -164,23 +171,23 @@ reason = "the drain state has five codes in three bits, and every state assignme
 # planted faults, each caught by the bench
 [[fault]]
 patch = "tests/faults/same_row_interlock.patch"
-fails = "bench:run/test=hazards"
+fails = "bench:run/test=hazards,exception_finite"
 
 [[fault]]
 patch = "tests/faults/two_cycle_grant.patch"
-fails = "bench:run/test=hazards"
+fails = "bench:run/test=hazards,exception_finite"
 
 [[fault]]
 patch = "tests/faults/core_reset_ports_open.patch"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,exception_core_reset"
 
 [[fault]]
 patch = "tests/faults/apb_reset_ready.patch"
-fails = "bench:run/test=apb_reset"
+fails = "bench:run/test=apb_reset,exception_apb_reset"
 
 [[fault]]
 patch = "tests/faults/ports_open_without_start.patch"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,exception_core_reset"
 
 [[fault]]
 patch = "tests/faults/swap_marker_mid_vector.patch"
@@ -193,3 +200,19 @@ fails = "bench:run/test=swap_mid_packet"
 [[fault]]
 patch = "tests/faults/tile_swap_at_pointer.patch"
 fails = "bench:run/test=swap_uneven"
+
+[[fault]]
+patch = "tests/faults/exception_clear_wins.patch"
+fails = "bench:run/test=backpressure,exception_race"
+
+[[fault]]
+patch = "tests/faults/exception_entry_one.patch"
+fails = "bench:run/test=arith,exception_inf,exception_nan"
+
+[[fault]]
+patch = "tests/faults/exception_lost_reset.patch"
+fails = "bench:run/test=core_reset,exception_core_reset"
+
+[[fault]]
+patch = "tests/faults/exception_offered_beat.patch"
+fails = "bench:run/test=backpressure,exception_race"

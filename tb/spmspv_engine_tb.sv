@@ -25,9 +25,11 @@ module spmspv_engine_tb;
   localparam logic [31:0] ID_VALUE = 32'h5350_4D56;
   localparam logic [31:0] CTRL_START = 32'd1;
   localparam logic [31:0] CTRL_SNAPSHOT = 32'd4;
+  localparam logic [31:0] CTRL_CLEAR_EXCEPTION = 32'd8;
   localparam int STATUS_PLL_BUSY = 1;
   localparam int STATUS_CMD_BUSY = 2;
   localparam int STATUS_CORE_RESET = 3;
+  localparam int STATUS_SUM_EXCEPTION = 7;
 
   // program operations, as written by the case generator
   localparam logic [7:0] OP_END = 8'h00;
@@ -62,6 +64,14 @@ module spmspv_engine_tb;
   localparam logic [7:0] OP_CORE_PERIOD = 8'h1D;
   localparam logic [7:0] OP_BUSY_LIMIT = 8'h1E;
   localparam logic [7:0] OP_CORE_RESET_SHORT = 8'h1F;
+  localparam logic [7:0] OP_EXCEPTION = 8'h20;
+  localparam logic [7:0] OP_CLEAR = 8'h21;
+  localparam logic [7:0] OP_CLEAR_REFUSED = 8'h22;
+  localparam logic [7:0] OP_HOLD_RESULT = 8'h23;
+  localparam logic [7:0] OP_RACE_CLEAR = 8'h24;
+  localparam logic [7:0] OP_CORE_RESET_EXCEPTION = 8'h25;
+  localparam logic [7:0] OP_APB_RESET_STATUS = 8'h26;
+  localparam logic [7:0] OP_READ_DELAYS = 8'h27;
 
   // engine ports
   logic         ref_clk = 1'b0;
@@ -127,8 +137,12 @@ module spmspv_engine_tb;
   logic [31:0]  track_mem [TRACK_DEPTH];
 
   string test_name = "";
+  string case_names [$];
+  string case_name = "";
   string folder = "";
   int    seed = 1;
+  bit    seed_given = 1'b0;
+  realtime case_started = 0.0;
   // ref_clk and pclk are both 100 MHz by the specification. The +period_ns
   // that the runner appends is not read, because in the tile's runs it is
   // the tile clock's period, which the PLL derives.
@@ -161,14 +175,14 @@ module spmspv_engine_tb;
       $display("ERROR at %t: %s", $time, message);
     end
     if (errors == 20) begin
-      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in %s", errors, case_name);
       $finish;
     end
   endfunction
 
   task automatic give_up(string message);
     $display("ERROR at %t: %s", $time, message);
-    $display("BENCH FAIL: %s", test_name);
+    $display("BENCH FAIL: %s", case_name);
     $finish;
   endtask
 
@@ -191,6 +205,30 @@ module spmspv_engine_tb;
         end
       end
     join_none
+  end
+
+  // Port clock edges, for steps timed against clk_core. The PLL restarts its
+  // output on every reference edge, so single periods vary by a few ps and
+  // the core period is averaged over the last CORE_HISTORY edges.
+  localparam int CORE_HISTORY = 10;
+
+  realtime core_edge_times [CORE_HISTORY] = '{default: 0.0};
+  realtime core_edge_time = 0.0;
+  realtime core_period = 1.0;
+  int      core_edges = 0;
+  realtime pclk_edge_time = 0.0;
+  realtime pclk_period = 10.0;
+
+  always @(posedge clk_core_out) begin
+    core_edges++;
+    core_edge_time = $realtime;
+    core_period = (core_edge_time - core_edge_times[core_edges % CORE_HISTORY]) / real'(CORE_HISTORY);
+    core_edge_times[core_edges % CORE_HISTORY] = core_edge_time;
+  end
+
+  always @(posedge pclk) begin
+    pclk_period = $realtime - pclk_edge_time;
+    pclk_edge_time = $realtime;
   end
 
   // The engine's outputs leave registers, so the bench samples them at the
@@ -265,6 +303,10 @@ module spmspv_engine_tb;
   bit           res_fire = 1'b0;
   bit           res_waiting = 1'b0;
   logic [127:0] res_held = '0;
+  int           res_hold = -1;
+  realtime      res_release_at = -1.0;
+  realtime      res_transfer_time = 0.0;
+  int           res_transfer_edge = 0;
 
   always @(negedge clk_core_out) begin
     if (res_fire && rst_at_edge) begin
@@ -276,6 +318,8 @@ module spmspv_engine_tb;
         fail($sformatf("result beat %0d is %h, expected %h", res_pos, res_held, res_mem[res_pos]));
       end
       res_pos++;
+      res_transfer_time = core_edge_time;
+      res_transfer_edge = core_edges;
     end
     if (res_jump) begin
       res_pos = res_target;
@@ -287,6 +331,12 @@ module spmspv_engine_tb;
       fail("res_valid fell or res_data changed before res_ready");
     end
     res_ready = $urandom_range(99) >= res_stall;
+
+    // a held beat goes only at the edge chosen for it
+    if (res_pos == res_hold) begin
+      res_ready = res_release_at > 0.0 && $realtime + core_period / 2.0 > res_release_at - core_period / 4.0
+                  && $realtime + core_period / 2.0 < res_release_at + core_period / 4.0;
+    end
     res_fire = res_valid && res_ready;
     res_waiting = res_valid && !res_ready;
     res_held = res_data;
@@ -321,6 +371,9 @@ module spmspv_engine_tb;
 
   // apb, driven a tenth of a period after the rising edge and sampled at the falling edge
   realtime apb_free_at = -1.0;
+  realtime apb_end_time = 0.0;
+  realtime apb_end_core_time = 0.0;
+  int      apb_end_core_edges = 0;
 
   task automatic apb_drive_point();
     if ($realtime != apb_free_at) begin
@@ -345,6 +398,9 @@ module spmspv_engine_tb;
     read_data = apb_prdata;
     error = apb_pslverr;
     @(posedge pclk);
+    apb_end_time = $realtime;
+    apb_end_core_time = core_edge_time;
+    apb_end_core_edges = core_edges;
     #(period_ns * 0.1);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -539,7 +595,7 @@ module spmspv_engine_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic apb_reset(input int hold_cycles, input int phase_ps);
+  task automatic apb_reset(input int hold_cycles, input int phase_ps, input bit read_status);
     logic [31:0] value;
     bit error;
     int waits;
@@ -562,12 +618,16 @@ module spmspv_engine_tb;
     // states here.
     presetn = 1'b1;
     apb_penable = 1'b0;
-    apb_paddr = ADDR_PLL_DIV;
+    apb_paddr = read_status ? ADDR_STATUS : ADDR_PLL_DIV;
     apb_access(value, error, waits);
     if (waits > 3) begin
       fail($sformatf("the first access after presetn took %0d wait states, at most 3 allowed", waits));
     end
-    if (error || value != 32'(PLL_DIV_RESET)) begin
+    if (read_status) begin
+      if (error || value[STATUS_SUM_EXCEPTION]) begin
+        fail($sformatf("first read of STATUS after presetn gave %h, pslverr %0d, SUM_EXCEPTION must be 0", value, error));
+      end
+    end else if (error || value != 32'(PLL_DIV_RESET)) begin
       fail($sformatf("first read of PLL_DIV after presetn gave %h, pslverr %0d", value, error));
     end
 
@@ -622,6 +682,151 @@ module spmspv_engine_tb;
     wait_status(32'h1 << STATUS_CMD_BUSY, 32'h0);
   endtask
 
+  // SUM_EXCEPTION
+
+  task automatic read_exception(input bit expected, input string when);
+    logic [31:0] status;
+    apb_read(ADDR_STATUS, status);
+    if (status[STATUS_SUM_EXCEPTION] != expected) begin
+      fail($sformatf("STATUS.SUM_EXCEPTION is %0d %s, expected %0d (STATUS %h)", status[STATUS_SUM_EXCEPTION], when,
+                     expected, status));
+    end
+  endtask
+
+  // pclk cycles from a transfer or a core reset to a read that must show it
+  int exception_set_cycles = 3;
+  int exception_reset_cycles = 3;
+
+  task automatic check_exception(input bit expected);
+    realtime shown_at;
+    shown_at = res_transfer_time + real'(exception_set_cycles) * pclk_period;
+    if ($realtime < shown_at) begin
+      #(shown_at - $realtime);
+    end
+    read_exception(expected, $sformatf("%0d pclk cycles after the last result", exception_set_cycles));
+  endtask
+
+  task automatic wait_command(output logic [31:0] status);
+    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[STATUS_CMD_BUSY]) begin
+        return;
+      end
+    end
+    give_up("CMD_BUSY stays high");
+  endtask
+
+  task automatic clear_exception(input logic [31:0] command, input bit expected);
+    logic [31:0] status;
+    apb_write(ADDR_CTRL, command, 1'b0);
+    wait_command(status);
+    if (status[STATUS_SUM_EXCEPTION] != expected) begin
+      fail($sformatf("STATUS.SUM_EXCEPTION is %0d in the first read with CMD_BUSY low after CTRL %h, expected %0d",
+                     status[STATUS_SUM_EXCEPTION], command, expected));
+    end
+  endtask
+
+  task automatic clear_refused(input bit expected);
+    logic [31:0] ignored;
+    bit error;
+    apb_write(ADDR_CTRL, CTRL_SNAPSHOT, 1'b0);
+    apb_transfer(1'b1, ADDR_CTRL, CTRL_CLEAR_EXCEPTION, ignored, error);
+    if (!error) begin
+      fail("CLEAR_EXCEPTION written while CMD_BUSY is high was not refused");
+    end
+    wait_status(32'h1 << STATUS_CMD_BUSY, 32'h0);
+    read_exception(expected, "after a refused clear");
+  endtask
+
+  // A clear acts at the third clk_core edge after the pclk edge that
+  // completes its write. The write is started on a pclk edge whose access
+  // edge lies at least RACE_MARGIN_NS from every clk_core edge, and the held
+  // exception beat is released for edge n - offset, both found from the port
+  // clocks and checked by counting edges afterwards.
+  localparam real RACE_MARGIN_NS = 0.1;
+
+  task automatic race_clear(input int offset, input bit expected);
+    logic [31:0] ignored;
+    logic [31:0] status;
+    bit          error;
+    int          waits;
+    int          sent;
+    realtime     access_edge;
+    realtime     next_core;
+
+    for (int cycle = 0; !(res_valid && res_pos == res_hold); cycle++) begin
+      if (cycle == WAIT_LIMIT) begin
+        give_up($sformatf("held result beat %0d never reached the port", res_hold));
+      end
+      @(posedge clk_core_out);
+    end
+
+    // The bit is clear before every race, and a beat that is offered but
+    // not taken must not set it.
+    repeat (exception_set_cycles) @(posedge pclk);
+    read_exception(1'b0, "while the exception's beat waits at the port");
+
+    // choose the write's pclk edges
+    for (int cycle = 0; ; cycle++) begin
+      if (cycle == 100) begin
+        give_up("no pclk edge clear of clk_core for the clear");
+      end
+      @(posedge pclk);
+      access_edge = $realtime + 2.0 * pclk_period;
+      next_core = core_edge_time + core_period * $ceil((access_edge - core_edge_time) / core_period);
+      if (next_core - access_edge > RACE_MARGIN_NS && access_edge - (next_core - core_period) > RACE_MARGIN_NS) begin
+        break;
+      end
+    end
+    res_release_at = next_core + real'(2 - offset) * core_period;
+
+    #(period_ns * 0.1);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDR_CTRL;
+    apb_pwdata = CTRL_CLEAR_EXCEPTION;
+    apb_access(ignored, error, waits);
+    if (error || waits != 0) begin
+      fail($sformatf("the clear gave pslverr %0d after %0d wait states", error, waits));
+    end
+    wait_core("held result beat", res_pos, res_hold + 1);
+    sent = apb_end_core_edges + 3 - res_transfer_edge;
+    res_hold = -1;
+    res_release_at = -1.0;
+    $display("clear written at %t, %0.3f ns after a clk_core edge, exception sent at edge n %s %0d, SUM_EXCEPTION %0d expected",
+             apb_end_time, apb_end_time - apb_end_core_time, sent < 0 ? "+" : "-", sent < 0 ? -sent : sent, expected);
+    if (sent != offset) begin
+      give_up($sformatf("the exception left %0d clk_core edges before the clear acted, planned %0d", sent, offset));
+    end
+
+    wait_command(status);
+    check_exception(expected);
+  endtask
+
+  // core reset with the bit set
+  task automatic core_reset_exception(input int hold_cycles, input int phase_ps);
+    logic [31:0] status;
+    realtime     asserted;
+    @(posedge clk_core_out);
+    #(real'(phase_ps) / 1000.0);
+    rst_n = 1'b0;
+    asserted = $realtime;
+    restart_streams();
+    $display("rst_n asserted at %t", $time);
+
+    #(asserted + real'(exception_reset_cycles) * pclk_period - $realtime);
+    apb_read(ADDR_STATUS, status);
+    if (!status[STATUS_CORE_RESET] || status[STATUS_SUM_EXCEPTION]) begin
+      fail($sformatf("STATUS %h %0d pclk cycles into a core reset, CORE_RESET must be 1 and SUM_EXCEPTION 0", status,
+                     exception_reset_cycles));
+    end
+    repeat (hold_cycles) @(posedge clk_core_out);
+    #0.29;
+    rst_n = 1'b1;
+    read_exception(1'b0, "in the first pclk cycle after rst_n");
+  endtask
+
   task automatic wait_core(input string what, ref int position, input int target);
     for (int cycle = 0; position < target; cycle++) begin
       if (cycle == WAIT_LIMIT) begin
@@ -631,39 +836,37 @@ module spmspv_engine_tb;
     end
   endtask
 
-  task automatic finish_run(input int results);
+  task automatic finish_case(input int results);
     wait_core("result beats", res_pos, results);
     if (mat_pos != mat_limit || vec_pos != vec_limit) begin
       fail($sformatf("streams end at %0d of %0d matrix and %0d of %0d vector beats", mat_pos, mat_limit,
                      vec_pos, vec_limit));
     end
     repeat (200) @(posedge clk_core_out);
-    $display("%s: %0d result beats checked in %t", test_name, res_pos, $time);
-    if (errors != 0) begin
-      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
-    end else begin
-      $display("BENCH PASS");
-    end
-    $finish;
+    $display("%s: %0d result beats checked in %t", case_name, res_pos, $time);
   endtask
 
-  // program
-  initial begin
-    logic [63:0] step;
-    logic [7:0]  code;
-    int          a;
-    logic [31:0] b;
-    logic [31:0] value;
-
+  // cases
+  task automatic read_case_list();
+    int first = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    folder = {"tests/cases/", test_name};
-    if ($value$plusargs("seed=%d", seed)) begin
+    seed_given = $value$plusargs("seed=%d", seed);
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        case_names.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    case_name = name;
+    folder = {"tests/cases/", name};
+    if (seed_given) begin
       folder = $sformatf("%s_seed%0d", folder, seed);
     end
-    void'($urandom(seed));
-    $timeformat(-9, 3, " ns", 0);
     for (int index = 0; index < PROG_DEPTH; index++) begin
       prog_mem[index] = {OP_END, 56'd0};
     end
@@ -673,6 +876,7 @@ module spmspv_engine_tb;
     $readmemh({folder, "/res.hex"}, res_mem);
     $readmemh({folder, "/count.hex"}, count_mem);
     $readmemh({folder, "/track.hex"}, track_mem);
+    res_end = 0;
     for (int index = 0; index < PROG_DEPTH; index++) begin
       if (prog_mem[index][63:56] == OP_END) begin
         res_end = int'(prog_mem[index][55:32]);
@@ -682,16 +886,63 @@ module spmspv_engine_tb;
     if (res_end == 0) begin
       give_up({"no cases in ", folder});
     end
+  endtask
 
-    // reset both domains
-    // Both resets fall after time zero, so that the synchronizers' clears act
-    // as at power-up, from whatever state the registers start in.
-    #(period_ns * 0.05);
+  // bench state at the start of every case
+  task automatic clear_bench();
+    mat_pos = 0;
+    mat_limit = 0;
+    mat_target = 0;
+    mat_jump = 1'b0;
+    vec_pos = 0;
+    vec_limit = 0;
+    vec_target = 0;
+    vec_jump = 1'b0;
+    res_pos = 0;
+    res_target = 0;
+    res_jump = 1'b0;
+    mat_gap = 0;
+    vec_gap = 0;
+    res_stall = 0;
+    vec_stalls = 0;
+    ports_closed = 1'b1;
+    internal_reset = 1'b1;
+    res_hold = -1;
+    res_release_at = -1.0;
+    res_transfer_time = 0.0;
+    exception_set_cycles = 3;
+    exception_reset_cycles = 3;
+    for (int tile = 0; tile < TILES; tile++) begin
+      checked_products[tile] = '0;
+      checked_busy[tile] = '0;
+    end
+  endtask
+
+  // A case that follows another starts from a power-up of both domains as
+  // well. The resets fall clear of a clk_core edge, since the port checks
+  // sample there. Test mode and a stopped reference are undone under the
+  // resets, and the APB reset returns the divider to 9.
+  task automatic power_up(input bit first);
+    if (!first) begin
+      @(posedge clk_core_out);
+      #0.29;
+    end
     rst_n = 1'b0;
     presetn = 1'b0;
+    test_mode = 1'b0;
+    ref_stopped = 1'b0;
+    clear_bench();
     #(period_ns * 3.25) presetn = 1'b1;
     #(period_ns * 0.71) rst_n = 1'b1;
     repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic run_program();
+    logic [63:0] step;
+    logic [7:0]  code;
+    int          a;
+    logic [31:0] b;
+    logic [31:0] value;
 
     for (int index = 0; index < PROG_DEPTH; index++) begin
       step = prog_mem[index];
@@ -699,7 +950,10 @@ module spmspv_engine_tb;
       a = int'(step[55:32]);
       b = step[31:0];
       case (code)
-        OP_END: finish_run(a);
+        OP_END: begin
+          finish_case(a);
+          return;
+        end
         OP_MAT: mat_limit = a;
         OP_VEC: vec_limit = a;
         OP_WAIT_MAT: wait_core("matrix beats", mat_pos, a);
@@ -750,7 +1004,18 @@ module spmspv_engine_tb;
         OP_RESULT_TARGET: res_target = a;
         OP_CORE_RESET: core_reset(a, int'(b), 1'b0);
         OP_CORE_RESET_SHORT: core_reset(a, int'(b), 1'b1);
-        OP_APB_RESET: apb_reset(a, int'(b));
+        OP_APB_RESET: apb_reset(a, int'(b), 1'b0);
+        OP_APB_RESET_STATUS: apb_reset(a, int'(b), 1'b1);
+        OP_EXCEPTION: check_exception(a[0]);
+        OP_CLEAR: clear_exception(b, a[0]);
+        OP_CLEAR_REFUSED: clear_refused(a[0]);
+        OP_HOLD_RESULT: res_hold = a;
+        OP_RACE_CLEAR: race_clear(int'($signed(step[55:32])), b[0]);
+        OP_CORE_RESET_EXCEPTION: core_reset_exception(a, int'(b));
+        OP_READ_DELAYS: begin
+          exception_set_cycles = a;
+          exception_reset_cycles = int'(b);
+        end
         OP_PLL_DIV: change_divider(a);
         OP_SNAPSHOT_CHECK: check_snapshot(a);
         OP_SNAPSHOT_LIVE: check_live_snapshot(a, int'(b));
@@ -776,12 +1041,40 @@ module spmspv_engine_tb;
       endcase
     end
     give_up("program ran out");
+  endtask
+
+  // Each name in +test is a case folder, run from its own power-up in one
+  // simulation, so one run can hold a release 1.0 case and a later one.
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    read_case_list();
+
+    // Both resets fall after time zero, so that the synchronizers' clears act
+    // as at power-up, from whatever state the registers start in.
+    #(period_ns * 0.05);
+    foreach (case_names[index]) begin
+      load_case(case_names[index]);
+      void'($urandom(seed));
+      case_started = $realtime;
+      power_up(index == 0);
+      run_program();
+    end
+    if (errors != 0) begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
   end
 
-  // watchdog
+  // watchdog, for each case
   initial begin
-    #500us;
-    give_up("watchdog: the run did not finish");
+    forever begin
+      #1us;
+      if ($realtime - case_started > 500us) begin
+        give_up("watchdog: the case did not finish");
+      end
+    end
   end
 
 endmodule

@@ -67,10 +67,8 @@ checks:
 checks-bad:
 	@$(call run_all,$(addsuffix -bad,$(CHECK_TARGETS)))
 
-# Both levels built to GDS and the ECO of release 1.1 run on the routed
-# engine, the sign-off of the tile, of the 1.0 engine and of the ECO'd
-# engine (the two engines side by side), then the project's own checks on
-# the views of 1.0 and of the ECO'd engine. Every run goes on when an
+# Both levels built to GDS, the sign-off of the tile and of the engine, then
+# the project's own checks on the final views. Every run goes on when an
 # earlier one fails, so that every figure is seen. SIGNOFF_FLAGS adds flags
 # to every sign-off run.
 # The tile's views follow from the stage that exists when make reads this
@@ -80,12 +78,10 @@ checks-bad:
 signoff:
 	$(MAKE) --no-print-directory gds-tile
 	$(MAKE) --no-print-directory views-tile gds-engine
-	$(MAKE) --no-print-directory gds-eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	$(MAKE) --no-print-directory -j 2 signoff-engine signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-engine || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
 # The release bars on the build that make signoff leaves, each level in a
@@ -93,10 +89,9 @@ signoff:
 # follows the recorded runs.
 .PHONY: release
 release:
-	@$(call need,$(BUILD)/signoff/spmspv_tile/report.json $(BUILD)/signoff/spmspv_engine/report.json $(BUILD)/signoff/spmspv_engine-eco/report.json)
+	@$(call need,$(BUILD)/signoff/spmspv_tile/report.json $(BUILD)/signoff/spmspv_engine/report.json)
 	signoff run signoff/spmspv_tile.toml --release -j $(THREADS) --out $(BUILD)/release/spmspv_tile
 	signoff run signoff/spmspv_engine.toml --release -j $(THREADS) --out $(BUILD)/release/spmspv_engine
-	signoff run signoff/spmspv_engine_eco.toml --release -j $(THREADS) --out $(BUILD)/release/spmspv_engine-eco
 
 STAGE_VIEWS := $(if $(filter final,$(CHECK_STAGE)),,placed-views)
 

@@ -3,14 +3,12 @@ HANDOFF_WORK := $(BUILD)/handoff-work
 
 # Runs whose layouts the views come from, as named in runs/, and the run
 # that writes and reads the views. The manifest takes each run's commit from
-# the run table. Release 1.1 hands over the ECO'd engine, with its own
-# layout and sign-off folder. Release 1.0's views come from
-# HANDOFF_ENGINE_RESULTS=$(ENGINE_RESULTS) HANDOFF_ENGINE_SIGNOFF=spmspv_engine.
+# the run table.
 HANDOFF_TILE_RUN ?= tile-signoff-7
-HANDOFF_ENGINE_RUN ?= eco-signoff-1
+HANDOFF_ENGINE_RUN ?= engine-signoff-5
 HANDOFF_RUN ?= handoff-3
-HANDOFF_ENGINE_RESULTS ?= $(ECO_RESULTS)
-HANDOFF_ENGINE_SIGNOFF ?= spmspv_engine-eco
+HANDOFF_ENGINE_RESULTS ?= $(ENGINE_RESULTS)
+HANDOFF_ENGINE_SIGNOFF ?= spmspv_engine
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift

@@ -1,266 +1,0 @@
-include = ["signoff/spmspv_engine.limits.toml", "signoff/spmspv_engine.bumps.toml"]
-name = "spmspv_engine-eco"
-design = "designs/spmspv_engine_eco.json"
-patience = 3
-
-[files]
-synth = "build/eco/synth/spmspv_engine.v"
-def = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/eco/6_final.def"
-gds = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/eco/6_final.gds"
-
-# The ECO starts from the routed 1.0 engine. Ports, pins, their order and
-# the outline stay, because the die-level views of 1.0 keep serving, and no
-# start cell moves or goes, so that the change stays local to its own cells.
-# Fill and decap cells give up the sites around the new cells and are
-# placed again in the gaps, which placement does not count as a change.
-[frozen]
-start = "build/spmspv_engine/pnr/results/asap7/spmspv_engine/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# tile, hardened
-[[macro]]
-name = "spmspv_tile"
-lef = "build/spmspv_tile/views/spmspv_tile.lef"
-gds = "build/spmspv_tile/pnr/results/asap7/spmspv_tile/base/6_final.gds"
-report = "build/signoff/spmspv_tile/report.json"
-lib = { slow = "build/spmspv_tile/views/spmspv_tile_SS.lib", typical = "build/spmspv_tile/views/spmspv_tile_TT.lib", fast = "build/spmspv_tile/views/spmspv_tile_FF.lib" }
-
-# memories inside the tile
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/eco/source/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["build/eco/source/models/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["build/eco/source/models/fakeregfile_128x64.sv"]
-
-# pll, black box
-[[macro]]
-name = "core_pll"
-lef = "views/core_pll.lef"
-lib = { slow = "views/core_pll_SS.lib", typical = "views/core_pll_TT.lib", fast = "views/core_pll_FF.lib" }
-model = ["build/eco/source/models/core_pll.sv"]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/spmspv_engine.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/spmspv_engine.sdc"]
-
-# the data and apb ports keep their budgets in shift, on clk_scan
-[[timing.port]]
-name = "mat_*"
-modes = ["shift"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
-
-[[timing.port]]
-name = "vec_*"
-modes = ["shift"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
-
-[[timing.port]]
-name = "res_*"
-modes = ["shift"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# drivers, loads and the scan budgets
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# pll lock and resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_pll.lock"]
-to = ["u_pll_control.u_lock_sync.*"]
-reason = "lock is asynchronous to pclk"
-
-[[crossing]]
-scheme = "other"
-from = ["u_pll.lock", "u_pll_control.hold"]
-to = ["mat_ready", "vec_ready", "res_valid", "spine_rst_n"]
-modes = ["func"]
-reason = "a lost lock or a divider change asserts the core reset through the reset synchronizer's clear, which drops mat_ready, vec_ready and res_valid at once and feeds the spine reset register; the release is synchronized"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "u_pll.lock", "u_pll_control.hold"]
-to = ["u_merge.result_exception"]
-modes = ["func"]
-reason = "the core reset's assertion drops res_valid at once, and a transfer is counted only while res_valid is high, so the exception flag's next state follows the asynchronous assertion as result_entries does; a capture that goes metastable as the reset asserts is cleared two core edges later by the spine's reset pipeline, with exception_near and sum_exception, and SUM_EXCEPTION reads 0 after every core reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn", "u_pll.lock", "u_pll_control.hold"]
-modes = ["func"]
-reason = "rst_n, presetn, a lost lock and the divider hold assert their domain's reset through the clear of a reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn", "u_pll.lock", "u_pll_control.hold"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and removes lock and hold from the core reset, and the tester holds both reset ports steady while it shifts"
-
-# apb to core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.cmd_req"]
-reason = "the command request toggles once per command and is held until the acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.cmd_bits"]
-reason = "the command bits are held from the request toggle to the acknowledge and are used only when the synchronized request changes"
-
-# core to apb
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_control.cmd_ack", "u_core_control.sum_exception", "u_core_control.running", "u_load_demux.swap_pending", "u_load_demux.active_buffer", "u_core_reset_sync.stage[1]"]
-reason = "the acknowledge toggle and single status bits, each read alone"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core_control.counter_copy"]
-to = ["u_apb_regs.apb_prdata"]
-reason = "the snapshot copies are written two core cycles before the acknowledge leaves and are held until the next snapshot, which software cannot request before it has seen the acknowledge"
-
-# test
-[[crossing]]
-scheme = "static"
-from = ["test_mode"]
-reason = "test_mode is held by the tester for the whole test"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["u_tile_*.scan_in"]
-modes = ["func"]
-reason = "each top chain starts in its tile, whose scan flops take scan_in only with scan_en high; in func mode scan_en is low, and the tester drives scan_in only in shift mode, where it is timed against the scan clock"
-
-# inputs
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register takes more than bits 5 to 0 of a write (CTRL bits 3 to 0, PLL_DIV bits 5 to 0); the other bits of a write are ignored, as the interface specification's register map states"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after placement, and scan_en only shifts them"
-
-# coverage
-[[coverage.exclude]]
-module = "spmspv_accumulate"
-text = ["default: begin"]
-reason = "the drain state has five codes in three bits, and every state assignment names one of them, so the default arm only returns an unused code to IDLE"
-
-
-# ECO targets
-# The change is 66 cells written out in the ECO script (6 registers, 56
-# gates and 4 feed buffers). Repair may add up to 20 buffers on the ECO's
-# own nets, and the freed fill sites take up to 120 new fill cells.
-[[goal]]
-figure = "cells_added"
-max = 206
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The script routes 140 nets again: the new cells' nets and the old nets
-# that they join, the clock leaves and scan enables of six registers, the
-# rewired D inputs and chain hops. The router loads the existing wires and
-# moves some of them to make way, about 2.6 neighbours for each routed net
-# (355 in eco-1), so the bound is 140 nets and three neighbours each.
-[[goal]]
-figure = "nets_rerouted"
-max = 560
-
-# planted faults of 1.0, each caught by the patched bench
-
-[[fault]]
-patch = "tests/faults/same_row_interlock.patch"
-build = "make eco-source"
-fails = "bench:run/test=hazards,exception_finite"
-
-[[fault]]
-patch = "tests/faults/two_cycle_grant.patch"
-build = "make eco-source"
-fails = "bench:run/test=hazards,exception_finite"
-
-[[fault]]
-patch = "tests/faults/core_reset_ports_open.patch"
-build = "make eco-source"
-fails = "bench:run/test=core_reset,exception_core_reset"
-
-[[fault]]
-patch = "tests/faults/apb_reset_ready.patch"
-build = "make eco-source"
-fails = "bench:run/test=apb_reset,exception_apb_reset"
-
-[[fault]]
-patch = "tests/faults/ports_open_without_start.patch"
-build = "make eco-source"
-fails = "bench:run/test=core_reset,exception_core_reset"
-
-[[fault]]
-patch = "tests/faults/swap_marker_mid_vector.patch"
-build = "make eco-source"
-fails = "bench:run/test=swap_uneven"
-
-[[fault]]
-patch = "tests/faults/swap_marker_open_packet.patch"
-build = "make eco-source"
-fails = "bench:run/test=swap_mid_packet"
-
-[[fault]]
-patch = "tests/faults/tile_swap_at_pointer.patch"
-build = "make eco-source"
-fails = "bench:run/test=swap_uneven"
-
-# planted faults of the new bit, each adding a patch that sorts after the RTL
-# patch, so that make eco-source applies it to the patched copy
-
-[[fault]]
-patch = "eco/faults/exception_clear_wins.patch"
-build = "make eco-source"
-fails = "bench:run/test=backpressure,exception_race"
-
-[[fault]]
-patch = "eco/faults/exception_entry_one.patch"
-build = "make eco-source"
-fails = "bench:run/test=arith,exception_inf,exception_nan"
-
-[[fault]]
-patch = "eco/faults/exception_lost_reset.patch"
-build = "make eco-source"
-fails = "bench:run/test=core_reset,exception_core_reset"
-
-[[fault]]
-patch = "eco/faults/exception_offered_beat.patch"
-build = "make eco-source"
-fails = "bench:run/test=backpressure,exception_race"

@@ -24,41 +24,28 @@ the column's broadcast stage registers in yellow and its tiles' result
 queues in magenta. The hatched bands are the tiles' own M6, and the dark
 bands between them are the corridors left to the top.
 
-This is **release 1.1**. It adds `STATUS.SUM_EXCEPTION`, a sticky bit set
-by any result whose sum is infinite or NaN, and `CTRL.CLEAR_EXCEPTION`
-(interface specification, Register map and Where requests meet), as a
-functional ECO on the frozen engine of release 1.0. The RTL and the layout
-scripts of 1.0 stay as they are, and `rtl/` is locked. `make gds-eco`
-applies the patches in `eco/` to a copy of the RTL, bench, model and cases
-under `build/eco/`, synthesizes the patched RTL as 1.0 was synthesized, and
-runs the ECO script `flow/spmspv_engine_eco/sum_exception.tcl` on the routed
-1.0 engine. The script adds 80 cells on freed fill sites within 3.62 um of
-their start, moves no start cell, re-stitches four scan chains locally and
-routes the changed nets incrementally, leaving the tiles, the PLL, the grid,
-the pins and the outline as they were (runs/eco-1.rst). Its own sign-off
-configuration, `signoff/spmspv_engine_eco.toml`, includes the engine's
-locked limits unchanged, keeps ports, pins, pin order, outline and
-placement of the 1.0 DEF in its frozen table, proves the final netlist
-equal to the synthesized patched RTL and to the patched RTL, runs the
-patched bench, and plants twelve faults, four of them in the new bit.
+The tree on main is **release 2.0** in progress, a respin of both levels.
+Release 1.1's change, `STATUS.SUM_EXCEPTION` (a sticky bit set by any
+result whose sum is infinite or NaN) and `CTRL.CLEAR_EXCEPTION` (interface
+specification, Register map and Where requests meet), is now part of the
+RTL, the testbench, the reference model and the cases, and the engine's
+sign-off configuration plants its four faults beside the eight of 1.0.
+Release 2.0 is not built yet, so every figure below is release 1.1's.
 
-One `make signoff` from an empty build folder at commit 59d45b0 gives
-`SIGNOFF PASS` for the tile (tile-signoff-7), for release 1.0's engine
-(engine-signoff-5) and for the ECO'd engine (eco-signoff-1) with its goals
-of cells added, moved and nets rerouted. The tile's and 1.0 engine's figures
-equal those of the 1.0 release build (tile-signoff-6, engine-signoff-4).
-The release bars pass on that build (release-2), `signoff/pending` is
-empty, and the project's own checks pass on the views of both engines
-and fail on each of their bad inputs.
-Tile 158.436 by 105.57 um (16,726.1 um2), die 727.164 by 221.13 um
-(160,797.8 um2). The hand-off views and the integration note
-(`doc/integration.rst`) are those of the ECO'd engine (handoff-3).
+Release 1.1 was a functional ECO on the frozen engine of release 1.0, and it
+builds from its own commit: `make signoff` at 8bd4bcd rebuilds 1.0, runs the
+ECO script on the routed engine and signs off the tile (tile-signoff-7), the
+1.0 engine (engine-signoff-5) and the ECO'd engine (eco-signoff-1), whose
+record is runs/eco-1.rst. Tile 158.436 by 105.57 um (16,726.1 um2), die
+727.164 by 221.13 um (160,797.8 um2). Release 1.1's hand-off views and
+integration note are those of the ECO'd engine (handoff-3).
 
 ## Targets
 
-Figures come from the release build (commit 59d45b0) and name the run in
-`runs/` that made them. The engine's figures are those of the ECO'd engine
-of release 1.1, and the own checks ran on its views (`make checks-eco`).
+Figures come from release 1.1's build (commit 59d45b0, whose README is at
+8bd4bcd) and name the run in `runs/` that made them. The engine's figures
+are those of the ECO'd engine of release 1.1, and the own checks ran on its
+views.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
@@ -150,7 +137,6 @@ of release 1.1, and the own checks ran on its views (`make checks-eco`).
 | `model/`, `tests/cases/` | the reference model and the bench cases that it generates (`python3 model/gen_cases.py`) |
 | `tests/faults/`, `tests/formal/` | faults that the sign-off plants in a copy of the design for the bench to catch, and the column queue proof |
 | `tb/` | the self-checking engine testbench |
-| `eco/` | the patches of release 1.1 to the RTL and to the bench, model and cases, applied to a copy by `make eco-source`, and the planted faults of the new bit |
 | `constraints/` | one constraint file per level, for the modes `func` and `shift` |
 | `flow/` | the layout flow's settings and hooks per level |
 | `views/` | the PLL's abstract and timing views |
@@ -175,19 +161,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-lock, design and bench checks of the patched copy of release 1.1, the
-tile's flow through placement with its floorplan and integrity checks, the
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the tile's flow through placement with its floorplan and integrity checks, the
 equivalence of the placed tile with the RTL, and the early constraint checks
 of both levels, the four-state reset simulation of the RTL and the column
 queue proof. From a fresh clone with an empty `HOME`, `.ci/run` takes 7
 to 10 minutes at eight threads, most of them in the mutants.
 `make place` builds both levels to placement, and `make signoff` builds
-both levels to GDS from a clean checkout, runs the ECO of release 1.1 on
-the routed engine (`make gds-eco`), then the sign-off of the tile, of the
-1.0 engine and of the ECO'd engine, and the project's own checks on the
-views of both engines (57 minutes at eight threads from an empty build
-folder, release-2). `make release` then judges that build against the
+both levels to GDS from a clean checkout, then runs the sign-off of the
+tile and of the engine and the project's own checks on their views
+(release 1.1's build, which also ran the ECO, took 57 minutes at eight
+threads from an empty build folder, release-2). `make release` then judges that build against the
 release bars. The README's pictures are generated by
 `make doc/images/engine_final.png`, `doc/images/tile_final.png` and
 `doc/images/engine_column.png`, the last two from the final DEF of each
@@ -196,11 +180,9 @@ project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
 the scan shift and capture simulation against the synthesized netlist,
 the four-state simulation and the column queue proof), and
-`make checks-bad` shows each of them failing on its bad input;
-`make checks-eco` and `make checks-bad-eco` do the same on the ECO'd engine
-against its synthesized netlist and patched RTL. `make handoff`
+`make checks-bad` shows each of them failing on its bad input. `make handoff`
 writes the views that chip integration takes (GDS, abstracts, timing models,
-netlists, parasitics and constraints of the tile and of the ECO'd engine,
+netlists, parasitics and constraints of the tile and of the engine,
 the PLL's views and a manifest) from the layouts and sign-off runs that
 `make signoff` leaves, into
 `build/handoff/`, and reads each of them back. Build output goes to `build/`.
