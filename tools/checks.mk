@@ -12,6 +12,10 @@ define simulate_netlist
 $(SIM_EXE) sim -f $(2) --top $(1) --seed 1 -nospecify $(4) > $(3) 2>&1
 endef
 
+# settings that the own timing sessions source before they read the design,
+# so that the place-and-route tool times as the sign-off timer does
+TIMER_SETTINGS := tools/timer.tcl
+
 # $(call layout_script,script,log,environment)
 # runs an OpenROAD Tcl script in the place-and-route tool; the exit status is
 # the script's
