@@ -1,3 +1,7 @@
+# The place-and-route tool's timer counts some delays that the sign-off
+# timer does not, so its settings for sign-off's reading come first.
+source $env(TIMER_SETTINGS)
+
 foreach library $env(FLAT_LIBS) {
   read_liberty $library
 }

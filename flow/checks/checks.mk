@@ -127,7 +127,7 @@ flat_libs_FF = $(FF_CELL_LIBS) $(SRAM_LIBS) views/core_pll_FF.lib
 define flat_session
 mkdir -p $(2) && $(call layout_script,$(1),$(2)/$(3)-$(4).log,FLAT_LIBS='$(flat_libs_$(4))' \
   TILE_NETLIST=$(5) ENGINE_NETLIST=$(6) TILE_SPEF=$(or $(7),$(CHECK_TILE_SPEF_$(4))) ENGINE_SPEF=$(CHECK_ENGINE_SPEF_$(4)) \
-  ENGINE_SDC=$(ENGINE_SDC) SIGNOFF_MODE=$(3) FLAT_CORNER=$(4) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) \
+  ENGINE_SDC=$(ENGINE_SDC) TIMER_SETTINGS=$(TIMER_SETTINGS) SIGNOFF_MODE=$(3) FLAT_CORNER=$(4) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) \
   FLAT_PATHS=$(2)/$(3)-$(4).paths)
 endef
 
