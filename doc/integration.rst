@@ -573,8 +573,8 @@ What was checked
      - release-2
      - SIGNOFF PASS, nothing open
    * - flat timing across the engine and all eight tiles, ports included
-     - eco-signoff-1 (own check)
-     - setup +8.5 ps, hold +7.4 ps
+     - reset-path-1 (own check, on the views of eco-signoff-1)
+     - setup +15.3 ps, hold +7.4 ps
    * - clock insertion, skew and ``clk_core_out``
      - eco-signoff-1 (own check)
      - met, see Clocks

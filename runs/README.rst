@@ -332,3 +332,13 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - 0072e46
+   * - reset-path-1
+     - engine, ECO
+     - own flat timing of the release 1.1 views, timed as at sign-off
+     - +15.3
+     - 0
+     - +7.4 (FF, shift)
+     -
+     -
+     -
+     - a063e1e

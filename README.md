@@ -64,7 +64,7 @@ of release 1.1, and the own checks ran on its views (`make checks-eco`).
 |---|---|---|---|---|
 | core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +65.3 ps (func, SS), +4.74 ns (shift) | tile-signoff-7 | met |
 | hold, tile | 8 ps uncertainty, every corner | +13.0 ps (FF) | tile-signoff-7 | met |
-| core clock, engine | as above | setup +15.5 ps (func, SS), +40.7 ps (shift, SS); flat across the top and all tiles +8.5 ps and +40.4 ps | eco-signoff-1 | met |
+| core clock, engine | as above | setup +15.5 ps (func, SS), +40.7 ps (shift, SS); flat across the top and all tiles +15.3 ps and +40.7 ps (reset-path-1) | eco-signoff-1 | met |
 | hold, engine | as above | +8.0 ps (func, FF), +7.4 ps (shift, FF); flat +8.0 ps and +7.4 ps, engine ports included | eco-signoff-1 | met |
 | insertion from the PLL | under 595 ps | 562.2 ps at SS to the tiles' registers (own check), 529.6 ps mean at the top's registers | eco-signoff-1 | met |
 | skew across tiles | under 100 ps | 67.4 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 87.6 ps | eco-signoff-1 | met |
@@ -124,8 +124,11 @@ of release 1.1, and the own checks ran on its views (`make checks-eco`).
   but may still take effect; the interface specification states it.
 - The ECO's worst setup path at SS is its own: the core reset's hold
   register to the exception flag `u_merge.result_exception` under the reset
-  crossing's 1,111 ps bound, 15.5 ps in sign-off and 8.5 ps in the own flat
-  timing (runs/eco-1.rst).
+  crossing's 1,111 ps bound, 15.5 ps in sign-off and 15.3 ps in the own flat
+  timing (runs/eco-1.rst). The own check read 8.5 ps until it stopped counting
+  a delay for gate inputs on one net, which sign-off does not count
+  (runs/reset-path-1.rst). The endpoint sessions of `make eco-endpoints` still
+  count it.
 - The router's repair in the ECO moved the wires of 355 nets that the change
   does not touch, beside the 140 that it routes. Their timing is judged by
   sign-off, but no check compares them with release 1.0 one by one.
