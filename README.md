@@ -109,13 +109,13 @@ views.
   its M5 straps), which the die's rule check must look at.
 - A transfer on the edge at which `presetn` falls completes no handshake
   but may still take effect; the interface specification states it.
-- The ECO's worst setup path at SS is its own: the core reset's hold
-  register to the exception flag `u_merge.result_exception` under the reset
-  crossing's 1,111 ps bound, 15.5 ps in sign-off and 15.3 ps in the own flat
-  timing (runs/eco-1.rst). The own check read 8.5 ps until it stopped counting
-  a delay for gate inputs on one net, which sign-off does not count
-  (runs/reset-path-1.rst). The endpoint sessions of `make eco-endpoints` still
-  count it.
+- Release 1.1's worst setup path at SS was the ECO's own: the core reset's
+  hold register to the exception flag `u_merge.result_exception` under the
+  reset crossing's 1,111 ps bound, 15.5 ps in sign-off and 8.5 ps in the
+  own flat timing. The own check counted a delay for gate inputs on one
+  net, which sign-off does not count, and now times as sign-off does:
+  +15.3 ps on release 1.1's views (runs/reset-path-1.rst). The layout flow
+  keeps that term, so its setup estimate stays slightly pessimistic.
 - The router's repair in the ECO moved the wires of 355 nets that the change
   does not touch, beside the 140 that it routes. Their timing is judged by
   sign-off, but no check compares them with release 1.0 one by one.
