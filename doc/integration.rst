@@ -35,7 +35,7 @@ that made it, its source, and whether it is the file that sign-off judged.
 ``HANDOFF_TILE_RUN``, ``HANDOFF_ENGINE_RUN`` and ``HANDOFF_RUN`` name the
 runs, whose commits are taken from the run table. ``HANDOFF_ENGINE_RESULTS``
 and ``HANDOFF_ENGINE_SIGNOFF`` choose the engine's layout and sign-off
-folder, by default those of the ECO'd engine. ``make handoff-bad``
+folder, by default those of the engine. ``make handoff-bad``
 shows the read-back and the manifest failing on damaged copies.
 
 .. list-table::
@@ -573,8 +573,8 @@ What was checked
      - release-2
      - SIGNOFF PASS, nothing open
    * - flat timing across the engine and all eight tiles, ports included
-     - eco-signoff-1 (own check)
-     - setup +8.5 ps, hold +7.4 ps
+     - reset-path-1 (own check, on the views of eco-signoff-1)
+     - setup +15.3 ps, hold +7.4 ps
    * - clock insertion, skew and ``clk_core_out``
      - eco-signoff-1 (own check)
      - met, see Clocks
