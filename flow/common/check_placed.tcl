@@ -45,8 +45,10 @@ foreach pin_name [lrange $unconstrained 0 19] {
   puts "  $pin_name"
 }
 
-# macros
-set core [$block getCoreArea]
+# Macros must lie inside the die. The tile's core stops a row short of its
+# south and north edges, for the rows' rails, and the memories there stand
+# on the die edge below it.
+set die [$block getDieArea]
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] == "BLOCK" } {
@@ -61,9 +63,9 @@ foreach macro $macros {
   if { ![$macro isPlaced] } {
     lappend illegal "$name is not placed"
   }
-  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
-    lappend illegal "$name leaves the core"
+  if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+       [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {
+    lappend illegal "$name leaves the die"
   }
   lassign [$macro getLocation] x y
   if { $x % $grid != 0 || $y % $grid != 0 } {
