@@ -342,3 +342,23 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - a063e1e
+   * - tile-signoff-8
+     - tile
+     - outline-1's tile, core one row inside the die, whole sign-off, SIGNOFF PASS
+     - +37.3
+     - 0
+     - +12.8 (FF)
+     - 8 tracks
+     - 0
+     - 158.4 x 105.6 um, 56.4%
+     - 0d1666f
+   * - outline-1
+     - engine
+     - no strip row on the die edges, merged with the fold of release 1.1; slack, electrical, layout, decks, goals and levels, SIGNOFF FAIL
+     - -9.6
+     - -9.6
+     - +7.3 (FF)
+     - 184 tracks
+     - 0
+     - 727.2 x 221.1 um
+     - 0d1666f
