@@ -1,14 +1,11 @@
 #!/usr/bin/env python3
-"""Every shape of a level's GDS must lie inside the die area of its DEF.
-
-check_outline.py NAME GDS DEF [NAME GDS DEF ...]
-"""
 import re
 import sys
 
 import klayout.db as db
 
 EDGES = ("south", "north", "west", "east")
+USAGE = "usage: check_outline.py NAME GDS DEF [NAME GDS DEF ...]"
 
 
 def die_area(def_file):
@@ -69,7 +66,7 @@ def overhangs(gds_file, die):
 
 def main(arguments):
     if len(arguments) == 0 or len(arguments) % 3:
-        print(__doc__.strip())
+        print(USAGE)
         return 2
     status = 0
     for position in range(0, len(arguments), 3):

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""outline_push.py GDS DEF OUT: a copy of GDS with one top-cell shape pushed
-1 nm past the north edge of the die area in DEF."""
+# A copy of a level's GDS with one top-cell shape pushed 1 nm past the north
+# edge of its DEF's die area: outline_push.py GDS DEF OUT
 import re
 import sys
 
