@@ -244,8 +244,9 @@ What was not run
   not run, and the engine's ``runs/signoff.csv`` rows are release 1.1's.
 - ``make checks`` and ``make checks-bad`` as a whole, which read the
   engine's whole sign-off run. ``check-outline``, ``check-outline-bad``,
-  ``check-utilization`` (54.3%, with the engine netlist of outline-1) and
-  ``make ci-tile`` were run and pass. ``make ci-tile`` first failed on the
+  ``check-utilization`` (54.3%, with the engine netlist of outline-1),
+  ``make ci-tile``, ``make equivalence-tile`` and the tile's early sign-off
+  (``build/try/tile-early``) were run and pass. ``make ci-tile`` first failed on the
   placed-tile check, which held the memories inside the core (six of eight
   "leave the core"); it now holds them inside the die, as sign-off's macro
   check does.
