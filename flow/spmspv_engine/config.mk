@@ -38,6 +38,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(ENGINE_FLOW)/pins.tcl
+export ENGINE_PIN_TABLE = $(ENGINE_FLOW)/pin_table.txt
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -30,7 +30,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # the pictures and reports change no layout
 ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl flow/spmspv_engine/report_place.tcl,$(wildcard flow/spmspv_engine/*.tcl)) \
-  flow/common/scan_swap.tcl flow/spmspv_engine/config.mk
+  flow/common/scan_swap.tcl flow/common/pin_table.tcl flow/spmspv_engine/pin_table.txt flow/spmspv_engine/config.mk
 
 SYNTH_TARGETS += synth-engine
 FLOORPLAN_TARGETS += floorplan-engine

@@ -13,3 +13,8 @@ set_io_pin_constraint -pin_names $east_ports -region right:[dict get $plan east_
 
 # no port beside the pll keep-out, so no wire crosses its halo
 set ::env(PLACE_PINS_ARGS) [list -exclude left:$keep_y0-$keep_y1 -exclude top:* -exclude bottom:*]
+
+# Every port keeps the place of the release that wrote the table, so that
+# the die's wires to the engine stay as they were.
+source [file join [file dirname [info script]] .. common pin_table.tcl]
+place_pin_table $::env(ENGINE_PIN_TABLE)

@@ -29,6 +29,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export DIE_AREA = 0 0 158.436 105.57
 export CORE_AREA = 0 0.27 158.436 105.3
 export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
+export TILE_PIN_TABLE = $(TILE_FLOW)/pin_table.txt
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -1,6 +1,5 @@
 # Every signal pin is on the north edge, which faces the spine, on M5, and
-# clk sits at the centre of that edge. place_pins orders the rest by the
-# placement.
+# clk sits at the centre of that edge.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_x [ord::dbu_to_microns [$die xMin]]
@@ -26,10 +25,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 }
 
-set signal_pins {}
-foreach port [$block getBTerms] {
-  if { [$port getSigType] == "SIGNAL" && [lsearch -exact $placed [$port getName]] < 0 } {
-    lappend signal_pins [$port getName]
-  }
-}
-set_io_pin_constraint -region top:* -pin_names $signal_pins
+# The other pins keep the places of the release that wrote the table, so
+# that the engine's wires to them stay as they were.
+source [file join [file dirname [info script]] .. common pin_table.tcl]
+place_pin_table $::env(TILE_PIN_TABLE)
