@@ -1,6 +1,6 @@
 set slvt_limit 0.25
 set utilization_target 0.54
-set utilization_band 0.01
+set utilization_band 0.005
 set failures 0
 
 proc verdict { failed text } {
@@ -67,7 +67,7 @@ if { $core_area <= 0 } {
 } else {
   set utilization [expr ($cell_area + $macro_area) / $core_area]
   verdict [expr { abs($utilization - $utilization_target) > $utilization_band }] \
-    [format "utilization tile: %.1f%% at the floorplan (target %.0f%% within %.0f), cells %.0f um2, macros %.0f um2, core %.1f by %.1f um" \
+    [format "utilization tile: %.2f%% at the floorplan (target %.0f%% within %.1f points), cells %.0f um2, macros %.0f um2, core %.1f by %.1f um" \
       [expr 100 * $utilization] [expr 100 * $utilization_target] [expr 100 * $utilization_band] \
       $cell_area $macro_area [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
 }

@@ -208,7 +208,7 @@ check-pll-bad:
 
 # slvt share of both levels, tile utilization at the floorplan
 utilization_check = $(call layout_script,scripts/utilization.tcl,$(2),PLATFORM_DIR=$(PLATFORM_DIR) \
-  TILE_NETLIST=$(1) ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) TILE_FLOORPLAN_DEF=$(CHECK_TILE_FLOORPLAN_DEF))
+  TILE_NETLIST=$(1) ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) TILE_FLOORPLAN_DEF=$(or $(3),$(CHECK_TILE_FLOORPLAN_DEF)))
 
 check-utilization: $(STAGE_VIEWS)
 	@$(call need,$(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_TILE_FLOORPLAN_DEF))
@@ -218,13 +218,18 @@ check-utilization: $(STAGE_VIEWS)
 	exit $$status
 
 check-utilization-bad: $(STAGE_VIEWS)
-	@$(call need,$(CHECK_ENGINE_NETLIST) $(CHECK_TILE_FLOORPLAN_DEF))
+	@$(call need,$(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_TILE_FLOORPLAN_DEF))
 	@mkdir -p $(CHECK_OUT)/bad
 	@if $(call utilization_check,tests/cases/checks/slvt_heavy.v,$(CHECK_OUT)/bad/utilization.log); then \
 	  echo "utilization check passed a netlist with 40% SLVT"; exit 1; fi
 	@grep "^FAIL slvt tile" $(CHECK_OUT)/bad/utilization.log \
 	  || { tail -10 $(CHECK_OUT)/bad/utilization.log; echo "utilization check failed, but not on SLVT"; exit 1; }
-	@echo "utilization check: failed on the bad input as it must"
+	@python3 tests/cases/checks/rows_cut.py $(CHECK_TILE_FLOORPLAN_DEF) $(CHECK_OUT)/bad/rows_cut.def
+	@if $(call utilization_check,$(CHECK_TILE_NETLIST),$(CHECK_OUT)/bad/utilization_rows.log,$(CHECK_OUT)/bad/rows_cut.def); then \
+	  echo "utilization check passed a floorplan three rows short"; exit 1; fi
+	@grep "^FAIL utilization tile" $(CHECK_OUT)/bad/utilization_rows.log \
+	  || { tail -10 $(CHECK_OUT)/bad/utilization_rows.log; echo "utilization check failed, but not on utilization"; exit 1; }
+	@echo "utilization check: failed on both bad inputs as it must"
 
 # Scan shift and capture through every chain of the engine. SCAN_LEVEL=tile
 # runs the tile's four chains alone. Each capture is compared with the
