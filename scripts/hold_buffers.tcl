@@ -11,7 +11,7 @@ proc is_hold { inst } {
 }
 
 proc is_buffer { inst } {
-  return [expr { [is_hold $inst] || ([string match BUF* [[$inst getMaster] getName]] && ![string match clk* [$inst getName]]) }]
+  return [expr { [is_hold $inst] || ([regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match clk* [$inst getName]]) }]
 }
 
 proc output_pin { inst } {
@@ -154,12 +154,18 @@ proc sink_class { sink buffer } {
 }
 
 set counts [dict create]
+set masters [dict create]
 set total 0
+set area 0.0
+set dbu [$block getDbUnitsPerMicron]
 foreach cell [$block getInsts] {
   if { ![is_hold $cell] } {
     continue
   }
   incr total
+  set master [$cell getMaster]
+  dict incr masters [$master getName]
+  set area [expr { $area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
   set classes [lsort -unique [lmap sink [sinks_of [[output_pin $cell] getNet]] { sink_class $sink $cell }]]
   dict incr counts [expr { [llength $classes] == 1 ? [lindex $classes 0] : "several: [join $classes {, }]" }]
 }
@@ -167,3 +173,19 @@ foreach class [lsort [dict keys $counts]] {
   puts [format "hold buffers %6d  %s" [dict get $counts $class] $class]
 }
 puts [format "hold buffers %6d  in all" $total]
+foreach master [lsort [dict keys $masters]] {
+  puts [format "hold cells %6d  %s" [dict get $masters $master] $master]
+}
+puts [format "hold cells area %.2f um2" $area]
+
+# A delay cell or buffer added by a repair under another name would escape
+# the count above.
+set unnamed 0
+foreach cell [$block getInsts] {
+  if { [regexp {^HB} [[$cell getMaster] getName]] && ![is_hold $cell] } {
+    incr unnamed
+  }
+}
+if { $unnamed > 0 } {
+  error "hold buffers: $unnamed delay cells are not named hold*"
+}

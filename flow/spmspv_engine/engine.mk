@@ -141,4 +141,30 @@ endef
 report-hold-engine: $(ENGINE_RESULTS)/6_final.gds
 	$(call run_on_layout,scripts/hold_buffers.tcl,$(ENGINE_LOGS)/6_hold_buffers.log,\
 	  LIB_FILES='$(SS_CELL_LIBS) $(SRAM_LIBS) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB)' DESIGN_ODB=$(ENGINE_RESULTS)/6_final.odb)
-	grep "^hold buffers" $(ENGINE_LOGS)/6_hold_buffers.log
+	grep "^hold \(buffers\|cells\)" $(ENGINE_LOGS)/6_hold_buffers.log
+
+# Hold at the east inputs from a sign-off run's extraction, in both modes at
+# FF, with setup at SS: a table a mode and corner, and a summary by group.
+# PORT_HOLD_SPEF= (empty) takes the placement estimate instead.
+PORT_HOLD_RESULTS ?= $(ENGINE_RESULTS)
+PORT_HOLD_SIGNOFF ?= $(ENGINE_SIGNOFF)
+PORT_HOLD_TILE_VIEWS ?= $(BUILD)/spmspv_tile/views
+PORT_HOLD_OUT ?= $(ENGINE_BUILD)/port_hold
+PORT_HOLD_SPEF ?= $(PORT_HOLD_SIGNOFF)/parasitics/$$(corner).spef
+port_hold_libs = $($(1)_CELL_LIBS) $(SRAM_LIBS) $(PORT_HOLD_TILE_VIEWS)/spmspv_tile_$(1).lib views/core_pll_$(1).lib
+
+# $(call port_hold,mode,corner)
+define port_hold
+$(call run_on_layout,flow/spmspv_engine/port_hold.tcl,$(PORT_HOLD_OUT)/$(1)_$(2).log,\
+  LIB_FILES='$(call port_hold_libs,$(2))' DESIGN_ODB=$(PORT_HOLD_RESULTS)/6_final.odb \
+  DESIGN_SPEF=$(subst $$(corner),$(2),$(PORT_HOLD_SPEF)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  DESIGN_SDC=$(abspath $(ENGINE_SDC)) SIGNOFF_MODE=$(1) HOLD_CORNER=$(2) HOLD_TABLE=$(PORT_HOLD_OUT)/$(1)_$(2).tsv)
+
+endef
+
+.PHONY: port-hold-engine
+port-hold-engine:
+	rm -rf $(PORT_HOLD_OUT)
+	mkdir -p $(PORT_HOLD_OUT)
+	$(foreach mode,func shift,$(call port_hold,$(mode),FF)$(call port_hold,$(mode),SS))
+	@grep -h "^port hold" $(PORT_HOLD_OUT)/*.log
