@@ -63,12 +63,11 @@ set_output_delay {*}$core_edge -max 445 [get_ports vec_ready]
 set_output_delay {*}$core_edge -max 500 [get_ports {res_valid res_data[*]}]
 set_input_delay {*}$core_edge -max 500 [get_ports res_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports {mat_valid mat_data[*] vec_valid vec_data[*] res_ready}]
-# The layout flow repairs hold in func only, at estimated parasitics, so it
-# alone adds hold margins, derived in its settings: shift mode's extra clock
-# spread (FLOW_PORT_HOLD_MARGIN, ps) and the error of the flow's estimate
-# (FLOW_ESTIMATE_HOLD_MARGIN, ps), on every east input.
-if {[info exists ::env(FLOW_PORT_HOLD_MARGIN)]} {
-    set_input_delay {*}$core_edge -min [expr {-$::env(FLOW_PORT_HOLD_MARGIN) - $::env(FLOW_ESTIMATE_HOLD_MARGIN)}] \
+# The layout flow repairs hold at estimated parasitics before routing, so it
+# alone adds a hold margin on every east input for the error of its estimate
+# (FLOW_ESTIMATE_HOLD_MARGIN, ps), derived in its settings.
+if {[info exists ::env(FLOW_ESTIMATE_HOLD_MARGIN)]} {
+    set_input_delay {*}$core_edge -min [expr {-$::env(FLOW_ESTIMATE_HOLD_MARGIN)}] \
         [get_ports {mat_valid mat_data[*] vec_valid vec_data[*] res_ready}]
 }
 # Likewise the flow alone gives res_ready, which enables the whole result

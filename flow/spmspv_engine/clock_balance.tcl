@@ -298,12 +298,12 @@ puts [format "engine clock: insertion at most %.1f ps, skew across the tiles' re
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_CONSTRAINTS)
 estimate_parasitics -placement
-# Setup and hold repair rebuild no logic: rebuilt cones came without
-# buffers on their new wires (an inverter drove 112 um at 0.47 ns of slew at
-# sign-off). The electrical repair follows the cell moves, and setup is
-# repaired once more after its buffers, since they took a reset recovery path
-# 57 ps over its bound.
-repair_timing_helper -skip_remap
+# Setup repair rebuilds no logic: rebuilt cones came without buffers on
+# their new wires (an inverter drove 112 um at 0.47 ns of slew at sign-off).
+# The electrical repair follows the cell moves, and setup is repaired once
+# more after its buffers, since they took a reset recovery path 57 ps over
+# its bound. Hold is repaired in sessions of its own (tree_hold.tcl).
+repair_timing_helper -setup -skip_remap
 repair_design
 # the nets under case analysis too, since the copies of a split clock gate
 # took their scan enable 120 um along the spine (0.33 ns of slew at sign-off)
@@ -311,8 +311,8 @@ source [file join [file dirname [info script]] static_nets.tcl]
 repair_timing_helper -setup -skip_remap -skip_buffer_removal
 
 # Buffer removal took the input buffers of two APB ports, which sign-off
-# wants between every port and its logic, so they are put back before the
-# last hold repair.
+# wants between every port and its logic, so they are put back before hold
+# is repaired.
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if { [$port getIoType] != "INPUT" || $net == "NULL" || [$port getName] in {pclk ref_clk} } {
@@ -334,11 +334,10 @@ foreach port [$block getBTerms] {
   }
 }
 estimate_parasitics -placement
-repair_timing_helper -hold
 source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 
-# timing once repaired
+# timing once repaired, hold to come in each mode
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

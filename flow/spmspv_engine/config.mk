@@ -52,25 +52,36 @@ export ENGINE_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(ENGINE_FLOW)/clock.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The flow repairs in func only, at estimated parasitics, so the constraints
-# take margins from the sign-off runs at FF. Shift mode's clock passes
-# ref_clk's input and the PLL's bypass arc, whose derates took 9.5 ps more
-# hold from every east input than func did: 10 ps. The east inputs' hold
-# came out up to 14 ps worse than the flow's estimate (the data buses in
-# engine-signoff-3, vec_valid by 8.6 ps in a later run): 14 + 5 (the aim)
-# - 10 (the flow's own margin) = 9 ps more, 10 ps rounded, on all of them.
+# Hold is repaired in func here, at estimated parasitics, then in shift in a
+# session of its own after the tree (shift_hold.tcl), and once more in each
+# mode on the routed layout's extraction (routed_hold.tcl), which takes only
+# what the estimate missed. The east inputs keep an estimate margin, so that
+# few cells are left to the routed layout: the estimate overstated their
+# hold by 2 to 14 ps on the data buses (mean 8) against release 1.1's
+# sign-off extraction, so 5 ps covers the mean with the flow's own margin.
 # res_ready's setup margin covers a 6.2 ps miss at sign-off after the flow
 # had met it.
 export HOLD_SLACK_MARGIN = 10
-export FLOW_PORT_HOLD_MARGIN = 10
-export FLOW_ESTIMATE_HOLD_MARGIN = 10
+export FLOW_ESTIMATE_HOLD_MARGIN = 5
 export FLOW_PORT_SETUP_MARGIN = 25
+# The kit's delay cells give the delay of two or three buffers in one cell
+# (HB4xp67 about 35 ps at FF), so hold repair alone may use them. The sub-1x
+# pattern of the dont-use list bars them everywhere else, because their weak
+# drive is slow on any other path (about 70 ps at SS).
+export ENGINE_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # routing
 # Timing is repaired once the tree stands. The repair at global routing added
 # buffers whose reroute took the overflow from 343 tracks to 77,918 (M6 alone
 # 28,229), so it is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Hold is repaired once more on the routed layout's extraction in each mode.
+# The flow's extraction read the east inputs' hold 1 to 6 ps above sign-off's
+# in release 1.0, so the repair aims at 6 ps. The first trial on extracted
+# wires added 159 cells in func for 25 chain hops that missed by under 2 ps,
+# which bounds each session at 200 cells.
+export ROUTED_HOLD_MARGIN = 6
+export ROUTED_HOLD_CELLS = 200
 # A second router call goes on from the first one's wires (515 violations
 # were left after the first call in the first route).
 export POST_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/route_more.tcl

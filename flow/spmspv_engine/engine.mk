@@ -79,18 +79,45 @@ $(ENGINE_RESULTS)/3_place.odb.def: $(ENGINE_RESULTS)/2_floorplan.odb.def
 
 cts-engine: $(ENGINE_RESULTS)/4_cts.odb.def
 
+# Hold is repaired on the tree's database in shift, then in func, each in
+# a session of its own, and routing reads the result.
+# $(call tree_hold,mode,from,to)
+define tree_hold
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/tree_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1) \
+	  TREE_HOLD_MODE=$(1) TREE_HOLD_FROM=$(2) TREE_HOLD_TO=$(3) > /dev/null \
+	  || { tail -30 $(ENGINE_LOGS)/4_2_hold_$(1).log; exit 1; }
+	grep "^engine tree hold" $(ENGINE_LOGS)/4_2_hold_$(1).log
+endef
+
 $(ENGINE_RESULTS)/4_cts.odb.def: $(ENGINE_RESULTS)/3_place.odb.def flow/spmspv_engine/clock.tcl \
-  flow/spmspv_engine/clock_common.tcl flow/spmspv_engine/clock_balance.tcl
+  flow/spmspv_engine/clock_common.tcl flow/spmspv_engine/clock_balance.tcl flow/spmspv_engine/tree_hold.tcl
 	$(ENGINE_ORFS) clean_cts
 	$(ENGINE_ORFS) cts
-	$(ENGINE_ORFS) all_defs
 	grep "^engine clock" $(ENGINE_LOGS)/4_1_cts.log
+	$(call tree_hold,shift,4_1_cts.odb,4_2_hold_shift.odb)
+	$(call tree_hold,func,4_2_hold_shift.odb,4_2_hold_func.odb)
+	cp $(ENGINE_RESULTS)/4_2_hold_func.odb $(ENGINE_RESULTS)/4_cts.odb
+	$(ENGINE_ORFS) all_defs
 
 route-engine: $(ENGINE_RESULTS)/5_route.odb.def
 
-$(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def
+# Hold is repaired on the detailed route's extraction in func, then in
+# shift, each in a session of its own, before the fill cells go in.
+# $(call routed_hold,mode,from,to)
+define routed_hold
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold_$(1) \
+	  ROUTED_HOLD_MODE=$(1) ROUTED_HOLD_FROM=$(2) ROUTED_HOLD_TO=$(3) > /dev/null \
+	  || { tail -30 $(ENGINE_LOGS)/5_2_hold_$(1).log; exit 1; }
+	grep "^engine routed hold" $(ENGINE_LOGS)/5_2_hold_$(1).log
+endef
+
+$(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl
 	$(ENGINE_ORFS) clean_route
-	$(ENGINE_ORFS) route
+	$(ENGINE_ORFS) do-5_1_grt do-5_2_route
+	mv $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_2_0_detail_route.odb
+	$(call routed_hold,func,5_2_0_detail_route.odb,5_2_1_hold_func.odb)
+	$(call routed_hold,shift,5_2_1_hold_func.odb,5_2_route.odb)
+	$(ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ENGINE_ORFS) all_defs
 	tools/route_summary.sh $(ENGINE_LOGS)
 
