@@ -185,7 +185,8 @@ define port_hold
 $(call run_on_layout,flow/spmspv_engine/port_hold.tcl,$(PORT_HOLD_OUT)/$(1)_$(2).log,\
   LIB_FILES='$(call port_hold_libs,$(2))' DESIGN_ODB=$(PORT_HOLD_RESULTS)/6_final.odb \
   DESIGN_SPEF=$(subst $$(corner),$(2),$(PORT_HOLD_SPEF)) PLATFORM_DIR=$(PLATFORM_DIR) \
-  DESIGN_SDC=$(abspath $(ENGINE_SDC)) SIGNOFF_MODE=$(1) HOLD_CORNER=$(2) HOLD_TABLE=$(PORT_HOLD_OUT)/$(1)_$(2).tsv)
+  DESIGN_SDC=$(abspath $(ENGINE_SDC)) SIGNOFF_MODE=$(1) HOLD_CORNER=$(2) HOLD_TABLE=$(PORT_HOLD_OUT)/$(1)_$(2).tsv \
+  TIMER_SETTINGS=$(TIMER_SETTINGS))
 
 endef
 

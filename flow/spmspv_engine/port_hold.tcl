@@ -2,6 +2,7 @@
 # hold slack, and the delay, count and masters of the hold cells on that
 # path, so that the slack the path would have without them can be read.
 # Without DESIGN_SPEF the timer takes the flow's placement estimate.
+source $env(TIMER_SETTINGS)
 foreach library $env(LIB_FILES) {
   read_liberty $library
 }
