@@ -100,21 +100,23 @@ foreach inst $added {
   set moved_most [expr { max($moved_most, abs($x1 - $x0) + abs($y1 - $y0)) }]
 }
 
-# only the nets of the new cells are routed again
-set rerouted 0
+# only the nets of the new cells are routed again; the repair has taken
+# the wires of those that it changed already
+set rerouted [dict create]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
       continue
     }
+    dict set rerouted [$net getName] 1
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
-      incr rerouted
     }
   }
 }
+set rerouted [dict size $rerouted]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_hold_${mode}_congestion.rpt
 set report $::env(REPORTS_DIR)/5_2_hold_${mode}_drc.rpt
 detailed_route -output_drc $report -verbose 1

@@ -25,15 +25,13 @@ proc hold_cells { } {
 set before [hold_cells]
 report_worst_slack -min -digits 1
 
-# The repair pads ends that meet its margin narrowly, so it is given no
-# margin, and the constraints' hold uncertainty (8 ps) is raised by the
-# flow's margin instead. The delay cells serve hold repair alone (see the
-# flow's settings).
-set_clock_uncertainty -hold [expr { 8 + $::env(HOLD_SLACK_MARGIN) }] [all_clocks]
+# The delay cells serve hold repair alone (see the flow's settings). Given
+# no margin and a raised uncertainty in place of it, as on the routed
+# layout, the repair put 1,419 cells on chain hops within one branch,
+# against 422 with its margin.
 unset_dont_use $::env(ENGINE_HOLD_CELLS)
-repair_timing -hold -hold_margin -0.1 -verbose
+repair_timing_helper -hold
 set_dont_use $::env(ENGINE_HOLD_CELLS)
-set_clock_uncertainty -hold 8 [all_clocks]
 
 source [file join [file dirname [info script]] port_buffers.tcl]
 set_placement_padding -global \
