@@ -342,3 +342,13 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - a063e1e
+   * - engine-hold-3c
+     - engine
+     - routed, slack and electrical sign-off
+     - -54.8
+     - -504
+     - +6.5 (FF, shift)
+     - incremental
+     - not run
+     - 727.2 x 221.1 um, 1,226 hold cells
+     - 571bf90
