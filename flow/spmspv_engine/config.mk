@@ -52,13 +52,14 @@ export ENGINE_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(ENGINE_FLOW)/clock.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired in func here, at estimated parasitics, then in shift in a
-# session of its own after the tree (shift_hold.tcl), and once more in each
-# mode on the routed layout's extraction (routed_hold.tcl), which takes only
-# what the estimate missed. The east inputs keep an estimate margin, so that
-# few cells are left to the routed layout: the estimate overstated their
-# hold by 2 to 14 ps on the data buses (mean 8) against release 1.1's
-# sign-off extraction, so 5 ps covers the mean with the flow's own margin.
+# Hold is repaired after the tree at estimated parasitics (tree_hold.tcl),
+# and once more on the routed layout's extraction (routed_hold.tcl), which
+# takes only what the estimate missed. Each session times func and shift
+# together, so that shift's hold cells never spend func's setup. The east
+# inputs keep an estimate margin, so that few cells are left to the routed
+# layout: the estimate overstated their hold by 2 to 14 ps on the data buses
+# (mean 8) against release 1.1's sign-off extraction, so 5 ps covers the mean
+# with the flow's own margin.
 # res_ready's setup margin covers a 6.2 ps miss at sign-off after the flow
 # had met it.
 export HOLD_SLACK_MARGIN = 10
@@ -75,11 +76,11 @@ export ENGINE_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7
 # buffers whose reroute took the overflow from 343 tracks to 77,918 (M6 alone
 # 28,229), so it is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Hold is repaired once more on the routed layout's extraction in each mode.
+# Hold is repaired once more on the routed layout's extraction in both modes.
 # The flow's extraction read the east inputs' hold 1 to 6 ps above sign-off's
 # in release 1.0, so the repair aims at 6 ps. The first trial on extracted
 # wires added 159 cells in func for 25 chain hops that missed by under 2 ps,
-# which bounds each session at 200 cells.
+# which bounds the session at 200 cells.
 export ROUTED_HOLD_MARGIN = 6
 export ROUTED_HOLD_CELLS = 200
 # A second router call goes on from the first one's wires (515 violations

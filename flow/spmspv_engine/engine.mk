@@ -28,8 +28,12 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PLL_LEF=$(abspath $(ENGINE_PLL_LEF)) PLL_LIB=$(abspath $(ENGINE_PLL_LIB)) $(ORFS_TOOL_VARS) \
   -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
-# the pictures and reports change no layout
-ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl flow/spmspv_engine/report_place.tcl,$(wildcard flow/spmspv_engine/*.tcl)) \
+# the pictures and reports change no layout, and the hold stages are
+# prerequisites of their own stages alone
+ENGINE_HOLD_STAGES := flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/tree_hold.tcl \
+  flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/port_hold.tcl
+ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl flow/spmspv_engine/report_place.tcl \
+  $(ENGINE_HOLD_STAGES),$(wildcard flow/spmspv_engine/*.tcl)) \
   flow/common/scan_swap.tcl flow/spmspv_engine/config.mk
 
 SYNTH_TARGETS += synth-engine
@@ -79,44 +83,33 @@ $(ENGINE_RESULTS)/3_place.odb.def: $(ENGINE_RESULTS)/2_floorplan.odb.def
 
 cts-engine: $(ENGINE_RESULTS)/4_cts.odb.def
 
-# Hold is repaired on the tree's database in shift, then in func, each in
-# a session of its own, and routing reads the result.
-# $(call tree_hold,mode,from,to)
-define tree_hold
-	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/tree_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1) \
-	  TREE_HOLD_MODE=$(1) TREE_HOLD_FROM=$(2) TREE_HOLD_TO=$(3) > /dev/null \
-	  || { tail -30 $(ENGINE_LOGS)/4_2_hold_$(1).log; exit 1; }
-	grep "^engine tree hold" $(ENGINE_LOGS)/4_2_hold_$(1).log
-endef
-
+# Hold is repaired on the tree's database in one session that times both
+# modes, and routing reads the result.
 $(ENGINE_RESULTS)/4_cts.odb.def: $(ENGINE_RESULTS)/3_place.odb.def flow/spmspv_engine/clock.tcl \
-  flow/spmspv_engine/clock_common.tcl flow/spmspv_engine/clock_balance.tcl flow/spmspv_engine/tree_hold.tcl
+  flow/spmspv_engine/clock_common.tcl flow/spmspv_engine/clock_balance.tcl flow/spmspv_engine/tree_hold.tcl \
+  flow/spmspv_engine/hold_sessions.tcl
 	$(ENGINE_ORFS) clean_cts
 	$(ENGINE_ORFS) cts
 	grep "^engine clock" $(ENGINE_LOGS)/4_1_cts.log
-	$(call tree_hold,shift,4_1_cts.odb,4_2_hold_shift.odb)
-	$(call tree_hold,func,4_2_hold_shift.odb,4_2_hold_func.odb)
-	cp $(ENGINE_RESULTS)/4_2_hold_func.odb $(ENGINE_RESULTS)/4_cts.odb
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/tree_hold.tcl RUN_LOG_NAME_STEM=4_2_hold \
+	  TREE_HOLD_FROM=4_1_cts.odb TREE_HOLD_TO=4_2_hold.odb > /dev/null \
+	  || { tail -30 $(ENGINE_LOGS)/4_2_hold.log; exit 1; }
+	grep "^engine tree hold" $(ENGINE_LOGS)/4_2_hold.log
+	cp $(ENGINE_RESULTS)/4_2_hold.odb $(ENGINE_RESULTS)/4_cts.odb
 	$(ENGINE_ORFS) all_defs
 
 route-engine: $(ENGINE_RESULTS)/5_route.odb.def
 
-# Hold is repaired on the detailed route's extraction in func, then in
-# shift, each in a session of its own, before the fill cells go in.
-# $(call routed_hold,mode,from,to)
-define routed_hold
-	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold_$(1) \
-	  ROUTED_HOLD_MODE=$(1) ROUTED_HOLD_FROM=$(2) ROUTED_HOLD_TO=$(3) > /dev/null \
-	  || { tail -30 $(ENGINE_LOGS)/5_2_hold_$(1).log; exit 1; }
-	grep "^engine routed hold" $(ENGINE_LOGS)/5_2_hold_$(1).log
-endef
-
-$(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl
+# The electrical repair and hold are taken up again on the detailed route's
+# extraction, both modes in one session, before the fill cells go in.
+$(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/hold_sessions.tcl
 	$(ENGINE_ORFS) clean_route
 	$(ENGINE_ORFS) do-5_1_grt do-5_2_route
 	mv $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_2_0_detail_route.odb
-	$(call routed_hold,func,5_2_0_detail_route.odb,5_2_1_hold_func.odb)
-	$(call routed_hold,shift,5_2_1_hold_func.odb,5_2_route.odb)
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold \
+	  ROUTED_HOLD_FROM=5_2_0_detail_route.odb ROUTED_HOLD_TO=5_2_route.odb > /dev/null \
+	  || { tail -30 $(ENGINE_LOGS)/5_2_hold.log; exit 1; }
+	grep "^engine routed hold" $(ENGINE_LOGS)/5_2_hold.log
 	$(ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ENGINE_ORFS) all_defs
 	tools/route_summary.sh $(ENGINE_LOGS)

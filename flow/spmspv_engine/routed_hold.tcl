@@ -1,30 +1,32 @@
-# Hold on the routed layout, one mode a session, on the flow's own
+# Hold on the routed layout, both modes in one session, on the flow's own
 # extraction: the repair before routing worked on estimates, and this one
-# takes what they missed. The new cells are placed in free sites with every
-# other cell held, and only their nets are routed again.
+# takes what they missed. The new and resized cells are placed in free sites
+# with every other cell held, and only their nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ROUTED_HOLD_FROM)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set mode $::env(ROUTED_HOLD_MODE)
+source [file join [file dirname [info script]] hold_sessions.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+engine::define_modes
 
-# extraction, each corner read on its own
+# extraction, read for each scene
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_hold_$mode.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+proc extract { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach scene [engine::scenes] {
+    read_spef -corner $scene $spef
+  }
 }
+set spef $::env(RESULTS_DIR)/5_2_hold.spef
+extract $spef
 
 # The estimate's margin has no place on extracted wires.
 unset -nocomplain ::env(FLOW_ESTIMATE_HOLD_MARGIN)
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE $mode
-read_sdc $::env(ENGINE_CONSTRAINTS)
-set_propagated_clock [all_clocks]
+engine::read_modes
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc east_hold { label } {
@@ -36,52 +38,104 @@ proc east_hold { label } {
       set worst [get_property $path slack]
     }
   }
-  report_worst_slack -min -digits 1
-  puts [format "engine routed hold %s %s: %+.1f ps at the east inputs" $::mode $label $worst]
+  engine::report_scenes "routed hold $label"
+  puts [format "engine routed hold %s: %+.1f ps at the east inputs" $label $worst]
+}
+
+# the nets of the pins over a slew or load limit
+proc electrical_misses { label } {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 3 }
+  set nets [dict create]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    foreach net [get_nets -of_objects [get_pins $pin]] {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  puts $text
+  puts "engine routed hold $label: [dict size $nets] nets over a slew or load limit"
+  return [dict keys $nets]
 }
 east_hold before
+set missed [electrical_misses before]
 
 global_route -start_incremental
-set instances_before [dict create]
+set masters_before [dict create]
 foreach inst [$block getInsts] {
-  dict set instances_before [$inst getName] 1
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+
+# Weak cells drove the east strip's detours at up to 0.37 ns of slew (22 fF
+# on a net that the estimate gave 8 fF), so the electrical repair runs on the
+# extraction, ahead of hold. It is held to the nets that miss a limit: let
+# loose on the routed layout, it took 3,217 nets that met every limit, for
+# lengths and edges of its own.
+set untouched {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch] && [lsearch -exact $missed [$net getName]] < 0 } {
+    $net setDoNotTouch 1
+    lappend untouched $net
+  }
+}
+repair_design
+foreach net $untouched {
+  $net setDoNotTouch 0
+}
+
+# The same detours slow the ports' paths into the skid entries (res_ready's
+# setup fell from +26 ps at the estimate to -62 ps on the extraction), so
+# setup is repaired by sizing alone, which keeps every net and cell in
+# place but for the resized ones.
+repair_timing -setup -sequence sizeup,vt_swap -verbose
 
 # The repair pads ends that meet its margin narrowly: on extracted wires
 # that took 1,133 cells for 30 chain hops that missed by under 2 ps. It is
 # given no margin, and the constraints' hold uncertainty (8 ps) is raised by
 # the margin instead. The delay cells serve hold repair alone (see the
 # flow's settings).
-set_clock_uncertainty -hold [expr { 8 + $::env(ROUTED_HOLD_MARGIN) }] [all_clocks]
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr { 8 + $::env(ROUTED_HOLD_MARGIN) }] [all_clocks]
+}
+set held_buffers [engine::hold_plain_buffers]
 unset_dont_use $::env(ENGINE_HOLD_CELLS)
 repair_timing -hold -hold_margin -0.1 -verbose
 set_dont_use $::env(ENGINE_HOLD_CELLS)
-set_clock_uncertainty -hold 8 [all_clocks]
+engine::release_buffers $held_buffers
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold 8 [all_clocks]
+}
+set_mode func
 
 set added {}
+set resized {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $instances_before [$inst getName]] } {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] } {
     lappend added $inst
+  } elseif { [dict get $masters_before $name] != [[$inst getMaster] getName] } {
+    lappend resized $inst
   }
 }
+set changed [concat $added $resized]
 # The bound is derived in the flow's settings. More cells than that would
 # mean that the estimate missed by far more than it did, and the strip would
 # take them after routing.
 if { [llength $added] > $::env(ROUTED_HOLD_CELLS) } {
-  utl::error FLW 890 "engine routed hold $mode: [llength $added] cells added, more than $::env(ROUTED_HOLD_CELLS)"
+  utl::error FLW 890 "engine routed hold: [llength $added] cells added, more than $::env(ROUTED_HOLD_CELLS)"
 }
 source [file join [file dirname [info script]] port_buffers.tcl]
 
-# every other cell is held while the new ones are legalized
+# every other cell is held while the new and resized ones are legalized
 set held {}
 foreach inst [$block getInsts] {
-  if { [lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] in {PLACED FIRM} } {
+  if { [lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] in {PLACED FIRM} } {
     lappend held [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus FIRM
   }
 }
 set start [dict create]
-foreach inst $added {
+foreach inst $changed {
   dict set start [$inst getName] [$inst getLocation]
 }
 set_placement_padding -global \
@@ -94,16 +148,16 @@ foreach item $held {
 }
 check_placement -verbose
 set moved_most 0
-foreach inst $added {
+foreach inst $changed {
   lassign [dict get $start [$inst getName]] x0 y0
   lassign [$inst getLocation] x1 y1
   set moved_most [expr { max($moved_most, abs($x1 - $x0) + abs($y1 - $y0)) }]
 }
 
-# only the nets of the new cells are routed again; the repair has taken
-# the wires of those that it changed already
+# only the nets of the new and resized cells are routed again; the repair
+# has taken the wires of those that it changed already
 set rerouted [dict create]
-foreach inst $added {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
@@ -117,28 +171,25 @@ foreach inst $added {
   }
 }
 set rerouted [dict size $rerouted]
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_hold_${mode}_congestion.rpt
-set report $::env(REPORTS_DIR)/5_2_hold_${mode}_drc.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_hold_congestion.rpt
+set report $::env(REPORTS_DIR)/5_2_hold_drc.rpt
 detailed_route -output_drc $report -verbose 1
-if { ![design_is_routed] } {
-  utl::error FLW 891 "engine routed hold $mode: nets are left unrouted"
-}
 set stream [open $report]
 set markers [regexp -all -line {^violation type} [read $stream]]
 close $stream
 if { $markers > 0 } {
-  utl::error FLW 892 "engine routed hold $mode: $markers router markers, listed in $report"
+  utl::error FLW 892 "engine routed hold: $markers router markers, listed in $report"
 }
-puts [format "engine routed hold %s: %d cells added (%s), %.2f um at most from their start, %d nets routed again, no router marker" \
-  $mode [llength $added] [join [lsort -unique [lmap inst $added { [$inst getMaster] getName }]] " "] \
+if { ![design_is_routed] } {
+  utl::error FLW 891 "engine routed hold: nets are left unrouted"
+}
+puts [format "engine routed hold: %d cells added (%s), %d resized, %.2f um at most from their start, %d nets routed again, no router marker" \
+  [llength $added] [join [lsort -unique [lmap inst $added { [$inst getMaster] getName }]] " "] [llength $resized] \
   [expr { double($moved_most) / $dbu }] $rerouted]
 
 # timing on the new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+extract $spef
 east_hold after
+electrical_misses after
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTED_HOLD_TO)
