@@ -352,3 +352,13 @@ global-route congestion markers of the placement's trial route.
      - not run
      - 727.2 x 221.1 um, 1,226 hold cells
      - 571bf90
+   * - engine-hold-3d
+     - engine
+     - routed, slack, electrical and power sign-off
+     - +24.0
+     - 0
+     - +4.0 (FF, shift)
+     - incremental
+     - no router marker
+     - 727.2 x 221.1 um, 1,210 hold cells
+     - 40ad089

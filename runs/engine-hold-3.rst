@@ -101,21 +101,29 @@ Flow
 
 - The delay cells HB1xp67 to HB4xp67 are freed around hold repair alone
   (``ENGINE_HOLD_CELLS``), and barred again after it; the rest of the sub-1x
-  cells stay barred.
+  cells stay barred. The flow's own buffers are held (do not touch) while
+  hold repair runs, so that it cannot turn them into delay cells.
+- Each hold session times both modes at once (``hold_sessions.tcl``): func
+  keeps the scenes of the two corners, ``WC`` (SS) and ``BC`` (FF), and
+  shift gets ``shift_WC`` and ``shift_BC`` from the same libraries; the
+  constraints are read once for each mode with its own ``SIGNOFF_MODE``.
+  The repair therefore sees func setup at SS while it adds shift's hold
+  cells, and the hold of both modes at both corners.
 - ``clock_balance.tcl`` repairs setup only. ``tree_hold.tcl`` then repairs
-  hold on the tree's database in shift, then in func, each session reading
-  the constraints with its own ``SIGNOFF_MODE``; routing reads the result.
-- ``routed_hold.tcl`` runs after detailed routing, in func then in shift: the
-  flow's extraction, read with ``read_spef -corner`` for each corner, hold
-  repair aimed at 6 ps (``ROUTED_HOLD_MARGIN``, the flow's extraction against
-  sign-off's), the new cells legalized with every other cell held, their
-  nets routed incrementally, an error on more than 200 new cells
+  hold on the tree's database at the placement estimate, with the repair's
+  own 10 ps margin; routing reads the result.
+- ``routed_hold.tcl`` runs after detailed routing on the flow's extraction,
+  read for each scene. It repairs slew and load on the nets that miss a
+  limit, setup by sizing alone, and hold aimed at 6 ps
+  (``ROUTED_HOLD_MARGIN``, the flow's extraction against sign-off's). The
+  new and resized cells are legalized with every other cell held and their
+  nets routed incrementally. It stops on more than 200 new cells
   (``ROUTED_HOLD_CELLS``) and on any router marker.
 - ``FLOW_PORT_HOLD_MARGIN`` goes. ``FLOW_ESTIMATE_HOLD_MARGIN`` shrinks from
   10 to 5 ps, since the routed repair takes what the estimate missed.
 - ``scripts/hold_buffers.tcl`` follows HB cells through chains, reports the
   hold cells' masters and area, and fails on a delay cell whose name is not
-  ``hold*`` (none was found).
+  ``hold*``.
 
 Attempts
 --------
@@ -151,12 +159,71 @@ uncertainty after routing. 1,181 cells before routing, 7 (func) and 38
 The shift session cannot see func setup, and it delayed each of the 80
 ``u_merge.skid_data`` enables behind ``res_ready``: func setup at the tree's
 estimate fell to -50.9 ps (80 endpoints, with the flow's 25 ps margin on
-``res_ready``), where engine-hold-3b had +10.7 ps.
+``res_ready``), where engine-hold-3b had +10.7 ps. Its 1,226 hold cells also
+left delay out of the count: ``make report-hold-engine`` on its final
+layout stops on 179 delay cells that are not named ``hold*``. They are
+port buffers (``input*``) of the east inputs that the routed shift session
+had resized into HB1xp67 (48) and HB2xp67 (131) in place of adding cells.
+
+engine-hold-3d (40ad089): one session that times both modes, before routing
+and on the routed extraction, with the flow's buffers held during hold
+repair. Before routing the repair added 1,165 cells (1,153 with the buffers
+free, 11 of them resized port buffers), and func setup at SS stayed at
++12.9 ps at the estimate, where 3c's shift session had left -50.9 ps. It
+now puts HB2xp67 cells on the ``vec_valid`` and ``res_ready`` trunks ahead
+of their fanout, instead of one cell on each enable::
+
+  engine tree hold before shift_BC  ... hold -69.2 at u_load_demux.beat_data[96]$_DFF_P_/D
+  engine tree hold after WC         setup 12.9 at u_vector_broadcast.skid_data[1]$_DFFE_PP_/D ...
+  engine tree hold after shift_BC   ... hold 10.0 at u_load_demux.beat_data[98]$_DFF_P_/D
+  engine tree hold: 1165 hold cells added to 30
+
+The constraints are read before the estimate, as in 3c. Read after it, the
+port budgets took their reference from another register, and the repair
+saw 8.6 ps more hold at the east inputs (-107.8 against -99.2 ps at SS in
+shift) and added 1,423 cells. Read before, the reference register arrives
+at FF in shift within 1 ps of sign-off's (373.0 against 372.2 ps).
+
+On the routed extraction func setup at SS was -62.4 ps on ``res_ready``'s
+paths and -56.7 ps on ``vec_valid``'s, with 25 nets over the 0.32 ns slew
+limit (0.373 ns at most). The estimate had given both ports +12.9 to +25.9
+ps. The slew misses, here as in 3c, are mostly weak logic cells on routed
+detours rather than delay cells: in 3c the AO32x1 ``_16788_`` drove 22.4 fF
+at sign-off where the estimate gave 8.2 fF. The routed wires cost it: ``res_ready``'s port buffer (BUFx2) drove
+18.8 fF where the estimate gave 8.4 fF (+17 ps), the INVx1 at
+``u_merge.skid_data[37]`` drove 11.6 fF against 5.9 fF (+37 ps, and 14 ps
+more setup time at 0.18 ns of slew). The two hold cells on the path add
+112 ps at SS, 110 ps at the estimate. A first routed session with the
+electrical repair let loose stopped on its bound: ``repair_design`` took
+3,217 nets that met every limit (3,317 buffers) for wire lengths and edges
+of its own. Held to the nets that miss a limit, it took 43 nets (51
+buffers, 30 cells resized). Setup was then repaired by sizing alone (10
+cells), and hold added 15 cells::
+
+  engine routed hold before WC        setup -62.4 at u_merge.skid_data[37]$_DFFE_PP_/D ...
+  engine routed hold before: 25 nets over a slew or load limit
+  engine routed hold: 66 cells added (...), 22 resized, 0.00 um at most from their start, 153 nets routed again, no router marker
+  engine routed hold after WC         setup 15.5 at u_vector_broadcast.skid_data[15]$_DFFE_PP_/D ...
+  engine routed hold after shift_BC   ... hold 6.3 at u_load_demux.beat_data[102]$_DFF_P_/D
+  engine routed hold after: 0 nets over a slew or load limit
+
+Both stops were seen to fail on a bad input. The check in
+``scripts/hold_buffers.tcl`` stopped on a copy of 3d's final database in
+which one HB2xp67 (``hold3501``) had been renamed ``delay_renamed`` ("1
+delay cells are not named hold*"), and on 3c's layout as above. The routed
+session was run (``ROUTED_HOLD_FROM``) on a copy of 3d's detailed route with
+routing blockages on M1 to M3 over a 4 um square at
+``u_load_demux.beat_data[102]``, which the session gives a hold cell, and
+stopped with FLW-892 on 393 router markers. It had first stopped on its
+check for unrouted nets, so the marker count now comes first. A metal
+strap on VSS across the strip, tried first, never reached the router: the
+extraction refused the shorted layout (RCX-0577).
 
 Results
 -------
 
-Hold cells by class, from ``make report-hold-engine``:
+Hold cells by class, from ``make report-hold-engine``. The 3c column leaves
+out the 179 resized port buffers that its check stopped on.
 
 .. list-table::
    :header-rows: 1
@@ -164,31 +231,40 @@ Hold cells by class, from ``make report-hold-engine``:
    * - class
      - release 1.1
      - engine-hold-3c
+     - engine-hold-3d
    * - port registers, directly and through logic
      - 2,042
      - 638
+     - 614
    * - other registers
      - 4
+     - 12
      - 12
    * - chain hops between branches
      - 83
      - 41
+     - 45
    * - chain hops within one branch
      - 439
      - 535
+     - 539
    * - several
      - 5
+     - 0
      - 0
    * - all
      - 2,573
      - 1,226
+     - 1,210
    * - area
      - 233.44 um2
      - 95.06 um2
+     - 94.16 um2
 
-Sign-off slack (ps), release 1.1 from its sign-off run, engine-hold-3c from
-``signoff run signoff/spmspv_engine.toml --only slack,electrical --out
-build/try/hold-3``:
+Sign-off figures (slack in ps), release 1.1 from the ECO'd engine's sign-off
+run, engine-hold-3c from ``signoff run signoff/spmspv_engine.toml --only
+slack,electrical --out build/try/hold-3``, engine-hold-3d from the same with
+``--only slack,electrical,power --out build/try/hold-3d``:
 
 .. list-table::
    :header-rows: 1
@@ -196,44 +272,113 @@ build/try/hold-3``:
    * - figure
      - release 1.1
      - engine-hold-3c
+     - engine-hold-3d
    * - setup, func, SS
      - +15.5
      - -54.8 (``vec_valid``, 32 endpoints, -504 in all)
+     - +24.0 (``vec_valid`` to ``u_vector_broadcast.skid_data[15]``)
    * - setup, func, TT / FF
      - not read
      - +151.6 / +259.7
-   * - setup, shift, SS
+     - +192.6 / +267.0
+   * - setup, shift, SS / TT / FF
      - not read
-     - +110.8
+     - +110.8 / +406.8 / +575.4
+     - +122.4 / +414.2 / +581.6
+   * - recovery, SS (both modes)
+     - not read
+     - +11.0
+     - +52.5
    * - hold, func, FF / TT / SS
      - +7.4 (FF)
      - +6.7 / +16.5 / +25.7
+     - +6.9 / +16.8 / +25.9
    * - hold, shift, FF / TT / SS
      - +7.4 (FF)
      - +6.5 / +16.5 / +25.7
+     - +4.0 (``mat_data[102]``) / +16.8 / +25.9
    * - ``res_ready`` setup, func, SS
      - +76.6
      - -50.1
+     - +54.3
    * - electrical
      - pass
-     - 23 pins over the 0.32 ns slew limit at SS (0.369 ns at most, driven
-       by delay cells)
+     - 23 pins over the 0.32 ns slew limit at SS (0.369 ns at most)
+     - pass (0.305 ns and 10.5 fF at most, at SS)
+   * - power, workload, func, SS
+     - 514.05 mW
+     - not run
+     - 514.10 mW
 
-The east inputs' own figures from ``make port-hold-engine`` on that run, at
+The east inputs' own figures from ``make port-hold-engine`` on 3c's run, at
 FF in shift: ``mat_data`` +6.5 to +24.1 ps with 541 hold cells (1,774 in
 release 1.1), ``vec_data`` +7.1 ps at least with 49, ``res_ready`` +50.2 ps
-with 136 ps of hold cells at SS on its worst path.
+with 136 ps of hold cells at SS on its worst path. On 3d's run
+(``PORT_HOLD_SIGNOFF=build/try/hold-3d``): ``mat_data`` +4.0 to +22.0 ps
+with 523 hold cells, ``vec_data`` +5.2 ps at least with 42, ``res_ready``
++21.7 ps with one HB2xp67 (21.8 ps at FF, 43.9 ps at SS), and setup at SS
+of at least +24.0 ps (``vec_valid``) and +54.3 ps (``res_ready``).
+
+Power
+-----
+
+3d's power is 0.05 mW above release 1.1's (514.10 against 514.05 mW), and
+the hold work is not where it goes. By instance in the two sign-off runs'
+power reports, the hold cells draw 0.0041 mW against 1.1's 0.0244 mW, and
+the routed session's 66 new cells 0.0012 mW. The rest of the difference
+comes from the build of main's folded RTL, which this branch builds and
+release 1.1 (an ECO of release 1.0's layout) did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1
+     - engine-hold-3d
+   * - gate delay buffers of ``clk_face_2`` (``clock_balance.tcl``)
+     - 10, 0.0223 mW
+     - 23, 0.0483 mW
+   * - other logic cells
+     - 85,663, 0.2844 mW
+     - 87,061, 0.3011 mW
+   * - setup repair's buffers (``rebuffer*``)
+     - 1,987, 0.2926 mW
+     - 1,957, 0.3036 mW
+   * - hold cells
+     - 2,573, 0.0244 mW
+     - 1,210, 0.0041 mW
+
+The tree step balances ``clk_face_2``'s 16 clock gates onto the latest one,
+which took 23 delay buffers to leave them 24.2 ps apart (10 buffers and
+13.9 ps in release 1.1). A clock buffer switches every cycle and a hold
+cell only with its data, so one of these buffers draws about as much as 600
+hold cells (2.1 against 0.0034 uW each). Power recovery by sizing on the
+tree's estimate found nothing to give (``repair_timing -recover_power``
+with a 40 ps setup margin and ``-skip_remap`` took its changes back), and
+with logic rebuilt it saved 0.03 mW at default activity, which the flow
+does not allow after the tree.
 
 Open
 ----
 
-The count (1,226 against at most 1,300) and area targets are met, hold is
-met in both modes at every corner, and no timing exception or port budget
-changed. Setup is not met, so the target as a whole is not: the shift
-session cannot see func setup, and its repair padded the enables behind
-``vec_valid`` and ``res_ready`` (the skid entries of the vector broadcast
-and the merge) with delay cells, whose weak drive also broke the slew limit
-on 23 pins. The next step is to keep those two ports' fanout out of the
-shift sessions' reach and let the func sessions, which see setup, hold them,
-or to time both modes in one session. Power, DRC and the full sign-off were
-not run. The clock structure is unchanged.
+Every target is met but power: 1,210 hold cells (at most 1,300), 94.16 um2
+(below 233.44 um2), setup and hold in both modes at every corner,
+``res_ready`` setup at SS +54.3 ps, no slew, load or fanout miss, and no
+new timing exception or port budget (the constraints are unchanged). Power
+is 514.10 mW against at most 514.05 mW. The excess lies in the clock gate
+balancing and the logic of the folded build, not in the hold cells, so no
+further change to the hold sessions can recover it. The next step is
+outside them: balance ``clk_face_2``'s gates with fewer delay buffers and
+let the routed hold session take the chain hops between gates. The
+narrowest hold is +4.0 ps at ``mat_data[102]`` in shift at FF.
+
+The measured estimate error suggests how the count could fall further. On
+3c's layouts the estimate read the ``mat_data`` port registers' hold 13.8 ps
+above the flow's extraction (mean, without the 5 ps estimate margin), and
+chain hops within a branch 0.5 ps below it (5% of them over 1.9 ps above).
+The 10 ps margin before routing therefore pads about 340 chain hops that
+would pass at sign-off, while the east inputs' 5 ps estimate margin is too
+small. This was measured, not tried.
+
+DRC, LVS, the clocks check and the full sign-off were not run. The clock
+structure is unchanged.
