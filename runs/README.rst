@@ -362,3 +362,23 @@ global-route congestion markers of the placement's trial route.
      - no router marker
      - 727.2 x 221.1 um, 1,210 hold cells
      - 40ad089
+   * - engine-hold-3e
+     - engine
+     - routed, slack, electrical and power sign-off (not kept)
+     - +12.2
+     - 0
+     - +6.2 (FF)
+     - incremental
+     - no router marker
+     - 727.2 x 221.1 um, 1,366 hold cells
+     - 
+   * - engine-hold-3f
+     - engine
+     - routed, slack, electrical and power sign-off
+     - +2.3
+     - 0
+     - +1.2 (FF, shift)
+     - incremental
+     - no router marker
+     - 727.2 x 221.1 um, 1,168 hold cells
+     - bb6f80e

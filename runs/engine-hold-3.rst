@@ -7,9 +7,10 @@ in func only, at placement estimates, so every east input was held to 10 ps
 (``HOLD_SLACK_MARGIN``) plus 10 ps for shift mode's clock spread
 (``FLOW_PORT_HOLD_MARGIN``) plus 10 ps for the estimate's error
 (``FLOW_ESTIMATE_HOLD_MARGIN``), and the kit's delay cells were barred by the
-``*xp*`` pattern of the dont-use list. These runs repair each mode in a
-session of its own, before routing and again on the routed layout's
-extraction, and free the delay cells for hold repair alone.
+``*xp*`` pattern of the dont-use list. These runs repair hold before
+routing and again on the routed layout's extraction, and free the delay
+cells for hold repair alone. The first three took each mode in a session
+of its own; from 3d each session times both modes at once.
 
 Measured need
 -------------
@@ -187,18 +188,18 @@ at FF in shift within 1 ps of sign-off's (373.0 against 372.2 ps).
 On the routed extraction func setup at SS was -62.4 ps on ``res_ready``'s
 paths and -56.7 ps on ``vec_valid``'s, with 25 nets over the 0.32 ns slew
 limit (0.373 ns at most). The estimate had given both ports +12.9 to +25.9
-ps. The slew misses, here as in 3c, are mostly weak logic cells on routed
-detours rather than delay cells: in 3c the AO32x1 ``_16788_`` drove 22.4 fF
-at sign-off where the estimate gave 8.2 fF. The routed wires cost it: ``res_ready``'s port buffer (BUFx2) drove
-18.8 fF where the estimate gave 8.4 fF (+17 ps), the INVx1 at
+ps. The routed wires cost it: ``res_ready``'s port buffer (BUFx2) drove
+18.8 fF where the estimate gave 8.4 fF (+17 ps), and the INVx1 at
 ``u_merge.skid_data[37]`` drove 11.6 fF against 5.9 fF (+37 ps, and 14 ps
 more setup time at 0.18 ns of slew). The two hold cells on the path add
-112 ps at SS, 110 ps at the estimate. A first routed session with the
-electrical repair let loose stopped on its bound: ``repair_design`` took
-3,217 nets that met every limit (3,317 buffers) for wire lengths and edges
-of its own. Held to the nets that miss a limit, it took 43 nets (51
-buffers, 30 cells resized). Setup was then repaired by sizing alone (10
-cells), and hold added 15 cells::
+112 ps at SS, 110 ps at the estimate. The slew misses, here as in 3c, are
+mostly weak logic cells on routed detours rather than delay cells: in 3c
+the AO32x1 ``_16788_`` drove 22.4 fF at sign-off where the estimate gave
+8.2 fF. A first routed session with the electrical repair let loose
+stopped on its bound: ``repair_design`` took 3,217 nets that met every
+limit (3,317 buffers) for wire lengths and edges of its own. Held to the
+nets that miss a limit, it took 43 nets (51 buffers, 30 cells resized).
+Setup was then repaired by sizing alone (10 cells), and hold added 15 cells::
 
   engine routed hold before WC        setup -62.4 at u_merge.skid_data[37]$_DFFE_PP_/D ...
   engine routed hold before: 25 nets over a slew or load limit
@@ -219,6 +220,49 @@ check for unrouted nets, so the marker count now comes first. A metal
 strap on VSS across the strip, tried first, never reached the router: the
 extraction refused the shorted layout (RCX-0577).
 
+engine-hold-3e (not kept): power. 3d's only miss is power, 0.05 mW over,
+and 23 delay buffers on ``clk_face_2``'s gates draw 0.048 mW of it, so the
+tree step balanced only the port registers' gates (``clk_port``), which
+sign-off holds within 30 ps of their mean, and left the others to the hold
+sessions. Power fell to 514.01 mW and every slack stayed met (func SS +12.2
+ps on ``mat_valid``, hold +6.2 ps at FF in both modes), but the hold cells
+rose to 1,366 (107.78 um2). The gates of ``clk_face_2`` and ``clk_spine_3``
+no longer carried 24 buffers, so the registers' mean arrival fell, and with
+it the reference of the east inputs' budgets: the repair saw 9.7 ps more
+hold need at the port registers at FF in shift (-78.9 against -69.2 ps) and
+put three cells on most ``mat_data`` ports instead of two (port registers
+891 cells against 614; chain hops within one branch 419 against 539). On
+sign-off's extraction the ``mat_data`` ports then held +17.6 to +36.4 ps at
+FF in shift, against +4.0 to +22.0 ps in 3d. Two checks on that tree gave no
+way back to the count: the repair's margin at 8 or 6 ps in place of 10 left
+1,323 and 1,317 cells before routing, against 1,337, and without HB3xp67 it
+left 1,327 with func setup at +0.8 ps. Slack run: ``build/try/hold-3e``.
+
+engine-hold-3f (bb6f80e): 3d's flow with the clock delay buffers at x2
+(BUFx2_ASAP7_75t_L) in place of x4. Each of them drives one pin, the next
+delay buffer, a gate's clock or a part's root, so the x4's drive served
+nothing, and its power on a clock that switches every cycle is the largest
+part of 3d's excess. The balancing measures each step, so it placed 58
+buffers instead of 49 (26 on ``clk_face_2``'s gates, 21.8 ps apart after)
+and kept the registers' mean arrival, and with it the east inputs' need
+(-69.1 ps at FF in shift before the repair, -69.2 ps in 3d). The delay
+buffers drew 0.074 mW against 0.102 mW. The tree session added 1,113 cells
+and the routed one 30 HB1xp67, with one cell resized for setup. On this
+layout the routed extraction had no slew or load miss and func setup at SS
+missed by 1.3 ps only::
+
+  engine tree hold: 1113 hold cells added to 25
+  engine routed hold before WC        setup -1.3 at u_merge.g_node[1].u_node.head[14]$_DFFE_PP_/D ...
+  engine routed hold before: 0 nets over a slew or load limit
+  engine routed hold: 30 cells added (HB1xp67_ASAP7_75t_R), 1 resized, 0.00 um at most from their start, 62 nets routed again, no router marker
+  engine routed hold after WC         setup 0.8 at u_vector_broadcast.skid_data[26]$_DFFE_PP_/D ...
+  engine routed hold after shift_BC   ... hold 6.1 at u_load_demux.beat_data[121]$_DFF_P_/D
+
+Every target is met in the slack run ``build/try/hold-3f``, some narrowly:
+func setup at SS +2.3 ps (``vec_valid``), hold in shift at FF +1.2 ps
+(``mat_data[121]``), the worst slew 0.318 ns against 0.32 ns, and power
+514.04 mW against 514.05 mW.
+
 Results
 -------
 
@@ -232,39 +276,48 @@ out the 179 resized port buffers that its check stopped on.
      - release 1.1
      - engine-hold-3c
      - engine-hold-3d
+     - engine-hold-3f
    * - port registers, directly and through logic
      - 2,042
      - 638
      - 614
+     - 641
    * - other registers
      - 4
      - 12
      - 12
+     - 18
    * - chain hops between branches
      - 83
      - 41
      - 45
+     - 41
    * - chain hops within one branch
      - 439
      - 535
      - 539
+     - 468
    * - several
      - 5
+     - 0
      - 0
      - 0
    * - all
      - 2,573
      - 1,226
      - 1,210
+     - 1,168
    * - area
      - 233.44 um2
      - 95.06 um2
      - 94.16 um2
+     - 90.69 um2
 
 Sign-off figures (slack in ps), release 1.1 from the ECO'd engine's sign-off
 run, engine-hold-3c from ``signoff run signoff/spmspv_engine.toml --only
-slack,electrical --out build/try/hold-3``, engine-hold-3d from the same with
-``--only slack,electrical,power --out build/try/hold-3d``:
+slack,electrical --out build/try/hold-3``, engine-hold-3d and 3f from the
+same with ``--only slack,electrical,power`` and ``--out build/try/hold-3d``
+and ``build/try/hold-3f``:
 
 .. list-table::
    :header-rows: 1
@@ -273,61 +326,72 @@ slack,electrical --out build/try/hold-3``, engine-hold-3d from the same with
      - release 1.1
      - engine-hold-3c
      - engine-hold-3d
+     - engine-hold-3f
    * - setup, func, SS
      - +15.5
      - -54.8 (``vec_valid``, 32 endpoints, -504 in all)
-     - +24.0 (``vec_valid`` to ``u_vector_broadcast.skid_data[15]``)
+     - +24.0 (``vec_valid``)
+     - +2.3 (``vec_valid``)
    * - setup, func, TT / FF
      - not read
      - +151.6 / +259.7
      - +192.6 / +267.0
+     - +196.1 / +271.2
    * - setup, shift, SS / TT / FF
      - not read
      - +110.8 / +406.8 / +575.4
      - +122.4 / +414.2 / +581.6
+     - +242.0 / +500.5 / +642.2
    * - recovery, SS (both modes)
      - not read
      - +11.0
      - +52.5
+     - +214.3
    * - hold, func, FF / TT / SS
      - +7.4 (FF)
      - +6.7 / +16.5 / +25.7
      - +6.9 / +16.8 / +25.9
+     - +6.9 / +17.8 / +30.4
    * - hold, shift, FF / TT / SS
      - +7.4 (FF)
      - +6.5 / +16.5 / +25.7
-     - +4.0 (``mat_data[102]``) / +16.8 / +25.9
+     - +4.0 / +16.8 / +25.9
+     - +1.2 (``mat_data[121]``) / +15.2 / +30.4
    * - ``res_ready`` setup, func, SS
      - +76.6
      - -50.1
      - +54.3
+     - +50.0
    * - electrical
      - pass
      - 23 pins over the 0.32 ns slew limit at SS (0.369 ns at most)
-     - pass (0.305 ns and 10.5 fF at most, at SS)
+     - pass (0.305 ns and 10.5 fF at most)
+     - pass (0.318 ns and 9.2 fF at most)
    * - power, workload, func, SS
      - 514.05 mW
      - not run
      - 514.10 mW
+     - 514.04 mW
 
-The east inputs' own figures from ``make port-hold-engine`` on 3c's run, at
-FF in shift: ``mat_data`` +6.5 to +24.1 ps with 541 hold cells (1,774 in
+The east inputs' own figures from ``make port-hold-engine`` at FF in shift:
+on 3c's run ``mat_data`` +6.5 to +24.1 ps with 541 hold cells (1,774 in
 release 1.1), ``vec_data`` +7.1 ps at least with 49, ``res_ready`` +50.2 ps
-with 136 ps of hold cells at SS on its worst path. On 3d's run
-(``PORT_HOLD_SIGNOFF=build/try/hold-3d``): ``mat_data`` +4.0 to +22.0 ps
-with 523 hold cells, ``vec_data`` +5.2 ps at least with 42, ``res_ready``
-+21.7 ps with one HB2xp67 (21.8 ps at FF, 43.9 ps at SS), and setup at SS
-of at least +24.0 ps (``vec_valid``) and +54.3 ps (``res_ready``).
+with 136 ps of hold cells at SS on its worst path. On 3f's run
+(``PORT_HOLD_SIGNOFF=build/try/hold-3f``) ``mat_data`` +1.2 to +23.9 ps
+(mean 7.6) with 556 hold cells, ``vec_data`` +3.4 ps at least with 43,
+``res_ready`` +34.6 ps with one HB2xp67 (47.3 ps at FF on its path), and
+setup at SS of at least +2.3 ps (``vec_valid``, no hold cell on that path)
+and +50.0 ps (``res_ready``).
 
 Power
 -----
 
-3d's power is 0.05 mW above release 1.1's (514.10 against 514.05 mW), and
-the hold work is not where it goes. By instance in the two sign-off runs'
-power reports, the hold cells draw 0.0041 mW against 1.1's 0.0244 mW, and
-the routed session's 66 new cells 0.0012 mW. The rest of the difference
-comes from the build of main's folded RTL, which this branch builds and
-release 1.1 (an ECO of release 1.0's layout) did not:
+3d's power was 0.05 mW above release 1.1's (514.10 against 514.05 mW), and
+the hold cells were not where it went. By instance in the sign-off runs'
+power reports, 3d's hold cells draw 0.0041 mW against 1.1's 0.0244 mW, and
+its routed session's 66 new cells 0.0012 mW. The rest came from the build
+of main's folded RTL, which this branch builds and release 1.1 (an ECO of
+release 1.0's layout) did not:
 
 .. list-table::
    :header-rows: 1
@@ -335,50 +399,64 @@ release 1.1 (an ECO of release 1.0's layout) did not:
    * - group
      - release 1.1
      - engine-hold-3d
-   * - gate delay buffers of ``clk_face_2`` (``clock_balance.tcl``)
+     - engine-hold-3f
+   * - clock delay buffers (``clock_balance.tcl``)
+     - 35 at x4, 0.0727 mW
+     - 49 at x4, 0.1022 mW
+     - 58 at x2, 0.0739 mW
+   * - of which on ``clk_face_2``'s gates
      - 10, 0.0223 mW
      - 23, 0.0483 mW
+     - 26, 0.0337 mW
    * - other logic cells
      - 85,663, 0.2844 mW
      - 87,061, 0.3011 mW
-   * - setup repair's buffers (``rebuffer*``)
-     - 1,987, 0.2926 mW
-     - 1,957, 0.3036 mW
+     - not split
    * - hold cells
      - 2,573, 0.0244 mW
      - 1,210, 0.0041 mW
+     - 1,168, 0.0029 mW
+   * - engine
+     - 514.05 mW
+     - 514.10 mW
+     - 514.04 mW
 
 The tree step balances ``clk_face_2``'s 16 clock gates onto the latest one,
-which took 23 delay buffers to leave them 24.2 ps apart (10 buffers and
-13.9 ps in release 1.1). A clock buffer switches every cycle and a hold
-cell only with its data, so one of these buffers draws about as much as 600
-hold cells (2.1 against 0.0034 uW each). Power recovery by sizing on the
-tree's estimate found nothing to give (``repair_timing -recover_power``
-with a 40 ps setup margin and ``-skip_remap`` took its changes back), and
-with logic rebuilt it saved 0.03 mW at default activity, which the flow
-does not allow after the tree.
+which took 23 delay buffers in 3d (10 in release 1.1). A clock buffer
+switches every cycle and a hold cell only with its data, so one x4 delay
+buffer draws about as much as 600 hold cells (2.1 against 0.0034 uW each).
+3e removed the gates' buffers and paid in hold cells, since the registers'
+mean arrival sets the east inputs' budgets; 3f keeps every step and halves
+the cell. Power recovery by sizing on the tree's estimate found nothing to
+give (``repair_timing -recover_power`` with a 40 ps setup margin and
+``-skip_remap`` took its changes back), and with logic rebuilt it saved
+0.03 mW at default activity, which the flow does not allow after the tree.
 
 Open
 ----
 
-Every target is met but power: 1,210 hold cells (at most 1,300), 94.16 um2
-(below 233.44 um2), setup and hold in both modes at every corner,
-``res_ready`` setup at SS +54.3 ps, no slew, load or fanout miss, and no
-new timing exception or port budget (the constraints are unchanged). Power
-is 514.10 mW against at most 514.05 mW. The excess lies in the clock gate
-balancing and the logic of the folded build, not in the hold cells, so no
-further change to the hold sessions can recover it. The next step is
-outside them: balance ``clk_face_2``'s gates with fewer delay buffers and
-let the routed hold session take the chain hops between gates. The
-narrowest hold is +4.0 ps at ``mat_data[102]`` in shift at FF.
+3f meets every target of this run: 1,168 hold cells (at most 1,300), 90.69
+um2 (below 233.44 um2), setup and hold met in both modes at every corner,
+``res_ready`` setup at SS +50.0 ps, no slew, load or fanout miss, power
+514.04 mW (at most 514.05 mW), no new timing exception, and no change to
+the constraints. Several of these are met narrowly and may not hold through
+another change of the layout: func setup at SS +2.3 ps on ``vec_valid``'s
+paths into the vector skid entries, hold in shift at FF +1.2 ps on
+``mat_data[121]``, slew 0.318 ns at ``u_merge.res_data[2]`` and power 0.01
+mW under its bound. The routed session repairs slew and setup on the
+extraction, but it aims at no margin for sign-off on either.
 
-The measured estimate error suggests how the count could fall further. On
-3c's layouts the estimate read the ``mat_data`` port registers' hold 13.8 ps
-above the flow's extraction (mean, without the 5 ps estimate margin), and
-chain hops within a branch 0.5 ps below it (5% of them over 1.9 ps above).
-The 10 ps margin before routing therefore pads about 340 chain hops that
-would pass at sign-off, while the east inputs' 5 ps estimate margin is too
-small. This was measured, not tried.
+The estimate and the routed extraction differ from layout to layout: 3d's
+routed extraction showed 25 nets over the slew limit and func setup at
+-62.4 ps, 3f's none and -1.3 ps. On 3c's layouts the estimate read the
+``mat_data`` port registers' hold 13.8 ps above the flow's extraction
+(mean, without the 5 ps estimate margin), and chain hops within a branch
+0.5 ps below it (5% of them over 1.9 ps above). The 10 ps margin before
+routing pads about 340 chain hops that would pass at sign-off, but in
+3e's tree lowering it to 8 or 6 ps saved only 14 and 20 cells, so it was
+left as it is.
 
-DRC, LVS, the clocks check and the full sign-off were not run. The clock
-structure is unchanged.
+DRC, LVS, the clocks check (clock slew, skew and the port registers'
+spread, which the x2 delay buffers may move) and the full sign-off were not
+run. The clock tree's structure is unchanged, and only its delay buffers
+are smaller.
