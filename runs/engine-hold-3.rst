@@ -218,7 +218,7 @@ routing blockages on M1 to M3 over a 4 um square at
 stopped with FLW-892 on 393 router markers. It had first stopped on its
 check for unrouted nets, so the marker count now comes first. A metal
 strap on VSS across the strip, tried first, never reached the router: the
-extraction refused the shorted layout (RCX-0577).
+extraction refused the shorted layout.
 
 engine-hold-3e (not kept): power. 3d's only miss is power, 0.05 mW over,
 and 23 delay buffers on ``clk_face_2``'s gates draw 0.048 mW of it, so the
