@@ -456,7 +456,8 @@ routing pads about 340 chain hops that would pass at sign-off, but in
 3e's tree lowering it to 8 or 6 ps saved only 14 and 20 cells, so it was
 left as it is.
 
-DRC, LVS, the clocks check (clock slew, skew and the port registers'
-spread, which the x2 delay buffers may move) and the full sign-off were not
-run. The clock tree's structure is unchanged, and only its delay buffers
-are smaller.
+The clocks check passes on 3f (``--only clocks --out
+build/try/hold-3f-clocks``): the port registers lie within 34.7 ps of their
+mean at SS (at most 55.6 ps), and the clock pins' slew is 32.9 ps at most at
+TT (at most 60 ps). DRC, LVS and the full sign-off were not run. The clock
+tree's structure is unchanged, and only its delay buffers are smaller.
