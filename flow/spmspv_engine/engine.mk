@@ -28,8 +28,12 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PLL_LEF=$(abspath $(ENGINE_PLL_LEF)) PLL_LIB=$(abspath $(ENGINE_PLL_LIB)) $(ORFS_TOOL_VARS) \
   -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
-# the pictures and reports change no layout
-ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl flow/spmspv_engine/report_place.tcl,$(wildcard flow/spmspv_engine/*.tcl)) \
+# the pictures and reports change no layout, and the hold stages are
+# prerequisites of their own stages alone
+ENGINE_HOLD_STAGES := flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/tree_hold.tcl \
+  flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/port_hold.tcl
+ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl flow/spmspv_engine/report_place.tcl \
+  $(ENGINE_HOLD_STAGES),$(wildcard flow/spmspv_engine/*.tcl)) \
   flow/common/scan_swap.tcl flow/common/pin_table.tcl flow/spmspv_engine/pin_table.txt flow/spmspv_engine/config.mk
 
 SYNTH_TARGETS += synth-engine
@@ -79,18 +83,34 @@ $(ENGINE_RESULTS)/3_place.odb.def: $(ENGINE_RESULTS)/2_floorplan.odb.def
 
 cts-engine: $(ENGINE_RESULTS)/4_cts.odb.def
 
+# Hold is repaired on the tree's database in one session that times both
+# modes, and routing reads the result.
 $(ENGINE_RESULTS)/4_cts.odb.def: $(ENGINE_RESULTS)/3_place.odb.def flow/spmspv_engine/clock.tcl \
-  flow/spmspv_engine/clock_common.tcl flow/spmspv_engine/clock_balance.tcl
+  flow/spmspv_engine/clock_common.tcl flow/spmspv_engine/clock_balance.tcl flow/spmspv_engine/tree_hold.tcl \
+  flow/spmspv_engine/hold_sessions.tcl
 	$(ENGINE_ORFS) clean_cts
 	$(ENGINE_ORFS) cts
-	$(ENGINE_ORFS) all_defs
 	grep "^engine clock" $(ENGINE_LOGS)/4_1_cts.log
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/tree_hold.tcl RUN_LOG_NAME_STEM=4_2_hold \
+	  TREE_HOLD_FROM=4_1_cts.odb TREE_HOLD_TO=4_2_hold.odb > /dev/null \
+	  || { tail -30 $(ENGINE_LOGS)/4_2_hold.log; exit 1; }
+	grep "^engine tree hold" $(ENGINE_LOGS)/4_2_hold.log
+	cp $(ENGINE_RESULTS)/4_2_hold.odb $(ENGINE_RESULTS)/4_cts.odb
+	$(ENGINE_ORFS) all_defs
 
 route-engine: $(ENGINE_RESULTS)/5_route.odb.def
 
-$(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def
+# The electrical repair and hold are taken up again on the detailed route's
+# extraction, both modes in one session, before the fill cells go in.
+$(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/hold_sessions.tcl
 	$(ENGINE_ORFS) clean_route
-	$(ENGINE_ORFS) route
+	$(ENGINE_ORFS) do-5_1_grt do-5_2_route
+	mv $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_2_0_detail_route.odb
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold \
+	  ROUTED_HOLD_FROM=5_2_0_detail_route.odb ROUTED_HOLD_TO=5_2_route.odb > /dev/null \
+	  || { tail -30 $(ENGINE_LOGS)/5_2_hold.log; exit 1; }
+	grep "^engine routed hold" $(ENGINE_LOGS)/5_2_hold.log
+	$(ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ENGINE_ORFS) all_defs
 	tools/route_summary.sh $(ENGINE_LOGS)
 
@@ -141,4 +161,31 @@ endef
 report-hold-engine: $(ENGINE_RESULTS)/6_final.gds
 	$(call run_on_layout,scripts/hold_buffers.tcl,$(ENGINE_LOGS)/6_hold_buffers.log,\
 	  LIB_FILES='$(SS_CELL_LIBS) $(SRAM_LIBS) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB)' DESIGN_ODB=$(ENGINE_RESULTS)/6_final.odb)
-	grep "^hold buffers" $(ENGINE_LOGS)/6_hold_buffers.log
+	grep "^hold \(buffers\|cells\)" $(ENGINE_LOGS)/6_hold_buffers.log
+
+# Hold at the east inputs from a sign-off run's extraction, in both modes at
+# FF, with setup at SS: a table a mode and corner, and a summary by group.
+# PORT_HOLD_SPEF= (empty) takes the placement estimate instead.
+PORT_HOLD_RESULTS ?= $(ENGINE_RESULTS)
+PORT_HOLD_SIGNOFF ?= $(ENGINE_SIGNOFF)
+PORT_HOLD_TILE_VIEWS ?= $(BUILD)/spmspv_tile/views
+PORT_HOLD_OUT ?= $(ENGINE_BUILD)/port_hold
+PORT_HOLD_SPEF ?= $(PORT_HOLD_SIGNOFF)/parasitics/$$(corner).spef
+port_hold_libs = $($(1)_CELL_LIBS) $(SRAM_LIBS) $(PORT_HOLD_TILE_VIEWS)/spmspv_tile_$(1).lib views/core_pll_$(1).lib
+
+# $(call port_hold,mode,corner)
+define port_hold
+$(call run_on_layout,flow/spmspv_engine/port_hold.tcl,$(PORT_HOLD_OUT)/$(1)_$(2).log,\
+  LIB_FILES='$(call port_hold_libs,$(2))' DESIGN_ODB=$(PORT_HOLD_RESULTS)/6_final.odb \
+  DESIGN_SPEF=$(subst $$(corner),$(2),$(PORT_HOLD_SPEF)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  DESIGN_SDC=$(abspath $(ENGINE_SDC)) SIGNOFF_MODE=$(1) HOLD_CORNER=$(2) HOLD_TABLE=$(PORT_HOLD_OUT)/$(1)_$(2).tsv \
+  TIMER_SETTINGS=$(TIMER_SETTINGS))
+
+endef
+
+.PHONY: port-hold-engine
+port-hold-engine:
+	rm -rf $(PORT_HOLD_OUT)
+	mkdir -p $(PORT_HOLD_OUT)
+	$(foreach mode,func shift,$(call port_hold,$(mode),FF)$(call port_hold,$(mode),SS))
+	@grep -h "^port hold" $(PORT_HOLD_OUT)/*.log
