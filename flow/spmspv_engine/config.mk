@@ -57,14 +57,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and once more on the routed layout's extraction (routed_hold.tcl), which
 # takes only what the estimate missed. Each session times func and shift
 # together, so that shift's hold cells never spend func's setup. The east
-# inputs keep an estimate margin, so that few cells are left to the routed
-# layout: the estimate overstated their hold by 2 to 14 ps on the data buses
-# (mean 8) against release 1.1's sign-off extraction, so 5 ps covers the mean
-# with the flow's own margin.
+# inputs keep a small estimate margin, so that few cells are left to the
+# routed layout. With the ports in their fixed places a margin of 5 ps left
+# mat_data +14.0 ps at FF in shift (int-1, 1,374 hold cells), and none left
+# 73 ends for the routed stage, over its bound (int-2).
 # res_ready's setup margin covers a 6.2 ps miss at sign-off after the flow
 # had met it.
 export HOLD_SLACK_MARGIN = 10
-export FLOW_ESTIMATE_HOLD_MARGIN = 5
+export FLOW_ESTIMATE_HOLD_MARGIN = 2
 export FLOW_PORT_SETUP_MARGIN = 25
 # The kit's delay cells give the delay of two or three buffers in one cell
 # (HB4xp67 about 35 ps at FF), so hold repair alone may use them. The sub-1x
