@@ -319,15 +319,21 @@ is longer than one tile edge.
 
 Minimum delays are 0, against a fast-corner clock to output of about 36 ps.
 
-The engine's layout flow repairs timing in func mode at estimated
-parasitics, so it adds margins that sign-off does not read. Every east input
-takes 20 ps of hold: 10 ps for shift mode's clock path ahead of the PLL
-output (the bypass arc of about 45 ps at FF under derates of 0.90 and 1.10,
-and the reference input's 5%, measured as 9.5 ps on every east input), and
-10 ps for the estimate's error against extraction (up to 14 ps, less the
-5 ps by which the flow's own hold margin of 10 ps exceeds the 5 ps aimed
-at). ``res_ready``, which enables the whole result skid entry, takes 25 ps
-of setup margin after a 6.2 ps miss at sign-off behind a met estimate.
+The engine's layout flow repairs hold twice, and each time it times func
+and shift together, so that a hold cell added for shift never spends
+func's setup. After the clock tree it repairs at estimated parasitics, with
+its own hold margin of 10 ps and 2 ps more on every east input for the
+estimate's error. With the ports in their fixed places, 5 ps there left the
+data buses up to 14 ps more hold than sign-off needs (int-1), and none left
+73 ends to the routed stage (int-2). After detailed routing it repairs
+once more on its own extraction, which read the east inputs' hold up to
+6 ps above sign-off's, so that session aims at 6 ps. It may add at most 200
+cells, hold cells and the electrical repair's buffers together, and it
+stops on any router marker. Only hold repair may use the kit's delay cells
+(HB1xp67 to HB4xp67): each gives the delay of two or three buffers in one
+cell, and on any other path their weak drive costs about 70 ps at SS.
+``res_ready``, which enables the whole result skid entry, takes 25 ps of
+setup margin after a 6.2 ps miss at sign-off behind a met estimate.
 
 Power
 -----

@@ -3,10 +3,9 @@ namespace eval engine {
   variable trunk_step 160.0
   variable tile_driver BUFx12f_ASAP7_75t_L
   variable branch_buffer BUFx8_ASAP7_75t_L
-  # A delay buffer drives one pin (the next delay buffer, a gate's clock or
-  # a part's root), so the x2 serves: it drew 1.3 uW against the x4's 2.1 uW
-  # in the sign-off workload, and the clock switches every cycle.
-  variable delay_buffer BUFx2_ASAP7_75t_L
+  # The last delay buffer of a part drives the wire to the part's first tree
+  # buffer, up to 74 um, where an x2 reached 76 ps of slew at SS.
+  variable delay_buffer BUFx4_ASAP7_75t_L
   variable tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 }
 

@@ -81,7 +81,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The flow's extraction read the east inputs' hold 1 to 6 ps above sign-off's
 # in release 1.0, so the repair aims at 6 ps. The first trial on extracted
 # wires added 159 cells in func for 25 chain hops that missed by under 2 ps,
-# which bounds the session at 200 cells.
+# which bounds the session at 200 new cells. The bound counts the electrical
+# repair's buffers with the hold cells (15 and 51 of 3d's 66), and leaves
+# resized cells out.
 export ROUTED_HOLD_MARGIN = 6
 export ROUTED_HOLD_CELLS = 200
 # A second router call goes on from the first one's wires (515 violations
