@@ -68,3 +68,13 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # repair, in ps
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# final report
+# Threshold swaps on the routed tile take back the leakage of SLVT cells
+# that setup repair left on paths with slack to spare (power_recover.tcl).
+# A cell with more than 60 ps of setup slack takes its LVT twin, about 5 ps
+# slower at SS, and setup keeps 20 ps in hand, since the flow's extraction
+# read the tile's setup up to 7 ps above sign-off's.
+export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/power_recover.tcl
+export POWER_RECOVER_SLACK = 60
+export POWER_RECOVER_SETUP_MARGIN = 20

@@ -93,7 +93,7 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
 # final report, GDS, and the pin shapes copied onto drawn metal
 gds-tile: $(TILE_RESULTS)/6_final.gds
 
-$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb flow/common/gds_pins.py
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb flow/common/gds_pins.py flow/spmspv_tile/power_recover.tcl
 	$(TILE_ORFS) $(TILE_LATE) clean_finish
 	$(TILE_ORFS) $(TILE_LATE) do-finish
 	$(TILE_ORFS) $(TILE_LATE) do-gds
