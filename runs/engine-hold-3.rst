@@ -461,3 +461,84 @@ build/try/hold-3f-clocks``): the port registers lie within 34.7 ps of their
 mean at SS (at most 55.6 ps), and the clock pins' slew is 32.9 ps at most at
 TT (at most 60 ps). DRC, LVS and the full sign-off were not run. The clock
 tree's structure is unchanged, and only its delay buffers are smaller.
+
+On the merged tree
+------------------
+
+3f was built with the placer choosing the port places and with release
+1.1's tile. On main the ports keep release 1.1's places from the pin table,
+and the tile is the respin's, with its core one row inside the die. The
+slack runs below are ``signoff run signoff/spmspv_engine.toml --only
+slack,electrical,power`` (and ``clocks`` for int-1 and int-4) with
+``--out build/try/int-N`` in main's build.
+
+int-1 (a86adda, 3f's flow on the merged tree) needed 1,374 hold cells, 898
+of them on the port registers (641 in 3f). Before repair the east inputs
+needed about 11 ps more hold than in 3f (shift at FF -79.8 ps at
+``beat_data[56]`` against -69.1 ps), and after it ``mat_data`` held +14.0
+to +33.8 ps at FF in shift, so the 5 ps estimate margin was no longer
+needed there. int-2 took the margin away: the tree's repair added 832
+cells, but the routed stage found 73 ends under its aim and stopped at 226
+new cells, over its bound. int-3 (68c9cf3) set the margin to 2 ps and gave
+1,291 hold cells.
+
+The independent review of this change found that the x2 clock delay buffers
+of 3f drive the wire from a branch root to the part's first tree buffer, up
+to 74 um (``clk_face_3_regs_delay_buf3007``, 76.0 ps of slew at SS, where
+sign-off reads clock slew at TT only), and overshoot the balancing's first
+step by 12.4 ps. int-4 (d2ef00c) puts the x4 back. Its branches then land
+as in release 1.1, and the count falls to 1,133.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - int-1
+     - int-3
+     - int-4
+   * - hold cells (area)
+     - 1,374 (106.65 um2)
+     - 1,291 (101.14 um2)
+     - 1,133 (91.12 um2)
+   * - port registers, directly and through logic
+     - 898
+     - 836
+     - 690
+   * - chain hops within one branch / between branches
+     - 418 / 55
+     - 410 / 42
+     - 401 / 41
+   * - setup, func, SS / FF
+     - +8.6 / +255.3
+     - +5.3 / +249.1
+     - +19.3 / +242.3
+   * - setup, shift, SS / FF
+     - +20.9 / +520.0
+     - +166.5 / +567.5
+     - +111.4 / +544.5
+   * - hold, func, FF / SS
+     - +7.0 / +32.5
+     - +4.1 / +32.2
+     - +6.6 / +29.5
+   * - hold, shift, FF / SS
+     - +6.3 / +32.5
+     - +4.1 / +32.2
+     - +5.6 / +29.5
+   * - electrical
+     - pass
+     - pass
+     - pass
+   * - power, workload, func, SS
+     - 514.20 mW
+     - 514.21 mW
+     - 514.21 mW
+
+The engine's own cells drew 5.05 mW in int-1 against 5.10 mW in release
+1.1, so the hold repair lowered the top's power. The excess over 514.05 mW
+came from the respin's tile, 63.143 mW against 63.119 mW, eight times over:
+setup repair had left 1,840 SLVT cells in it against 372, and its leakage
+was 0.055 mW higher. The tile now swaps every SLVT cell with more than
+60 ps of setup slack to its LVT twin on the routed layout (1,667 of 1,840),
+which gave 63.077 mW with setup +43.8 ps and hold +12.9 ps (tile-pw, a
+slack and power run of the tile alone). The release build gives the
+figures of the two levels together.

@@ -39,9 +39,19 @@ set late_sum 0.0
 set latest -1e9
 set earliest 1e9
 set per_tile {}
+set top_latest -1e9
+set top_count 0
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   if { ![regexp {^(u_tile_[0-7])/} $name -> tile] } {
+    # the top's own registers are held to the insertion limit too
+    if { [is_sink $pin] && [get_property $pin arrival_max_rise] ne "" } {
+      incr top_count
+      if { [get_property $pin arrival_max_rise] > $top_latest } {
+        set top_latest [get_property $pin arrival_max_rise]
+        set top_latest_pin $pin
+      }
+    }
     continue
   }
   if { ![is_sink $pin] } {
@@ -92,7 +102,7 @@ foreach pin [clock_path $latest_pin] {
 }
 set skew [expr { $latest - $earliest - $common_credit }]
 
-if { max($latest, $sram_latest) >= $insertion_limit } {
+if { max($latest, $sram_latest, $top_latest) >= $insertion_limit } {
   incr failures
 }
 if { $skew >= $skew_limit } {
@@ -104,6 +114,11 @@ puts [format "  latest  %.1f ps at %s" $latest [get_full_name $latest_pin]]
 puts [format "  earliest %.1f ps at %s" $earliest [get_full_name $earliest_pin]]
 puts [format "  common point %s, %.1f ps taken off" $common_name $common_credit]
 puts [format "  %d SRAM clock pins, latest %.1f ps, held to the insertion limit but not to the skew" $sram_count $sram_latest]
+if { $top_count == 0 } {
+  puts "clock insertion $corner: no register of the top found"
+  exit 1
+}
+puts [format "  %d top registers, latest %.1f ps at %s, held to the insertion limit" $top_count $top_latest [get_full_name $top_latest_pin]]
 foreach tile [lsort [dict keys $per_tile]] {
   lassign [dict get $per_tile $tile] low high sinks
   puts [format "  %-8s %5d registers, early %.1f ps, late %.1f ps" $tile $sinks $low $high]
