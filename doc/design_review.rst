@@ -308,3 +308,163 @@ case and the new cases nearest in subject.
        ``core_reset,exception_core_reset``, ``apb_reset,exception_apb_reset``
        and ``pll,exception_divider``. Every case ends with the bit checked
        against the reference model.
+
+Release 2.0
+-----------
+
+Release 2.0 rebuilds both levels with release 1.1's change in the RTL,
+keeps each level's GDS inside its outline and repairs the engine's hold in
+both modes and on routed parasitics. The plan of the release was reviewed
+before work began (rows 25 to 29). The floorplan change (rows 30 to 32) and
+the change to the clock branches and hold repair (rows from 33 on) were each
+read against the budgets by a reviewer who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 25
+     - Release 1.1's bench reads its cases from the patched copy under
+       ``build/eco/source/tests/cases/``. Locked as it stands, it would
+       look for a folder that no build of release 2.0 writes, and every
+       bench run would fail before its first vector.
+     - serious
+     - The locked bench reads ``tests/cases/`` as release 1.0's did, and
+       the nine exception cases join the tree's cases.
+     - sign-off lock and bench on the folded tree (CI on 8fb8b50: bench 16
+       of 16, coverage, mutants); the twelve planted faults (12 of 12)
+   * - 26
+     - The tile's memories are placed from the core origin. A core inset
+       by one row (0.27 um) moves every memory by 0.27 um, and rows and M4
+       tracks (48 nm pitch) meet only every 2.16 um, so every memory's M4
+       pins leave their tracks and the router cannot reach them.
+     - serious
+     - The memories are placed from the die origin, where the tracks
+       start, so they stand where they stood. The floorplan check fails on
+       a memory signal pin that holds no track of its layer.
+     - ``make check-floorplan-tile`` (1,512 of 1,512 pins on a track) and
+       its bad input, a bank moved half an M4 pitch (1,304 of 1,512);
+       routing and DRC of the tile's sign-off
+   * - 27
+     - The engine's tiles stand flush with its south and north die edges.
+       Growing the die by one row at each edge gives 727.164 by 221.67 um,
+       161,190 um2, over the die-area goal of 160,800 um2, and shrinking
+       the core under flush tiles puts them outside it.
+     - serious
+     - The die and the core stay as they are. The strips lose their rows
+       on the south and north die edges, and the straps from M5 up are cut
+       back to the die.
+     - ``make check-outline`` on the engine's GDS; the die-area goal of the
+       engine's sign-off (160,798 um2)
+   * - 28
+     - The flow-only margins alone cannot reach 1,300 hold cells. 30 ps on
+       291 east inputs is about 600 to 700 BUFx2 at 13 to 15 ps each at FF,
+       which leaves about 1,900 of the 2,573, and the east inputs held by
+       only +7.5 ps in shift at FF with every margin in place.
+     - serious
+     - Measure each east input's need and inserted delay on release 1.1's
+       extraction first. The kit's delay cells serve hold repair alone
+       (two or three buffers' delay in one cell), repair runs in both
+       modes, and the routed layout's extraction takes what the estimate
+       missed.
+     - engine-hold-3 (the measured table, attempts 3a to 3f);
+       ``make report-hold-engine`` on the release build
+   * - 29
+     - Shift mode's hold left to a stage after detailed routing would take
+       about 10 ps more on every east input, some hundreds of cells, all to
+       be placed in the east strip among routed wires and routed again.
+     - serious
+     - Shift's hold is repaired before routing, in a session that holds
+       the shift constraints beside func's, so that no shift hold cell
+       spends func's setup. The stage after routing repairs what the
+       estimate missed on the extraction, stops above 200 new cells and on
+       any router marker, and routes only the changed nets.
+     - engine-hold-3 (3a stopped at the cell bound, 3f); the routed
+       stage's log in the release build; the marker stop seen failing on
+       a copy with a routing blockage; sign-off hold in shift
+   * - 30
+     - The outline check fails only on shapes past the die, and some touch
+       it. The tile's M5 straps over its memories end on the south edge,
+       and in the engine 236 M7, 229 M8 and 215 M9 shapes touch the south
+       edge, with V7 arrays 9 nm inside it. Two engines abutted south edge
+       to south edge (one mirrored) put V7 18 nm apart against the 45 nm of
+       the layout rules. North edge to south edge, as the die stacks its
+       rows, nothing on M7 or V7 lies within 0.2 um of the north edge and
+       the M5 straps meet end to end on one net.
+     - minor
+     - The integration note allows abutment only north edge to south edge
+       and asks for 45 nm between two south edges. Moving the edge V7
+       arrays in would touch the grid under the tiles and was not done in
+       this release.
+     - integration note, Floorplan; no check of clearance at the edges
+       (listed as open)
+   * - 31
+     - The pin tables and the outline change were first built apart. The
+       engine had not been built on the inset tile with its ports in their
+       fixed places, and the tile's pins had moved (215 of 228, two from one
+       end of the edge to the other) before the tile's pin table.
+     - minor
+     - Both levels keep release 1.1's pin places from pin tables, and the
+       release is judged on one build of the whole tree.
+     - the release build's sign-off of both levels; the pins of its final
+       DEFs compared with the tables
+   * - 32
+     - The utilization check allows one point either side of 54% where the
+       plan allows half a point, so a floorplan at 54.9% would pass.
+     - minor
+     - The band is half a point, and a floorplan three rows short (54.75%)
+       is the check's second bad input.
+     - ``make check-utilization`` and ``check-utilization-bad``
+   * - 33
+     - With the ports in their fixed places and the respin's tile, the hold
+       repair of engine-hold-3f needed 1,374 hold cells (int-1), over the
+       goal of 1,300: the east inputs needed about 11 ps more before
+       repair, and the estimate margin of 5 ps left ``mat_data`` up to
+       14 ps above its need.
+     - serious
+     - The estimate margin was derived again on the merged tree (2 ps), and
+       the clock delay buffers went back to x4 (row 34).
+     - int-1 to int-4 in engine-hold-3 (int-4: 1,133 hold cells);
+       ``make report-hold-engine`` on the release build
+   * - 34
+     - The x2 clock delay buffers drive the wire from a branch root to the
+       part's first tree buffer, up to 74 um (76.0 ps of slew at SS at
+       ``clk_face_3_regs_delay_buf3007``), and overshoot the balancing's
+       first step by 12.4 ps. Sign-off reads clock slew at TT only.
+     - minor
+     - The delay buffers are x4 again, as in release 1.1.
+     - int-4 (clocks check, port skew); no check reads clock slew at SS on
+       the tree's inner nets
+   * - 35
+     - The routed stage's bound of 200 cells was derived from hold cells
+       alone, but it counts every new cell, the electrical repair's
+       buffers too (51 of 3d's 66), and leaves resized cells unbounded.
+     - minor
+     - The settings say what the bound counts. Resized cells keep their
+       place and wires, so they are reported and not bounded.
+     - the routed stage's log (cells added and resized)
+   * - 36
+     - The plan and the README still describe the removed margins (20 ps
+       on every east input, repair in func only, no repair on the routed
+       extraction).
+     - minor
+     - The plan derives the new repair and its margins, and the README
+       describes release 2.0.
+     - the plan, Timing budgets; the README
+   * - 37
+     - The top's own registers are held to no insertion limit. The port
+       and facing branches are delayed onto the tiles' mean arrival, and
+       their own trees spread above it: ``u_vector_broadcast.head_data[28]``
+       arrives 619.6 ps late at SS in int-1 (618.3 ps in release 1.1),
+       over 595 ps.
+     - minor
+     - The insertion check now holds the top's registers to 595 ps too,
+       and fails (623.4 ps at SS on int-4, 779 of 5,180 registers over).
+       The branches were not rebuilt in this release, so the miss stands
+       in the pending list with its cause.
+     - ``make check-clock``; ``signoff/pending``
