@@ -55,6 +55,70 @@ proc electrical_misses { label } {
   puts "engine routed hold $label: [dict size $nets] nets over a slew or load limit"
   return [dict keys $nets]
 }
+# The changed cells are legalized with every other cell held, and only
+# their nets are routed again; the repair has taken the wires of those that
+# it changed already. Returns the count of nets routed and the farthest
+# move in database units.
+proc engine::route_changed { changed round } {
+  # every other cell is held while the new and resized ones are legalized
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] in {PLACED FIRM} } {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus FIRM
+    }
+  }
+  set start [dict create]
+  foreach inst $changed {
+    dict set start [$inst getName] [$inst getLocation]
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach item $held {
+    lassign $item inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+  set moved_most 0
+  foreach inst $changed {
+    lassign [dict get $start [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set moved_most [expr { max($moved_most, abs($x1 - $x0) + abs($y1 - $y0)) }]
+  }
+
+  # only the nets of the new and resized cells are routed again; the repair
+  # has taken the wires of those that it changed already
+  set rerouted [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      dict set rerouted [$net getName] 1
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_hold_congestion$round.rpt
+  set report $::env(REPORTS_DIR)/5_2_hold_drc$round.rpt
+  detailed_route -output_drc $report -verbose 1
+  set stream [open $report]
+  set markers [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  if { $markers > 0 } {
+    utl::error FLW 892 "engine routed hold: $markers router markers, listed in $report"
+  }
+  if { ![design_is_routed] } {
+    utl::error FLW 891 "engine routed hold: nets are left unrouted"
+  }
+  return [list [dict size $rerouted] $moved_most]
+}
+
 east_hold before
 set missed [electrical_misses before]
 
@@ -126,63 +190,8 @@ if { [llength $added] > $::env(ROUTED_HOLD_CELLS) } {
 }
 source [file join [file dirname [info script]] port_buffers.tcl]
 
-# every other cell is held while the new and resized ones are legalized
-set held {}
-foreach inst [$block getInsts] {
-  if { [lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] in {PLACED FIRM} } {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus FIRM
-  }
-}
-set start [dict create]
-foreach inst $changed {
-  dict set start [$inst getName] [$inst getLocation]
-}
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach item $held {
-  lassign $item inst status
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-set moved_most 0
-foreach inst $changed {
-  lassign [dict get $start [$inst getName]] x0 y0
-  lassign [$inst getLocation] x1 y1
-  set moved_most [expr { max($moved_most, abs($x1 - $x0) + abs($y1 - $y0)) }]
-}
-
-# only the nets of the new and resized cells are routed again; the repair
-# has taken the wires of those that it changed already
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    dict set rerouted [$net getName] 1
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-set rerouted [dict size $rerouted]
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_hold_congestion.rpt
-set report $::env(REPORTS_DIR)/5_2_hold_drc.rpt
-detailed_route -output_drc $report -verbose 1
-set stream [open $report]
-set markers [regexp -all -line {^violation type} [read $stream]]
-close $stream
-if { $markers > 0 } {
-  utl::error FLW 892 "engine routed hold: $markers router markers, listed in $report"
-}
-if { ![design_is_routed] } {
-  utl::error FLW 891 "engine routed hold: nets are left unrouted"
-}
+lassign [engine::route_changed $changed ""] rerouted moved_most
+set dbu [$block getDbUnitsPerMicron]
 puts [format "engine routed hold: %d cells added (%s), %d resized, %.2f um at most from their start, %d nets routed again, no router marker" \
   [llength $added] [join [lsort -unique [lmap inst $added { [$inst getMaster] getName }]] " "] [llength $resized] \
   [expr { double($moved_most) / $dbu }] $rerouted]
@@ -190,6 +199,44 @@ puts [format "engine routed hold: %d cells added (%s), %d resized, %.2f um at mo
 # timing on the new wires
 extract $spef
 east_hold after
-electrical_misses after
+
+# The new wires can leave a net over a limit that met it before (release
+# build: a scan flop's QN at 345 ps of slew against 320 ps), so the
+# electrical repair runs again on the nets that miss, up to twice, and the
+# stage stops if any is left.
+set missed [electrical_misses after]
+for { set round 1 } { $round <= 2 && [llength $missed] > 0 } { incr round } {
+  global_route -start_incremental
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  set untouched {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch] && [lsearch -exact $missed [$net getName]] < 0 } {
+      $net setDoNotTouch 1
+      lappend untouched $net
+    }
+  }
+  repair_design
+  foreach net $untouched {
+    $net setDoNotTouch 0
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters_before $name] || [dict get $masters_before $name] != [[$inst getMaster] getName] } {
+      lappend changed $inst
+    }
+  }
+  lassign [engine::route_changed $changed _$round] rerouted_again moved_again
+  puts "engine routed hold: electrical round $round changed [llength $changed] cells and routed $rerouted_again nets again, no router marker"
+  extract $spef
+  set missed [electrical_misses "after round $round"]
+}
+if { [llength $missed] > 0 } {
+  utl::error FLW 893 "engine routed hold: [llength $missed] nets still over a slew or load limit"
+}
+east_hold final
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTED_HOLD_TO)
