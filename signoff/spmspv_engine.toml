@@ -95,13 +95,6 @@ modes = ["func"]
 reason = "a lost lock or a divider change asserts the core reset through the reset synchronizer's clear, which drops mat_ready, vec_ready and res_valid at once and feeds the spine reset register; the release is synchronized"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "u_pll.lock", "u_pll_control.hold"]
-to = ["u_merge.result_exception"]
-modes = ["func"]
-reason = "the core reset's assertion drops res_valid at once, and a transfer is counted only while res_valid is high, so the exception flag's next state follows the asynchronous assertion as result_entries does; a capture that goes metastable as the reset asserts is cleared two core edges later by the spine's reset pipeline, with exception_near and sum_exception, and SUM_EXCEPTION reads 0 after every core reset"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn", "u_pll.lock", "u_pll_control.hold"]
 modes = ["func"]
