@@ -156,20 +156,23 @@ repair_timing -setup -sequence sizeup,vt_swap -verbose
 # given no margin, and the constraints' hold uncertainty (8 ps) is raised by
 # the margin instead. The delay cells serve hold repair alone (see the
 # flow's settings).
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold [expr { 8 + $::env(ROUTED_HOLD_MARGIN) }] [all_clocks]
+proc engine::repair_hold { } {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr { 8 + $::env(ROUTED_HOLD_MARGIN) }] [all_clocks]
+  }
+  set held_buffers [engine::hold_plain_buffers]
+  unset_dont_use $::env(ENGINE_HOLD_CELLS)
+  repair_timing -hold -hold_margin -0.1 -verbose
+  set_dont_use $::env(ENGINE_HOLD_CELLS)
+  engine::release_buffers $held_buffers
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold 8 [all_clocks]
+  }
+  set_mode func
 }
-set held_buffers [engine::hold_plain_buffers]
-unset_dont_use $::env(ENGINE_HOLD_CELLS)
-repair_timing -hold -hold_margin -0.1 -verbose
-set_dont_use $::env(ENGINE_HOLD_CELLS)
-engine::release_buffers $held_buffers
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold 8 [all_clocks]
-}
-set_mode func
+engine::repair_hold
 
 set added {}
 set resized {}
@@ -202,8 +205,8 @@ east_hold after
 
 # The new wires can leave a net over a limit that met it before (release
 # build: a scan flop's QN at 345 ps of slew against 320 ps), so the
-# electrical repair runs again on the nets that miss, up to twice, and the
-# stage stops if any is left.
+# electrical repair and then hold repair run again on the nets that miss, up
+# to twice, and the stage stops if any is left.
 set missed [electrical_misses after]
 for { set round 1 } { $round <= 2 && [llength $missed] > 0 } { incr round } {
   global_route -start_incremental
@@ -222,6 +225,9 @@ for { set round 1 } { $round <= 2 && [llength $missed] > 0 } { incr round } {
   foreach net $untouched {
     $net setDoNotTouch 0
   }
+  # a driver sized up for slew takes hold from its loads (a scan hop fell
+  # from +7.6 to +0.7 ps in the flow's reading), so hold is repaired again
+  engine::repair_hold
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
