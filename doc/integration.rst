@@ -14,13 +14,16 @@ note gives what the die needs to place, connect, time and test the engine.
 Figures name the run in ``runs/`` that made them. After a new release build
 the runs are renewed, and so are the tables here.
 
-Release 1.1 adds ``STATUS.SUM_EXCEPTION`` and ``CTRL.CLEAR_EXCEPTION``
-(interface specification, Register map) by a functional ECO on the routed
-engine of release 1.0. No port, pin, pin order or outline changes, and no
-cell of 1.0 moves, so the die's floorplan and wiring stand as they are. The
-engine's GDS, netlist, parasitics, timing models and abstract are those of
-the ECO'd engine (eco-signoff-1). The tile and the PLL are unchanged. Scan
-chains 1, 5, 7 and 8 grow by the new registers (see Scan).
+Release 2.0 is a respin of both levels. The change of release 1.1
+(``STATUS.SUM_EXCEPTION`` and ``CTRL.CLEAR_EXCEPTION``, interface
+specification, Register map) is now in the RTL, and both levels were
+rebuilt from it. The outline, the pins and their places, the pin order and
+the tiles' places are those of release 1.1, since both levels place their
+pins from tables written from release 1.1's final layouts. No shape of
+either level's GDS lies outside its outline any more (see Outline and
+pins). The engine's hold is repaired in both modes and on its routed
+parasitics, so its netlist, parasitics and timing models are new, and so are
+the tile's. Scan chain lengths follow from the new placement (see Scan).
 
 Views
 -----
@@ -123,7 +126,17 @@ halo, runs from 0.046 to 66.046 um in x and from 82.72 to 138.72 um in y.
      - the PLL's own straps, over the PLL
 
 The abstract has 528 signal pins and the four supply pins (handoff-2).
-Each signal pin is 0.084 by 0.024 um at the die edge.
+Each signal pin is 0.084 by 0.024 um at the die edge, in the place that
+release 1.1 gave it.
+
+No shape of the engine's or the tile's GDS lies outside its outline
+(``make check-outline``, outline-1). Some shapes end on the south edge: the
+tiles' M5 straps over their memories, and the engine's M7, M8 and M9
+straps, with V7 arrays 9 nm inside that edge. On the north edge nothing on
+M7 or V7 lies within 0.2 um. Engines may therefore abut north edge to south
+edge, as the die stacks its rows, where the M5 straps meet end to end on
+one net. Two south edges must stand at least 45 nm apart, the V7 spacing of
+the layout rules.
 
 Inside the engine the tiles stand as follows, the north row mirrored so that
 every tile's pins face the spine. A tile's signal pins are on M5 along its

@@ -391,7 +391,7 @@ global-route congestion markers of the placement's trial route.
      - incremental
      - no router marker
      - 727.2 x 221.1 um, 1,366 hold cells
-     - 
+     -
    * - engine-hold-3f
      - engine
      - routed, slack, electrical and power sign-off
@@ -402,3 +402,93 @@ global-route congestion markers of the placement's trial route.
      - no router marker
      - 727.2 x 221.1 um, 1,168 hold cells
      - bb6f80e
+   * - int-1
+     - engine
+     - 3f's hold repair on the merged tree (ports from the pin table, inset tile); slack, electrical, power, clocks; 1,374 hold cells
+     - +8.6
+     - 0
+     - +6.3 (FF, shift)
+     -
+     - not run
+     - 727.2 x 221.1 um
+     - a86adda
+   * - int-2
+     - engine
+     - no estimate margin: the routed stage stopped at 226 new cells, over its bound
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - a86adda
+   * - int-3
+     - engine
+     - estimate margin 2 ps; slack, electrical, power; 1,291 hold cells
+     - +5.3
+     - 0
+     - +4.1 (FF)
+     -
+     - not run
+     - 727.2 x 221.1 um
+     - 68c9cf3
+   * - int-4
+     - engine
+     - clock delay buffers back at x4; slack, electrical, power, clocks; 1,133 hold cells
+     - +19.3
+     - 0
+     - +5.6 (FF, shift)
+     -
+     - not run
+     - 727.2 x 221.1 um
+     - d2ef00c
+   * - tile-pw
+     - tile
+     - leakage recovery on the routed tile (1,667 SLVT cells to LVT); slack, electrical, power, 63.077 mW
+     - +43.8
+     - 0
+     - +12.9 (FF)
+     -
+     - not run
+     - 158.4 x 105.6 um
+     - a63c1b4
+   * - engine-signoff-6
+     - engine
+     - first release build from a clean clone, whole sign-off, SIGNOFF FAIL on crossings (a stale entry) and electrical (12 pins over the slew limit)
+     - +18.5
+     - 0
+     - +6.3 (FF, shift)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - a63c1b4
+   * - fix-1
+     - engine
+     - engine-signoff-6's layout with the routed stage's electrical rounds; slack, electrical, power, crossings pass, 1,211 hold cells
+     - +17.9
+     - 0
+     - +6.3 (FF, shift)
+     -
+     - not run
+     - 727.2 x 221.1 um
+     - 778c448
+   * - tile-signoff-9
+     - tile
+     - release 2.0 build from a clean clone, whole sign-off, SIGNOFF PASS
+     - +43.8
+     - 0
+     - +12.9 (FF)
+     -
+     - 0
+     - 158.4 x 105.6 um, 54.3% at the floorplan
+     - 778c448
+   * - engine-signoff-7
+     - engine
+     - release 2.0 build from a clean clone, whole sign-off, SIGNOFF PASS; own checks pass but the clock insertion at the top's registers (633.0 ps)
+     - +17.9
+     - 0
+     - +6.3 (FF)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - 778c448

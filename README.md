@@ -24,49 +24,74 @@ the column's broadcast stage registers in yellow and its tiles' result
 queues in magenta. The hatched bands are the tiles' own M6, and the dark
 bands between them are the corridors left to the top.
 
-The tree on main is **release 2.0** in progress, a respin of both levels.
-Release 1.1's change, `STATUS.SUM_EXCEPTION` (a sticky bit set by any
-result whose sum is infinite or NaN) and `CTRL.CLEAR_EXCEPTION` (interface
-specification, Register map and Where requests meet), is now part of the
-RTL, the testbench, the reference model and the cases, and the engine's
-sign-off configuration plants its four faults beside the eight of 1.0.
-Release 2.0 is not built yet, so every figure below is release 1.1's.
+This is **release 2.0**, a respin of both levels. Release 1.1's change,
+`STATUS.SUM_EXCEPTION` (a sticky bit set by any result whose sum is
+infinite or NaN) and `CTRL.CLEAR_EXCEPTION` (interface specification,
+Register map and Where requests meet), is now part of the RTL, the
+testbench, the reference model and the cases, so the function is that of
+release 1.1. What changed from 1.1:
 
-Release 1.1 was a functional ECO on the frozen engine of release 1.0, and it
-builds from its own commit: `make signoff` at 8bd4bcd rebuilds 1.0, runs the
-ECO script on the routed engine and signs off the tile (tile-signoff-7), the
-1.0 engine (engine-signoff-5) and the ECO'd engine (eco-signoff-1), whose
-record is runs/eco-1.rst. Tile 158.436 by 105.57 um (16,726.1 um2), die
-727.164 by 221.13 um (160,797.8 um2). Release 1.1's hand-off views and
-integration note are those of the ECO'd engine (handoff-3).
+- Each level's GDS lies inside its outline. Release 1.1's reached up to
+  23 nm past the south and north edges (the rails and via stacks of the
+  edge rows, and the edge cells' own shapes). The tile's core now stops one
+  row short of both edges with its memories placed from the die origin, so
+  that their pins stay on the M4 tracks, and the engine's strips have no
+  row on either edge (runs/outline-1.rst). `make check-outline` reads both
+  GDS files.
+- Both levels keep release 1.1's pins, pin order and outline, placed from
+  pin tables written from 1.1's final layouts.
+- The engine's hold is repaired in sessions that time func and shift
+  together, after the clock tree and again on the routed layout's
+  extraction, with the kit's delay cells allowed for hold repair alone.
+  The flow-only port margins are gone, and the engine's top has 1,211 hold
+  cells (97.80 um2) against 2,573 (233.44 um2) in 1.1
+  (runs/engine-hold-3.rst).
+- The routed tile swaps SLVT cells with setup slack to spare to their LVT
+  twins, which brought its power from 63.143 to 63.077 mW.
+
+One `make signoff` from an empty build folder at commit 778c448 gives
+`SIGNOFF PASS` for the tile (tile-signoff-9) and for the engine
+(engine-signoff-7) in 49 minutes at eight threads, and the project's own
+checks pass but one: the clock insertion check finds the top's own
+registers arriving up to 633.0 ps after the PLL output at SS, over 595 ps,
+which `signoff/pending` lists (see What is open). The release bars and
+the hand-off of that build follow as release-3 and handoff-4. The engine's
+picture is drawn from that build. The tile's picture and the close-up of
+column 1 are release 1.1's, since the picture step failed to write its file
+on this build (`make doc/images/tile_final.png`, GUI-0078); the tile differs
+from them by one row less at each edge.
+Tile 158.436 by 105.57 um (16,726.1 um2), die 727.164 by 221.13 um
+(160,797.8 um2).
+
+Release 1.1 was a functional ECO on the frozen engine of release 1.0, and
+it builds from its own commit, 8bd4bcd (runs/eco-1.rst records it).
 
 ## Targets
 
-Figures come from release 1.1's build (commit 59d45b0, whose README is at
-8bd4bcd) and name the run in `runs/` that made them. The engine's figures
-are those of the ECO'd engine of release 1.1, and the own checks ran on its
-views.
+Figures come from the release build at 778c448 and name the run in `runs/`
+that made them.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +65.3 ps (func, SS), +4.74 ns (shift) | tile-signoff-7 | met |
-| hold, tile | 8 ps uncertainty, every corner | +13.0 ps (FF) | tile-signoff-7 | met |
-| core clock, engine | as above | setup +15.5 ps (func, SS), +40.7 ps (shift, SS); flat across the top and all tiles +15.3 ps and +40.7 ps (reset-path-1) | eco-signoff-1 | met |
-| hold, engine | as above | +8.0 ps (func, FF), +7.4 ps (shift, FF); flat +8.0 ps and +7.4 ps, engine ports included | eco-signoff-1 | met |
-| insertion from the PLL | under 595 ps | 562.2 ps at SS to the tiles' registers (own check), 529.6 ps mean at the top's registers | eco-signoff-1 | met |
-| skew across tiles | under 100 ps | 67.4 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 87.6 ps | eco-signoff-1 | met |
-| `clk_core_out` | within the port window of 55.6 ps | -3.7 ps at SS, +3.6 ps at FF from the 595 port registers' mean (own check) | eco-signoff-1 | met |
-| static IR drop | 0.6% in a tile, 2.4% for the top | 0.455% (tile); 1.29% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-7, eco-signoff-1 | met, estimate |
-| SLVT share | at most 25% of cells per level | 1.3% (tile), 3.3% (engine), final netlists (own check) | eco-signoff-1 | met |
+| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +43.8 ps (func, SS), +4.73 ns (shift) | tile-signoff-9 | met |
+| hold, tile | 8 ps uncertainty, every corner | +12.9 ps (FF) | tile-signoff-9 | met |
+| core clock, engine | as above | setup +17.9 ps (func, SS), +154.2 ps (shift, SS); flat across the top and all tiles +17.9 ps and +155.4 ps | engine-signoff-7 | met |
+| hold, engine | as above | +6.3 ps (func and shift, FF); flat +6.3 ps in both, engine ports +17.1 ps (func) and +7.6 ps (shift) | engine-signoff-7 | met |
+| insertion from the PLL | under 595 ps | 573.6 ps at SS to the tiles' registers and 587.4 ps to their SRAM clock pins; 633.0 ps to the top's own registers (own check) | engine-signoff-7 | met at the tiles, missed at the top's registers (pending) |
+| skew across tiles | under 100 ps | 58.4 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 88.0 ps | engine-signoff-7 | met |
+| `clk_core_out` | within the port window of 55.6 ps | -20.1 ps at SS, -4.4 ps at FF from the 595 port registers' mean (own check) | engine-signoff-7 | met |
+| static IR drop | 0.6% in a tile, 2.4% for the top | 0.414% (tile); 1.28% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-9, engine-signoff-7 | met, estimate |
+| SLVT share | at most 25% of cells per level | 0.6% (tile), 3.9% (engine), final netlists (own check) | engine-signoff-7 | met |
 | sustained rate | 0.7 products per lane per cycle | 0.745 (lowest tile) | bench-2, every sign-off run since | met on the RTL and the gate-level runs |
-| tile size | about 26,000 cells | 27,208 at four lanes (24,311 at three, 21,726 at two) | tile-signoff-7 | four lanes kept, 4.6% over |
-| top size | about 14,000 cells | 14,313 after synthesis of the patched RTL, 20,396 placed with 2,573 hold buffers | eco-signoff-1 | |
-| engine size | about 222,000 cells | 232,032 (eight tiles and the top), 64 SRAMs | eco-signoff-1 | 4.5% over, from the tiles |
-| tile utilization | 54% at about 1.5:1 | 54.0% at the floorplan, where the plan sets it (cells after the scan swap and macros over the core, own check); 54.8% placed, 56.3% routed; 158.4 by 105.6 um | tile-signoff-7 | met at the floorplan |
-| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | eco-signoff-1 | met |
-| function | bit-exact results, twelve bench runs | 12 of 12 pass, each release 1.0 case with the new cases joined; lines and branches 100% at both levels; mutants pass; 12 planted faults caught at the engine | eco-signoff-1, mutants-2 | met |
-| ECO | frozen placement, pins and outline; cells added, moved and nets rerouted within their goals | 80 cells added (goal 206), 0 moved (0), 495 nets rerouted (560); no change to ports, pins, pin order, outline or any start cell's place | eco-signoff-1, eco-1 | met |
-| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-7, eco-signoff-1 | met |
+| tile size | about 26,000 cells | 27,208 at four lanes (24,311 at three, 21,726 at two) | tile-signoff-9 | four lanes kept, 4.6% over |
+| top size | about 14,000 cells | 14,304 after synthesis, 19,268 placed with 1,211 hold cells | engine-signoff-7 | |
+| engine size | about 222,000 cells | 231,925 (eight tiles and the top), 64 SRAMs | engine-signoff-7 | 4.5% over, from the tiles |
+| tile utilization | 54% at about 1.5:1 | 54.33% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-9 | met |
+| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-7 | met |
+| outline | every shape of each level inside its outline | no shape past the die in either GDS (own check) | engine-signoff-7 | met |
+| engine hold cells | at most 1,300, their area below 1.1's, power no higher than 1.1's 514.05 mW | 1,211 hold cells, 97.80 um2; 513.67 mW | engine-signoff-7 | met |
+| function | bit-exact results, twelve bench runs | 12 of 12 pass, each release 1.0 case with the exception cases joined; lines and branches 100% at both levels; mutants pass; 12 planted faults caught at the engine | engine-signoff-7 | met |
+| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-9, engine-signoff-7 | met |
 
 ## What is open
 
