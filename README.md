@@ -95,18 +95,22 @@ that made them.
 
 ## What is open
 
-- Nothing is pending at sign-off. The weaknesses below are not judged by it.
-- The engine's flow repairs in func mode at estimated parasitics, so the
-  constraints give every east input 20 ps of hold and `res_ready` 25 ps of
-  setup beyond what sign-off asks (`FLOW_PORT_HOLD_MARGIN`,
-  `FLOW_ESTIMATE_HOLD_MARGIN`, `FLOW_PORT_SETUP_MARGIN`), derived in the
-  flow's settings from shift mode's clock spread and the flow's measured
-  estimate error (runs/engine-hold.rst). No repair runs on the extracted
-  parasitics of the routed engine.
-- About 2,000 of the engine's 2,500 hold buffers sit on the east input
-  paths. They follow from the port budget (0 ps of minimum input delay at
-  the port registers' mean arrival, against 5% of variation on a tree of
-  about 360 ps at FF) and the margins above, not from the layout.
+- `signoff/pending` lists one own figure: the top's own registers reach
+  633.0 ps of clock insertion at SS (1,755 of 5,180 over 595 ps), where
+  the tiles' registers reach 573.6 ps. The port and facing branches are
+  delayed onto their column's tile registers by design, and their own trees
+  spread above that mean. Release 1.1 had 618.3 ps there, which no check
+  read until the review of this release; the branches were not rebuilt.
+- The engine's margins are narrow: setup +17.9 ps (func, SS) and hold
+  +6.3 ps (FF) in sign-off. Its flow repairs to its own extraction with a
+  6 ps hold aim and no setup aim after routing (runs/engine-hold-3.rst).
+- No check reads clock slew at SS on the tree's inner nets; sign-off reads
+  clock pins at TT.
+- Shapes end on the south edges of both levels (M5 straps over the tile's
+  memories, the engine's M7 to M9 straps, V7 arrays 9 nm inside). Engines
+  may abut north edge to south edge; two south edges need 45 nm between
+  them (integration note, Outline and pins). No check reads clearance at
+  the edges.
 - Loads at tile pins on nets that a mode holds constant are not checked
   for their wire across the pin in the own flat timing (flat-timing-2).
 - The own scan check cannot predict the bits that a memory's read data
@@ -120,40 +124,33 @@ that made them.
   the lane rate is met there and the rest of the plan is sized for it.
 - The engine bench runs at four lanes only; two and three lanes are run in
   the tile's unit benches.
-- Two mutants of the engine survive (runs/mutants-2.rst). Bit 29 of the
-  `NONZEROS` snapshot copy needs 2^29 nonzeros after a reset, 0.6 s at
-  900 MHz, which no bench run reaches. A column queue entry differs only
-  when the queue is pushed while full, which a proof by induction shows
-  never happens (`make check-column-queue`). The tile has no survivor.
-- The engine's timing models (`make handoff`) have no arcs on the streaming
-  ports, since the core clock starts at the PLL inside the engine. The
-  integration note gives those ports' budgets against `clk_core_out`.
-- The SRAMs and the PLL are empty cells in both GDS files, and each
-  level's GDS reaches up to 23 nm past its outline at the south and north
-  edges (the rows' M1 and M2 rails by half a rail, M3 fill, and in the tile
-  its M5 straps), which the die's rule check must look at.
-- A transfer on the edge at which `presetn` falls completes no handshake
-  but may still take effect; the interface specification states it.
-- Release 1.1's worst setup path at SS was the ECO's own: the core reset's
-  hold register to the exception flag `u_merge.result_exception` under the
-  reset crossing's 1,111 ps bound, 15.5 ps in sign-off and 8.5 ps in the
-  own flat timing. The own check counted a delay for gate inputs on one
-  net, which sign-off does not count, and now times as sign-off does:
-  +15.3 ps on release 1.1's views (runs/reset-path-1.rst). The layout flow
-  keeps that term, so its setup estimate stays slightly pessimistic.
-- The router's repair in the ECO moved the wires of 355 nets that the change
-  does not touch, beside the 140 that it routes. Their timing is judged by
-  sign-off, but no check compares them with release 1.0 one by one.
-- The patched bench runs without delays, so a clear always acts at the
-  third `clk_core` edge after its write. The fourth and fifth edges, which
-  the interface allows, are not produced. A core reset from lost lock at a
+- Two mutants of the engine survive (runs/mutants-2.rst; the same two in
+  CI on the folded RTL). Bit 29 of the `NONZEROS` snapshot copy needs 2^29
+  nonzeros after a reset, 0.6 s at 900 MHz, which no bench run reaches. A
+  column queue entry differs only when the queue is pushed while full,
+  which a proof by induction shows never happens
+  (`make check-column-queue`). The tile has no survivor. No mutant of the
+  default draw falls in the logic of `SUM_EXCEPTION`; its four planted
+  faults stand for it there.
+- The bench runs without delays, so a clear always acts at the third
+  `clk_core` edge after its write. The fourth and fifth edges, which the
+  interface allows, are not produced. A core reset from lost lock at a
   steady divider is not produced either, since the PLL model drops lock
   only when the divider changes. An entry whose valid bit is low never
   reaches the port with an all-ones exponent (the merge sends unused
   entries as zero), so a design that ignored the valid bit would pass.
-- No mutant of the default draw falls in the new logic. The four planted
-  faults of the new bit and the bench's checks after every case stand for
-  it there.
+- The engine's timing models (`make handoff`) have no arcs on the streaming
+  ports, since the core clock starts at the PLL inside the engine. The
+  integration note gives those ports' budgets against `clk_core_out`.
+- The SRAMs and the PLL are empty cells in both GDS files.
+- A transfer on the edge at which `presetn` falls completes no handshake
+  but may still take effect; the interface specification states it.
+- Release 1.1's worst setup path (the ECO's reset crossing path) read 7 ps
+  apart in sign-off and the own flat timing, because the own check counted
+  a delay for gate inputs on one net that sign-off does not count. The own
+  timing sessions now time as sign-off does (runs/reset-path-1.rst). The
+  layout flow keeps that term, so its setup estimate stays slightly
+  pessimistic.
 
 ## Layout of the repository
 
