@@ -291,25 +291,30 @@ of setup uncertainty in the constraints.
      - limit
      - run
    * - insertion from the PLL output to the tiles' registers
-     - 562.2 ps
-     - 364.8 ps
+     - 573.6 ps
+     - 380.1 ps
      - 595 ps
-     - eco-signoff-1 (own check)
+     - engine-signoff-7 (own check)
+   * - insertion to the top's own registers
+     - 633.0 ps
+     - 410.2 ps
+     - 595 ps, missed at SS (pending)
+     - engine-signoff-7 (own check)
    * - skew over the 53,072 tile registers
-     - 67.4 ps
-     - 42.4 ps
+     - 58.4 ps
+     - 48.2 ps
      - 100 ps
-     - eco-signoff-1 (own check)
+     - engine-signoff-7 (own check)
    * - mean arrival at the 595 port registers
-     - 568.2 ps
-     - 367.6 ps
+     - 579.1 ps
+     - 376.2 ps
      -
-     - eco-signoff-1 (own check)
+     - engine-signoff-7 (own check)
    * - ``clk_core_out`` against that mean
-     - -3.7 ps
-     - +3.6 ps
+     - -20.1 ps
+     - -4.4 ps
      - 55.6 ps
-     - eco-signoff-1 (own check)
+     - engine-signoff-7 (own check)
 
 Port budgets
 ------------
@@ -474,43 +479,43 @@ an odd number of registers returns the complement of its input.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``ref_clk``
-     - 7,455
-     - inverted
+     - 7,456
+     - true
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``ref_clk``
-     - 7,457
-     - inverted
+     - 7,456
+     - true
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``ref_clk``
-     - 7,143
+     - 7,159
      - inverted
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``ref_clk``
-     - 7,144
-     - true
+     - 7,159
+     - inverted
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``ref_clk``
-     - 7,319
-     - inverted
+     - 7,302
+     - true
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``ref_clk``
-     - 7,321
-     - inverted
+     - 7,302
+     - true
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``ref_clk``
-     - 7,204
+     - 7,208
      - true
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``ref_clk``
-     - 7,207
-     - inverted
+     - 7,208
+     - true
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``pclk``
@@ -519,12 +524,13 @@ an odd number of registers returns the complement of its input.
 
 Chain ``k`` (0 to 7) runs through the four chains of tile ``k`` and then
 part of the top's core registers. The tile's chains hold 1,658, 1,658, 1,658
-and 1,660 registers. Chain 8 holds the APB domain. Release 1.1 put one
-new register into each of chains 1, 5 and 7 and three into chain 8, which
-turned their outputs to inverted. The lengths and the polarity are those of
-eco-signoff-1, where the own scan check shifted every chain 64 bits past
-its length without error. The reset synchronizers
-are in no chain.
+and 1,660 registers. Chain 8 holds the APB domain. Release 2.0 stitched the
+top's registers again by their new places, so chains 0 to 7 differ in
+length from release 1.1 (7,455, 7,457, 7,143, 7,144, 7,319, 7,321, 7,204
+and 7,207), and so does the polarity of chains 0, 1, 3, 4, 5 and 7. The
+lengths and the polarity are those of engine-signoff-7, where the own scan
+check shifted every chain 64 bits past its length without error. The reset
+synchronizers are in no chain.
 
 Power and IR drop
 -----------------
@@ -544,26 +550,26 @@ engine's grid and 0.6% inside a tile.
      - value
      - run
    * - engine power, estimate
-     - 514.1 mW
-     - eco-signoff-1
+     - 513.7 mW
+     - engine-signoff-7
    * - of which the tiles and the PLL, estimate
-     - 508.9 mW
-     - eco-signoff-1
+     - 508.6 mW
+     - engine-signoff-7
    * - tile power, estimate
      - 63.1 mW, 55.1 mW in its SRAMs
-     - tile-signoff-7
+     - tile-signoff-9
    * - PLL power on VDD_PLL, estimate
      - 2 mW, as stated
      - views
    * - engine drop, VDD and VSS
-     - 1.29% and 1.23% (8.11 mV)
-     - eco-signoff-1
+     - 1.28% and 1.23% (8.09 mV)
+     - engine-signoff-7
    * - engine drop, VDD_PLL and VSS_PLL
      - 0.26% and 0.47%
-     - eco-signoff-1
+     - engine-signoff-7
    * - tile drop, VDD and VSS
-     - 0.455% and 0.410%
-     - tile-signoff-7
+     - 0.414% and 0.397%
+     - tile-signoff-9
 
 What was checked
 ----------------
@@ -576,30 +582,32 @@ What was checked
      - run
      - result
    * - whole sign-off of the tile, both modes, SS, TT and FF
-     - tile-signoff-7
+     - tile-signoff-9
      - SIGNOFF PASS
-   * - whole sign-off of the ECO'd engine on the tile's views, with the
-       frozen table against the 1.0 engine and the ECO's goals
-     - eco-signoff-1
+   * - whole sign-off of the engine on the tile's views
+     - engine-signoff-7
      - SIGNOFF PASS
    * - release bars at both levels
-     - release-2
-     - SIGNOFF PASS, nothing open
+     - release-3
+     - see runs/release-3.rst
    * - flat timing across the engine and all eight tiles, ports included
-     - reset-path-1 (own check, on the views of eco-signoff-1)
-     - setup +15.3 ps, hold +7.4 ps
+     - engine-signoff-7 (own check)
+     - setup +17.9 ps, hold +6.3 ps
    * - clock insertion, skew and ``clk_core_out``
-     - eco-signoff-1 (own check)
-     - met, see Clocks
+     - engine-signoff-7 (own check)
+     - met at the tiles, missed at the top's registers, see Clocks
    * - PLL keep-out and supply
-     - eco-signoff-1 (own check)
+     - engine-signoff-7 (own check)
      - no cell, wire or digital grid in the keep-out, own supply nets
    * - scan shift and capture through every chain
-     - eco-signoff-1 (own check)
+     - engine-signoff-7 (own check)
      - 9 chains, no shift error, captures match the synthesized netlist
+   * - no shape of either GDS past its outline
+     - engine-signoff-7 (own check)
+     - none
    * - every hand-off view read back, manifest against sign-off's inputs
-     - handoff-3
-     - all read, 27 files listed
+     - handoff-4
+     - see runs/release-3.rst
 
 These were not checked, or only in part.
 
@@ -609,13 +617,12 @@ These were not checked, or only in part.
 - LVS traced the GDS's metal and vias to the cells' pins, and no device was
   extracted. The SRAMs and the PLL were taken as their LEF pins in the rule
   checks and in LVS.
-- The GDS of each level reaches up to 23 nm beyond its outline at the
-  south and north edges (the rows' M1 and M2 rails, M3 fill, and in the tile
-  its M5 straps). The die's rule check must look at the engine's edges.
+- Clearance at the edges was not checked: shapes end on the south edges
+  (see Outline and pins).
 - The engine's timing models were not checked against its layout, and have
   no arcs on the streaming ports. No die-level timing with them was run.
 - The PLL's timing views are written from the requirements, not
   characterized, and carry a 10% derate.
-- Hold passes by 7.4 ps at FF in shift mode (eco-signoff-1). The
-  layout flow repairs at estimated parasitics only, with margins derived
-  from earlier sign-off runs.
+- Hold passes by 6.3 ps at FF (engine-signoff-7). The layout flow
+  repairs hold on its own extraction after routing, which read hold up to
+  6 ps above sign-off's.
