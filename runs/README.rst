@@ -492,3 +492,23 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 727.2 x 221.1 um
      - 778c448
+   * - release-3
+     - engine, tile
+     - release bars on the release 2.0 build
+     - as above
+     - 0
+     - as above
+     -
+     - 0
+     -
+     - 778c448
+   * - handoff-4
+     - both
+     - hand-off views of the release 2.0 build, read back
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - 6745e96
