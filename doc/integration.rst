@@ -589,7 +589,7 @@ What was checked
      - SIGNOFF PASS
    * - release bars at both levels
      - release-3
-     - see runs/release-3.rst
+     - SIGNOFF PASS at both levels
    * - flat timing across the engine and all eight tiles, ports included
      - engine-signoff-7 (own check)
      - setup +17.9 ps, hold +6.3 ps

@@ -86,6 +86,16 @@ release (5c9c4cf). 1,755 of the top's 5,180 registers arrive after 595 ps at
 SS, on the port and facing branches, which are delayed onto the tiles'
 registers by design. It stands in ``signoff/pending`` with its cause.
 
+The release bars (release-3) are the two commands of ``make release`` on
+that build, from 11:50 to 12:35 UTC, each comparing its figures with the
+record that the build wrote:
+
+::
+
+   release, tile:    SIGNOFF PASS spmspv_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   release, engine:  PASS  record       16 of 16 items passed, 0 s
+                     SIGNOFF PASS spmspv_engine: 31 passed; not applicable: frozen, antenna, rebuilt
+
 The pictures: the engine's was drawn from this build. The tile's and the
 column close-up were not, since the picture step stopped with GUI-0078
 (failed to write the image) twice, also with an absolute folder, so the
