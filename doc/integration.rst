@@ -607,7 +607,7 @@ What was checked
      - none
    * - every hand-off view read back, manifest against sign-off's inputs
      - handoff-4
-     - see runs/release-3.rst
+     - all read, 27 files listed
 
 These were not checked, or only in part.
 

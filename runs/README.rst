@@ -511,4 +511,4 @@ global-route congestion markers of the placement's trial route.
      -
      -
      -
-     - 6745e96
+     - 3cd419f

@@ -96,6 +96,15 @@ record that the build wrote:
    release, engine:  PASS  record       16 of 16 items passed, 0 s
                      SIGNOFF PASS spmspv_engine: 31 passed; not applicable: frozen, antenna, rebuilt
 
+The hand-off (handoff-4) ran ``make handoff`` and ``make handoff-bad`` on
+the same build at 3cd419f, whose flow files equal 778c448's. It wrote 27
+files (431 MB): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the
+constraints of both modes for the tile and the engine, and the PLL's views.
+Every view was read back (``PASS gds``, ``PASS read back ... LEF and
+Liberty`` for both levels and the PLL) and the manifest passed against
+sign-off's inputs (``PASS manifest: 27 files``). ``make handoff-bad`` failed
+on every damaged copy as it must.
+
 The pictures: the engine's was drawn from this build. The tile's and the
 column close-up were not, since the picture step stopped with GUI-0078
 (failed to write the image) twice, also with an absolute folder, so the

@@ -55,7 +55,8 @@ One `make signoff` from an empty build folder at commit 778c448 gives
 checks pass but one: the clock insertion check finds the top's own
 registers arriving up to 633.0 ps after the PLL output at SS, over 595 ps,
 which `signoff/pending` lists (see What is open). The release bars pass
-at both levels on that build (release-3, runs/release-3.rst). The engine's
+at both levels on that build (release-3), and `make handoff` wrote and
+read back its 27 views (handoff-4, runs/release-3.rst). The engine's
 picture is drawn from that build. The tile's picture and the close-up of
 column 1 are release 1.1's, since the picture step failed to write its file
 on this build (`make doc/images/tile_final.png`, GUI-0078); the tile differs
