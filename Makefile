@@ -53,7 +53,7 @@ IMAGE_COLUMN ?= 1
 define layout_picture
 	mkdir -p $(IMAGES)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(2) IMAGE_FILE=$(IMAGES)/$(3) $(4) \
-	  openroad -gui -no_init -exit $(1) > $(IMAGES)/$(3).log 2>&1 \
+	  openroad -no_init -exit $(1) > $(IMAGES)/$(3).log 2>&1 \
 	  || { tail -20 $(IMAGES)/$(3).log; exit 1; }
 	test -s $(IMAGES)/$(3) || { tail -20 $(IMAGES)/$(3).log; exit 1; }
 	convert $(IMAGES)/$(3) -resize 760x -colors 256 PNG8:$@

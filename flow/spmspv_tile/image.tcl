@@ -1,8 +1,3 @@
-# display controls are ignored without the GUI
-if { ![gui::enabled] } {
-  utl::error FLW 960 "tile picture: run openroad with -gui"
-}
-
 foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
@@ -10,6 +5,4 @@ read_def $::env(IMAGE_DEF)
 
 # signal routing over the cells and memories, and the M6 corridor bands,
 # without the supply grid
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1520 $::env(IMAGE_FILE)
+save_image -width 1520 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
