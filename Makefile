@@ -62,6 +62,20 @@ endef
 doc/images/tile_final.png: $(TILE_RESULTS)/6_final.def flow/spmspv_tile/image.tcl
 	$(call layout_picture,flow/spmspv_tile/image.tcl,$<,tile_final.png,IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)')
 
-doc/images/engine_column.png: $(ENGINE_RESULTS)/6_final.def flow/spmspv_engine/column_image.tcl
-	$(call layout_picture,flow/spmspv_engine/column_image.tcl,$<,engine_column.png,\
-	  IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(ENGINE_TILE_LEF) $(ENGINE_PLL_LEF)' IMAGE_COLUMN=$(IMAGE_COLUMN))
+# OpenROAD without the GUI draws no highlights, so the column's clock tree,
+# broadcast stages and result queues are chosen from the database there and
+# drawn over the layout by KLayout.
+column_lefs = $(TECH_LEF) $(CELL_LEFS) $(abspath $(ENGINE_TILE_LEF) $(ENGINE_PLL_LEF))
+column_log = $(IMAGES)/engine_column.png.log
+
+doc/images/engine_column.png: $(ENGINE_RESULTS)/6_final.def flow/spmspv_engine/column_highlights.tcl flow/spmspv_engine/column_image.py
+	mkdir -p $(IMAGES)
+	rm -f $(IMAGES)/engine_column.png $(IMAGES)/engine_column.txt
+	IMAGE_DEF=$< IMAGE_LEFS='$(column_lefs)' IMAGE_COLUMN=$(IMAGE_COLUMN) IMAGE_HIGHLIGHTS=$(IMAGES)/engine_column.txt \
+	  openroad -no_init -exit flow/spmspv_engine/column_highlights.tcl > $(column_log) 2>&1 \
+	  || { tail -20 $(column_log); exit 1; }
+	klayout -zz -rd lefs='$(column_lefs)' -rd design=$(abspath $<) -rd highlights=$(IMAGES)/engine_column.txt \
+	  -rd image=$(IMAGES)/engine_column.png -r flow/spmspv_engine/column_image.py >> $(column_log) 2>&1 \
+	  || { tail -20 $(column_log); exit 1; }
+	test -s $(IMAGES)/engine_column.png || { tail -20 $(column_log); exit 1; }
+	convert $(IMAGES)/engine_column.png -resize 760x -colors 256 PNG8:$@
