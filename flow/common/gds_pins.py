@@ -24,7 +24,10 @@ for index in list(layout.layer_indexes()):
     copied += shapes.size()
     print("layer %d: %d pin shapes copied to datatype %d" % (info.layer, shapes.size(), drawn_datatype))
 
+# KLayout exits with 0 on SystemExit with a message, so the message is
+# printed and the code given alone.
 if copied == 0:
-    raise SystemExit("gds_pins.py: no pin shapes in the top cell of " + gds)
+    print("gds_pins.py: no pin shapes in the top cell of " + gds)
+    raise SystemExit(1)
 layout.write(gds)
 print("gds_pins.py: %d pin shapes in %s" % (copied, gds))
