@@ -58,11 +58,13 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(ENGINE_SDC)
 	# the layout flow marks the netlist as old, so its database must go too
 	rm -f $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc
 
-# a DEF beside the database of every stage
+# A DEF beside the database of every stage. Each stage first removes the
+# results of the later ones, since all_defs writes a fresh DEF for every
+# database that it finds, and a stale later stage would then look up to date.
 floorplan-engine: $(ENGINE_RESULTS)/2_floorplan.odb.def
 
 $(ENGINE_RESULTS)/2_floorplan.odb.def: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS) $(ENGINE_VIEWS)
-	$(ENGINE_ORFS) clean_floorplan
+	$(ENGINE_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(ENGINE_ORFS) floorplan
 	$(ENGINE_ORFS) all_defs
 
@@ -71,7 +73,7 @@ place-engine: $(ENGINE_RESULTS)/3_place.odb.def
 # placed timing is read as placed and again after a first timing repair, which
 # the later stages would run anyway, to tell wire and sizing misses from the rest
 $(ENGINE_RESULTS)/3_place.odb.def: $(ENGINE_RESULTS)/2_floorplan.odb.def
-	$(ENGINE_ORFS) clean_place
+	$(ENGINE_ORFS) clean_place clean_cts clean_route clean_finish
 	$(ENGINE_ORFS) place
 	$(ENGINE_ORFS) place_repair_timing
 	$(ENGINE_ORFS) all_defs
@@ -88,7 +90,7 @@ cts-engine: $(ENGINE_RESULTS)/4_cts.odb.def
 $(ENGINE_RESULTS)/4_cts.odb.def: $(ENGINE_RESULTS)/3_place.odb.def flow/spmspv_engine/clock.tcl \
   flow/spmspv_engine/clock_common.tcl flow/spmspv_engine/clock_balance.tcl flow/spmspv_engine/tree_hold.tcl \
   flow/spmspv_engine/hold_sessions.tcl
-	$(ENGINE_ORFS) clean_cts
+	$(ENGINE_ORFS) clean_cts clean_route clean_finish
 	$(ENGINE_ORFS) cts
 	grep "^engine clock" $(ENGINE_LOGS)/4_1_cts.log
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/tree_hold.tcl RUN_LOG_NAME_STEM=4_2_hold \
@@ -103,7 +105,7 @@ route-engine: $(ENGINE_RESULTS)/5_route.odb.def
 # The electrical repair and hold are taken up again on the detailed route's
 # extraction, both modes in one session, before the fill cells go in.
 $(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/hold_sessions.tcl
-	$(ENGINE_ORFS) clean_route
+	$(ENGINE_ORFS) clean_route clean_finish
 	$(ENGINE_ORFS) do-5_1_grt do-5_2_route
 	mv $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_2_0_detail_route.odb
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold \
