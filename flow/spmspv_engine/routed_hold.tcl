@@ -107,9 +107,31 @@ proc engine::route_changed { changed round } {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_hold_congestion$round.rpt
   set report $::env(REPORTS_DIR)/5_2_hold_drc$round.rpt
   detailed_route -output_drc $report -verbose 1
+
+  # A marker that the router leaves is taken up once more with the wires of
+  # every net that it names routed again from scratch, since the router
+  # repairs only near the nets it was given (a new input's wire shorted to
+  # an untouched clock leaf on M6). A marker left after that stops the stage.
   set stream [open $report]
-  set markers [regexp -all -line {^violation type} [read $stream]]
+  set text [read $stream]
   close $stream
+  set markers [regexp -all -line {^violation type} $text]
+  if { $markers > 0 } {
+    puts "engine routed hold: $markers router markers, their nets routed again"
+    global_route -start_incremental
+    foreach name [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]] {
+      set net [[ord::get_db_block] findNet [string range $name 4 end]]
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_hold_congestion${round}_again.rpt
+    set report $::env(REPORTS_DIR)/5_2_hold_drc${round}_again.rpt
+    detailed_route -output_drc $report -verbose 1
+    set stream [open $report]
+    set markers [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+  }
   if { $markers > 0 } {
     utl::error FLW 892 "engine routed hold: $markers router markers, listed in $report"
   }
