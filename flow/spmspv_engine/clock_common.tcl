@@ -53,10 +53,12 @@ proc engine::clock_wire { in_net x0 x1 y name } {
   return $net
 }
 
-# A branch root feeds two nets: one for the registers, and one for the clock
-# gates, so that the gates sit near the root and their registers come out
-# close to the others. Returns the nets for the tree builder, every net
-# behind a gate included, since a net that is not named gets no tree.
+# A branch feeds two nets: one for the registers, behind the branch root, and
+# one for the clock gates, straight from the tap. Behind a gate come the gate
+# and its own tree, about 65 ps more at SS, and with the root as well the
+# gated registers arrived after the tiles' mean and pulled the plain ones
+# with them. Returns the nets for the tree builder, every net behind a gate
+# included, since a net that is not named gets no tree.
 proc engine::branch { in_net x y name sinks } {
   variable branch_buffer
   set root [engine::clock_buffer $in_net $x $y $name $branch_buffer]
@@ -74,7 +76,8 @@ proc engine::branch { in_net x y name sinks } {
     if { [llength $members] == 0 } {
       continue
     }
-    set net [engine::clock_buffer $root $x $y ${name}_$part $branch_buffer]
+    set source [expr { $part == "gates" ? $in_net : $root }]
+    set net [engine::clock_buffer $source $x $y ${name}_$part $branch_buffer]
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $net
