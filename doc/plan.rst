@@ -263,6 +263,10 @@ registers that face a tile are clocked from a branch delayed to the mean
 arrival at that tile's port registers, so one set of tile port budgets holds
 in every position and the tile boundary sees no built-in skew. A clock gate
 is placed at the centre of its registers and joins the branch of most of
+them. A branch's clock gates take the column tap directly, while its plain
+registers take it through the branch root: the gate and the tree behind it
+add about 65 ps at SS, and behind the root too the gated registers would
+arrive after the tiles' mean and pull the branch's plain registers with
 them. ``clk_core_out`` leaves the east edge from the root of the port
 registers' branch, delayed onto their mean arrival, the middle of its
 window (see the interface specification, Engine ports).
@@ -271,8 +275,10 @@ The scan chains take the registers of the facing and port branches first
 and the spine's own after them, so that a hop between branches launches on
 the later clock and captures on the earlier one and needs no hold buffers.
 
-Insertion from the PLL output must stay under 595 ps with derates. The
-budget is about 280 ps of trunk and 260 ps inside a tile, 567 ps with 5%.
+Insertion from the PLL output must stay under 595 ps with derates, at
+every register of the tiles and of the top and at the tiles' SRAM clock
+pins. The budget is about 280 ps of trunk and 260 ps inside a tile, 567 ps
+with 5%.
 Skew across the registers of all eight tiles must stay under 100 ps with
 derates, made up of 30 ps inside a tile, 15 ps between taps and up to 45 ps
 of variation on the unshared branches (5% of about 340 ps on each side of
@@ -328,8 +334,10 @@ data buses up to 14 ps more hold than sign-off needs (int-1), and none left
 73 ends to the routed stage (int-2). After detailed routing it repairs
 once more on its own extraction, which read the east inputs' hold up to
 6 ps above sign-off's, so that session aims at 6 ps. It may add at most 200
-cells, hold cells and the electrical repair's buffers together, and it
-stops on any router marker. Only hold repair may use the kit's delay cells
+cells, hold cells and the electrical repair's buffers together. A router
+marker left by its incremental route is taken up once more by routing every
+net that the marker names again, and the stage stops on any marker left
+after that. Only hold repair may use the kit's delay cells
 (HB1xp67 to HB4xp67): each gives the delay of two or three buffers in one
 cell, and on any other path their weak drive costs about 70 ps at SS.
 ``res_ready``, which enables the whole result skid entry, takes 25 ps of
