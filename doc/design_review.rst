@@ -315,9 +315,10 @@ Release 2.0
 Release 2.0 rebuilds both levels with release 1.1's change in the RTL,
 keeps each level's GDS inside its outline and repairs the engine's hold in
 both modes and on routed parasitics. The plan of the release was reviewed
-before work began (rows 25 to 29). The floorplan change (rows 30 to 32) and
-the change to the clock branches and hold repair (rows from 33 on) were each
-read against the budgets by a reviewer who had no part in them.
+before work began (rows 25 to 29). The floorplan change (rows 30 to 32),
+the change to the clock branches and hold repair (rows 33 to 37) and the
+clock gates' move to the column taps (rows from 38 on) were each read
+against the budgets by a reviewer who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +469,49 @@ read against the budgets by a reviewer who had no part in them.
        The branches were not rebuilt in this release, so the miss stands
        in the pending list with its cause.
      - ``make check-clock``; ``signoff/pending``
+   * - 38
+     - The tile's input budget (250 ps from the tile's mean clock arrival)
+       does not hold in every position. The load demux register
+       ``u_load_demux.ld_data[497]`` drives tiles 6 and 7 at the west end
+       but is placed by column 1 and clocked from its facing branch, and
+       its output crosses about 350 um through four BUFx2. The top's side
+       into ``u_tile_6/ld_data[113]`` takes about 595 to 602 ps at SS
+       (535 ps in the release build at 778c448), and tiles 0/1 and 4/5
+       take about 350 ps. Flat timing passes with 272 ps to spare, since
+       the paths inside the tile are short, and no check compares the
+       top's side with the budget.
+     - major
+     - Open. A facing register is to be kept in its tile's column, and the
+       top's side of every tile pin checked against the budget. Neither is
+       in release 2.0.
+     - ``signoff/pending`` (``tile_input_budget``); flat timing passes
+   * - 39
+     - Taking the gates from the tap leaves three branches whose target is
+       still set by a gated part, 7 to 19 ps after the tiles' mean at the
+       estimate (``clk_face_2``, ``clk_spine_3``, ``clk_port``), because
+       the gates of a part are balanced onto the latest of them. Routed,
+       ``clk_face_2``'s gated registers reach up to 33 ps after tile 4's
+       mean.
+     - minor
+     - None in this release. Hold out of tiles 4 and 5 is +48.3 ps at FF
+       in flat timing, and the plan says which branches are set by their
+       gates.
+     - ``make check-flat-timing``; the tree stage's ``engine clock`` lines
+   * - 40
+     - The port branch's gated registers now arrive after its plain ones,
+       so a chain hop from a plain into a gated register launches on the
+       earlier clock, against the plan's scan order. The engine's worst
+       hold (+7.5 ps at FF, both modes) is such a hop,
+       ``u_merge.res_data[123]`` into ``u_load_demux.beat_data[217]/SI``.
+     - minor
+     - The plan says these hops are left to hold repair. The chains were
+       not stitched again in this release.
+     - sign-off's hold at FF; ``make check-scan``
+   * - 41
+     - The routed stage's second routing pass after a marker removes the
+       wires of nets that the repair never touched, a clock leaf of the
+       port's gated tree among them, and its summary does not list them.
+     - minor
+     - The own clock check reads the tree after the stage (top's registers
+       580.1 ps). The summary is not changed in this release.
+     - ``make check-clock``; the routed stage's log

@@ -267,13 +267,19 @@ them. A branch's clock gates take the column tap directly, while its plain
 registers take it through the branch root: the gate and the tree behind it
 add about 65 ps at SS, and behind the root too the gated registers would
 arrive after the tiles' mean and pull the branch's plain registers with
-them. ``clk_core_out`` leaves the east edge from the root of the port
+them. Three branches (``clk_face_2``, ``clk_spine_3`` and ``clk_port``)
+are still set by their gated part, 7 to 19 ps after the tiles' mean at the
+estimate, because a part's gates are balanced onto the latest of them.
+``clk_core_out`` leaves the east edge from the root of the port
 registers' branch, delayed onto their mean arrival, the middle of its
 window (see the interface specification, Engine ports).
 
 The scan chains take the registers of the facing and port branches first
 and the spine's own after them, so that a hop between branches launches on
 the later clock and captures on the earlier one and needs no hold buffers.
+Inside the port branch the gated registers arrive after the plain ones, so
+a hop from a plain into a gated register is left to hold repair. One such
+hop holds the engine's worst hold slack (+7.5 ps at FF, release-4).
 
 Insertion from the PLL output must stay under 595 ps with derates, at
 every register of the tiles and of the top and at the tiles' SRAM clock
