@@ -512,3 +512,53 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - 3cd419f
+   * - clk-1
+     - engine
+     - release build's placement with the clock gates on the column taps, to GDS; whole sign-off, SIGNOFF PASS; top's registers at 580.1 ps (own check), 1,130 hold cells
+     - +29.3
+     - 0
+     - +7.5 (FF)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - c4c444f
+   * - tile-signoff-10
+     - tile
+     - release 2.0 build from a clean clone at the merged clock change, whole sign-off, SIGNOFF PASS
+     - +43.8
+     - 0
+     - +12.9 (FF)
+     -
+     - 0
+     - 158.4 x 105.6 um, 54.3% at the floorplan
+     - bba586d
+   * - engine-signoff-8
+     - engine
+     - the same build, whole sign-off, SIGNOFF PASS; every own check passes
+     - +29.3
+     - 0
+     - +7.5 (FF)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - bba586d
+   * - release-4
+     - engine, tile
+     - release bars on that build
+     - as above
+     - 0
+     - as above
+     -
+     - 0
+     -
+     - bba586d
+   * - handoff-5
+     - both
+     - hand-off views of that build, read back
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - ff733e8
