@@ -22,8 +22,9 @@ the tiles' places are those of release 1.1, since both levels place their
 pins from tables written from release 1.1's final layouts. No shape of
 either level's GDS lies outside its outline any more (see Outline and
 pins). The engine's hold is repaired in both modes and on its routed
-parasitics, so its netlist, parasitics and timing models are new, and so are
-the tile's. Scan chain lengths follow from the new placement (see Scan).
+parasitics, and the clock gates of its spine branches take the column
+taps, so its netlist, parasitics and timing models are new, and so are the
+tile's. Scan chain lengths follow from the new placement (see Scan).
 
 Views
 -----
@@ -291,30 +292,35 @@ of setup uncertainty in the constraints.
      - limit
      - run
    * - insertion from the PLL output to the tiles' registers
-     - 573.6 ps
-     - 380.1 ps
+     - 563.2 ps
+     - 369.4 ps
      - 595 ps
-     - engine-signoff-7 (own check)
+     - engine-signoff-8 (own check)
+   * - insertion to the tiles' SRAM clock pins
+     - 577.1 ps
+     - 377.1 ps
+     - 595 ps
+     - engine-signoff-8 (own check)
    * - insertion to the top's own registers
-     - 633.0 ps
-     - 410.2 ps
-     - 595 ps, missed at SS (pending)
-     - engine-signoff-7 (own check)
+     - 580.1 ps
+     - 377.9 ps
+     - 595 ps
+     - engine-signoff-8 (own check)
    * - skew over the 53,072 tile registers
-     - 58.4 ps
-     - 48.2 ps
+     - 61.0 ps
+     - 39.8 ps
      - 100 ps
-     - engine-signoff-7 (own check)
+     - engine-signoff-8 (own check)
    * - mean arrival at the 595 port registers
-     - 579.1 ps
-     - 376.2 ps
+     - 525.1 ps
+     - 344.2 ps
      -
-     - engine-signoff-7 (own check)
+     - engine-signoff-8 (own check)
    * - ``clk_core_out`` against that mean
-     - -20.1 ps
-     - -4.4 ps
+     - -27.2 ps
+     - -10.6 ps
      - 55.6 ps
-     - engine-signoff-7 (own check)
+     - engine-signoff-8 (own check)
 
 Port budgets
 ------------
@@ -402,9 +408,14 @@ Tile
 ~~~~
 
 Every tile port is registered inside the tile and faces a spine register
-clocked at the tile's mean port-register arrival, so one set of budgets
-holds in all eight positions. They are derived in the plan, section Timing
-budgets.
+clocked at the tile's mean port-register arrival, and one set of budgets
+is meant to hold in all eight positions. They are derived in the plan,
+section Timing budgets. In release 2.0 the input budget does not hold on the
+load data pins: the top's side into tiles 6 and 7 takes about 600 ps at SS
+and into tiles 0/1 and 4/5 about 350 ps, because the load demux registers
+are not kept in their tile's column. Flat timing across the engine and its
+tiles passes, so a die that uses the engine's own views is not affected, but
+a tile placed again by another top must not rely on 250 ps there.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +539,7 @@ and 1,660 registers. Chain 8 holds the APB domain. Release 2.0 stitched the
 top's registers again by their new places, so chains 0 to 7 differ in
 length from release 1.1 (7,455, 7,457, 7,143, 7,144, 7,319, 7,321, 7,204
 and 7,207), and so does the polarity of chains 0, 1, 3, 4, 5 and 7. The
-lengths and the polarity are those of engine-signoff-7, where the own scan
+lengths and the polarity are those of engine-signoff-8, where the own scan
 check shifted every chain 64 bits past its length without error. The reset
 synchronizers are in no chain.
 
@@ -551,25 +562,25 @@ engine's grid and 0.6% inside a tile.
      - run
    * - engine power, estimate
      - 513.7 mW
-     - engine-signoff-7
+     - engine-signoff-8
    * - of which the tiles and the PLL, estimate
      - 508.6 mW
-     - engine-signoff-7
+     - engine-signoff-8
    * - tile power, estimate
      - 63.1 mW, 55.1 mW in its SRAMs
-     - tile-signoff-9
+     - tile-signoff-10
    * - PLL power on VDD_PLL, estimate
      - 2 mW, as stated
      - views
    * - engine drop, VDD and VSS
-     - 1.28% and 1.23% (8.09 mV)
-     - engine-signoff-7
+     - 1.27% and 1.23% (7.98 mV)
+     - engine-signoff-8
    * - engine drop, VDD_PLL and VSS_PLL
      - 0.26% and 0.47%
-     - engine-signoff-7
+     - engine-signoff-8
    * - tile drop, VDD and VSS
      - 0.414% and 0.397%
-     - tile-signoff-9
+     - tile-signoff-10
 
 What was checked
 ----------------
@@ -582,31 +593,31 @@ What was checked
      - run
      - result
    * - whole sign-off of the tile, both modes, SS, TT and FF
-     - tile-signoff-9
+     - tile-signoff-10
      - SIGNOFF PASS
    * - whole sign-off of the engine on the tile's views
-     - engine-signoff-7
+     - engine-signoff-8
      - SIGNOFF PASS
    * - release bars at both levels
-     - release-3
+     - release-4
      - SIGNOFF PASS at both levels
    * - flat timing across the engine and all eight tiles, ports included
-     - engine-signoff-7 (own check)
-     - setup +17.9 ps, hold +6.3 ps
+     - engine-signoff-8 (own check)
+     - setup +27.1 ps, hold +7.5 ps
    * - clock insertion, skew and ``clk_core_out``
-     - engine-signoff-7 (own check)
-     - met at the tiles, missed at the top's registers, see Clocks
+     - engine-signoff-8 (own check)
+     - met at the tiles' registers and SRAMs and at the top's registers, see Clocks
    * - PLL keep-out and supply
-     - engine-signoff-7 (own check)
+     - engine-signoff-8 (own check)
      - no cell, wire or digital grid in the keep-out, own supply nets
    * - scan shift and capture through every chain
-     - engine-signoff-7 (own check)
+     - engine-signoff-8 (own check)
      - 9 chains, no shift error, captures match the synthesized netlist
    * - no shape of either GDS past its outline
-     - engine-signoff-7 (own check)
+     - engine-signoff-8 (own check)
      - none
    * - every hand-off view read back, manifest against sign-off's inputs
-     - handoff-4
+     - handoff-5
      - all read, 27 files listed
 
 These were not checked, or only in part.
@@ -623,6 +634,6 @@ These were not checked, or only in part.
   no arcs on the streaming ports. No die-level timing with them was run.
 - The PLL's timing views are written from the requirements, not
   characterized, and carry a 10% derate.
-- Hold passes by 6.3 ps at FF (engine-signoff-7). The layout flow
+- Hold passes by 7.5 ps at FF (engine-signoff-8). The layout flow
   repairs hold on its own extraction after routing, which read hold up to
   6 ps above sign-off's.
