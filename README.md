@@ -43,24 +43,28 @@ release 1.1. What changed from 1.1:
 - The engine's hold is repaired in sessions that time func and shift
   together, after the clock tree and again on the routed layout's
   extraction, with the kit's delay cells allowed for hold repair alone.
-  The flow-only port margins are gone, and the engine's top has 1,211 hold
-  cells (97.80 um2) against 2,573 (233.44 um2) in 1.1
-  (runs/engine-hold-3.rst).
+  The flow-only port margins are gone, and the engine's top has 1,130 hold
+  cells (89.91 um2) against 2,573 (233.44 um2) in 1.1
+  (runs/engine-hold-3.rst, runs/clock-insertion-1.rst).
 - The routed tile swaps SLVT cells with setup slack to spare to their LVT
   twins, which brought its power from 63.143 to 63.077 mW.
+- The clock gates of each spine branch take the column tap directly, ahead
+  of the branch root, so that the gated registers no longer arrive after
+  the tiles and pull the branch's plain registers with them. The top's own
+  registers now reach 580.1 ps of clock insertion at SS, under 595 ps
+  (633.0 ps in the first release 2.0 build, runs/clock-insertion-1.rst).
 
-One `make signoff` from an empty build folder at commit 778c448 gives
-`SIGNOFF PASS` for the tile (tile-signoff-9) and for the engine
-(engine-signoff-7) in 49 minutes at eight threads, and the project's own
-checks pass but one: the clock insertion check finds the top's own
-registers arriving up to 633.0 ps after the PLL output at SS, over 595 ps,
-which `signoff/pending` lists (see What is open). The release bars pass
-at both levels on that build (release-3), and `make handoff` wrote and
-read back its 27 views (handoff-4, runs/release-3.rst). The engine's
-picture is drawn from that build. The tile's picture and the close-up of
-column 1 are release 1.1's, since the picture step failed to write its file
-on this build (`make doc/images/tile_final.png`, GUI-0078); the tile differs
-from them by one row less at each edge.
+One `make signoff` from an empty build folder at commit bba586d gives
+`SIGNOFF PASS` for the tile (tile-signoff-10) and for the engine
+(engine-signoff-8) in 52 minutes at eight threads, and every one of the
+project's own checks passes. The release bars pass at both levels on that
+build (release-4), and `make handoff` wrote and read back its views
+(handoff-5, runs/release-4.rst). All three pictures are drawn from that
+build. OpenROAD's GUI writes no image on this machine (GUI-0078), so the
+tile's picture is saved without it, and the column's highlights are drawn
+by KLayout over a selection made in OpenROAD, which draws no highlights
+without its GUI. The first release 2.0 build (778c448, runs/release-3.rst)
+missed the clock insertion limit at the top's own registers.
 Tile 158.436 by 105.57 um (16,726.1 um2), die 727.164 by 221.13 um
 (160,797.8 um2).
 
@@ -69,42 +73,52 @@ it builds from its own commit, 8bd4bcd (runs/eco-1.rst records it).
 
 ## Targets
 
-Figures come from the release build at 778c448 and name the run in `runs/`
+Figures come from the release build at bba586d and name the run in `runs/`
 that made them.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +43.8 ps (func, SS), +4.73 ns (shift) | tile-signoff-9 | met |
-| hold, tile | 8 ps uncertainty, every corner | +12.9 ps (FF) | tile-signoff-9 | met |
-| core clock, engine | as above | setup +17.9 ps (func, SS), +154.2 ps (shift, SS); flat across the top and all tiles +17.9 ps and +155.4 ps | engine-signoff-7 | met |
-| hold, engine | as above | +6.3 ps (func and shift, FF); flat +6.3 ps in both, engine ports +17.1 ps (func) and +7.6 ps (shift) | engine-signoff-7 | met |
-| insertion from the PLL | under 595 ps | 573.6 ps at SS to the tiles' registers and 587.4 ps to their SRAM clock pins; 633.0 ps to the top's own registers (own check) | engine-signoff-7 | met at the tiles, missed at the top's registers (pending) |
-| skew across tiles | under 100 ps | 58.4 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 88.0 ps | engine-signoff-7 | met |
-| `clk_core_out` | within the port window of 55.6 ps | -20.1 ps at SS, -4.4 ps at FF from the 595 port registers' mean (own check) | engine-signoff-7 | met |
-| static IR drop | 0.6% in a tile, 2.4% for the top | 0.414% (tile); 1.28% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-9, engine-signoff-7 | met, estimate |
-| SLVT share | at most 25% of cells per level | 0.6% (tile), 3.9% (engine), final netlists (own check) | engine-signoff-7 | met |
+| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +43.8 ps (func, SS), +4.73 ns (shift) | tile-signoff-10 | met |
+| hold, tile | 8 ps uncertainty, every corner | +12.9 ps (FF) | tile-signoff-10 | met |
+| core clock, engine | as above | setup +29.3 ps (func, SS), +144.2 ps (shift, SS); flat across the top and all tiles +27.1 ps and +144.4 ps | engine-signoff-8 | met |
+| hold, engine | as above | +7.5 ps (func and shift, FF); flat +7.5 ps in both, engine ports +17.5 ps (func) and +8.2 ps (shift) | engine-signoff-8 | met |
+| insertion from the PLL | under 595 ps | 563.2 ps at SS to the tiles' registers, 577.1 ps to their SRAM clock pins and 580.1 ps to the top's own registers (own check) | engine-signoff-8 | met |
+| skew across tiles | under 100 ps | 61.0 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 47.6 ps | engine-signoff-8 | met |
+| `clk_core_out` | within the port window of 55.6 ps | -27.2 ps at SS, -10.6 ps at FF from the 595 port registers' mean (own check) | engine-signoff-8 | met |
+| static IR drop | 0.6% in a tile, 2.4% for the top | 0.414% (tile); 1.27% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-10, engine-signoff-8 | met, estimate |
+| SLVT share | at most 25% of cells per level | 0.6% (tile), 3.7% (engine), final netlists (own check) | engine-signoff-8 | met |
 | sustained rate | 0.7 products per lane per cycle | 0.745 (lowest tile) | bench-2, every sign-off run since | met on the RTL and the gate-level runs |
-| tile size | about 26,000 cells | 27,208 at four lanes (24,311 at three, 21,726 at two) | tile-signoff-9 | four lanes kept, 4.6% over |
-| top size | about 14,000 cells | 14,304 after synthesis, 19,268 placed with 1,211 hold cells | engine-signoff-7 | |
-| engine size | about 222,000 cells | 231,925 (eight tiles and the top), 64 SRAMs | engine-signoff-7 | 4.5% over, from the tiles |
-| tile utilization | 54% at about 1.5:1 | 54.33% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-9 | met |
-| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-7 | met |
-| outline | every shape of each level inside its outline | no shape past the die in either GDS (own check) | engine-signoff-7 | met |
-| engine hold cells | at most 1,300, their area below 1.1's, power no higher than 1.1's 514.05 mW | 1,211 hold cells, 97.80 um2; 513.67 mW | engine-signoff-7 | met |
-| function | bit-exact results, twelve bench runs | 12 of 12 pass, each release 1.0 case with the exception cases joined; lines and branches 100% at both levels; mutants pass; 12 planted faults caught at the engine | engine-signoff-7 | met |
-| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-9, engine-signoff-7 | met |
+| tile size | about 26,000 cells | 27,208 at four lanes (24,311 at three, 21,726 at two) | tile-signoff-10 | four lanes kept, 4.6% over |
+| top size | about 14,000 cells | 14,304 after synthesis, 18,980 placed with 1,130 hold cells | engine-signoff-8 | |
+| engine size | about 222,000 cells | 231,637 (eight tiles and the top), 64 SRAMs | engine-signoff-8 | 4.3% over, from the tiles |
+| tile utilization | 54% at about 1.5:1 | 54.33% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-10 | met |
+| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-8 | met |
+| outline | every shape of each level inside its outline | no shape past the die in either GDS (own check) | engine-signoff-8 | met |
+| engine hold cells | at most 1,300, their area below 1.1's, power no higher than 1.1's 514.05 mW | 1,130 hold cells, 89.91 um2; 513.66 mW | engine-signoff-8 | met |
+| tile port budgets | one set in every position | the top's side of the load data path into tiles 6 and 7 takes about 600 ps at SS against the 250 ps input budget (review session, design review row 38); flat timing passes | engine-signoff-8 | missed (pending) |
+| function | bit-exact results, twelve bench runs | 12 of 12 pass, each release 1.0 case with the exception cases joined; lines and branches 100% at both levels; mutants pass; 12 planted faults caught at the engine | engine-signoff-8 | met |
+| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-10, engine-signoff-8 | met |
 
 ## What is open
 
-- `signoff/pending` lists one own figure: the top's own registers reach
-  633.0 ps of clock insertion at SS (1,755 of 5,180 over 595 ps), where
-  the tiles' registers reach 573.6 ps. The port and facing branches are
-  delayed onto their column's tile registers by design, and their own trees
-  spread above that mean. Release 1.1 had 618.3 ps there, which no check
-  read until the review of this release; the branches were not rebuilt.
-- The engine's margins are narrow: setup +17.9 ps (func, SS) and hold
-  +6.3 ps (FF) in sign-off. Its flow repairs to its own extraction with a
+- `signoff/pending` lists one own figure: the tile's input budget of
+  250 ps does not hold in every position. The top's side of the load data
+  path into tiles 6 and 7 takes about 595 to 602 ps at SS, and into tiles
+  0/1 and 4/5 about 350 ps, because the load demux registers that face a
+  tile are placed where the placer puts them, not in that tile's column
+  (design review, row 38). The figure comes from a review session on the
+  release build, and no committed check measures it yet. Flat timing
+  across the top and all eight tiles passes, so no path fails.
+- Three spine branches (`clk_face_2`, `clk_spine_3`, `clk_port`) are still
+  set by their gated registers, 7 to 19 ps after the tiles' mean at the
+  placement estimate, and the port branch's chain hops from plain into
+  gated registers hold the engine's worst hold slack, +7.5 ps at FF
+  (design review, rows 39 and 40).
+- The engine's margins are narrow: setup +29.3 ps (func, SS) and hold
+  +7.5 ps (FF) in sign-off. Its flow repairs to its own extraction with a
   6 ps hold aim and no setup aim after routing (runs/engine-hold-3.rst).
+- The routed hold stage's second routing pass after a router marker is not
+  listed in its summary (design review, row 41).
 - No check reads clock slew at SS on the tree's inner nets; sign-off reads
   clock pins at TT.
 - Shapes end on the south edges of both levels (M5 straps over the tile's
@@ -196,7 +210,7 @@ to 10 minutes at eight threads, most of them in the mutants.
 `make place` builds both levels to placement, and `make signoff` builds
 both levels to GDS from a clean checkout, then runs the sign-off of the
 tile and of the engine and the project's own checks on their views
-(49 minutes at eight threads from an empty build folder, release-3). `make release` then judges that build against the
+(52 minutes at eight threads from an empty build folder, release-4). `make release` then judges that build against the
 release bars. The README's pictures are generated by
 `make doc/images/engine_final.png`, `doc/images/tile_final.png` and
 `doc/images/engine_column.png`, the last two from the final DEF of each
@@ -204,7 +218,8 @@ level after `make gds-tile gds-engine`. `make checks` runs the
 project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
 the scan shift and capture simulation against the synthesized netlist,
-the four-state simulation and the column queue proof), and
+the four-state simulation, the column queue proof and the outline of
+both GDS files), and
 `make checks-bad` shows each of them failing on its bad input. `make handoff`
 writes the views that chip integration takes (GDS, abstracts, timing models,
 netlists, parasitics and constraints of the tile and of the engine,
