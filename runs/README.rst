@@ -561,4 +561,4 @@ global-route congestion markers of the placement's trial route.
      -
      -
      -
-     - ff733e8
+     - 4ff4891
