@@ -48,10 +48,10 @@ need = for file in $(1); do test -s $$file || { echo "missing input: $$file"; ex
 .PHONY: checks checks-bad check-inputs placed-views check-flat-timing check-clock check-pll \
         check-utilization check-scan check-xcheck check-column-queue check-flat-timing-bad \
         check-clock-bad check-pll-bad check-utilization-bad check-scan-bad check-xcheck-bad \
-        check-column-queue-bad check-outline check-outline-bad signoff
+        check-column-queue-bad check-outline check-outline-bad check-tile-budgets check-tile-budgets-bad signoff
 
 CHECK_TARGETS := check-flat-timing check-clock check-pll check-utilization check-scan check-xcheck \
-  check-column-queue check-outline
+  check-column-queue check-outline check-tile-budgets
 
 # $(call run_all,targets) runs every target, one after the other, and fails
 # at the end if any failed
@@ -172,6 +172,31 @@ check-clock-bad: check-inputs
 	@grep "registers found in 7 tiles" $(CHECK_OUT)/bad/clock/func-SS.log \
 	  || { tail -5 $(CHECK_OUT)/bad/clock/func-SS.log; echo "clock check failed, but not on the unclocked tile"; exit 1; }
 	@echo "clock check: failed on the bad input as it must"
+
+# The top's side of every tile pin against the tile's port budgets, func at
+# SS. The tile's reference register is read from its constraints as its own
+# sign-off read them.
+check-tile-budgets check-tile-budgets-bad: export TILE_CONSTRAINTS_READ = $(SIGNOFF_RUNS)/spmspv_tile/timing/func/SS/effective.sdc
+
+check-tile-budgets: check-inputs
+	@$(call need,$(TILE_CONSTRAINTS_READ))
+	@$(call flat_session,scripts/tile_budgets.tcl,$(CHECK_OUT)/budgets,func,SS,$(CHECK_TILE_NETLIST),$(CHECK_ENGINE_NETLIST)); status=$$?; \
+	$(call show_verdict,$(CHECK_OUT)/budgets/func-SS.log,tile budgets); exit $$status
+
+# an engine netlist whose u_tile_2 reaches bc_valid and leaves out_end
+# through 40 buffers each
+check-tile-budgets-bad: check-inputs
+	@$(call need,$(TILE_CONSTRAINTS_READ))
+	mkdir -p $(CHECK_OUT)/bad/budgets
+	tclsh tests/cases/checks/tile_pin_detour.tcl $(CHECK_ENGINE_NETLIST) $(CHECK_OUT)/bad/budgets/engine_detour.v
+	@if $(call flat_session,scripts/tile_budgets.tcl,$(CHECK_OUT)/bad/budgets,func,SS,$(CHECK_TILE_NETLIST),$(CHECK_OUT)/bad/budgets/engine_detour.v); then \
+	  echo "tile budget check passed a tile pin behind 40 buffers"; exit 1; fi
+	@grep -E "^(FAIL|  u_tile_2|    (input|output) )" $(CHECK_OUT)/bad/budgets/func-SS.log | grep -A2 "^  u_tile_2"
+	@grep -A1 "^  u_tile_2 " $(CHECK_OUT)/bad/budgets/func-SS.log | grep -q -E "input .* over, worst [0-9.]+ u_tile_2/bc_valid," \
+	  || { echo "tile budget check failed, but not on bc_valid of u_tile_2"; exit 1; }
+	@grep -A2 "^  u_tile_2 " $(CHECK_OUT)/bad/budgets/func-SS.log | grep -q -E "output .* over, worst [0-9.]+ u_tile_2/out_end," \
+	  || { echo "tile budget check failed, but not on out_end of u_tile_2"; exit 1; }
+	@echo "tile budget check: failed on the bad input as it must"
 
 # pll keep-out and supply on the layout, interface timing from the flat run
 pll_check = $(call layout_script,scripts/pll_keepout.tcl,$(2),PLATFORM_DIR=$(PLATFORM_DIR) \
