@@ -512,3 +512,33 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - 3cd419f
+   * - tile-budgets-1
+     - engine
+     - tile budget check on the release build, 561 tile pins over 250 ps
+     - +29.3
+     - 0
+     - +7.5 (FF)
+     - 381
+     -
+     - 727.2 x 221.1 um
+     - d65a637
+   * - tile-budgets-1a
+     - engine
+     - facing registers fenced by column, GDS, sign-off timing, electrical and clocks; 93 tile pins over, scan_en slew and the top's insertion (602.4 ps) fail
+     - -0.04
+     - -0.04
+     - -2.5 (FF, shift)
+     - 135
+     - 0
+     - 727.2 x 221.1 um
+     - 267f855
+   * - tile-budgets-1b
+     - engine
+     - as 1a with the spine registers of several columns moved to their middle, stopped at global route on congestion
+     - +68.7 (placed)
+     - 0
+     -
+     - 7% of the die
+     - not run
+     - 727.2 x 221.1 um
+     - not kept
