@@ -481,10 +481,14 @@ against the budgets by a reviewer who had no part in them.
        the paths inside the tile are short, and no check compares the
        top's side with the budget.
      - major
-     - Open. A facing register is to be kept in its tile's column, and the
-       top's side of every tile pin checked against the budget. Neither is
-       in release 2.0.
-     - ``signoff/pending`` (``tile_input_budget``); flat timing passes
+     - Open. ``make check-tile-budgets`` now reads the top's side of every
+       tile pin and fails on the release build (561 of 1,816 pins over,
+       outputs too). Fencing the facing registers by column brought it to
+       93 but failed sign-off and was taken out. ``out_valid`` reaches a
+       clock gate's enable through logic at the top, which needs an RTL
+       change.
+     - ``make check-tile-budgets``; runs/tile-budgets-1.rst;
+       ``signoff/pending`` (``tile_budgets``)
    * - 39
      - Taking the gates from the tap leaves three branches whose target is
        still set by a gated part, 7 to 19 ps after the tiles' mean at the

@@ -410,12 +410,14 @@ Tile
 Every tile port is registered inside the tile and faces a spine register
 clocked at the tile's mean port-register arrival, and one set of budgets
 is meant to hold in all eight positions. They are derived in the plan,
-section Timing budgets. In release 2.0 the input budget does not hold on the
-load data pins: the top's side into tiles 6 and 7 takes about 600 ps at SS
-and into tiles 0/1 and 4/5 about 350 ps, because the load demux registers
-are not kept in their tile's column. Flat timing across the engine and its
+section Timing budgets. In release 2.0 they do not hold at 561 of the 1,816
+tile pins (tile-budgets-1): the top's side of the load data into tiles 6
+and 7 takes up to 602.7 ps at SS, and that of ``stat_grants`` and
+``out_valid`` out of the tiles up to 683.6 ps, because the facing registers
+are not kept in their tile's column and ``out_valid`` has no register at the
+top. Flat timing across the engine and its
 tiles passes, so a die that uses the engine's own views is not affected, but
-a tile placed again by another top must not rely on 250 ps there.
+a tile placed again by another top must not rely on 250 ps at those pins.
 
 .. list-table::
    :header-rows: 1

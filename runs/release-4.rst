@@ -86,6 +86,6 @@ the manifest passed against sign-off's inputs (``PASS manifest: 27 files``).
 What was not checked
 --------------------
 
-The tile's input budget on the load data pins was measured only in a review
-session (design review, row 38), and no committed check reads it. The
+The tile budget check was added after this build and fails on it (561 of
+1,816 tile pins over 250 ps, runs/tile-budgets-1.rst). The
 routed hold stage's second routing pass is not listed in its summary.

@@ -57,7 +57,9 @@ release 1.1. What changed from 1.1:
 One `make signoff` from an empty build folder at commit bba586d gives
 `SIGNOFF PASS` for the tile (tile-signoff-10) and for the engine
 (engine-signoff-8) in 52 minutes at eight threads, and every one of the
-project's own checks passes. The release bars pass at both levels on that
+project's own checks that it ran passes. The tile budget check, added after
+that build, fails on it (561 of 1,816 tile pins over 250 ps, tile-budgets-1,
+see What is open). The release bars pass at both levels on that
 build (release-4), and `make handoff` wrote and read back its views
 (handoff-5, runs/release-4.rst). All three pictures are drawn from that
 build. OpenROAD's GUI writes no image on this machine (GUI-0078), so the
@@ -95,20 +97,24 @@ that made them.
 | die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-8 | met |
 | outline | every shape of each level inside its outline | no shape past the die in either GDS (own check) | engine-signoff-8 | met |
 | engine hold cells | at most 1,300, their area below 1.1's, power no higher than 1.1's 514.05 mW | 1,130 hold cells, 89.91 um2; 513.66 mW | engine-signoff-8 | met |
-| tile port budgets | one set in every position | the top's side of the load data path into tiles 6 and 7 takes about 600 ps at SS against the 250 ps input budget (review session, design review row 38); flat timing passes | engine-signoff-8 | missed (pending) |
+| tile port budgets | one set in every position | 561 of 1,816 tile pins over 250 ps at SS (own check): inputs up to 602.7 ps into tile 7, outputs up to 683.6 ps from tile 1; flat timing passes | tile-budgets-1 | missed (pending) |
 | function | bit-exact results, twelve bench runs | 12 of 12 pass, each release 1.0 case with the exception cases joined; lines and branches 100% at both levels; mutants pass; 12 planted faults caught at the engine | engine-signoff-8 | met |
 | layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-10, engine-signoff-8 | met |
 
 ## What is open
 
-- `signoff/pending` lists one own figure: the tile's input budget of
-  250 ps does not hold in every position. The top's side of the load data
-  path into tiles 6 and 7 takes about 595 to 602 ps at SS, and into tiles
-  0/1 and 4/5 about 350 ps, because the load demux registers that face a
-  tile are placed where the placer puts them, not in that tile's column
-  (design review, row 38). The figure comes from a review session on the
-  release build, and no committed check measures it yet. Flat timing
-  across the top and all eight tiles passes, so no path fails.
+- `signoff/pending` lists one own figure: one set of tile port budgets
+  does not hold in every position. `make check-tile-budgets` finds 561 of
+  1,816 tile pins over 250 ps at SS, inputs up to 602.7 ps (the load data
+  into tiles 6 and 7) and outputs up to 683.6 ps (`stat_grants` into the
+  top's control). The registers that face a tile are placed where their
+  other paths pull them, not in that tile's column, and every `out_valid`
+  reaches a merge clock gate's enable through logic, so that port has no
+  register at the top. Fencing the facing registers by column brought the
+  count to 93 but failed sign-off, and was taken out again
+  (runs/tile-budgets-1.rst). The `out_valid` path needs an RTL change,
+  and the RTL of this release is release 1.1's. Flat timing across the top
+  and all eight tiles passes, so no path fails.
 - Three spine branches (`clk_face_2`, `clk_spine_3`, `clk_port`) are still
   set by their gated registers, 7 to 19 ps after the tiles' mean at the
   placement estimate, and the port branch's chain hops from plain into
@@ -218,8 +224,8 @@ level after `make gds-tile gds-engine`. `make checks` runs the
 project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
 the scan shift and capture simulation against the synthesized netlist,
-the four-state simulation, the column queue proof and the outline of
-both GDS files), and
+the four-state simulation, the column queue proof, the outline of both
+GDS files and the tile port budgets in every position), and
 `make checks-bad` shows each of them failing on its bad input. `make handoff`
 writes the views that chip integration takes (GDS, abstracts, timing models,
 netlists, parasitics and constraints of the tile and of the engine,
