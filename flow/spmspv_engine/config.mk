@@ -42,7 +42,7 @@ export ENGINE_PIN_TABLE = $(ENGINE_FLOW)/pin_table.txt
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/skip_io_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/post_global_place.tcl
 export ENGINE_TILE_CHAINS = $(PROJECT_ROOT)/build/spmspv_tile/pnr/results/asap7/spmspv_tile/base/scan_chains.txt
 

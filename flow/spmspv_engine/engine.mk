@@ -12,6 +12,28 @@ ENGINE_PLL_LEF ?= views/core_pll.lef
 ENGINE_PLL_LIB ?= views/core_pll_SS.lib
 ENGINE_VIEWS := $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LEF) $(ENGINE_PLL_LIB)
 
+# The layout flow times the tile against its port budgets rather than its own
+# short paths, so that it places and sizes the top's side of every boundary
+# path (Implementation plan, Timing budgets). The fast view stays the tile's,
+# because hold is repaired there. The flow aims 20 ps inside the 250 ps, for
+# the estimate's error against the extraction. The scan pins keep the tile's
+# own arcs, since each chain's hop from one of the tile's chains to the next
+# leaves and enters the same tile through a short wire. Every out_valid
+# reaches the enable of a merge entry's clock gate, whose setup (69 ps at SS)
+# and clock ahead of its own tree leave it 20 to 35 ps over the 250 ps at
+# best, so the flow aims 40 ps further there. Aimed at 230 ps, it counted
+# those pins out of reach, and the repair stopped short of a reset path 59 ps
+# over its bound.
+ENGINE_BUDGET := 230
+ENGINE_BUDGET_VIEW := $(ENGINE_BUILD)/views/spmspv_tile_budget_SS.lib
+
+$(ENGINE_BUDGET_VIEW): $(ENGINE_TILE_LIB) flow/spmspv_engine/budget_view.py
+	mkdir -p $(dir $@)
+	python3 flow/spmspv_engine/budget_view.py $(ENGINE_TILE_LIB) $@ \
+	  --period 1111 --uncertainty 40 --budget $(ENGINE_BUDGET) --late 1.05 --early 0.95 \
+	  --keep 'scan_in[[]*] scan_out[[]*]' --extra 'out_valid=40'
+	cp $(subst _SS.lib,_FF.lib,$(ENGINE_TILE_LIB)) $(subst _SS.lib,_FF.lib,$@)
+
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth
 ENGINE_NETLIST := $(ENGINE_SYNTH)/$(ENGINE).v
 
@@ -24,7 +46,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/spmspv_engine/config.mk PROJECT_ROOT=$(CURDIR) \
   WORK_HOME=$(ENGINE_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) \
   SDC_FILE=$(abspath $(ENGINE_SDC)) DONT_USE_CELLS='$(ENGINE_LAYOUT_DONT_USE)' \
-  TILE_LEF=$(abspath $(ENGINE_TILE_LEF)) TILE_LIB=$(abspath $(ENGINE_TILE_LIB)) \
+  TILE_LEF=$(abspath $(ENGINE_TILE_LEF)) TILE_LIB=$(abspath $(ENGINE_BUDGET_VIEW)) \
   PLL_LEF=$(abspath $(ENGINE_PLL_LEF)) PLL_LIB=$(abspath $(ENGINE_PLL_LIB)) $(ORFS_TOOL_VARS) \
   -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
@@ -63,7 +85,7 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(ENGINE_SDC)
 # database that it finds, and a stale later stage would then look up to date.
 floorplan-engine: $(ENGINE_RESULTS)/2_floorplan.odb.def
 
-$(ENGINE_RESULTS)/2_floorplan.odb.def: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS) $(ENGINE_VIEWS)
+$(ENGINE_RESULTS)/2_floorplan.odb.def: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS) $(ENGINE_VIEWS) $(ENGINE_BUDGET_VIEW)
 	$(ENGINE_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(ENGINE_ORFS) floorplan
 	$(ENGINE_ORFS) all_defs
