@@ -31,7 +31,7 @@ $(ENGINE_BUDGET_VIEW): $(ENGINE_TILE_LIB) flow/spmspv_engine/budget_view.py
 	mkdir -p $(dir $@)
 	python3 flow/spmspv_engine/budget_view.py $(ENGINE_TILE_LIB) $@ \
 	  --period 1111 --uncertainty 40 --budget $(ENGINE_BUDGET) --late 1.05 --early 0.95 \
-	  --keep 'scan_in[[]*] scan_out[[]*]' --extra 'out_valid=40'
+	  --keep 'scan_in[[]*] scan_out[[]*]' --extra 'out_valid=80'
 	cp $(subst _SS.lib,_FF.lib,$(ENGINE_TILE_LIB)) $(subst _SS.lib,_FF.lib,$@)
 
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth
@@ -125,12 +125,16 @@ $(ENGINE_RESULTS)/4_cts.odb.def: $(ENGINE_RESULTS)/3_place.odb.def flow/spmspv_e
 route-engine: $(ENGINE_RESULTS)/5_route.odb.def
 
 # The electrical repair and hold are taken up again on the detailed route's
-# extraction, both modes in one session, before the fill cells go in.
+# extraction, both modes in one session, before the fill cells go in. That
+# session times the tile by its own view: the budgets guided the placement and
+# the tree's repair, and sizing every boundary path again after routing took
+# 152 cells and left 35 router markers in the east strip.
 $(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/hold_sessions.tcl
 	$(ENGINE_ORFS) clean_route clean_finish
 	$(ENGINE_ORFS) do-5_1_grt do-5_2_route
 	mv $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_2_0_detail_route.odb
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold \
+	  TILE_LIB=$(abspath $(ENGINE_TILE_LIB)) \
 	  ROUTED_HOLD_FROM=5_2_0_detail_route.odb ROUTED_HOLD_TO=5_2_route.odb > /dev/null \
 	  || { tail -30 $(ENGINE_LOGS)/5_2_hold.log; exit 1; }
 	grep "^engine routed hold" $(ENGINE_LOGS)/5_2_hold.log

@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] registers.tcl]
 
 set block [ord::get_db_block]
-set face_reach 30.0
+set face_reach 60.0
 
 # tile pins of each facing cell, with the pin's x
 set pins_of [dict create]
