@@ -64,6 +64,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # res_ready's setup margin covers a 6.2 ps miss at sign-off after the flow
 # had met it.
 export HOLD_SLACK_MARGIN = 10
+# Every boundary path is timed against its budget and ends near it, so the
+# real paths keep a setup margin for the routed wires. Without it the reset
+# fan-out from control_rst_n across the spine missed by 18.9 ps at sign-off
+# after the flow had met it.
+export SETUP_SLACK_MARGIN = 25
 export FLOW_ESTIMATE_HOLD_MARGIN = 2
 export FLOW_PORT_SETUP_MARGIN = 25
 # The kit's delay cells give the delay of two or three buffers in one cell

@@ -15,16 +15,16 @@ ENGINE_VIEWS := $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LEF) $(ENGINE
 # The layout flow times the tile against its port budgets rather than its own
 # short paths, so that it places and sizes the top's side of every boundary
 # path (Implementation plan, Timing budgets). The fast view stays the tile's,
-# because hold is repaired there. The flow aims 20 ps inside the 250 ps, for
-# the estimate's error against the extraction. The scan pins keep the tile's
+# because hold is repaired there. The flow's setup margin keeps every path,
+# these too, 25 ps inside its bound for the estimate's error. The scan pins keep the tile's
 # own arcs, since each chain's hop from one of the tile's chains to the next
 # leaves and enters the same tile through a short wire. Every out_valid
 # reaches the enable of a merge entry's clock gate, whose setup (69 ps at SS)
 # and clock ahead of its own tree leave it 20 to 35 ps over the 250 ps at
-# best, so the flow aims 40 ps further there. Aimed at 230 ps, it counted
+# best, so the flow aims 80 ps further there. Aimed at the budget, it counted
 # those pins out of reach, and the repair stopped short of a reset path 59 ps
 # over its bound.
-ENGINE_BUDGET := 230
+ENGINE_BUDGET := 250
 ENGINE_BUDGET_VIEW := $(ENGINE_BUILD)/views/spmspv_tile_budget_SS.lib
 
 $(ENGINE_BUDGET_VIEW): $(ENGINE_TILE_LIB) flow/spmspv_engine/budget_view.py
