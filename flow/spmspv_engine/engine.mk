@@ -15,24 +15,29 @@ ENGINE_VIEWS := $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LEF) $(ENGINE
 # The layout flow times the tile against its port budgets rather than its own
 # short paths, so that it places and sizes the top's side of every boundary
 # path (Implementation plan, Timing budgets). The fast view stays the tile's,
-# because hold is repaired there. The flow's setup margin keeps every path,
-# these too, 25 ps inside its bound for the estimate's error. The scan pins keep the tile's
-# own arcs, since each chain's hop from one of the tile's chains to the next
-# leaves and enters the same tile through a short wire. Every out_valid
-# reaches the enable of a merge entry's clock gate, whose setup (69 ps at SS)
-# and clock ahead of its own tree leave it 20 to 35 ps over the 250 ps at
-# best, so the flow aims 80 ps further there. Aimed at the budget, it counted
-# those pins out of reach, and the repair stopped short of a reset path 59 ps
-# over its bound.
-ENGINE_BUDGET := 250
+# because hold is repaired there. The view aims 20 ps inside the 250 ps, and
+# the flow's setup margin keeps every path 25 ps more inside its bound, for
+# the estimate's error. The scan pins keep the tile's own arcs, since each
+# chain's hop from one of the tile's chains to the next leaves and enters the
+# same tile through a short wire. Every out_valid reaches the enable of a
+# merge entry's clock gate, whose setup (69 ps at SS) and clock ahead of its
+# own tree leave it 20 to 35 ps over the 250 ps at best, so the view aims
+# 40 ps further there. Aimed at the budget, those pins were counted out of
+# reach, and the repair stopped short of a reset path 59 ps over its bound.
+# The view is written again whenever these settings change.
+ENGINE_BUDGET := 230
 ENGINE_BUDGET_VIEW := $(ENGINE_BUILD)/views/spmspv_tile_budget_SS.lib
+ENGINE_BUDGET_FAST := $(ENGINE_BUILD)/views/spmspv_tile_budget_FF.lib
 
-$(ENGINE_BUDGET_VIEW): $(ENGINE_TILE_LIB) flow/spmspv_engine/budget_view.py
+$(ENGINE_BUDGET_VIEW): $(ENGINE_TILE_LIB) flow/spmspv_engine/budget_view.py flow/spmspv_engine/engine.mk
 	mkdir -p $(dir $@)
 	python3 flow/spmspv_engine/budget_view.py $(ENGINE_TILE_LIB) $@ \
 	  --period 1111 --uncertainty 40 --budget $(ENGINE_BUDGET) --late 1.05 --early 0.95 \
-	  --keep 'scan_in[[]*] scan_out[[]*]' --extra 'out_valid=80'
-	cp $(subst _SS.lib,_FF.lib,$(ENGINE_TILE_LIB)) $(subst _SS.lib,_FF.lib,$@)
+	  --keep 'scan_in[[]*] scan_out[[]*]' --extra 'out_valid=40'
+
+$(ENGINE_BUDGET_FAST): $(subst _SS.lib,_FF.lib,$(ENGINE_TILE_LIB))
+	mkdir -p $(dir $@)
+	cp $< $@
 
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth
 ENGINE_NETLIST := $(ENGINE_SYNTH)/$(ENGINE).v
@@ -85,7 +90,7 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(ENGINE_SDC)
 # database that it finds, and a stale later stage would then look up to date.
 floorplan-engine: $(ENGINE_RESULTS)/2_floorplan.odb.def
 
-$(ENGINE_RESULTS)/2_floorplan.odb.def: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS) $(ENGINE_VIEWS) $(ENGINE_BUDGET_VIEW)
+$(ENGINE_RESULTS)/2_floorplan.odb.def: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS) $(ENGINE_VIEWS) $(ENGINE_BUDGET_VIEW) $(ENGINE_BUDGET_FAST)
 	$(ENGINE_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(ENGINE_ORFS) floorplan
 	$(ENGINE_ORFS) all_defs
