@@ -42,7 +42,7 @@ export ENGINE_PIN_TABLE = $(ENGINE_FLOW)/pin_table.txt
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/skip_io_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/post_global_place.tcl
 export ENGINE_TILE_CHAINS = $(PROJECT_ROOT)/build/spmspv_tile/pnr/results/asap7/spmspv_tile/base/scan_chains.txt
 
@@ -64,11 +64,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # res_ready's setup margin covers a 6.2 ps miss at sign-off after the flow
 # had met it.
 export HOLD_SLACK_MARGIN = 10
-# Every boundary path is timed against its budget and ends near it, so the
-# real paths keep a setup margin for the routed wires. Without it the reset
-# fan-out from control_rst_n across the spine missed by 18.9 ps at sign-off
-# after the flow had met it.
-export SETUP_SLACK_MARGIN = 25
 export FLOW_ESTIMATE_HOLD_MARGIN = 2
 export FLOW_PORT_SETUP_MARGIN = 25
 # The kit's delay cells give the delay of two or three buffers in one cell

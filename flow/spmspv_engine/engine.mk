@@ -12,33 +12,6 @@ ENGINE_PLL_LEF ?= views/core_pll.lef
 ENGINE_PLL_LIB ?= views/core_pll_SS.lib
 ENGINE_VIEWS := $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LEF) $(ENGINE_PLL_LIB)
 
-# The layout flow times the tile against its port budgets rather than its own
-# short paths, so that it places and sizes the top's side of every boundary
-# path (Implementation plan, Timing budgets). The fast view stays the tile's,
-# because hold is repaired there. The view aims 20 ps inside the 250 ps, and
-# the flow's setup margin keeps every path 25 ps more inside its bound, for
-# the estimate's error. The scan pins keep the tile's own arcs, since each
-# chain's hop from one of the tile's chains to the next leaves and enters the
-# same tile through a short wire. Every out_valid reaches the enable of a
-# merge entry's clock gate, whose setup (69 ps at SS) and clock ahead of its
-# own tree leave it 20 to 35 ps over the 250 ps at best, so the view aims
-# 40 ps further there. Aimed at the budget, those pins were counted out of
-# reach, and the repair stopped short of a reset path 59 ps over its bound.
-# The view is written again whenever these settings change.
-ENGINE_BUDGET := 230
-ENGINE_BUDGET_VIEW := $(ENGINE_BUILD)/views/spmspv_tile_budget_SS.lib
-ENGINE_BUDGET_FAST := $(ENGINE_BUILD)/views/spmspv_tile_budget_FF.lib
-
-$(ENGINE_BUDGET_VIEW): $(ENGINE_TILE_LIB) flow/spmspv_engine/budget_view.py flow/spmspv_engine/engine.mk
-	mkdir -p $(dir $@)
-	python3 flow/spmspv_engine/budget_view.py $(ENGINE_TILE_LIB) $@ \
-	  --period 1111 --uncertainty 40 --budget $(ENGINE_BUDGET) --late 1.05 --early 0.95 \
-	  --keep 'scan_in[[]*] scan_out[[]*]' --extra 'out_valid=40'
-
-$(ENGINE_BUDGET_FAST): $(subst _SS.lib,_FF.lib,$(ENGINE_TILE_LIB))
-	mkdir -p $(dir $@)
-	cp $< $@
-
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth
 ENGINE_NETLIST := $(ENGINE_SYNTH)/$(ENGINE).v
 
@@ -51,7 +24,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/spmspv_engine/config.mk PROJECT_ROOT=$(CURDIR) \
   WORK_HOME=$(ENGINE_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) \
   SDC_FILE=$(abspath $(ENGINE_SDC)) DONT_USE_CELLS='$(ENGINE_LAYOUT_DONT_USE)' \
-  TILE_LEF=$(abspath $(ENGINE_TILE_LEF)) TILE_LIB=$(abspath $(ENGINE_BUDGET_VIEW)) \
+  TILE_LEF=$(abspath $(ENGINE_TILE_LEF)) TILE_LIB=$(abspath $(ENGINE_TILE_LIB)) \
   PLL_LEF=$(abspath $(ENGINE_PLL_LEF)) PLL_LIB=$(abspath $(ENGINE_PLL_LIB)) $(ORFS_TOOL_VARS) \
   -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
@@ -90,7 +63,7 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(ENGINE_SDC)
 # database that it finds, and a stale later stage would then look up to date.
 floorplan-engine: $(ENGINE_RESULTS)/2_floorplan.odb.def
 
-$(ENGINE_RESULTS)/2_floorplan.odb.def: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS) $(ENGINE_VIEWS) $(ENGINE_BUDGET_VIEW) $(ENGINE_BUDGET_FAST)
+$(ENGINE_RESULTS)/2_floorplan.odb.def: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS) $(ENGINE_VIEWS)
 	$(ENGINE_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(ENGINE_ORFS) floorplan
 	$(ENGINE_ORFS) all_defs
@@ -130,16 +103,12 @@ $(ENGINE_RESULTS)/4_cts.odb.def: $(ENGINE_RESULTS)/3_place.odb.def flow/spmspv_e
 route-engine: $(ENGINE_RESULTS)/5_route.odb.def
 
 # The electrical repair and hold are taken up again on the detailed route's
-# extraction, both modes in one session, before the fill cells go in. That
-# session times the tile by its own view: the budgets guided the placement and
-# the tree's repair, and sizing every boundary path again after routing took
-# 152 cells and left 35 router markers in the east strip.
+# extraction, both modes in one session, before the fill cells go in.
 $(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/hold_sessions.tcl
 	$(ENGINE_ORFS) clean_route clean_finish
 	$(ENGINE_ORFS) do-5_1_grt do-5_2_route
 	mv $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_2_0_detail_route.odb
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold \
-	  TILE_LIB=$(abspath $(ENGINE_TILE_LIB)) \
 	  ROUTED_HOLD_FROM=5_2_0_detail_route.odb ROUTED_HOLD_TO=5_2_route.odb > /dev/null \
 	  || { tail -30 $(ENGINE_LOGS)/5_2_hold.log; exit 1; }
 	grep "^engine routed hold" $(ENGINE_LOGS)/5_2_hold.log

@@ -265,29 +265,6 @@ for { set round 1 } { $round <= 2 && [llength $missed] > 0 } { incr round } {
 if { [llength $missed] > 0 } {
   utl::error FLW 893 "engine routed hold: [llength $missed] nets still over a slew or load limit"
 }
-
-# The hold cells and their new wires take setup back from paths that the
-# sizing had met (res_ready into skid_data[43]: -20 ps after the sizing,
-# -82 ps once the hold cells were routed), so setup is sized once more on
-# the last extraction, and the resized cells are routed again.
-global_route -start_incremental
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -sequence sizeup,vt_swap -verbose
-set changed {}
-foreach inst [$block getInsts] {
-  if { [dict get $masters_before [$inst getName]] != [[$inst getMaster] getName] } {
-    lappend changed $inst
-  }
-}
-lassign [engine::route_changed $changed _setup] rerouted_again moved_again
-puts "engine routed hold: last sizing changed [llength $changed] cells and routed $rerouted_again nets again, no router marker"
-extract $spef
-if { [llength [electrical_misses "after the last sizing"]] > 0 } {
-  utl::error FLW 894 "engine routed hold: the last sizing left nets over a slew or load limit"
-}
 east_hold final
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTED_HOLD_TO)
