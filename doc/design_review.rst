@@ -484,10 +484,15 @@ against the budgets by a reviewer who had no part in them.
      - Open. ``make check-tile-budgets`` now reads the top's side of every
        tile pin and fails on the release build (561 of 1,816 pins over,
        outputs too). Fencing the facing registers by column brought it to
-       93 but failed sign-off and was taken out. ``out_valid`` reaches a
-       clock gate's enable through logic at the top, which needs an RTL
-       change.
-     - ``make check-tile-budgets``; runs/tile-budgets-1.rst;
+       93 but failed sign-off and was taken out. Timing the budgets in
+       the engine's flow with the facing registers beside their pins gave
+       16 pins and passed sign-off, but its clock trunk detoured in
+       routing and the top's insertion reached 602.2 ps, so it was taken
+       out too; two reviewers' findings on it are in its record.
+       ``out_valid`` reaches a clock gate's enable through logic at the
+       top, which needs an RTL change.
+     - ``make check-tile-budgets``; runs/tile-budgets-1.rst,
+       runs/tile-budgets-2.rst;
        ``signoff/pending`` (``tile_budgets``)
    * - 39
      - Taking the gates from the tap leaves three branches whose target is

@@ -415,7 +415,9 @@ tile pins (tile-budgets-1): the top's side of the load data into tiles 6
 and 7 takes up to 602.7 ps at SS, and that of ``stat_grants`` and
 ``out_valid`` out of the tiles up to 683.6 ps, because the facing registers
 are not kept in their tile's column and ``out_valid`` has no register at the
-top. Flat timing across the engine and its
+top. A flow that timed these budgets brought the count to 16
+(tile-budgets-2) but missed the clock insertion limit and is not the
+release's. Flat timing across the engine and its
 tiles passes, so a die that uses the engine's own views is not affected, but
 a tile placed again by another top must not rely on 250 ps at those pins.
 

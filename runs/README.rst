@@ -592,3 +592,13 @@ global-route congestion markers of the placement's trial route.
      - not run
      - 727.2 x 221.1 um
      - not kept
+   * - tile-budgets-2
+     - engine
+     - budget view in the flow, facing registers beside their pins; GDS, SIGNOFF PASS; 16 tile pins over, the top's insertion (602.2 ps) and one scan capture bit fail
+     - +9.0
+     - 0
+     - +5.7 (FF)
+     - 374
+     - 0
+     - 727.2 x 221.1 um
+     - 2159ba6

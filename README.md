@@ -97,7 +97,7 @@ that made them.
 | die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-8 | met |
 | outline | every shape of each level inside its outline | no shape past the die in either GDS (own check) | engine-signoff-8 | met |
 | engine hold cells | at most 1,300, their area below 1.1's, power no higher than 1.1's 514.05 mW | 1,130 hold cells, 89.91 um2; 513.66 mW | engine-signoff-8 | met |
-| tile port budgets | one set in every position | 561 of 1,816 tile pins over 250 ps at SS (own check): inputs up to 602.7 ps into tile 7, outputs up to 683.6 ps from tile 1; flat timing passes | tile-budgets-1 | missed (pending) |
+| tile port budgets | one set in every position | 561 of 1,816 tile pins over 250 ps at SS (own check): inputs up to 602.7 ps into tile 7, outputs up to 683.6 ps from tile 1; flat timing passes. Best of three tries 16 pins, worst 289.6 ps, on a layout that misses the insertion limit | tile-budgets-1, tile-budgets-2 | missed (pending) |
 | function | bit-exact results, twelve bench runs | 12 of 12 pass, each release 1.0 case with the exception cases joined; lines and branches 100% at both levels; mutants pass; 12 planted faults caught at the engine | engine-signoff-8 | met |
 | layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-10, engine-signoff-8 | met |
 
@@ -105,16 +105,24 @@ that made them.
 
 - `signoff/pending` lists one own figure: one set of tile port budgets
   does not hold in every position. `make check-tile-budgets` finds 561 of
-  1,816 tile pins over 250 ps at SS, inputs up to 602.7 ps (the load data
-  into tiles 6 and 7) and outputs up to 683.6 ps (`stat_grants` into the
-  top's control). The registers that face a tile are placed where their
-  other paths pull them, not in that tile's column, and every `out_valid`
-  reaches a merge clock gate's enable through logic, so that port has no
-  register at the top. Fencing the facing registers by column brought the
-  count to 93 but failed sign-off, and was taken out again
-  (runs/tile-budgets-1.rst). The `out_valid` path needs an RTL change,
-  and the RTL of this release is release 1.1's. Flat timing across the top
-  and all eight tiles passes, so no path fails.
+  1,816 tile pins over 250 ps at SS on the release build, inputs up to
+  602.7 ps (the load data into tiles 6 and 7) and outputs up to 683.6 ps
+  (`stat_grants` into the top's control). The registers that face a tile
+  are placed where their other paths pull them, and the engine's flow
+  times each boundary path by the tile's own view, which leaves about
+  600 ps of slack there. Three tries missed it. Fences by column gave 93
+  pins but failed sign-off, and moving the shared spine registers as well
+  stopped at global route (runs/tile-budgets-1.rst). A flow that times the
+  pins against their budgets through a generated view of the tile and
+  moves the facing registers beside their pins gave 16 pins and
+  `SIGNOFF PASS`, but its routed clock trunk detoured through M7 over the
+  tiles and the top's registers reached 602.2 ps of insertion, over
+  595 ps, so it was taken out again (runs/tile-budgets-2.rst, which lists
+  what a fourth try would change). Every `out_valid` ends at a merge clock
+  gate's enable and misses by the gate's setup and early clock in every
+  position, which needs an RTL or plan change, and the RTL of this release
+  is release 1.1's. Flat timing across the top and all eight tiles passes,
+  so no path fails.
 - Three spine branches (`clk_face_2`, `clk_spine_3`, `clk_port`) are still
   set by their gated registers, 7 to 19 ps after the tiles' mean at the
   placement estimate, and the port branch's chain hops from plain into
