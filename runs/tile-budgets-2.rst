@@ -10,7 +10,7 @@ pulled them. The fences of tile-budgets-1a mended the second cause and
 failed sign-off. This run mends both in the flow itself, without fences.
 It was built at 2159ba6 on a copy of the release build, with the tile
 unchanged and the engine rebuilt from its floorplan, and taken out of the
-flow again at 0eef4ee because the top's clock insertion misses its limit.
+flow again at 2278d97 because the top's clock insertion misses its limit.
 
 What the flow did
 -----------------
