@@ -428,3 +428,37 @@ check-outline-bad:
 	@grep -q "^FAIL outline spmspv_tile: 1 shape past the die, up to 1 nm" $(CHECK_OUT)/bad/outline.log \
 	  || { echo "outline check failed, but not on the pushed shape alone"; exit 1; }
 	@echo "outline check: failed on the bad input as it must"
+
+# Every signal pin of every tile faces one register on the top's side, in
+# the engine's synthesized netlist. The check reads that netlist at any
+# check stage.
+.PHONY: check-tile-structure check-tile-structure-bad
+CHECK_TARGETS += check-tile-structure
+STRUCTURE_NETLIST ?= $(ENGINE_NETLIST)
+structure_check = $(call layout_script,scripts/tile_structure.tcl,$(2),\
+  STRUCTURE_LIBS='$(SS_CELL_LIBS) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB)' ENGINE_NETLIST=$(1) \
+  TILE_SDC=constraints/spmspv_tile.sdc ENGINE_SDC=$(ENGINE_SDC))
+
+check-tile-structure:
+	@$(call need,$(STRUCTURE_NETLIST) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB))
+	@mkdir -p $(CHECK_OUT)/structure
+	@$(call structure_check,$(STRUCTURE_NETLIST),$(CHECK_OUT)/structure/check.log); status=$$?; \
+	$(call show_verdict,$(CHECK_OUT)/structure/check.log,tile structure:); exit $$status
+
+# four damaged pins, one in each of four tiles, and no other pin may fail
+STRUCTURE_DAMAGED := u_tile_1/out_valid u_tile_2/out_end u_tile_4/stat_busy u_tile_5/ld_valid
+
+check-tile-structure-bad:
+	@$(call need,$(STRUCTURE_NETLIST) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB))
+	mkdir -p $(CHECK_OUT)/bad/structure
+	tclsh tests/cases/checks/tile_structure_damage.tcl $(STRUCTURE_NETLIST) $(CHECK_OUT)/bad/structure/engine.v
+	@if $(call structure_check,$(CHECK_OUT)/bad/structure/engine.v,$(CHECK_OUT)/bad/structure/check.log); then \
+	  echo "tile structure check passed an engine with four damaged tile pins"; exit 1; fi
+	@grep -E "^FAIL" $(CHECK_OUT)/bad/structure/check.log || tail -20 $(CHECK_OUT)/bad/structure/check.log
+	@test "$$(grep -o -E '^FAIL u_tile_[0-7]/[a-z_]+' $(CHECK_OUT)/bad/structure/check.log | cut -d' ' -f2 | LC_ALL=C sort | tr '\n' ' ')" \
+	  = "$(sort $(STRUCTURE_DAMAGED)) " || { echo "tile structure check failed, but not on exactly the damaged pins"; exit 1; }
+	@grep -q "^FAIL u_tile_1/out_valid output: admitted, but .* (stale entry)" $(CHECK_OUT)/bad/structure/check.log \
+	  || { echo "tile structure check failed, but not on the stale entry of u_tile_1/out_valid"; exit 1; }
+	@grep -q "^FAIL u_tile_4/stat_busy output: .* held by merge_rst_n, where u_core_control resets from control_rst_n" \
+	  $(CHECK_OUT)/bad/structure/check.log || { echo "tile structure check failed, but not on the reset of u_tile_4/stat_busy"; exit 1; }
+	@echo "tile structure check: failed on the damaged pins as it must"
