@@ -602,3 +602,13 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 727.2 x 221.1 um
      - 2159ba6
+   * - tile-structure-1
+     - engine
+     - tile structure check on the synthesized netlist, PASS: 1,800 of 1,808 pins face one register (64 behind their unit's reset gate), 8 ``out_valid`` admitted
+     -
+     -
+     -
+     -
+     -
+     -
+     - 28cf16d

@@ -233,7 +233,8 @@ project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
 the scan shift and capture simulation against the synthesized netlist,
 the four-state simulation, the column queue proof, the outline of both
-GDS files and the tile port budgets in every position), and
+GDS files, the tile port budgets in every position and the spine register
+that faces every tile pin in the synthesized engine), and
 `make checks-bad` shows each of them failing on its bad input. `make handoff`
 writes the views that chip integration takes (GDS, abstracts, timing models,
 netlists, parasitics and constraints of the tile and of the engine,
