@@ -61,6 +61,13 @@ set_input_delay {*}$edge -min 0 $inputs
 set_output_delay {*}$edge -max 250 $outputs
 set_output_delay {*}$edge -min 0 $outputs
 
+# out_valid ends at the enables of the merge queue's entry clock gates, not
+# at a register. Its figure adds the gate's setup (69 ps at SS), its clock
+# 65 ps ahead of the tiles' mean arrival (the gate and the tree behind it)
+# and one gate of enable logic to the same wire, 340 ps in all with 5%.
+set out_valid_budget 340
+set_output_delay {*}$edge -max $out_valid_budget [get_ports out_valid]
+
 # scan interface
 # In shift the chains reach the engine's scan ports, whose tester budget is
 # 4 ns, over up to 750 um of repeated wire. In func the ports take the spine

@@ -305,7 +305,15 @@ port registers, and each ready signal takes its interface's figure in the
 other direction. Every tile port is registered on both sides of the
 boundary, so the tile's budgets cover one spine register's clock to output
 and the wire to the pin, the same in all eight positions since no such wire
-is longer than one tile edge.
+is longer than one tile edge. The one exception is ``out_valid``, which
+reaches the enables of the merge queue's entry clock gates and its write
+pointer. A register stage there would lengthen the queue's credit loop
+from 5 to 6 cycles with 4 credits, so a vector whose rows all fall in one
+tile would drain at 0.67 entries a cycle instead of 0.8, and it would add
+352 registers clocked every cycle. ``out_valid`` takes a figure of its own
+instead, derived below. The tile's constraints carry every figure, and the
+tile signs off against them. The minimum budgets are 0 ps both ways, and
+the scan ports' budgets hold in shift.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +329,12 @@ is longer than one tile edge.
      - the same wire 156 ps and the spine register's setup 58 ps, 214 ps,
        225 ps with 5%
      - 250 ps
+   * - output ``out_valid``
+     - the same wire 156 ps, one gate of enable logic 30 ps, the merge
+       entry clock gate's setup 69 ps, and that gate's clock 65 ps ahead of
+       the tiles' mean arrival (the gate and the tree behind it), 320 ps,
+       336 ps with 5%
+     - 340 ps
    * - scan ports in shift (engine)
      - the tester takes 4 ns of the 10 ns cycle each way, leaving about
        6 ns for up to 750 um of repeated wire

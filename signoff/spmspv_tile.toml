@@ -240,6 +240,12 @@ output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# out_valid ends at the merge queue's entry clock gates, and has a figure of
+# its own (Implementation plan, Timing budgets)
+[[timing.port]]
+name = "out_valid"
+output_ns = [0.0, 0.34]
+
 # inputs that the tile never reads
 [[allow]]
 what = "unread_input"
