@@ -49,8 +49,8 @@ if {![info exists ::env(SDC_NO_DRIVER)]} {
 set_load 4 [all_outputs]
 
 # spine interface
-# Each port faces a spine register clocked at the tile's mean port-register
-# arrival. 250 ps covers that register's clock to output and up to 165 um of
+# Each port but out_valid faces a spine register clocked at the tile's mean
+# port-register arrival. 250 ps covers that register's clock to output and up to 165 um of
 # repeated wire at SS with derates, and the same wire plus its setup time on
 # the way out, so one figure holds in every position.
 set edge [at_mean_arrival $clock]
@@ -61,11 +61,12 @@ set_input_delay {*}$edge -min 0 $inputs
 set_output_delay {*}$edge -max 250 $outputs
 set_output_delay {*}$edge -min 0 $outputs
 
-# out_valid ends at the enables of the merge queue's entry clock gates, not
-# at a register. Its figure adds the gate's setup (69 ps at SS), its clock
-# 65 ps ahead of the tiles' mean arrival (the gate and the tree behind it)
-# and one gate of enable logic to the same wire, 340 ps in all with 5%.
-set out_valid_budget 340
+# out_valid ends at the enables of the merge queue's entry clock gates
+# and at its count, not at one register. Its figure adds two levels of
+# enable logic, the gate's setup and its clock ahead of the tiles' mean
+# arrival (the gate and the tree behind it) to the same wire, 420 ps in all
+# with 5%, which also covers the count's adder.
+set out_valid_budget 420
 set_output_delay {*}$edge -max $out_valid_budget [get_ports out_valid]
 
 # scan interface

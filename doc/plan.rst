@@ -330,11 +330,13 @@ the scan ports' budgets hold in shift.
        225 ps with 5%
      - 250 ps
    * - output ``out_valid``
-     - the same wire 156 ps, one gate of enable logic 30 ps, the merge
-       entry clock gate's setup 69 ps, and that gate's clock 65 ps ahead of
-       the tiles' mean arrival (the gate and the tree behind it), 320 ps,
-       336 ps with 5%
-     - 340 ps
+     - the same wire 156 ps, two levels of enable logic 40 ps, the merge
+       entry clock gate's setup up to 86 ps, and that gate's clock up to
+       112 ps ahead of the tiles' mean arrival (the gate and the tree
+       behind it), 394 ps, 414 ps with 5%. The queue's count takes the
+       same pin through a three-stage adder and a register's setup, 311 ps,
+       327 ps with 5%.
+     - 420 ps
    * - scan ports in shift (engine)
      - the tester takes 4 ns of the 10 ns cycle each way, leaving about
        6 ns for up to 750 um of repeated wire

@@ -244,7 +244,7 @@ load_ff = 4
 # its own (Implementation plan, Timing budgets)
 [[timing.port]]
 name = "out_valid"
-output_ns = [0.0, 0.34]
+output_ns = [0.0, 0.42]
 
 # inputs that the tile never reads
 [[allow]]
