@@ -22,9 +22,33 @@ if { [llength $tiles] != 8 } {
 }
 
 # Pins let through although they do not face one register. Every entry must
-# still fail the structure rule, or the check fails on it as stale.
+# still fail the structure rule, or the check fails on it as stale, and its
+# whole fan-out must be the load set below.
 set admitted {
-  out_valid "enables the merge queue's entry clock gates and steps its write pointer and count, and takes an output budget of its own"
+  out_valid "enables the merge queue's entry clock gates and steps its write pointer and count"
+}
+
+# The load set of out_valid of tile n: the flops and clock gates of merge
+# queue n, with the most gates allowed between the pin and each. The entry
+# enable (out_valid && write_ptr == e) is two levels, as the pin's budget
+# assumes. The pointer's next state takes the decode and one gate with the
+# reset folded in, three cells where synthesis duplicates the decode. The
+# 3-bit count + out_valid - pop is a chain of three full adders and the
+# reset gate at its top bit.
+set queue_loads {
+  entry_gate {^u_merge\.g_queue\[QUEUE\]\.g_entry\[[0-9]+\]\.u_entry_gate\.u_icg$} ENA 2
+  write_ptr  {^u_merge\.g_queue\[QUEUE\]\.write_ptr\[[0-9]+\]$} D 3
+  count      {^u_merge\.g_queue\[QUEUE\]\.count\[[0-9]+\]$} D 4
+}
+
+# out_valid is admitted with a budget of its own, which must stand in the
+# tile's constraints
+set file [open $env(TILE_SDC)]
+set tile_constraints [read $file]
+close $file
+if { ![regexp -line {^\s*set\s+out_valid_budget\s+([0-9.]+)\s*$} $tile_constraints -> out_valid_budget] } {
+  puts "tile structure: no out_valid_budget in $env(TILE_SDC)"
+  exit 1
 }
 
 # A register whose only gate ahead of D is its unit's synchronous reset
@@ -74,8 +98,35 @@ proc library_cell { pin } {
   return [get_property [get_property $pin instance] liberty_cell]
 }
 
+# The clock port of a library cell and the edge it acts on, from its timing
+# arcs: a flop's clock to output arc, or a clock gate's clock to gated clock
+# arc. Latches and other cells give no clock port.
+proc clock_arc { cell } {
+  global clock_arcs
+  set key [get_name $cell]
+  if { [info exists clock_arcs($key)] } {
+    return $clock_arcs($key)
+  }
+  set result {"" ""}
+  set gate [get_property $cell is_clock_gate]
+  foreach arc_set [$cell timing_arc_sets] {
+    set role [$arc_set role]
+    if { [string match "Latch*" $role] } {
+      set result {"" ""}
+      break
+    }
+    if { ($role eq "Reg Clk to Q" && !$gate) || ($role eq "combinational" && $gate) } {
+      set edge [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+      set result [list [[$arc_set from] name] $edge]
+    }
+  }
+  set clock_arcs($key) $result
+  return $result
+}
+
+# edge-triggered flops only
 proc is_register { cell } {
-  return [expr { [get_property $cell is_sequential] && ![get_property $cell is_clock_gate] && ![get_property $cell is_macro] }]
+  return [expr { [lindex [clock_arc $cell] 0] ne "" && ![get_property $cell is_clock_gate] && ![get_property $cell is_macro] }]
 }
 
 proc is_repeater { cell } {
@@ -131,6 +182,58 @@ proc source_of { pin } {
     return [list gate $driver $repeaters $inverted]
   }
   return [list none "a loop of repeaters" $repeaters $inverted]
+}
+
+proc instance_pin { instance port } {
+  foreach pin [get_pins -of_objects $instance] {
+    if { [get_name $pin] eq $port } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Walks back from the clock pin of a flop or clock gate through buffers,
+# inverters and clock gates, and returns "" where it reaches clk_out of the
+# PLL on the rising edge, or else what it reached.
+proc clock_reason { instance } {
+  lassign [clock_arc [get_property $instance liberty_cell]] port edge
+  set pin [instance_pin $instance $port]
+  if { $port eq "" || $pin eq "" } {
+    return "no clock pin"
+  }
+  set inverted [expr { $edge eq "fall" }]
+  for { set steps 0 } { $steps < 1000 } { incr steps } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      return "clock pin unconnected"
+    }
+    set drivers [concat [leaf_pins $net output] [get_ports -quiet -of_objects $net -filter "direction == input"]]
+    if { [llength $drivers] != 1 } {
+      return "[llength $drivers] drivers on clock net [get_full_name $net]"
+    }
+    set driver [lindex $drivers 0]
+    if { [get_property $driver is_port] } {
+      return "clocked from port [get_full_name $driver]"
+    }
+    set cell [library_cell $driver]
+    set source [get_property $driver instance]
+    if { [is_repeater $cell] } {
+      set pin [get_pins -of_objects $source -filter "direction == input"]
+      set inverted [expr { $inverted ^ [get_property $cell is_inverter] }]
+      continue
+    }
+    if { [get_property $cell is_clock_gate] } {
+      set pin [instance_pin $source [lindex [clock_arc $cell] 0]]
+      continue
+    }
+    if { [get_name $cell] eq "core_pll" && [get_name $driver] eq "clk_out" } {
+      return [expr { $inverted ? "clocked on the falling edge of clk_core" : "" }]
+    }
+    set net_name [get_full_name $net]
+    return "clocked by $net_name from [describe $driver], not clk_core"
+  }
+  return "a loop on the clock path"
 }
 
 # Walks forward from a driver pin through buffers and inverters, and returns
@@ -230,9 +333,96 @@ proc reset_gate { load } {
     if { [dict get $unit_resets $unit] ne $reset } {
       return [list "" {} "a gate held by $reset, where $unit resets from [dict get $unit_resets $unit]"]
     }
+    set reason [clock_reason [get_property $register instance]]
+    if { $reason ne "" } {
+      return [list "" {} "a gate held by $reset ahead of [get_full_name $register], $reason"]
+    }
     lappend registers [register_name [get_full_name [get_property $register instance]]]
   }
   return [list $reset $registers ""]
+}
+
+# Follows an admitted out_valid through every gate to the flops and clock
+# gates that end its fan-out. Returns the loads outside the load set of its
+# queue, and the ends and deepest level reached in each group of the set.
+proc queue_fanout { boundary queue } {
+  global queue_loads
+  set levels [dict create]
+  set ends [dict create]
+  set others {}
+  set pending [list [list $boundary 0]]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending item]
+    lassign $item pin level
+    foreach load [loads_of $pin] {
+      if { $load eq $boundary } {
+        continue
+      }
+      if { [get_property $load is_port] } {
+        lappend others [describe $load]
+        continue
+      }
+      set cell [library_cell $load]
+      if { [get_property $cell is_sequential] || [get_property $cell is_clock_gate] || [get_property $cell is_macro] } {
+        set key [get_full_name $load]
+        if { ![dict exists $ends $key] || [dict get $ends $key] < $level } {
+          dict set ends $key $level
+        }
+        continue
+      }
+      set next [expr { $level + 1 }]
+      if { $next > 20 } {
+        lappend others "[describe $load] at level $next"
+        continue
+      }
+      foreach output [get_pins -of_objects [get_property $load instance] -filter "direction == output"] {
+        set key [get_full_name $output]
+        if { ![dict exists $levels $key] || [dict get $levels $key] < $next } {
+          dict set levels $key $next
+          lappend pending [list $output $next]
+        }
+      }
+    }
+  }
+
+  set reached [dict create]
+  foreach {name level} $ends {
+    set load [get_pins $name]
+    set instance [get_property $load instance]
+    set instance_name [register_name [get_full_name $instance]]
+    set group ""
+    foreach {candidate pattern port limit} $queue_loads {
+      if { [regexp [string map [list QUEUE $queue] $pattern] $instance_name] } {
+        set group $candidate
+        break
+      }
+    }
+    if { $group eq "" || [get_name $load] ne $port } {
+      set clock [expr { [lindex [clock_arc [get_property $instance liberty_cell]] 0] ne "" ? [clock_reason $instance] : "" }]
+      lappend others "[describe $load] at level $level[expr { $clock ne "" ? ", $clock" : "" }]"
+      continue
+    }
+    if { $level > $limit } {
+      lappend others "[describe $load] at level $level, over $limit"
+      continue
+    }
+    if { ![is_register [get_property $instance liberty_cell]] && ![get_property [get_property $instance liberty_cell] is_clock_gate] } {
+      lappend others "[describe $load], not a flop or clock gate"
+      continue
+    }
+    set reason [clock_reason $instance]
+    if { $reason ne "" } {
+      lappend others "[describe $load], $reason"
+      continue
+    }
+    dict lappend reached $group $level
+  }
+  foreach {group pattern port limit} $queue_loads {
+    if { ![dict exists $reached $group] } {
+      lappend others "no $group of queue $queue reached"
+    }
+  }
+  return [list $others $reached]
 }
 
 # The verdict on one tile pin: pass or fail, the registers that the pin
@@ -241,11 +431,20 @@ proc judge { boundary } {
   if { [get_property $boundary direction] eq "input" } {
     lassign [source_of $boundary] kind driver repeaters
     switch $kind {
-      register { return [list pass [list [register_name [get_full_name [get_property $driver instance]]]] {} ""] }
+      register {
+        set register [get_property $driver instance]
+        set name [register_name [get_full_name $register]]
+        set reason [clock_reason $register]
+        if { $reason ne "" } {
+          return [list fail [list $name] {} "driven by $name ([get_name [library_cell $driver]]), $reason"]
+        }
+        return [list pass [list $name] {} ""]
+      }
       none { return [list fail {} {} "driven by nothing: $driver"] }
       default {
         set through [expr { $repeaters > 0 ? " through $repeaters buffers and inverters" : "" }]
-        return [list fail {} {} "driven by [describe $driver]$through"]
+        set kind [expr { $kind eq "gate" && [get_property [library_cell $driver] is_sequential] ? ", not an edge-triggered flop" : "" }]
+        return [list fail {} {} "driven by [describe $driver]$through$kind"]
       }
     }
   }
@@ -258,7 +457,13 @@ proc judge { boundary } {
   set others {}
   foreach load $loads {
     if { [is_data_pin $load] } {
-      lappend registers [register_name [get_full_name [get_property $load instance]]]
+      set register [get_property $load instance]
+      set reason [clock_reason $register]
+      if { $reason ne "" } {
+        lappend others "[describe $load], $reason"
+        continue
+      }
+      lappend registers [register_name [get_full_name $register]]
       continue
     }
     if { [get_property $load is_port] } {
@@ -342,8 +547,16 @@ foreach tile $tiles {
     lassign [judge $boundary] verdict registers resets detail
     if { [dict exists $admitted $bus] } {
       if { $verdict eq "fail" } {
-        tally $bus admitted [dict get $admitted $bus]
-        lappend details "  admitted $name: $detail"
+        lassign [queue_fanout $boundary [string range $tile 7 end]] others reached
+        if { [llength $others] > 0 } {
+          set noun [expr { [llength $others] == 1 ? "load" : "loads" }]
+          lappend failures "FAIL $name $direction: admitted, but [llength $others] $noun outside its queue's load set: [join [lrange $others 0 2] {; }]"
+          tally $bus failed
+          continue
+        }
+        tally $bus admitted "[dict get $admitted $bus], output budget $out_valid_budget ps"
+        set summary [lmap {group levels} $reached { format "%d %s up to %d levels" [llength $levels] $group [tcl::mathfunc::max {*}$levels] }]
+        lappend details "  admitted $name: [join $summary {, }]"
       } else {
         lappend failures "FAIL $name $direction: admitted, but faces [join [families $registers] {, }] alone (stale entry)"
         tally $bus failed
@@ -362,6 +575,86 @@ foreach tile $tiles {
       lappend details "  reset gate $name: [join $registers {, }] behind reset [join $resets {, }]"
     }
   }
+}
+
+# reset stages
+# Every unit reset register must take D from the register that feeds the
+# tiles' reset registers, as the RTL pipelines it, so that the spine units
+# leave reset on the same clk_core edge as the tiles they face. The read
+# rules of SUM_EXCEPTION after a core reset count on that depth too.
+proc previous_stage { register } {
+  set data [instance_pin $register D]
+  if { $data eq "" } {
+    return [list "" "no D pin"]
+  }
+  lassign [source_of $data] kind driver repeaters inverted
+  if { $kind ne "register" } {
+    set from [expr { $kind eq "none" ? $driver : [describe $driver] }]
+    return [list "" "D from $from"]
+  }
+  set name [register_name [get_full_name [get_property $driver instance]]]
+  if { [inverting_output $driver] ^ $inverted } {
+    return [list "" "D from the complement of $name"]
+  }
+  return [list $name ""]
+}
+
+set reset_registers [dict create]
+foreach cell [get_cells *] {
+  set name [register_name [get_full_name $cell]]
+  if { $name in [dict values $unit_resets] } {
+    dict lappend reset_registers $name $cell
+  }
+}
+
+set stage_failures [llength $failures]
+set tile_stages {}
+set tile_reset_names {}
+foreach tile $tiles {
+  lassign [source_of [get_pins $tile/rst_n]] kind driver
+  if { $kind ne "register" } {
+    continue
+  }
+  set register [get_property $driver instance]
+  lappend tile_reset_names [regsub {\[[0-9]+\]$} [register_name [get_full_name $register]] {}]
+  lassign [previous_stage $register] stage reason
+  if { $stage eq "" } {
+    lappend failures "FAIL reset [get_full_name $register]: $reason, not from a register"
+  }
+  lappend tile_stages $stage
+}
+set tile_stages [lsort -unique $tile_stages]
+set tile_reset_names [join [lsort -unique $tile_reset_names] ", "]
+if { [llength $tile_stages] != 1 || $tile_stages eq "{}" } {
+  lappend failures "FAIL reset $tile_reset_names: the tiles' reset registers take D from [llength $tile_stages] stages ([join $tile_stages {, }])"
+  set tile_stage ""
+} else {
+  set tile_stage [lindex $tile_stages 0]
+}
+
+foreach {unit reset} $unit_resets {
+  if { ![dict exists $reset_registers $reset] || [llength [dict get $reset_registers $reset]] != 1 } {
+    set found [expr { [dict exists $reset_registers $reset] ? [llength [dict get $reset_registers $reset]] : 0 }]
+    lappend failures "FAIL reset $reset: $found registers of that name, not 1"
+    continue
+  }
+  set register [dict get $reset_registers $reset]
+  set reason [expr { [is_register [get_property $register liberty_cell]] ? [clock_reason $register] : "not a flop" }]
+  if { $reason ne "" } {
+    lappend failures "FAIL reset $reset: $reason"
+    continue
+  }
+  lassign [previous_stage $register] stage reason
+  if { $stage eq "" || $stage ne $tile_stage } {
+    if { $stage ne "" } {
+      set reason "D from $stage"
+    }
+    lappend failures "FAIL reset $reset: $reason, where $tile_reset_names take D from $tile_stage"
+    continue
+  }
+}
+if { [llength $failures] == $stage_failures } {
+  lappend details "  reset stages: $tile_reset_names and [join [dict values $unit_resets] {, }] take D from $tile_stage"
 }
 
 # table entries that match no tile pin
@@ -397,7 +690,7 @@ foreach line $failures {
 puts [format "  %d pins, %d checked: %d passed (%d of them behind their unit's reset gate), %d admitted, %d failed; %d named as constant, clock or scan" \
   $pins {*}[lmap field {checked passed reset admitted failed named} { dict get $counts $field }]]
 if { [llength $failures] > 0 } {
-  puts "FAIL tile structure: [llength $failures] pins"
+  puts "FAIL tile structure: [llength $failures] [expr { [llength $failures] == 1 ? "failure" : "failures" }]"
   exit 1
 }
 puts "PASS tile structure"

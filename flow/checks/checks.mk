@@ -445,20 +445,34 @@ check-tile-structure:
 	@$(call structure_check,$(STRUCTURE_NETLIST),$(CHECK_OUT)/structure/check.log); status=$$?; \
 	$(call show_verdict,$(CHECK_OUT)/structure/check.log,tile structure:); exit $$status
 
-# four damaged pins, one in each of four tiles, and no other pin may fail
-STRUCTURE_DAMAGED := u_tile_1/out_valid u_tile_2/out_end u_tile_4/stat_busy u_tile_5/ld_valid
+# seven damaged pins, one in each of seven tiles, and one unit reset
+# register a stage early, and no other pin or reset may fail
+STRUCTURE_DAMAGED := u_tile_1/out_valid u_tile_2/out_end u_tile_3/bc_valid u_tile_4/stat_busy u_tile_5/ld_valid \
+  u_tile_6/out_valid u_tile_7/bc_swap
+STRUCTURE_DAMAGED_RESETS := control_rst_n
+structure_bad_log = $(CHECK_OUT)/bad/structure/check.log
 
 check-tile-structure-bad:
 	@$(call need,$(STRUCTURE_NETLIST) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB))
 	mkdir -p $(CHECK_OUT)/bad/structure
 	tclsh tests/cases/checks/tile_structure_damage.tcl $(STRUCTURE_NETLIST) $(CHECK_OUT)/bad/structure/engine.v
-	@if $(call structure_check,$(CHECK_OUT)/bad/structure/engine.v,$(CHECK_OUT)/bad/structure/check.log); then \
-	  echo "tile structure check passed an engine with four damaged tile pins"; exit 1; fi
-	@grep -E "^FAIL" $(CHECK_OUT)/bad/structure/check.log || tail -20 $(CHECK_OUT)/bad/structure/check.log
-	@test "$$(grep -o -E '^FAIL u_tile_[0-7]/[a-z_]+' $(CHECK_OUT)/bad/structure/check.log | cut -d' ' -f2 | LC_ALL=C sort | tr '\n' ' ')" \
+	@if $(call structure_check,$(CHECK_OUT)/bad/structure/engine.v,$(structure_bad_log)); then \
+	  echo "tile structure check passed an engine with seven damaged tile pins and a misplaced reset"; exit 1; fi
+	@grep -E "^FAIL" $(structure_bad_log) || tail -20 $(structure_bad_log)
+	@test "$$(grep -o -E '^FAIL u_tile_[0-7]/[a-z_]+' $(structure_bad_log) | cut -d' ' -f2 | LC_ALL=C sort | tr '\n' ' ')" \
 	  = "$(sort $(STRUCTURE_DAMAGED)) " || { echo "tile structure check failed, but not on exactly the damaged pins"; exit 1; }
-	@grep -q "^FAIL u_tile_1/out_valid output: admitted, but .* (stale entry)" $(CHECK_OUT)/bad/structure/check.log \
+	@test "$$(grep -o -E '^FAIL reset [a-z_]+' $(structure_bad_log) | cut -d' ' -f3 | LC_ALL=C sort | tr '\n' ' ')" \
+	  = "$(sort $(STRUCTURE_DAMAGED_RESETS)) " || { echo "tile structure check failed, but not on exactly the damaged reset"; exit 1; }
+	@grep -q "^FAIL u_tile_1/out_valid output: admitted, but .* (stale entry)" $(structure_bad_log) \
 	  || { echo "tile structure check failed, but not on the stale entry of u_tile_1/out_valid"; exit 1; }
 	@grep -q "^FAIL u_tile_4/stat_busy output: .* held by merge_rst_n, where u_core_control resets from control_rst_n" \
-	  $(CHECK_OUT)/bad/structure/check.log || { echo "tile structure check failed, but not on the reset of u_tile_4/stat_busy"; exit 1; }
+	  $(structure_bad_log) || { echo "tile structure check failed, but not on the reset of u_tile_4/stat_busy"; exit 1; }
+	@grep -q "^FAIL u_tile_6/out_valid output: admitted, but 1 load outside its queue's load set: damage_out_valid_pclk/D .*clocked from port pclk" \
+	  $(structure_bad_log) || { echo "tile structure check failed, but not on the pclk load of u_tile_6/out_valid"; exit 1; }
+	@grep -q "^FAIL u_tile_3/bc_valid input: driven by damage_bc_valid_latch/Q .*, not an edge-triggered flop" \
+	  $(structure_bad_log) || { echo "tile structure check failed, but not on the latch at u_tile_3/bc_valid"; exit 1; }
+	@grep -q "^FAIL u_tile_7/bc_swap input: driven by u_apb_regs.apb_prdata\[0\] .*, clocked from port pclk" \
+	  $(structure_bad_log) || { echo "tile structure check failed, but not on the clock of u_tile_7/bc_swap"; exit 1; }
+	@grep -q "^FAIL reset control_rst_n: D from .*, where tile_rst_n take D from spine_rst_n" \
+	  $(structure_bad_log) || { echo "tile structure check failed, but not on the stage of control_rst_n"; exit 1; }
 	@echo "tile structure check: failed on the damaged pins as it must"
