@@ -604,11 +604,11 @@ global-route congestion markers of the placement's trial route.
      - 2159ba6
    * - tile-structure-1
      - engine
-     - tile structure check on the synthesized netlist, PASS: 1,800 of 1,808 pins face one register (64 behind their unit's reset gate), 8 ``out_valid`` admitted
+     - tile structure check on the synthesized netlist, PASS: 1,800 of 1,808 pins face one register (64 behind their unit's reset gate), 8 ``out_valid`` admitted; again PASS with flops on ``clk_core`` only, the ``out_valid`` load set and the reset stages checked
      -
      -
      -
      -
      -
      -
-     - 28cf16d
+     - 28cf16d, 3125fb9
