@@ -524,3 +524,110 @@ against the budgets by a reviewer who had no part in them.
      - The own clock check reads the tree after the stage (top's registers
        580.1 ps). The summary is not changed in this release.
      - ``make check-clock``; the routed stage's log
+
+Release 2.1
+-----------
+
+Release 2.1 makes one set of tile port budgets hold in every position. Its
+plan was reviewed before it was filed (rows 42 to 44), against the project
+at 713fb7b. The structure check and ``out_valid``'s own figure were then
+read against the plan and the interface specification by a reviewer who
+had no part in them (rows 45 to 50).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 42
+     - A structure check that admits only buffers and inverters ahead of a
+       boundary register's D flags every register with a synchronous
+       reset (``grants_near``, ``credit_near``, ``written_near``,
+       ``buf_near``, ``clear_near``, ``busy_near``, 64 pins), because the
+       kit has no flop with a synchronous reset. A new stage without
+       reset would keep a stale entry through a two-cycle core reset,
+       since the merge leaves reset one edge before the tiles, and
+       overrun the four-entry queue.
+     - serious
+     - The check admits a register whose only gate ahead of D is its own
+       unit's reset, and names that reset. No stage was added.
+     - ``make check-tile-structure`` and its bad input;
+       runs/tile-structure-1.rst
+   * - 43
+     - A register stage on ``out_valid`` lengthens the merge queue's
+       credit loop from 5 to 6 cycles with 4 credits, so a vector whose
+       rows all fall in one tile drains at 0.67 entries a cycle instead
+       of 0.8. The workload case, whose rows spread over all eight tiles,
+       would not show it.
+     - serious
+     - ``out_valid`` takes an output figure of its own in the tile's
+       constraints, derived in the plan, and the tile signs off against
+       it. No stage is added.
+     - the tile's sign-off; ``make check-tile-budgets``
+   * - 44
+     - 352 stage registers clocked every cycle would cost about 0.3 mW
+       (0.69 fJ at a clock pin at SS and 900 MHz) against the 0.39 mW
+       between release 2.0's 513.66 mW and the 514.05 mW bound. An
+       estimate, not read from a power report.
+     - serious
+     - As row 43, no stage.
+     - the engine's sign-off power against 514.05 mW
+   * - 45
+     - The commit that first gave ``out_valid`` its figure (99b7183 as
+       first written) also carried the engine flow of tile-budgets-2 back
+       into the tree, unnamed in its message, with the insertion miss and
+       the untraced scan mismatch that took that flow out.
+     - serious
+     - The commit was written again with the constraints, the plan and
+       the sign-off entry alone. The flow changes of this release land in
+       commits of their own with their runs.
+     - ``git show 99b7183``
+   * - 46
+     - The first figure, 340 ps, counted one gate of enable logic and a
+       gate clock 65 ps ahead of the tiles' mean. The netlist has two AND
+       levels ahead of the entry gates' enables and a three-stage adder
+       into the queue's count, and the release layout clocks the entry
+       gates 73 to 112 ps ahead, with setups of 65 to 86 ps. The top's
+       side of ``out_valid`` reads 279 to 406 ps on the release layout.
+     - serious
+     - The figure is derived again from those parts, 420 ps, and the
+       tile keeps 651 ps of the period for its side, of which it uses
+       about 185 ps. The layout flow places the queue beside its pins.
+     - the tile's sign-off; ``make check-tile-budgets`` on the release
+       build
+   * - 47
+     - The budget check judged every pin against 250 ps fixed in its
+       script, so nothing at the top judged ``out_valid`` against its own
+       figure.
+     - major
+     - The check reads every port's figures per mode from the
+       constraints that the tile's sign-off wrote, and judges the -min
+       figures at FF and the scan ports in shift as well.
+     - ``make check-tile-budgets`` and its bad inputs
+   * - 48
+     - The structure check admits ``out_valid`` whatever it loads: a
+       register on ``pclk`` added on ``u_tile_5/out_valid`` still passes.
+     - major
+     - ``out_valid`` is admitted only with its stated loads: its own
+       queue's entry gate enables, write pointer and count, on the core
+       clock.
+     - ``make check-tile-structure-bad``
+   * - 49
+     - The structure check passes a latch in place of a facing register,
+       a facing register on ``pclk``, and a unit reset moved one stage
+       earlier than the tiles' reset, which row 42 needs in order.
+     - minor
+     - The check takes edge-triggered registers on the core clock alone,
+       and checks each unit reset's stage.
+     - ``make check-tile-structure-bad``
+   * - 50
+     - The integration note, the tile's constraint comments and the
+       flow's settings still say that every tile port faces a spine
+       register and give 250 ps for ``out_valid``.
+     - minor
+     - Each is brought up to the new figure in this release.
+     - the integration note's budget table

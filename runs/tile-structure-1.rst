@@ -54,10 +54,8 @@ them (``rtl/spmspv_engine.sv``, the core reset pipeline). The registers that
 face the tiles' ``rst_n`` pins (``tile_rst_n``) must all take D, through
 buffers and inverters and at the same polarity, from one register
 (``spine_rst_n``), and each unit reset register must take D from that same
-register. The spine units then leave reset on the same ``clk_core`` edge as
-the tiles that they face, and a core reset still needs the three
-``clk_core`` edges that the ``SUM_EXCEPTION`` read rules count (Interface,
-Register map, and Design review, Release 1.1, row 20). A reset register at
+register. The spine units and the tiles' ``rst_n`` pins then leave reset
+on the same ``clk_core`` edge. A reset register at
 any other stage fails as ``FAIL reset NAME``.
 
 Run
