@@ -59,7 +59,14 @@ set outputs [get_ports {bc_credit ld_written out_valid out_end out_row[*] out_su
 set_input_delay {*}$edge -max 250 $inputs
 set_input_delay {*}$edge -min 0 $inputs
 set_output_delay {*}$edge -max 250 $outputs
-set_output_delay {*}$edge -min 0 $outputs
+
+# The tile holds every output for output_hold after its reference edge, so
+# the top's side may be that much faster than the edge. The earliest output
+# arc at FF (clear_done) comes 43 ps after the reference register with
+# derates. With a minimum figure of 0 ps, the facing registers beside their
+# pins took 250 to 350 more hold cells at the engine, over its bound of 1,300.
+set output_hold 30
+set_output_delay {*}$edge -min [expr {-$output_hold}] $outputs
 
 # out_valid ends at the enables of the merge queue's entry clock gates
 # and at its count, not at one register. Its figure adds two levels of
@@ -77,4 +84,4 @@ set scan_budget [expr {$mode eq "shift" ? 5000 : 250}]
 set_input_delay {*}$edge -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$edge -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$edge -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$edge -min [expr {-$output_hold}] [get_ports {scan_out[*]}]

@@ -312,8 +312,10 @@ from 5 to 6 cycles with 4 credits, so a vector whose rows all fall in one
 tile would drain at 0.67 entries a cycle instead of 0.8, and it would add
 352 registers clocked every cycle. ``out_valid`` takes a figure of its own
 instead, derived below. The tile's constraints carry every figure, and the
-tile signs off against them. The minimum budgets are 0 ps both ways, and
-the scan ports' budgets hold in shift.
+tile signs off against them. The minimum budget of an input is 0 ps. An
+output is held 30 ps past the tile's reference edge, so the top's side of
+an output may be up to 30 ps faster than that edge. The scan ports'
+budgets hold in shift.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +339,11 @@ the scan ports' budgets hold in shift.
        same pin through a three-stage adder and a register's setup, 311 ps,
        327 ps with 5%.
      - 420 ps
+   * - output hold
+     - the earliest output arc of the tile's fast view (``clear_done``,
+       a register and the pin buffer) comes 50 ps after the reference
+       register's late clock, 43 ps with 5% derates
+     - 30 ps
    * - scan ports in shift (engine)
      - the tester takes 4 ns of the 10 ns cycle each way, leaving about
        6 ns for up to 750 um of repeated wire
