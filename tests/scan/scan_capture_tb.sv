@@ -73,6 +73,17 @@ module scan_capture_tb;
   );
 `endif
 
+`ifdef SCAN_ENGINE
+  // The reference's PLL sees no clock edge before the capture and would give
+  // lock low, so it takes the lock that the shift run saw at each edge.
+  logic pll_lock [2];
+  logic pll_lock_now = 1'bx;
+
+  initial begin
+    force reference.u_pll.lock = pll_lock_now;
+  end
+`endif
+
   int chain_of [string];
   string order [$];
   logic released [string];
@@ -95,6 +106,11 @@ module scan_capture_tb;
     if (file == 0) begin
       $fatal(1, "scan: cannot read %s", path);
     end
+`ifdef SCAN_ENGINE
+    if ($fscanf(file, "pll lock %b %b", pll_lock[0], pll_lock[1]) != 2) begin
+      $fatal(1, "scan: %s does not begin with the pll lock", path);
+    end
+`endif
     while ($fscanf(file, "%d %d %s %b %b %b", chain, position, name, loaded, released_bit, asserted_bit) == 6) begin
       if (chain_of.exists(name)) begin
         $fatal(1, "scan: %s stands twice in the chains", name);
@@ -121,6 +137,9 @@ module scan_capture_tb;
   task automatic capture(input logic reset_value);
     rst_n = reset_value;
     scan_en = 1'b0;
+`ifdef SCAN_ENGINE
+    pll_lock_now = pll_lock[reset_value ? 0 : 1];
+`endif
     ->scan_reference::load;
     #5;
     clock = 1'b1;

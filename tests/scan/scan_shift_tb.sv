@@ -188,10 +188,19 @@ module scan_shift_tb;
     #1;
   endtask
 
+`ifdef SCAN_ENGINE
+  // The PLL's lock reaches a chain flop in capture but stands in no chain,
+  // so its value at each capture edge goes to the reference run.
+  logic pll_lock [2];
+`endif
+
   task automatic capture(input logic reset_value);
     @(negedge clock);
     scan_en = 1'b0;
     rst_n = reset_value;
+`ifdef SCAN_ENGINE
+    pll_lock[reset_value ? 0 : 1] = dut.u_pll.lock;
+`endif
     @(posedge clock);
     #1;
     @(negedge clock);
@@ -257,6 +266,10 @@ module scan_shift_tb;
     if (file == 0) begin
       $fatal(1, "scan: cannot write %s", path);
     end
+`ifdef SCAN_ENGINE
+    $fdisplay(file, "pll lock %b %b", pll_lock[0], pll_lock[1]);
+    $display("scan: pll lock %b and %b at the capture edges (rst_n released, asserted)", pll_lock[0], pll_lock[1]);
+`endif
     for (int chain = 0; chain < PORTS; chain++) begin
       int unknown;
       unknown = 0;
