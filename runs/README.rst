@@ -602,3 +602,13 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 727.2 x 221.1 um
      - 2159ba6
+   * - scan-capture-1
+     - engine
+     - own scan check on the final netlists of tile-budgets-2 and the release
+     - 0 wrong capture bits on both once the reference takes the PLL lock of the shift run
+     -
+     -
+     -
+     -
+     -
+     - 1921c14

@@ -160,7 +160,8 @@ in the flow saw it. The release meets the insertion limit and misses the
 budgets, this run misses both, so the release flow stays.
 
 The scan capture mismatch at the lock synchronizer's first stage was not
-traced.
+traced here. It lies in the scan check's reference run, whose PLL had
+never locked, and not in the layout (scan-capture-1).
 
 What a further try would change
 -------------------------------

@@ -144,7 +144,10 @@ that made them.
   for their wire across the pin in the own flat timing (flat-timing-2).
 - The own scan check cannot predict the bits that a memory's read data
   loads in capture (3.6% of the engine's captured bits), and its limit of
-  10% unpredicted bits has no bad input of its own (scan-check-2).
+  10% unpredicted bits has no bad input of its own (scan-check-2). The
+  PLL's lock reaches the lock synchronizer in capture and is taken from the
+  shift run into the reference, so a fault on the PLL's inputs is not seen
+  by that check (scan-capture-1).
 - Power and static drop rest on typical-only SRAM views and the PLL's
   stated figures; the PLL's timing views are written from the requirements,
   not characterized.
