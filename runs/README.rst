@@ -612,3 +612,13 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - 28cf16d, 3125fb9
+   * - scan-capture-1
+     - engine
+     - own scan check on the final netlists of tile-budgets-2 and the release; 0 wrong capture bits on both once the reference takes the PLL lock of the shift run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1921c14
