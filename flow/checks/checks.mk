@@ -173,30 +173,81 @@ check-clock-bad: check-inputs
 	  || { tail -5 $(CHECK_OUT)/bad/clock/func-SS.log; echo "clock check failed, but not on the unclocked tile"; exit 1; }
 	@echo "clock check: failed on the bad input as it must"
 
-# The top's side of every tile pin against the tile's port budgets, func at
-# SS. The tile's reference register is read from its constraints as its own
-# sign-off read them.
-check-tile-budgets check-tile-budgets-bad: export TILE_CONSTRAINTS_READ = $(SIGNOFF_RUNS)/spmspv_tile/timing/func/SS/effective.sdc
+# The top's side of every tile pin against the tile's own port figures,
+# read from the constraints as the tile's sign-off wrote them for each mode
+# and corner: the -max figures at SS, the -min figures at FF.
+check-tile-budgets check-tile-budgets-bad: export TILE_TIMING = $(SIGNOFF_RUNS)/spmspv_tile/timing
+TILE_FIGURES = $(foreach session,$(FLAT_SESSIONS),$(SIGNOFF_RUNS)/spmspv_tile/timing/$(subst -,/,$(session))/effective.sdc)
+
+# $(call budget_session,log folder,session,engine netlist)
+budget_session = $(call flat_session,scripts/tile_budgets.tcl,$(1),$(firstword $(subst -, ,$(2))),$(lastword $(subst -, ,$(2))),$(CHECK_TILE_NETLIST),$(3))
 
 check-tile-budgets: check-inputs
-	@$(call need,$(TILE_CONSTRAINTS_READ))
-	@$(call flat_session,scripts/tile_budgets.tcl,$(CHECK_OUT)/budgets,func,SS,$(CHECK_TILE_NETLIST),$(CHECK_ENGINE_NETLIST)); status=$$?; \
-	$(call show_verdict,$(CHECK_OUT)/budgets/func-SS.log,tile budgets); exit $$status
+	@$(call need,$(TILE_FIGURES))
+	@status=0; \
+	$(foreach session,$(FLAT_SESSIONS),\
+	  $(call budget_session,$(CHECK_OUT)/budgets,$(session),$(CHECK_ENGINE_NETLIST)) || status=1; \
+	  $(call show_verdict,$(CHECK_OUT)/budgets/$(session).log,tile budgets); )\
+	exit $$status
 
-# an engine netlist whose u_tile_2 reaches bc_valid and leaves out_end
-# through 40 buffers each
+# $(call budget_worst,log,tile,direction,over or under,pin as a pattern)
+# fails unless the pin is the worst of its tile and direction, beyond its
+# figure
+budget_worst = grep -A2 "^  $(2) " $(1) | grep -q -E "^    $(3) +[0-9]+ pins, +[1-9][0-9]* $(4), worst -?[0-9.]+/[0-9.]+ $(2)/$(5)(,|$$)" \
+  || { echo "tile budget check failed, but not on $(5) of $(2)"; exit 1; }
+
+# $(call budget_new,folder,session,pins)
+# Fails unless the pins beyond their figures on the damaged netlist, less
+# those beyond on the sign-off netlist, are exactly these, in ASCII order.
+budget_new = test "$$(LC_ALL=C comm -13 $(BAD_BUDGETS)/good/$(2).paths $(1)/$(2).paths | tr '\n' ' ')" = "$(3) " \
+  || { echo "tile budget check failed on other pins than $(3):"; LC_ALL=C comm -13 $(BAD_BUDGETS)/good/$(2).paths $(1)/$(2).paths; exit 1; }
+
+# Three engine netlists, each damaged on one side: u_tile_2 reaches
+# bc_valid and leaves out_end through 40 buffers (max at SS), u_tile_5
+# takes ld_valid from a register on the PLL output and the register that
+# takes out_end of u_tile_6 is clocked through 30 buffers (min at FF), and
+# u_tile_4 reaches scan_in[0] through 220 buffers, about 6 ns (shift at SS).
+# Each is compared with the sign-off netlist in the same session. Then the
+# tile's figures with one line that cannot be read and one port without its
+# -min figure.
+BAD_BUDGETS = $(CHECK_OUT)/bad/budgets
 check-tile-budgets-bad: check-inputs
-	@$(call need,$(TILE_CONSTRAINTS_READ))
-	mkdir -p $(CHECK_OUT)/bad/budgets
-	tclsh tests/cases/checks/tile_pin_detour.tcl $(CHECK_ENGINE_NETLIST) $(CHECK_OUT)/bad/budgets/engine_detour.v
-	@if $(call flat_session,scripts/tile_budgets.tcl,$(CHECK_OUT)/bad/budgets,func,SS,$(CHECK_TILE_NETLIST),$(CHECK_OUT)/bad/budgets/engine_detour.v); then \
-	  echo "tile budget check passed a tile pin behind 40 buffers"; exit 1; fi
-	@grep -E "^(FAIL|  u_tile_2|    (input|output) )" $(CHECK_OUT)/bad/budgets/func-SS.log | grep -A2 "^  u_tile_2"
-	@grep -A1 "^  u_tile_2 " $(CHECK_OUT)/bad/budgets/func-SS.log | grep -q -E "input .* over, worst [0-9.]+ u_tile_2/bc_valid," \
-	  || { echo "tile budget check failed, but not on bc_valid of u_tile_2"; exit 1; }
-	@grep -A2 "^  u_tile_2 " $(CHECK_OUT)/bad/budgets/func-SS.log | grep -q -E "output .* over, worst [0-9.]+ u_tile_2/out_end," \
-	  || { echo "tile budget check failed, but not on out_end of u_tile_2"; exit 1; }
-	@echo "tile budget check: failed on the bad input as it must"
+	@$(call need,$(TILE_FIGURES))
+	rm -rf $(BAD_BUDGETS)
+	mkdir -p $(BAD_BUDGETS)/good $(BAD_BUDGETS)/max $(BAD_BUDGETS)/min $(BAD_BUDGETS)/scan $(BAD_BUDGETS)/figures
+	@$(foreach session,func-SS func-FF shift-SS,\
+	  $(call budget_session,$(BAD_BUDGETS)/good,$(session),$(CHECK_ENGINE_NETLIST)); \
+	  test -f $(BAD_BUDGETS)/good/$(session).paths || { tail -20 $(BAD_BUDGETS)/good/$(session).log; exit 1; }; )true
+	tclsh tests/cases/checks/tile_pin_detour.tcl $(CHECK_ENGINE_NETLIST) $(BAD_BUDGETS)/max/engine.v u_tile_2 40 bc_valid input out_end output
+	@if $(call budget_session,$(BAD_BUDGETS)/max,func-SS,$(BAD_BUDGETS)/max/engine.v); then \
+	  echo "tile budget check passed two tile pins behind 40 buffers"; exit 1; fi
+	@grep -E "^FAIL" $(BAD_BUDGETS)/max/func-SS.log; grep -A2 "^  u_tile_2 " $(BAD_BUDGETS)/max/func-SS.log
+	@$(call budget_worst,$(BAD_BUDGETS)/max/func-SS.log,u_tile_2,input,over,bc_valid)
+	@$(call budget_worst,$(BAD_BUDGETS)/max/func-SS.log,u_tile_2,output,over,out_end)
+	@$(call budget_new,$(BAD_BUDGETS)/max,func-SS,u_tile_2/bc_valid u_tile_2/out_end)
+	tclsh tests/cases/checks/tile_launch_early.tcl $(CHECK_ENGINE_NETLIST) $(BAD_BUDGETS)/min/early.v u_tile_5 ld_valid
+	tclsh tests/cases/checks/tile_capture_late.tcl $(BAD_BUDGETS)/min/early.v $(BAD_BUDGETS)/min/engine.v u_tile_6 out_end 30
+	@if $(call budget_session,$(BAD_BUDGETS)/min,func-FF,$(BAD_BUDGETS)/min/engine.v); then \
+	  echo "tile budget check passed an input launched at the clock root and an output captured late"; exit 1; fi
+	@grep -E "^FAIL" $(BAD_BUDGETS)/min/func-FF.log; grep -E "^  under: u_tile_(5/ld_valid|6/out_end) " $(BAD_BUDGETS)/min/func-FF.log
+	@$(call budget_worst,$(BAD_BUDGETS)/min/func-FF.log,u_tile_5,input,under,ld_valid)
+	@$(call budget_worst,$(BAD_BUDGETS)/min/func-FF.log,u_tile_6,output,under,out_end)
+	@$(call budget_new,$(BAD_BUDGETS)/min,func-FF,u_tile_5/ld_valid u_tile_6/out_end)
+	tclsh tests/cases/checks/tile_pin_detour.tcl $(CHECK_ENGINE_NETLIST) $(BAD_BUDGETS)/scan/engine.v u_tile_4 220 'scan_in[0]' input
+	@if $(call budget_session,$(BAD_BUDGETS)/scan,shift-SS,$(BAD_BUDGETS)/scan/engine.v); then \
+	  echo "tile budget check passed a scan input behind 220 buffers"; exit 1; fi
+	@grep -E "^(FAIL|  over: )" $(BAD_BUDGETS)/scan/shift-SS.log
+	@$(call budget_worst,$(BAD_BUDGETS)/scan/shift-SS.log,u_tile_4,input,over,scan_in\[0\])
+	@$(call budget_new,$(BAD_BUDGETS)/scan,shift-SS,u_tile_4/scan_in[0])
+	tclsh tests/cases/checks/tile_figures_damage.tcl $(TILE_TIMING) $(BAD_BUDGETS)/figures/timing func/FF ld_mem 'out_row[3]'
+	@if export TILE_TIMING=$(BAD_BUDGETS)/figures/timing; $(call budget_session,$(BAD_BUDGETS)/figures,func-FF,$(CHECK_ENGINE_NETLIST)); then \
+	  echo "tile budget check passed figures with an unreadable line and a port without its -min figure"; exit 1; fi
+	@grep -E "^(FAIL|  (unreadable|figure missing))" $(BAD_BUDGETS)/figures/func-FF.log
+	@grep -q -E "^  unreadable line [0-9]+: .*\{ld_mem\}" $(BAD_BUDGETS)/figures/func-FF.log \
+	  || { echo "tile budget check did not name the unreadable line of ld_mem"; exit 1; }
+	@grep -q -F "  figure missing: out_row[3], no -min figure" $(BAD_BUDGETS)/figures/func-FF.log \
+	  || { echo "tile budget check did not name out_row[3] without its -min figure"; exit 1; }
+	@echo "tile budget check: failed on every bad input as it must"
 
 # pll keep-out and supply on the layout, interface timing from the flat run
 pll_check = $(call layout_script,scripts/pll_keepout.tcl,$(2),PLATFORM_DIR=$(PLATFORM_DIR) \
