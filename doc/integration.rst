@@ -449,6 +449,67 @@ The tile's constraints load every output with 4 fF and drive every input
 through ``BUFx4_ASAP7_75t_R``. Its timing models are written without the
 driving cell, so that no buffer delay is counted into their arcs.
 
+``make check-tile-budgets`` judges the top's side of every pin of all eight
+tiles against the figures that the tile's own sign-off read, taken port by
+port from the constraints that it wrote for each mode and corner. It runs
+one flat session each for the -max figures at SS in func, the scan ports'
+-max figures at SS in shift, and the -min figures at FF in func and in
+shift. A port without a figure, other than ``clk`` and the ports held by
+case analysis, fails the check, and so does a line of those constraints
+that it cannot read. On the -min side the top's wire at the pin is left
+out, which errs safe, but the load term of the driving cell that the tile's
+sign-off adds after an input figure (about 1 ps at FF) is not counted. A
+hold path that ends in a tile is judged at that tile's input, so
+``scan_out[0]`` to ``scan_out[2]``, which feed the next chain of the same
+tile, have no -min side of their own.
+
+On the release 2.0 build (own check at 45e9394) the -max side at SS in
+func finds the 561 pins above. The scan ports pass in shift, and the -min
+side fails at 34 pins in both modes, by up to 16.1 ps, with the same pins
+and figures in func and in shift. Most are outputs of tiles 4 and 5
+(``out_row``, ``out_sum``, ``out_end``) that go straight into a merge queue
+entry, whose clock comes through the entry's clock gate on
+``clk_face_2_gates`` and arrives 18.2 ps after the tile's reference
+register at FF (376.6 against 358.4 ps at ``out_row[5]`` of tile 4). The
+others are ``scan_out[3]`` of tiles 0 to 5, whose next scan register in the
+top is clocked after the tile's reference register. Flat hold passes on all of
+them (56.7 ps at ``out_row[5]`` of tile 4), because the tile's own delay to
+its pin is longer than the -min figure of 0 assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles
+     - -max, func SS: pins over
+     - -min, FF: pins under
+     - worst -min output
+     - worst ``scan_in``, shift SS
+   * - 0, 1
+     - 39, 37
+     - 1, 1
+     - -12.0, -15.0 ps (``scan_out[3]``)
+     - 4,836.9, 4,609.8 ps
+   * - 2, 3
+     - 7, 8
+     - 1, 1
+     - -4.5, -12.5 ps (``scan_out[3]``)
+     - 4,439.2, 4,394.3 ps
+   * - 4, 5
+     - 25, 25
+     - 18, 12
+     - -16.1 ps (``out_row[5]``), -12.9 ps (``scan_out[3]``)
+     - 4,208.3, 4,265.6 ps
+   * - 6, 7
+     - 211, 209
+     - 0, 0
+     - +0.4, +1.5 ps (``scan_out[3]``)
+     - 4,078.4, 4,135.1 ps
+
+Every input keeps at least 45.7 ps above its -min figure at FF in func,
+and 33.8 ps in shift (``scan_in[0]`` of tile 6). The ``scan_in[0]``
+figures hold the engine's own 4 ns scan input budget, and the scan outputs
+take at most 244.2 ps of their 5 ns.
+
 Reset and start
 ---------------
 
