@@ -428,3 +428,34 @@ check-outline-bad:
 	@grep -q "^FAIL outline spmspv_tile: 1 shape past the die, up to 1 nm" $(CHECK_OUT)/bad/outline.log \
 	  || { echo "outline check failed, but not on the pushed shape alone"; exit 1; }
 	@echo "outline check: failed on the bad input as it must"
+
+# Clock slew at every pin of the core tree at SS, from the PLL output through
+# the trunk, taps and branches of the top and the tree inside each tile, down
+# to every register, SRAM and clock gate. The limit is the kit's for clock
+# pins. In shift clk_scan takes the same tree from the PLL output on, and
+# both modes run so that any difference between them shows.
+.PHONY: check-clock-slew check-clock-slew-bad
+CHECK_TARGETS += check-clock-slew
+SLEW_MODES := func shift
+
+check-clock-slew: check-inputs
+	@status=0; \
+	$(foreach mode,$(SLEW_MODES),\
+	  $(call flat_session,scripts/clock_slew.tcl,$(CHECK_OUT)/clock_slew,$(mode),SS,$(CHECK_TILE_NETLIST),$(CHECK_ENGINE_NETLIST)) || status=1; \
+	  $(call show_verdict,$(CHECK_OUT)/clock_slew/$(mode)-SS.log,clock slew); )\
+	exit $$status
+
+# an engine netlist whose column 2 tap is driven by the weakest buffer
+SLEW_BAD = $(CHECK_OUT)/bad/clock_slew
+
+check-clock-slew-bad: check-inputs
+	mkdir -p $(SLEW_BAD)
+	tclsh tests/cases/checks/column_tap_weak.tcl $(CHECK_ENGINE_NETLIST) $(SLEW_BAD)/engine_weak_tap.v > $(SLEW_BAD)/damage.txt
+	@cat $(SLEW_BAD)/damage.txt
+	@if $(call flat_session,scripts/clock_slew.tcl,$(SLEW_BAD),func,SS,$(CHECK_TILE_NETLIST),$(SLEW_BAD)/engine_weak_tap.v); then \
+	  echo "clock slew check passed a column tap driven by an HB1xp67"; exit 1; fi
+	@net=$$(sed -n 's/.* on net //p' $(SLEW_BAD)/damage.txt); \
+	grep -E "^(FAIL|  nets over|    over: $$net )" $(SLEW_BAD)/func-SS.log; \
+	grep -q "^    over: $$net .*HB1xp67_ASAP7_75t_R" $(SLEW_BAD)/func-SS.log \
+	  || { echo "clock slew check failed, but not on $$net"; exit 1; }
+	@echo "clock slew check: failed on the bad input as it must"
