@@ -439,8 +439,9 @@ against the budgets by a reviewer who had no part in them.
        first step by 12.4 ps. Sign-off reads clock slew at TT only.
      - minor
      - The delay buffers are x4 again, as in release 1.1.
-     - int-4 (clocks check, port skew); no check reads clock slew at SS on
-       the tree's inner nets
+     - int-4 (clocks check, port skew); ``make check-clock-slew`` reads
+       every pin of the tree at SS (clock-slew-1: 54.1 ps on the delay
+       buffers' worst wire, 601 other pins over 60 ps, listed as open)
    * - 35
      - The routed stage's bound of 200 cells was derived from hold cells
        alone, but it counts every new cell, the electrical repair's

@@ -321,6 +321,16 @@ of setup uncertainty in the constraints.
      - -10.6 ps
      - 55.6 ps
      - engine-signoff-8 (own check)
+   * - clock slew, worst pin of the core tree (``clk_core_out``)
+     - 85.4 ps
+     - not run
+     - 60 ps
+     - clock-slew-1 (own check), missed
+   * - clock slew inside a tile (upper tree buffer's loads)
+     - 74.1 ps
+     - not run
+     - 60 ps
+     - clock-slew-1 (own check), missed
 
 Port budgets
 ------------
@@ -611,6 +621,9 @@ What was checked
    * - clock insertion, skew and ``clk_core_out``
      - engine-signoff-8 (own check)
      - met at the tiles' registers and SRAMs and at the top's registers, see Clocks
+   * - clock slew at every pin of the core tree at SS, both modes
+     - clock-slew-1 (own check)
+     - 601 pins on 70 nets over 60 ps, see Clocks
    * - PLL keep-out and supply
      - engine-signoff-8 (own check)
      - no cell, wire or digital grid in the keep-out, own supply nets

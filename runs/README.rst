@@ -602,3 +602,13 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 727.2 x 221.1 um
      - 2159ba6
+   * - clock-slew-1
+     - both
+     - clock slew check at SS on a clean build of 713fb7b (SIGNOFF PASS at both levels); 601 pins on 70 tree nets over 60 ps, worst 85.4 ps at clk_core_out, 74.1 ps in the tiles, 70.4 ps on the trunk
+     - +29.3
+     - 0
+     - +7.5 (FF)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - ae29739

@@ -103,10 +103,11 @@ that made them.
 
 ## What is open
 
-- `signoff/pending` lists one own figure: one set of tile port budgets
-  does not hold in every position. `make check-tile-budgets` finds 561 of
-  1,816 tile pins over 250 ps at SS on the release build, inputs up to
-  602.7 ps (the load data into tiles 6 and 7) and outputs up to 683.6 ps
+- `signoff/pending` lists two own figures, the clock slew below and this
+  one: one set of tile port budgets does not hold in every position.
+  `make check-tile-budgets` finds 561 of 1,816 tile pins over 250 ps at SS
+  on the release build, inputs up to 602.7 ps (the load data into tiles
+  6 and 7) and outputs up to 683.6 ps
   (`stat_grants` into the top's control). The registers that face a tile
   are placed where their other paths pull them, and the engine's flow
   times each boundary path by the tile's own view, which leaves about
@@ -133,8 +134,15 @@ that made them.
   6 ps hold aim and no setup aim after routing (runs/engine-hold-3.rst).
 - The routed hold stage's second routing pass after a router marker is not
   listed in its summary (design review, row 41).
-- No check reads clock slew at SS on the tree's inner nets; sign-off reads
-  clock pins at TT.
+- The core clock tree misses 60 ps of slew at SS, which `make
+  check-clock-slew` reads at every pin of the tree (sign-off reads only the
+  registers' clock pins, at TT). On a clean build of 713fb7b, 601 pins on
+  70 nets are over, the same in func and shift: `clk_core_out` at 85.4 ps
+  behind the layout flow's BUFx3 port buffer, five trunk and split nets up
+  to 70.4 ps, whose repeaters stand 78 to 107 um apart, and in every tile
+  four of the tree builder's BUFx8 nets up to 74.1 ps and the four register
+  file clock buffers at 65.1 ps (runs/clock-slew-1.rst, which lists each
+  net's driver, wire and load). It stands in `signoff/pending`.
 - Shapes end on the south edges of both levels (M5 straps over the tile's
   memories, the engine's M7 to M9 straps, V7 arrays 9 nm inside). Engines
   may abut north edge to south edge; two south edges need 45 nm between
