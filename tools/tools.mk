@@ -7,7 +7,7 @@ SIM_EXE ?= poppy
 SDC_HELPER_DIR ?= /opt/signoff
 
 # the layout flow runs on the place-and-route tool
-ORFS_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE)
+ORFS_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE) ENGINE_ROUTE_FIRST=$(CURDIR)/tools/route_first.tcl
 
 # $(call synthesize,top,folder,sources,black boxes,sdc,more libs)
 # writes folder/top.v, folder/stages and folder/synth.log
