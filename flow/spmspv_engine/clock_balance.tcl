@@ -294,6 +294,12 @@ puts [format "engine clock: insertion at most %.1f ps, skew across the tiles' re
   [tcl::mathfunc::max {*}$late] [expr { [tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early] }] \
   [expr { [tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late] }]]
 
+# the trunk's arrivals that the tree is balanced on, for the routed stage
+source [file join [file dirname [info script]] trunk_delay.tcl]
+set file [open $::env(RESULTS_DIR)/4_cts_trunk.txt w]
+puts $file [engine::trunk_arrivals $slow]
+close $file
+
 # port budgets now follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_CONSTRAINTS)

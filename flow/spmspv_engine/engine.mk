@@ -32,8 +32,9 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # prerequisites of their own stages alone
 ENGINE_HOLD_STAGES := flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/tree_hold.tcl \
   flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/port_hold.tcl
+ENGINE_ROUTE_HOOKS := flow/spmspv_engine/trunk_route.tcl flow/spmspv_engine/trunk_delay.tcl tools/route_first.tcl
 ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl flow/spmspv_engine/report_place.tcl \
-  $(ENGINE_HOLD_STAGES),$(wildcard flow/spmspv_engine/*.tcl)) \
+  $(ENGINE_HOLD_STAGES) $(ENGINE_ROUTE_HOOKS),$(wildcard flow/spmspv_engine/*.tcl)) \
   flow/common/scan_swap.tcl flow/common/pin_table.tcl flow/spmspv_engine/pin_table.txt flow/spmspv_engine/config.mk
 
 SYNTH_TARGETS += synth-engine
@@ -89,7 +90,7 @@ cts-engine: $(ENGINE_RESULTS)/4_cts.odb.def
 # modes, and routing reads the result.
 $(ENGINE_RESULTS)/4_cts.odb.def: $(ENGINE_RESULTS)/3_place.odb.def flow/spmspv_engine/clock.tcl \
   flow/spmspv_engine/clock_common.tcl flow/spmspv_engine/clock_balance.tcl flow/spmspv_engine/tree_hold.tcl \
-  flow/spmspv_engine/hold_sessions.tcl
+  flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/trunk_delay.tcl
 	$(ENGINE_ORFS) clean_cts clean_route clean_finish
 	$(ENGINE_ORFS) cts
 	grep "^engine clock" $(ENGINE_LOGS)/4_1_cts.log
@@ -104,14 +105,16 @@ route-engine: $(ENGINE_RESULTS)/5_route.odb.def
 
 # The electrical repair and hold are taken up again on the detailed route's
 # extraction, both modes in one session, before the fill cells go in.
-$(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/hold_sessions.tcl
+$(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/hold_sessions.tcl \
+  $(ENGINE_ROUTE_HOOKS)
 	$(ENGINE_ORFS) clean_route clean_finish
 	$(ENGINE_ORFS) do-5_1_grt do-5_2_route
+	grep "^engine trunk" $(ENGINE_LOGS)/5_1_grt.log
 	mv $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_2_0_detail_route.odb
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold \
 	  ROUTED_HOLD_FROM=5_2_0_detail_route.odb ROUTED_HOLD_TO=5_2_route.odb > /dev/null \
 	  || { tail -30 $(ENGINE_LOGS)/5_2_hold.log; exit 1; }
-	grep "^engine routed hold" $(ENGINE_LOGS)/5_2_hold.log
+	grep "^engine \(routed hold\|trunk\)" $(ENGINE_LOGS)/5_2_hold.log
 	$(ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ENGINE_ORFS) all_defs
 	tools/route_summary.sh $(ENGINE_LOGS)

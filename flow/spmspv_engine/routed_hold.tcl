@@ -141,6 +141,9 @@ proc engine::route_changed { changed round } {
   return [list [dict size $rerouted] $moved_most]
 }
 
+source [file join [file dirname [info script]] trunk_delay.tcl]
+engine::compare_trunk $::env(RESULTS_DIR)/4_cts_trunk.txt [lindex $::env(CORNERS) 0]
+
 east_hold before
 set missed [electrical_misses before]
 
