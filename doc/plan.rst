@@ -281,6 +281,14 @@ Inside the port branch the gated registers arrive after the plain ones, so
 a hop from a plain into a gated register is left to hold repair. One such
 hop holds the engine's worst hold slack (+7.5 ps at FF, release-4).
 
+The trunk, its two splits and the column taps are routed ahead of the
+signals on M6 alone, at twice the width and spacing, and held to the span
+of their pins. The tree is balanced on the trunk's estimated wires, so the
+routed stage compares the routed trunk's arrival at each column tap with
+the balanced one. It stops when a tap comes more than 25 ps after the
+estimate, or when the taps' shifts differ by more than 8 ps, which would
+add to the skew between columns.
+
 Insertion from the PLL output must stay under 595 ps with derates, at
 every register of the tiles and of the top and at the tiles' SRAM clock
 pins. The budget is about 280 ps of trunk and 260 ps inside a tile, 567 ps
