@@ -20,10 +20,9 @@ proc engine::trunk_arrivals { corner } {
 # (trunk-1), and release 2.0's, routed with the signals, 27 ps. A shift
 # that is alike at every tap moves the whole tree and is held by the
 # insertion check. The stage stops where a tap comes more than shift_bound
-# after the estimate, which a detour like tile-budgets-2's (13 ps by the
-# third trunk buffer) would pass, or where the taps' shifts differ by more
-# than spread_bound, which adds to the skew between columns (15 ps in the
-# plan's budget).
+# after the estimate, which release 2.0's trunk exceeds, or where the taps'
+# shifts differ by more than spread_bound, which adds to the skew between
+# columns (15 ps in the plan's budget).
 proc engine::compare_trunk { balanced_file corner } {
   set shift_bound 25.0
   set spread_bound 8.0
