@@ -22,22 +22,6 @@ if { [info exists env(CLOCK_TREE_BUILT)] } {
   set_propagated_clock [all_clocks]
 }
 
-# The register that the constraints take for the mean clock arrival, with
-# its late and early arrival at an ideal clock edge, for the engine's budget
-# view of this corner.
-if { [info exists env(VIEW_REFERENCE)] } {
-  set clock [get_full_name [lindex [all_clocks] 0]]
-  set words [at_mean_arrival $clock]
-  if { [llength $words] != 4 } {
-    utl::error FLW 840 "views: no reference register for $clock"
-  }
-  set reference [lindex $words 3]
-  set file [open $env(VIEW_REFERENCE) w]
-  puts $file [format "%s %.2f %.2f" [get_full_name $reference] \
-    [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
-  close $file
-}
-
 # The top routes through the M6 corridors, so the abstract must leave them
 # open and close the tile's own M6 instead. The corridor blockages are swapped
 # for blockages over the rest of M6, straps excepted, in this session only.

@@ -6,7 +6,11 @@ set block [ord::get_db_block]
 set spine_y [expr { ([dict get $plan tile_h] + [dict get $plan spine_y1]) / 2.0 }]
 
 # column centres, east to west, and the points where the trunk splits
-set column_x [engine::column_centres]
+set column_x {}
+for { set column 0 } { $column < 4 } { incr column } {
+  lassign [engine::tile_location [expr { 2 * $column }]] x
+  lappend column_x [expr { $x + [dict get $plan tile_w] / 2.0 }]
+}
 set middle_x [expr { ([lindex $column_x 1] + [lindex $column_x 2]) / 2.0 }]
 set east_split_x [expr { ([lindex $column_x 0] + [lindex $column_x 1]) / 2.0 }]
 set west_split_x [expr { ([lindex $column_x 2] + [lindex $column_x 3]) / 2.0 }]
@@ -98,7 +102,13 @@ set groups [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   lassign [engine::centre $inst] x y
-  set column [engine::column_of [ord::dbu_to_microns $x]]
+  set x [ord::dbu_to_microns $x]
+  set column 0
+  for { set candidate 1 } { $candidate < 4 } { incr candidate } {
+    if { abs($x - [lindex $column_x $candidate]) < abs($x - [lindex $column_x $column]) } {
+      set column $candidate
+    }
+  }
   set kind [engine::sink_kind $inst $kinds]
   if { $kind == "port" } {
     dict lappend groups port $iterm

@@ -18,8 +18,7 @@ export ADDITIONAL_LIBS = $(TILE_LIB) $(PLL_LIB)
 # setup at the slow corner, hold at the fast one
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB) $(PLL_LIB)
-TILE_FAST_LIB ?= $(subst _SS.lib,_FF.lib,$(TILE_LIB))
-export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(subst _SS.lib,_FF.lib,$(PLL_LIB))
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _SS.lib,_FF.lib,$(TILE_LIB) $(PLL_LIB))
 
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -43,7 +42,7 @@ export ENGINE_PIN_TABLE = $(ENGINE_FLOW)/pin_table.txt
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/skip_io_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/post_global_place.tcl
 export ENGINE_TILE_CHAINS = $(PROJECT_ROOT)/build/spmspv_tile/pnr/results/asap7/spmspv_tile/base/scan_chains.txt
 
@@ -65,11 +64,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # res_ready's setup margin covers a 6.2 ps miss at sign-off after the flow
 # had met it.
 export HOLD_SLACK_MARGIN = 10
-# Every boundary path is timed against its budget and ends near it, so the
-# real paths keep a setup margin for the routed wires. Without it the reset
-# fan-out from control_rst_n across the spine missed by 18.9 ps at sign-off
-# after the flow had met it.
-export SETUP_SLACK_MARGIN = 25
 export FLOW_ESTIMATE_HOLD_MARGIN = 2
 export FLOW_PORT_SETUP_MARGIN = 25
 # The kit's delay cells give the delay of two or three buffers in one cell
@@ -91,12 +85,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # which bounds the session at 200 new cells. The bound counts the electrical
 # repair's buffers with the hold cells (15 and 51 of 3d's 66), and leaves
 # resized cells out.
-# With the facing registers beside their tile pins, about 100 nets first
-# miss a slew limit on the routed wires, and the electrical repair's
-# buffers for them took the session to 205 cells (flow-budgets-5), so the
-# bound is 400.
 export ROUTED_HOLD_MARGIN = 6
-export ROUTED_HOLD_CELLS = 400
+export ROUTED_HOLD_CELLS = 200
 # A second router call goes on from the first one's wires (515 violations
 # were left after the first call in the first route).
 export POST_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/route_more.tcl

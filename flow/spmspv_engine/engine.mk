@@ -12,50 +12,6 @@ ENGINE_PLL_LEF ?= views/core_pll.lef
 ENGINE_PLL_LIB ?= views/core_pll_SS.lib
 ENGINE_VIEWS := $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LEF) $(ENGINE_PLL_LIB)
 
-# The layout flow times the tile against its port budgets rather than its own
-# short paths, so that it places and sizes the top's side of every boundary
-# path (Implementation plan, Timing budgets). The fast view stays the tile's,
-# because hold is repaired there. The view aims 20 ps inside each budget, and
-# the flow's setup margin keeps every path 25 ps more inside its bound, for
-# the estimate's error. The scan pins keep the tile's own arcs, since each
-# chain's hop from one of the tile's chains to the next leaves and enters the
-# same tile through a short wire. The view aims out_valid at 270 ps, well
-# inside its own figure of 420 ps: aimed at 400 ps, the second placement
-# let the merge tree spread (390.7 against 317.7 mm of wire, flow-budgets-3),
-# since nothing then held the queue's entries near their nodes. The view counts from the
-# tile's reference register as its views' session found it, and the tile's
-# output buffer (BUFx2 at SS, 20 ps of input slew, into the view's lightest
-# load of 0.49 fF) adds 26 ps to each output arc, since the budget check
-# counts that buffer on the top's side. The view is written again whenever
-# these settings change.
-ENGINE_BUDGET := 230
-ENGINE_OUTPUT_HOLD := $(shell sed -n 's/^set output_hold \([0-9]*\)$$/\1/p' constraints/spmspv_tile.sdc)
-ENGINE_BUDGET_VIEW := $(ENGINE_BUILD)/views/spmspv_tile_budget_SS.lib
-ENGINE_BUDGET_FAST := $(ENGINE_BUILD)/views/spmspv_tile_budget_FF.lib
-ENGINE_TILE_REFERENCE := $(subst _SS.lib,_SS.reference,$(ENGINE_TILE_LIB))
-
-$(ENGINE_BUDGET_VIEW): $(ENGINE_TILE_LIB) $(ENGINE_TILE_REFERENCE) flow/spmspv_engine/budget_view.py \
-  flow/spmspv_engine/engine.mk constraints/spmspv_tile.sdc
-	mkdir -p $(dir $@)
-	python3 flow/spmspv_engine/budget_view.py $(ENGINE_TILE_LIB) $@ \
-	  --period 1111 --uncertainty 40 --budget $(ENGINE_BUDGET) --late 1.05 --early 0.95 \
-	  --reference $(ENGINE_TILE_REFERENCE) --output-buffer 26 \
-	  --keep 'scan_in[[]*] scan_out[[]*]' --extra 'out_valid=40'
-
-# The fast view holds the minimum budgets in its hold arcs (0 ps) and its
-# outputs' arcs (the tile's output hold), so that every hold stage repairs
-# the top's side of a tile pin against them. Timed by the tile's own fast
-# view, outputs of tiles 4 and 5 into merge entries behind a late gate
-# clock were left up to 16.1 ps short of a 0 ps budget at FF (budget check
-# on release 2.0).
-$(ENGINE_BUDGET_FAST): $(subst _SS.lib,_FF.lib,$(ENGINE_TILE_LIB)) flow/spmspv_engine/budget_view.py flow/spmspv_engine/engine.mk \
-  constraints/spmspv_tile.sdc
-	mkdir -p $(dir $@)
-	@test -n "$(ENGINE_OUTPUT_HOLD)" || { echo "no output_hold in constraints/spmspv_tile.sdc"; exit 1; }
-	python3 flow/spmspv_engine/budget_view.py $< $@ --minimum --output-hold $(ENGINE_OUTPUT_HOLD) \
-	  --period 1111 --uncertainty 8 --budget 0 --late 1.05 --early 0.95 \
-	  --reference $(subst _FF.lib,_FF.reference,$<) --output-buffer 0
-
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth
 ENGINE_NETLIST := $(ENGINE_SYNTH)/$(ENGINE).v
 
@@ -68,7 +24,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/spmspv_engine/config.mk PROJECT_ROOT=$(CURDIR) \
   WORK_HOME=$(ENGINE_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) \
   SDC_FILE=$(abspath $(ENGINE_SDC)) DONT_USE_CELLS='$(ENGINE_LAYOUT_DONT_USE)' \
-  TILE_LEF=$(abspath $(ENGINE_TILE_LEF)) TILE_LIB=$(abspath $(ENGINE_BUDGET_VIEW)) TILE_FAST_LIB=$(abspath $(ENGINE_BUDGET_FAST)) \
+  TILE_LEF=$(abspath $(ENGINE_TILE_LEF)) TILE_LIB=$(abspath $(ENGINE_TILE_LIB)) \
   PLL_LEF=$(abspath $(ENGINE_PLL_LEF)) PLL_LIB=$(abspath $(ENGINE_PLL_LIB)) $(ORFS_TOOL_VARS) \
   -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
@@ -76,10 +32,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # prerequisites of their own stages alone
 ENGINE_HOLD_STAGES := flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/tree_hold.tcl \
   flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/port_hold.tcl
-ENGINE_ROUTE_HOOKS := flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/routed_common.tcl \
-  flow/spmspv_engine/routed_budgets.tcl flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/trunk_route.tcl \
-  flow/spmspv_engine/trunk_delay.tcl tools/route_first.tcl
-
+ENGINE_ROUTE_HOOKS := flow/spmspv_engine/trunk_route.tcl flow/spmspv_engine/trunk_delay.tcl tools/route_first.tcl
 ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl flow/spmspv_engine/report_place.tcl \
   $(ENGINE_HOLD_STAGES) $(ENGINE_ROUTE_HOOKS),$(wildcard flow/spmspv_engine/*.tcl)) \
   flow/common/scan_swap.tcl flow/common/pin_table.tcl flow/spmspv_engine/pin_table.txt flow/spmspv_engine/config.mk
@@ -111,7 +64,7 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(ENGINE_SDC)
 # database that it finds, and a stale later stage would then look up to date.
 floorplan-engine: $(ENGINE_RESULTS)/2_floorplan.odb.def
 
-$(ENGINE_RESULTS)/2_floorplan.odb.def: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS) $(ENGINE_VIEWS) $(ENGINE_BUDGET_VIEW) $(ENGINE_BUDGET_FAST)
+$(ENGINE_RESULTS)/2_floorplan.odb.def: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS) $(ENGINE_VIEWS)
 	$(ENGINE_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(ENGINE_ORFS) floorplan
 	$(ENGINE_ORFS) all_defs
@@ -151,26 +104,17 @@ $(ENGINE_RESULTS)/4_cts.odb.def: $(ENGINE_RESULTS)/3_place.odb.def flow/spmspv_e
 route-engine: $(ENGINE_RESULTS)/5_route.odb.def
 
 # The electrical repair and hold are taken up again on the detailed route's
-# extraction, both modes in one session, before the fill cells go in. That
-# session times the tile by its own view, since on the budget view the hold
-# repair would be barred from boundary paths that sit at their budget, and
-# repairing every boundary path there took 152 cells and left 35 router
-# markers in the east strip (tile-budgets-2). A session of its own then sizes
-# the boundary paths against the budget view, with no new cell.
-$(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def $(ENGINE_ROUTE_HOOKS)
+# extraction, both modes in one session, before the fill cells go in.
+$(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/hold_sessions.tcl \
+  $(ENGINE_ROUTE_HOOKS)
 	$(ENGINE_ORFS) clean_route clean_finish
 	$(ENGINE_ORFS) do-5_1_grt do-5_2_route
 	grep "^engine trunk" $(ENGINE_LOGS)/5_1_grt.log
 	mv $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_2_0_detail_route.odb
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold \
-	  TILE_LIB=$(abspath $(ENGINE_TILE_LIB)) \
-	  ROUTED_HOLD_FROM=5_2_0_detail_route.odb ROUTED_HOLD_TO=5_2_1_hold.odb > /dev/null \
+	  ROUTED_HOLD_FROM=5_2_0_detail_route.odb ROUTED_HOLD_TO=5_2_route.odb > /dev/null \
 	  || { tail -30 $(ENGINE_LOGS)/5_2_hold.log; exit 1; }
 	grep "^engine \(routed hold\|trunk\)" $(ENGINE_LOGS)/5_2_hold.log
-	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/routed_budgets.tcl RUN_LOG_NAME_STEM=5_2_budgets \
-	  ROUTED_BUDGETS_FROM=5_2_1_hold.odb ROUTED_BUDGETS_TO=5_2_route.odb > /dev/null \
-	  || { tail -30 $(ENGINE_LOGS)/5_2_budgets.log; exit 1; }
-	grep "^engine routed budgets" $(ENGINE_LOGS)/5_2_budgets.log
 	$(ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ENGINE_ORFS) all_defs
 	tools/route_summary.sh $(ENGINE_LOGS)

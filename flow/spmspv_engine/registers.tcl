@@ -1,43 +1,5 @@
 namespace eval engine { }
 
-# Column c spans the x range whose nearest column centre is its own, so the
-# placement moves of the facing registers and the tree's branches share one
-# set of boundaries.
-proc engine::column_centres { } {
-  set plan [engine::derive]
-  set centres {}
-  for { set column 0 } { $column < 4 } { incr column } {
-    lassign [engine::tile_location [expr { 2 * $column }]] x
-    lappend centres [expr { $x + [dict get $plan tile_w] / 2.0 }]
-  }
-  return $centres
-}
-
-proc engine::column_of { x } {
-  set centres [engine::column_centres]
-  set column 0
-  for { set candidate 1 } { $candidate < 4 } { incr candidate } {
-    if { abs($x - [lindex $centres $candidate]) < abs($x - [lindex $centres $column]) } {
-      set column $candidate
-    }
-  }
-  return $column
-}
-
-# low and high x of a column, the die's edges at both ends
-proc engine::column_bounds { column } {
-  set centres [engine::column_centres]
-  set low -1e9
-  set high 1e9
-  if { $column < 3 } {
-    set low [expr { ([lindex $centres $column] + [lindex $centres [expr { $column + 1 }]]) / 2.0 }]
-  }
-  if { $column > 0 } {
-    set high [expr { ([lindex $centres $column] + [lindex $centres [expr { $column - 1 }]]) / 2.0 }]
-  }
-  return [list $low $high]
-}
-
 proc engine::leaf_names { cells } {
   set names {}
   foreach cell $cells {

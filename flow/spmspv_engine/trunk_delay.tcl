@@ -15,17 +15,16 @@ proc engine::trunk_arrivals { corner } {
   return $arrivals
 }
 
-# The tree is balanced on the trunk's estimated wires, which read the
-# routed trunk of release 2.0 about 27 ps early at every tap (308 to 313
-# against 335 to 341 ps at SS). That shift moves the whole tree alike and
-# is held by the insertion check. The stage stops where the routed trunk
-# comes more than shift_bound after the estimate at a tap, the release's
-# shift and the 13 ps of tile-budgets-2's detour, or where the taps' shifts
-# differ by more than
-# spread_bound, which adds to the skew between columns (15 ps in the plan's
-# skew budget).
+# The tree is balanced on the trunk's estimated wires. Routed first on M6,
+# the trunk came 7 to 20 ps after the estimate at the taps in four layouts
+# (trunk-1), and release 2.0's, routed with the signals, 27 ps. A shift
+# that is alike at every tap moves the whole tree and is held by the
+# insertion check. The stage stops where a tap comes more than shift_bound
+# after the estimate, which release 2.0's trunk exceeds, or where the taps'
+# shifts differ by more than spread_bound, which adds to the skew between
+# columns (15 ps in the plan's budget).
 proc engine::compare_trunk { balanced_file corner } {
-  set shift_bound 40.0
+  set shift_bound 25.0
   set spread_bound 8.0
   set file [open $balanced_file]
   set balanced [string trim [read $file]]

@@ -1,13 +1,14 @@
 # The clock trunk, its splits and the column taps run east and west along
-# the spine. They are routed ahead of the signals on M6, with M7 for the
-# steps, held to the span of their pins, at twice the width and spacing.
-# Routed with the signals, clk_trunk_1 took M7 over the tiles from y = 91
-# to 120 um and back, 13 ps slower by the third trunk buffer than the tree
-# was balanced on, and the top's registers reached 602.2 ps of insertion at
-# SS (tile-budgets-2). Routed first at the default rule, the signals packed
-# in beside it: 18.7 of clk_trunk_2's 28.9 fF were coupling, against 21.2 fF
-# in all in release 2.0, and the taps came 77 to 82 ps after the estimate
-# (flow-budgets-1).
+# the spine. They are routed ahead of the signals, on M6 alone with the via
+# stacks into their buffers, at twice the width and spacing, and held to
+# the span of their pins. Routed with the signals, clk_trunk_1 took M7 over
+# the tiles from y = 91 to 120 um and back, 13 ps slower by the third trunk
+# buffer than the tree was balanced on (tile-budgets-2). Routed first on M5
+# and M6, or on M6 and M7, at the default rule, the signals packed in beside
+# the trunk (18.7 of clk_trunk_2's 28.9 fF were coupling) and the taps came
+# 77 to 91 ps after the estimate. On M6 alone at twice the width and
+# spacing they came 7 to 20 ps after it, against 27 ps in release 2.0
+# (trunk-1).
 namespace eval engine { }
 source $::env(ENGINE_ROUTE_FIRST)
 

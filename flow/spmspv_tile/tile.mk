@@ -114,17 +114,15 @@ TILE_VIEW_SOURCE := $(TILE_RESULTS)/$(if $(filter 6_final,$(TILE_VIEW_STAGE)),6_
 
 views-tile: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib $(TILE_VIEWS)/$(TILE)_TT.lib $(TILE_VIEWS)/$(TILE)_FF.lib
 
-$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib $(TILE_VIEWS)/$(TILE)_SS.reference &: $(TILE_VIEW_SOURCE) flow/common/write_views.tcl
+$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib &: $(TILE_VIEW_SOURCE) flow/common/write_views.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call run_on_layout,flow/common/write_views.tcl,$(TILE_VIEWS)/write_views.log,\
-	  $(TILE_LAYOUT_ENV) $(TILE_VIEW_ENV) VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef VIEW_LIB=$(TILE_VIEWS)/$(TILE)_SS.lib \
-	  VIEW_REFERENCE=$(TILE_VIEWS)/$(TILE)_SS.reference)
+	  $(TILE_LAYOUT_ENV) $(TILE_VIEW_ENV) VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef VIEW_LIB=$(TILE_VIEWS)/$(TILE)_SS.lib)
 
 $(TILE_VIEWS)/$(TILE)_TT.lib $(TILE_VIEWS)/$(TILE)_FF.lib: $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_VIEW_SOURCE) flow/common/write_views.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call run_on_layout,flow/common/write_views.tcl,$(TILE_VIEWS)/write_views_$*.log,\
-	  LIB_FILES='$($*_CELL_LIBS) $(SRAM_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(TILE_VIEW_ENV) VIEW_LIB=$@ \
-	  VIEW_REFERENCE=$(TILE_VIEWS)/$(TILE)_$*.reference)
+	  LIB_FILES='$($*_CELL_LIBS) $(SRAM_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(TILE_VIEW_ENV) VIEW_LIB=$@)
 
 # the whole sign-off of the routed tile
 # into the folder that the command uses by default, where the engine's
