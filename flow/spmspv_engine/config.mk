@@ -84,9 +84,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # wires added 159 cells in func for 25 chain hops that missed by under 2 ps,
 # which bounds the session at 200 new cells. The bound counts the electrical
 # repair's buffers with the hold cells (15 and 51 of 3d's 66), and leaves
-# resized cells out.
-export ROUTED_HOLD_MARGIN = 6
-export ROUTED_HOLD_CELLS = 200
+# resized cells out. The release 2.1 build read the east inputs' hold 6.9 ps
+# above sign-off's (mat_data[249] into beat_data[249] in shift: +5.4 ps in
+# the flow, -1.5 ps at sign-off), so the aim is 9 ps and the bound 400, and
+# the stage repairs every net over 300 ps of slew, since a hold cell's input
+# that the flow read under the limit of 320 ps came to 322.8 ps at sign-off.
+export ROUTED_HOLD_MARGIN = 9
+export ROUTED_HOLD_CELLS = 400
+export ROUTED_MAX_SLEW = 300
 # A second router call goes on from the first one's wires (515 violations
 # were left after the first call in the first route).
 export POST_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/route_more.tcl

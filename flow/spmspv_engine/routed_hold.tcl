@@ -29,6 +29,14 @@ set ::clock_tree_built 1
 engine::read_modes
 set_dont_use $::env(DONT_USE_CELLS)
 
+# the flow's own slew limit, below the kit's 320 ps, for the gap between
+# its extraction and sign-off's
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $::env(ROUTED_MAX_SLEW) [current_design]
+}
+set_mode func
+
 proc east_hold { label } {
   set ports [get_ports {mat_valid mat_data[*] vec_valid vec_data[*] res_ready}]
   set worst ""
