@@ -489,11 +489,15 @@ against the budgets by a reviewer who had no part in them.
        the engine's flow with the facing registers beside their pins gave
        16 pins and passed sign-off, but its clock trunk detoured in
        routing and the top's insertion reached 602.2 ps, so it was taken
-       out too; two reviewers' findings on it are in its record.
-       ``out_valid`` reaches a clock gate's enable through logic at the
-       top, which needs an RTL change.
+       out too; two reviewers' findings on it are in its record. In
+       release 2.1 ``out_valid`` has a figure of its own (rows 43 and 46),
+       the tile holds its outputs 30 ps, and the budget flow with the
+       review's corrections met the budgets at the tree's estimate but not
+       on routed wires in three layouts (tile-budgets-3), so the release
+       flow still leaves the facing registers where the placement puts
+       them.
      - ``make check-tile-budgets``; runs/tile-budgets-1.rst,
-       runs/tile-budgets-2.rst;
+       runs/tile-budgets-2.rst, runs/tile-budgets-3.rst;
        ``signoff/pending`` (``tile_budgets``)
    * - 39
      - Taking the gates from the tap leaves three branches whose target is

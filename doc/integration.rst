@@ -417,19 +417,20 @@ flat with the engine's netlist, parasitics and constraints.
 Tile
 ~~~~
 
-Every tile port is registered inside the tile and faces a spine register
-clocked at the tile's mean port-register arrival, and one set of budgets
-is meant to hold in all eight positions. They are derived in the plan,
-section Timing budgets. In release 2.0 they do not hold at 561 of the 1,816
-tile pins (tile-budgets-1): the top's side of the load data into tiles 6
-and 7 takes up to 602.7 ps at SS, and that of ``stat_grants`` and
-``out_valid`` out of the tiles up to 683.6 ps, because the facing registers
-are not kept in their tile's column and ``out_valid`` has no register at the
-top. A flow that timed these budgets brought the count to 16
-(tile-budgets-2) but missed the clock insertion limit and is not the
-release's. Flat timing across the engine and its
-tiles passes, so a die that uses the engine's own views is not affected, but
-a tile placed again by another top must not rely on 250 ps at those pins.
+Every tile port is registered inside the tile. Every port but
+``out_valid`` faces one spine register clocked at the tile's mean
+port-register arrival (``make check-tile-structure``), and one set of
+budgets is meant to hold in all eight positions. ``out_valid`` ends at the
+merge queue's entry clock gates and its count, and takes a figure of its
+own. The tile holds its outputs 30 ps past its reference edge, so the top
+may be that much faster there. The figures are derived in the plan,
+section Timing budgets, and stand in the tile's constraints, against which
+the tile signs off. In the release the maximum budgets do not hold at every
+pin, because the facing registers stand where the placement puts them (see
+the budget check's figures below). Flat timing across the engine and its
+tiles passes, so a die that uses the engine's own views is not affected,
+but a tile placed again by another top must not rely on these figures at
+the pins that miss them.
 
 .. list-table::
    :header-rows: 1
@@ -442,18 +443,22 @@ a tile placed again by another top must not rely on 250 ps at those pins.
      - both
      - 250 ps
      - 0
-   * - every output but ``scan_out``
+   * - every output but ``scan_out`` and ``out_valid``
      - both
      - 250 ps
+     - -30 ps
+   * - ``out_valid``
+     - both
+     - 420 ps
+     - -30 ps
+   * - ``scan_in``
+     - func, shift
+     - 250 ps, 5 ns
      - 0
-   * - ``scan_in``, ``scan_out``
-     - func
-     - 250 ps
-     - 0
-   * - ``scan_in``, ``scan_out``
-     - shift
-     - 5 ns
-     - 0
+   * - ``scan_out``
+     - func, shift
+     - 250 ps, 5 ns
+     - -30 ps
 
 The tile's constraints load every output with 4 fF and drive every input
 through ``BUFx4_ASAP7_75t_R``. Its timing models are written without the
@@ -473,52 +478,53 @@ hold path that ends in a tile is judged at that tile's input, so
 ``scan_out[0]`` to ``scan_out[2]``, which feed the next chain of the same
 tile, have no -min side of their own.
 
-On the release 2.0 build (own check at 45e9394) the -max side at SS in
-func finds the 561 pins above. The scan ports pass in shift, and the -min
-side fails at 34 pins in both modes, by up to 16.1 ps, with the same pins
-and figures in func and in shift. Most are outputs of tiles 4 and 5
-(``out_row``, ``out_sum``, ``out_end``) that go straight into a merge queue
-entry, whose clock comes through the entry's clock gate on
-``clk_face_2_gates`` and arrives 18.2 ps after the tile's reference
-register at FF (376.6 against 358.4 ps at ``out_row[5]`` of tile 4). The
-others are ``scan_out[3]`` of tiles 0 to 5, whose next scan register in the
-top is clocked after the tile's reference register. Flat hold passes on all of
-them (56.7 ps at ``out_row[5]`` of tile 4), because the tile's own delay to
-its pin is longer than the -min figure of 0 assumes.
+On the release 2.1 build (release-5) the -max side at SS in func finds 526
+of 1,816 pins over their figure. The scan ports pass in shift, and the
+-min side passes at FF in both modes, every output at least 4.5 ps inside
+its -30 ps and every input at least 41.9 ps above 0 ps. ``out_valid``
+passes against its 420 ps in every position. The pins over come from
+facing registers placed far from their tile: the load demux's copies of
+the load data for tiles 6 and 7 (``u_load_demux.ld_data[434]`` and its
+neighbours, up to 592.3 ps), the credit and buffer flags that tiles 6 and
+7 return to the spine (``bc_credit`` up to 699.4 ps, into
+``u_vector_broadcast.credit_near``), and ``stat_grants`` of tiles 0 to 3
+into ``u_core_control.grants_near`` (up to 580.9 ps). Flat timing passes
+at every one of them.
 
 .. list-table::
    :header-rows: 1
 
    * - tiles
-     - -max, func SS: pins over
-     - -min, FF: pins under
-     - worst -min output
-     - worst ``scan_in``, shift SS
+     - -max, func SS: inputs, outputs over
+     - worst -max pin
+     - worst -min output at FF (figure -30 ps)
+     - worst ``scan_in[0]``, shift SS
    * - 0, 1
-     - 39, 37
-     - 1, 1
-     - -12.0, -15.0 ps (``scan_out[3]``)
-     - 4,836.9, 4,609.8 ps
+     - 12, 22; 12, 14
+     - 580.9 ps (``stat_grants[2]`` of tile 1)
+     - -10.2, -16.1 ps (``scan_out[3]``)
+     - 4,617.4, 4,593.3 ps
    * - 2, 3
-     - 7, 8
-     - 1, 1
-     - -4.5, -12.5 ps (``scan_out[3]``)
-     - 4,439.2, 4,394.3 ps
+     - 1, 7; 1, 6
+     - 367.1 ps (``stat_grants[1]`` of tile 3)
+     - -2.3, -4.7 ps (``scan_out[3]``)
+     - 4,421.3, 4,484.5 ps
    * - 4, 5
-     - 25, 25
-     - 18, 12
-     - -16.1 ps (``out_row[5]``), -12.9 ps (``scan_out[3]``)
-     - 4,208.3, 4,265.6 ps
+     - 19, 4; 19, 8
+     - 353.0 ps (``ld_data[39]`` of tile 5)
+     - -25.5 ps (``scan_out[3]``), -22.8 ps (``out_row[7]``)
+     - 4,257.1, 4,338.8 ps
    * - 6, 7
-     - 211, 209
-     - 0, 0
-     - +0.4, +1.5 ps (``scan_out[3]``)
-     - 4,078.4, 4,135.1 ps
+     - 167, 32; 167, 35
+     - 699.4 ps (``bc_credit`` of tile 7)
+     - -0.2, -0.5 ps (``scan_out[3]``)
+     - 4,113.4, 4,106.7 ps
 
-Every input keeps at least 45.7 ps above its -min figure at FF in func,
-and 33.8 ps in shift (``scan_in[0]`` of tile 6). The ``scan_in[0]``
-figures hold the engine's own 4 ns scan input budget, and the scan outputs
-take at most 244.2 ps of their 5 ns.
+The ``scan_in[0]`` figures hold the engine's own 4 ns scan input budget.
+Release 2.1 keeps release 2.0's pins, pin order and outlines at both
+levels; its scan chains are given below. The tile's timing views are written as before;
+its constraints, and the hand-off's copy of them, carry the new
+``out_valid`` figure and the output hold.
 
 Reset and start
 ---------------
@@ -565,33 +571,33 @@ an odd number of registers returns the complement of its input.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``ref_clk``
-     - 7,456
-     - true
+     - 7,457
+     - inverted
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``ref_clk``
-     - 7,456
+     - 7,458
      - true
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``ref_clk``
-     - 7,159
-     - inverted
+     - 7,148
+     - true
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``ref_clk``
-     - 7,159
-     - inverted
+     - 7,148
+     - true
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``ref_clk``
-     - 7,302
-     - true
+     - 7,311
+     - inverted
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``ref_clk``
-     - 7,302
-     - true
+     - 7,311
+     - inverted
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``ref_clk``
@@ -600,8 +606,8 @@ an odd number of registers returns the complement of its input.
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``ref_clk``
-     - 7,208
-     - true
+     - 7,209
+     - inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``pclk``
@@ -610,13 +616,14 @@ an odd number of registers returns the complement of its input.
 
 Chain ``k`` (0 to 7) runs through the four chains of tile ``k`` and then
 part of the top's core registers. The tile's chains hold 1,658, 1,658, 1,658
-and 1,660 registers. Chain 8 holds the APB domain. Release 2.0 stitched the
-top's registers again by their new places, so chains 0 to 7 differ in
-length from release 1.1 (7,455, 7,457, 7,143, 7,144, 7,319, 7,321, 7,204
-and 7,207), and so does the polarity of chains 0, 1, 3, 4, 5 and 7. The
-lengths and the polarity are those of engine-signoff-8, where the own scan
-check shifted every chain 64 bits past its length without error. The reset
-synchronizers are in no chain.
+and 1,660 registers. Chain 8 holds the APB domain. Release 2.1's tile was
+built again with its new constraints, and the top's registers were
+stitched again by their places, so chains 0 to 7 differ in length from
+release 2.0 (7,456, 7,456, 7,159, 7,159, 7,302, 7,302, 7,208 and 7,208),
+and so does the polarity of chains 0, 2, 3, 4, 5 and 7. The lengths and the
+polarity are those of the release 2.1 build (release-5), where the own
+scan check shifted every chain 64 bits past its length without error. The
+reset synchronizers are in no chain.
 
 Power and IR drop
 -----------------

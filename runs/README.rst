@@ -632,3 +632,53 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 727.2 x 221.1 um
      - ae29739
+   * - tile-budgets-3
+     - engine
+     - budget flow with the review's corrections, facing registers kept in their column, minimum view; three layouts and a fourth, none to a routed database that meets timing; budgets met at the tree's estimate, routed hold stage 124 to 298 ps short before repair
+     - -132.6 (routed, before repair)
+     -
+     - +7.3 (FF, b, flow)
+     - 859 to 4,656
+     -
+     - 727.2 x 221.1 um
+     - cc6b85c
+   * - trunk-1
+     - engine
+     - clock trunk routed first, compared with the tree's estimate at the taps; on M6 alone at twice the width and spacing +1.7 to +4.4 ps on the release 2.0 placement
+     - +4.8 (flow)
+     -
+     - +7.0 (FF, flow)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - 13f2748
+   * - tile-signoff-11
+     - tile
+     - release 2.1 build from a clean clone, whole sign-off, SIGNOFF PASS
+     - +50.4
+     - 0
+     - +13.8 (FF)
+     -
+     - 0
+     - 158.4 x 105.6 um, 54.26% at the floorplan
+     - c49443f
+   * - engine-signoff-9
+     - engine
+     - the same build with the engine made again at the routed hold stage's change, whole sign-off, SIGNOFF PASS; own checks pass but the tile budgets and the clock slew
+     - +15.5
+     - 0
+     - +1.1 (FF)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - 07ea711
+   * - release-5
+     - both
+     - release 2.1 build and its first engine sign-off (hold -1.5 ps, one slew 2.8 ps over); release bars and hand-off
+     - +15.5
+     - 0
+     - +1.1 (FF)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - 07ea711

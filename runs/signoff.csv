@@ -1,28 +1,28 @@
 name,figure,value
 spmspv_engine,bench_lane_rate,0.745
-spmspv_engine,cell_area_um2,3224.83
+spmspv_engine,cell_area_um2,3260.44
 spmspv_engine,core_area_um2,160405
 spmspv_engine,die_area_um2,160798
 spmspv_engine,excepted_endpoints,673
 spmspv_engine,exceptions,23
-spmspv_engine,hold_slack_ns,0.00751
+spmspv_engine,hold_slack_ns,0.001078
 spmspv_engine,max_delays_ns,22.833
 spmspv_engine,period_ns,10
-spmspv_engine,power_mw,513.657
-spmspv_engine,setup_slack_ns,0.029302
-spmspv_engine,synth_cells,14304
+spmspv_engine,power_mw,513.891
+spmspv_engine,setup_slack_ns,0.015476
+spmspv_engine,synth_cells,14320
 spmspv_engine,timed_endpoints,24197
-spmspv_engine,wire_length_um,381307
+spmspv_engine,wire_length_um,387016
 spmspv_tile,bench_lane_rate,0.745
-spmspv_tile,cell_area_um2,4687.88
+spmspv_tile,cell_area_um2,4689.28
 spmspv_tile,core_area_um2,16640.5
 spmspv_tile,die_area_um2,16726.1
 spmspv_tile,excepted_endpoints,0
 spmspv_tile,exceptions,2
-spmspv_tile,hold_slack_ns,0.012855
+spmspv_tile,hold_slack_ns,0.013828
 spmspv_tile,period_ns,1.111
-spmspv_tile,power_mw,63.0769
-spmspv_tile,setup_slack_ns,0.043769
-spmspv_tile,synth_cells,27208
+spmspv_tile,power_mw,63.0924
+spmspv_tile,setup_slack_ns,0.050388
+spmspv_tile,synth_cells,27173
 spmspv_tile,timed_endpoints,28522
-spmspv_tile,wire_length_um,188747
+spmspv_tile,wire_length_um,188930

@@ -8,8 +8,10 @@ built from copies of the release 2.0 build's tile and engine synthesis,
 the engine from its floorplan. Commit cc6b85c holds the scripts as the
 last layout (c) was built; a and b differ from it only in the settings
 that the table names, and b's routed hold stage was run again with its
-bound of new cells at 400 as cc6b85c sets it. 911ef00 takes the flow out
-again.
+bound of new cells at 400 as cc6b85c sets it. Layout d's one change, the
+fast view's generator leaving the inputs with the tile's own hold arcs,
+was made after that commit and not committed, so d does not rebuild from
+the history. 911ef00 takes the flow out again.
 
 What the flow did
 -----------------
@@ -66,7 +68,14 @@ Layouts
      - 1,260 hold cells
      - routed hold before repair: -132.6 ps at ``u_merge.g_node[3]``,
        -124.0 ps at the core reset synchronizer in shift, 120 nets over a
-       slew limit
+       slew limit; stopped during the repair, to free the machine for d
+   * - d
+     - as c, with the inputs' own hold arcs in the fast view
+     - 317.9 mm
+     - 1,245 hold cells
+     - routed hold before repair: -124.5 ps at ``u_merge.g_node[3]``, 111
+       nets over a slew limit; the repair added 206 cells and was stopped
+       when the release build needed the machine
 
 Layout a and a copy of it without the column boundaries (the merge tree
 did not spread there, 320.6 mm, but its detailed route had not converged
@@ -81,20 +90,22 @@ estimate after the tree does not see the detours that the spine's
 congestion gives the routed wires, and every layout had 100 to 160 nets
 over a slew limit on its routed extraction.
 
-The minimum view added 150 to 350 hold cells at the tree (1,109 in the
+The minimum view added 140 to 350 hold cells at the tree (1,109 in the
 release). With a minimum output figure of 0 ps layout b came to 1,457,
 over the engine's bound of 1,300, which is why the tile now holds its
-outputs 30 ps. The inputs' hold arcs of that view may also have taken
-delay cells onto boundary paths whose minimum budget the release already
-met by 45 ps, which would explain the inputs of layout b that were over
-the slow view after routing. That was not confirmed: no layout was taken
-to the hold cell report.
+outputs 30 ps. Layout d kept the inputs' own hold arcs and came to 1,245,
+so the inputs' minimum budget was not what added them, and the inputs of
+layout b that were over the slow view after routing have another cause,
+not traced. No layout was taken to the hold cell report.
 
 Why none was kept
 -----------------
 
 No layout reached a routed database that meets timing in the flow and
-passes the budgets, in the time of this release. The release flow stays
+passes the budgets, in the time of this release. In every one the merge
+tree's paths (``u_merge.g_node[3]``, 124 to 133 ps short on routed wires)
+and the reset fan-out across the spine failed first, once the merge
+queue's entries stood beside their tile pins. The release flow stays
 bba586d's, with the trunk routed first (trunk-1), and the ``tile_budgets``
 row stays in ``signoff/pending`` with the release build's figures. The
 causes that a further try would take up are the routed detours in the

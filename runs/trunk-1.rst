@@ -54,5 +54,12 @@ more than 8 ps. A detour as long as tile-budgets-2's (13 ps by the third
 buffer) on top of the 2 to 20 ps seen here would not always exceed the
 bound, so the insertion check stays the judge of the tree.
 
-The release build gives the insertion and skew at sign-off (release-5).
+The detailed router reports that 11 of the 12 nets leave their layer or
+their length bound somewhere (DRT-9860), and writes wide M6 wires at the
+least width and without the rule's spacing as tapers, where the cuts under
+them would have to be as wide as the metal (DRT-9973). How much of each
+net keeps twice the width was not measured. No check reads
+how much of each trunk net stays on M6; the comparison at the taps is the
+figure that the stage judges. The release build gives the insertion and
+skew at sign-off (release-5).
 Not run on the copy of the release placement: sign-off and the own checks.
