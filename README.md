@@ -24,125 +24,133 @@ the column's broadcast stage registers in yellow and its tiles' result
 queues in magenta. The hatched bands are the tiles' own M6, and the dark
 bands between them are the corridors left to the top.
 
-This is **release 2.0**, a respin of both levels. Release 1.1's change,
-`STATUS.SUM_EXCEPTION` (a sticky bit set by any result whose sum is
-infinite or NaN) and `CTRL.CLEAR_EXCEPTION` (interface specification,
-Register map and Where requests meet), is now part of the RTL, the
-testbench, the reference model and the cases, so the function is that of
-release 1.1. What changed from 1.1:
+This is **release 2.1**, a respin of both levels that makes the tile's
+port budgets a complete, checked set. The function, the pins, the pin
+order and the outlines are release 2.0's. What changed from 2.0:
 
-- Each level's GDS lies inside its outline. Release 1.1's reached up to
-  23 nm past the south and north edges (the rails and via stacks of the
-  edge rows, and the edge cells' own shapes). The tile's core now stops one
-  row short of both edges with its memories placed from the die origin, so
-  that their pins stay on the M4 tracks, and the engine's strips have no
-  row on either edge (runs/outline-1.rst). `make check-outline` reads both
-  GDS files.
-- Both levels keep release 1.1's pins, pin order and outline, placed from
-  pin tables written from 1.1's final layouts.
-- The engine's hold is repaired in sessions that time func and shift
-  together, after the clock tree and again on the routed layout's
-  extraction, with the kit's delay cells allowed for hold repair alone.
-  The flow-only port margins are gone, and the engine's top has 1,130 hold
-  cells (89.91 um2) against 2,573 (233.44 um2) in 1.1
-  (runs/engine-hold-3.rst, runs/clock-insertion-1.rst).
-- The routed tile swaps SLVT cells with setup slack to spare to their LVT
-  twins, which brought its power from 63.143 to 63.077 mW.
-- The clock gates of each spine branch take the column tap directly, ahead
-  of the branch root, so that the gated registers no longer arrive after
-  the tiles and pull the branch's plain registers with them. The top's own
-  registers now reach 580.1 ps of clock insertion at SS, under 595 ps
-  (633.0 ps in the first release 2.0 build, runs/clock-insertion-1.rst).
+- `make check-tile-structure` checks in the engine's synthesized netlist
+  that every tile signal pin faces one register on the top's side (one
+  edge-triggered flop on the core clock, or one behind its own unit's
+  reset gate), and it passes at 1,800 of 1,808 pins
+  (runs/tile-structure-1.rst). The eighth kind, `out_valid`, ends at the
+  merge queue's entry clock gates and count and takes a figure of its own,
+  420 ps, derived in the plan (Timing budgets). A register stage there was
+  not taken, since it would lengthen the merge queue's credit loop and
+  clock 352 more registers every cycle (design review, rows 42 to 46).
+- The tile holds its outputs 30 ps past its reference edge, so the top's
+  side of an output may be that much faster. The tile signs off against
+  both new figures, which its constraints carry.
+- `make check-tile-budgets` reads every figure from the constraints that
+  the tile's sign-off wrote, and judges the -max figures at SS, the -min
+  figures at FF in both modes and the scan ports in shift, in all eight
+  positions, each side with a bad input of its own.
+- The engine's clock trunk is routed ahead of the signals on M6 at twice
+  the width and spacing, and the routed stage stops if a column tap comes
+  more than 25 ps after the arrival that the tree was balanced on
+  (runs/trunk-1.rst). The taps came 12.7 to 16.1 ps after it, against
+  27 ps in release 2.0.
+- `make check-clock-slew` reads the slew at SS at every pin of the core
+  clock tree (runs/clock-slew-1.rst).
+- The scan check's reference takes the PLL lock that the shift run saw,
+  which traced tile-budgets-2's capture mismatch to the check
+  (runs/scan-capture-1.rst).
+- The routed hold stage aims at 9 ps and repairs every net over 300 ps of
+  slew, for the gap between its extraction and sign-off's that a first
+  build of this release showed (hold -1.5 ps at 12 east inputs in shift,
+  one pin 2.8 ps over the slew limit; release-5).
 
-One `make signoff` from an empty build folder at commit bba586d gives
-`SIGNOFF PASS` for the tile (tile-signoff-10) and for the engine
-(engine-signoff-8) in 52 minutes at eight threads, and every one of the
-project's own checks that it ran passes. The tile budget check, added after
-that build, fails on it (561 of 1,816 tile pins over 250 ps, tile-budgets-1,
-see What is open). The release bars pass at both levels on that
-build (release-4), and `make handoff` wrote and read back its views
-(handoff-5, runs/release-4.rst). All three pictures are drawn from that
-build. OpenROAD's GUI writes no image on this machine (GUI-0078), so the
-tile's picture is saved without it, and the column's highlights are drawn
-by KLayout over a selection made in OpenROAD, which draws no highlights
-without its GUI. The first release 2.0 build (778c448, runs/release-3.rst)
-missed the clock insertion limit at the top's own registers.
-Tile 158.436 by 105.57 um (16,726.1 um2), die 727.164 by 221.13 um
-(160,797.8 um2).
+One `make signoff` from an empty build folder at commit 07ea711 gives
+`SIGNOFF PASS` for the tile (29 passed) and for the engine (30 passed).
+The engine of that build was made again in the same folder after the
+routed hold stage's change, and a second build from an empty folder at the
+same commit gave a byte-identical tile and engine layout and `SIGNOFF PASS`
+for the tile; its engine sign-off was stopped to free the machine
+(runs/release-5.rst). Every own check passes on that build but the tile
+budgets (526 pins over their -max figure) and the clock slew (124 pins
+over 60 ps), both listed below and in `signoff/pending`. The pictures
+above are drawn from it. Tile 158.436 by 105.57 um (16,726.1 um2), die
+727.164 by 221.13 um (160,797.8 um2).
 
-Release 1.1 was a functional ECO on the frozen engine of release 1.0, and
-it builds from its own commit, 8bd4bcd (runs/eco-1.rst records it).
+Release 2.0 was built at bba586d (runs/release-4.rst), and release 1.1
+was a functional ECO on the frozen engine of release 1.0, which builds
+from its own commit, 8bd4bcd (runs/eco-1.rst).
 
 ## Targets
 
-Figures come from the release build at bba586d and name the run in `runs/`
-that made them.
+Figures come from the release build at 07ea711 (release-5) and name the
+sign-off or own check that made them.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +43.8 ps (func, SS), +4.73 ns (shift) | tile-signoff-10 | met |
-| hold, tile | 8 ps uncertainty, every corner | +12.9 ps (FF) | tile-signoff-10 | met |
-| core clock, engine | as above | setup +29.3 ps (func, SS), +144.2 ps (shift, SS); flat across the top and all tiles +27.1 ps and +144.4 ps | engine-signoff-8 | met |
-| hold, engine | as above | +7.5 ps (func and shift, FF); flat +7.5 ps in both, engine ports +17.5 ps (func) and +8.2 ps (shift) | engine-signoff-8 | met |
-| insertion from the PLL | under 595 ps | 563.2 ps at SS to the tiles' registers, 577.1 ps to their SRAM clock pins and 580.1 ps to the top's own registers (own check) | engine-signoff-8 | met |
-| skew across tiles | under 100 ps | 61.0 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 47.6 ps | engine-signoff-8 | met |
-| `clk_core_out` | within the port window of 55.6 ps | -27.2 ps at SS, -10.6 ps at FF from the 595 port registers' mean (own check) | engine-signoff-8 | met |
-| static IR drop | 0.6% in a tile, 2.4% for the top | 0.414% (tile); 1.27% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-10, engine-signoff-8 | met, estimate |
-| SLVT share | at most 25% of cells per level | 0.6% (tile), 3.7% (engine), final netlists (own check) | engine-signoff-8 | met |
+| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +50.4 ps (func, SS), +4.74 ns (shift) | tile-signoff-11 | met |
+| hold, tile | 8 ps uncertainty, every corner | +13.8 ps (FF) | tile-signoff-11 | met |
+| core clock, engine | as above | setup +15.5 ps (func, SS), +176.7 ps (shift, SS); flat across the top and all tiles +15.5 ps and +176.9 ps | engine-signoff-9 | met |
+| hold, engine | as above | +9.9 ps (func, FF), +1.1 ps (shift, FF); flat +9.9 ps and +1.0 ps, the worst in shift at the engine's east inputs | engine-signoff-9 | met, narrow |
+| insertion from the PLL | under 595 ps | 558.7 ps at SS to the tiles' registers, 572.2 ps to their SRAM clock pins and 590.3 ps to the top's own registers (own check) | engine-signoff-9 | met |
+| skew across tiles | under 100 ps | 59.9 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 63.2 ps | engine-signoff-9 | met |
+| `clk_core_out` | within the port window of 55.6 ps | -12.5 ps at SS, -2.4 ps at FF from the 595 port registers' mean (own check) | engine-signoff-9 | met |
+| static IR drop | 0.6% in a tile, 2.4% for the top | 0.468% (tile); 1.21% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-11, engine-signoff-9 | met, estimate |
+| SLVT share | at most 25% of cells per level | 0.5% (tile), 4.6% (engine), final netlists (own check) | engine-signoff-9 | met |
 | sustained rate | 0.7 products per lane per cycle | 0.745 (lowest tile) | bench-2, every sign-off run since | met on the RTL and the gate-level runs |
-| tile size | about 26,000 cells | 27,208 at four lanes (24,311 at three, 21,726 at two) | tile-signoff-10 | four lanes kept, 4.6% over |
-| top size | about 14,000 cells | 14,304 after synthesis, 18,980 placed with 1,130 hold cells | engine-signoff-8 | |
-| engine size | about 222,000 cells | 231,637 (eight tiles and the top), 64 SRAMs | engine-signoff-8 | 4.3% over, from the tiles |
-| tile utilization | 54% at about 1.5:1 | 54.33% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-10 | met |
-| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-8 | met |
-| outline | every shape of each level inside its outline | no shape past the die in either GDS (own check) | engine-signoff-8 | met |
-| engine hold cells | at most 1,300, their area below 1.1's, power no higher than 1.1's 514.05 mW | 1,130 hold cells, 89.91 um2; 513.66 mW | engine-signoff-8 | met |
-| tile port budgets | one set in every position | 561 of 1,816 tile pins over 250 ps at SS (own check): inputs up to 602.7 ps into tile 7, outputs up to 683.6 ps from tile 1; flat timing passes. Best of three tries 16 pins, worst 289.6 ps, on a layout that misses the insertion limit | tile-budgets-1, tile-budgets-2 | missed (pending) |
-| function | bit-exact results, twelve bench runs | 12 of 12 pass, each release 1.0 case with the exception cases joined; lines and branches 100% at both levels; mutants pass; 12 planted faults caught at the engine | engine-signoff-8 | met |
-| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (36 of 176 in the tile, 336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-10, engine-signoff-8 | met |
+| tile size | about 26,000 cells | 27,173 at four lanes (24,311 at three, 21,726 at two, release 2.0) | tile-signoff-11 | four lanes kept, 4.5% over |
+| top size | about 14,000 cells | 14,320 after synthesis, 19,137 placed with 1,252 hold cells | engine-signoff-9 | |
+| engine size | about 222,000 cells | 231,661 (eight tiles and the top), 64 SRAMs | engine-signoff-9 | 4.4% over, from the tiles |
+| tile utilization | 54% at about 1.5:1 | 54.26% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-11 | met |
+| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-9 | met |
+| outline | every shape of each level inside its outline | no shape past the die in either GDS (own check) | engine-signoff-9 | met |
+| engine hold cells | at most 1,300, their area below 1.1's, power no higher than 1.1's 514.05 mW | 1,252 hold cells, 90.12 um2 (`make report-hold-engine`); 513.89 mW | engine-signoff-9 | met |
+| tile port budgets | one set in every position | 526 of 1,816 tile pins over their -max figure at SS (own check): load data into tiles 6 and 7 up to 592.3 ps, `bc_credit` of tile 7 699.4 ps, `stat_grants` of tiles 0 to 3 up to 580.9 ps; the -min side at FF in both modes, the scan ports in shift and `out_valid` against its 420 ps pass; flat timing passes | tile-budgets-3, release-5 | missed (pending) |
+| tile port structure | every tile port registered on the top's side | 1,800 of 1,808 signal pins face one register, the 8 `out_valid` pins are admitted with their own figure (own check) | tile-structure-1 | met |
+| clock slew at SS | sign-off's 60 ps clock-pin limit (at TT), read at SS on every tree net | 124 pins on 48 nets over, worst 79.8 ps at `clk_core_out` (own check) | clock-slew-1, release-5 | missed (pending) |
+| function | bit-exact results, every bench run | 16 of 16 bench items pass, each release 1.0 case with the exception cases joined; lines and branches 100% at both levels; mutants pass with two survivors listed below; the planted faults caught at the engine | engine-signoff-9 | met |
+| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-11, engine-signoff-9 | met |
 
 ## What is open
 
 - `signoff/pending` lists two own figures, the clock slew below and this
   one: one set of tile port budgets does not hold in every position.
-  `make check-tile-budgets` finds 561 of 1,816 tile pins over 250 ps at SS
-  on the release build, inputs up to 602.7 ps (the load data into tiles
-  6 and 7) and outputs up to 683.6 ps
-  (`stat_grants` into the top's control). The registers that face a tile
-  are placed where their other paths pull them, and the engine's flow
-  times each boundary path by the tile's own view, which leaves about
-  600 ps of slack there. Three tries missed it. Fences by column gave 93
-  pins but failed sign-off, and moving the shared spine registers as well
-  stopped at global route (runs/tile-budgets-1.rst). A flow that times the
-  pins against their budgets through a generated view of the tile and
-  moves the facing registers beside their pins gave 16 pins and
-  `SIGNOFF PASS`, but its routed clock trunk detoured through M7 over the
-  tiles and the top's registers reached 602.2 ps of insertion, over
-  595 ps, so it was taken out again (runs/tile-budgets-2.rst, which lists
-  what a fourth try would change). Every `out_valid` ends at a merge clock
-  gate's enable and misses by the gate's setup and early clock in every
-  position, which needs an RTL or plan change, and the RTL of this release
-  is release 1.1's. Flat timing across the top and all eight tiles passes,
-  so no path fails.
+  `make check-tile-budgets` finds 526 of 1,816 tile pins over their -max
+  figure at SS on the release build: the load demux's copies of the load
+  data for tiles 6 and 7 stand far from them (up to 592.3 ps), and so do
+  the registers that take `bc_credit` of tiles 6 and 7 (up to 699.4 ps)
+  and `stat_grants` of tiles 0 to 3 (up to 580.9 ps). The release flow
+  leaves the facing registers where the placement puts them. Release 2.0's
+  three tries are in runs/tile-budgets-1.rst and runs/tile-budgets-2.rst.
+  This release's budget flow, with that record's corrections, a minimum
+  view and the facing registers kept inside their column, met every
+  budget at the tree's estimate, but in three layouts the routed wires
+  left the merge tree and the reset fan-out across the spine 124 to 298 ps
+  short (runs/tile-budgets-3.rst), so the release keeps its flow. The
+  minimum budgets, the scan ports and `out_valid` pass. Flat timing across
+  the top and all eight tiles passes, so no path fails.
 - Three spine branches (`clk_face_2`, `clk_spine_3`, `clk_port`) are still
   set by their gated registers, 7 to 19 ps after the tiles' mean at the
   placement estimate, and the port branch's chain hops from plain into
   gated registers hold the engine's worst hold slack, +7.5 ps at FF
   (design review, rows 39 and 40).
-- The engine's margins are narrow: setup +29.3 ps (func, SS) and hold
-  +7.5 ps (FF) in sign-off. Its flow repairs to its own extraction with a
-  6 ps hold aim and no setup aim after routing (runs/engine-hold-3.rst).
+- The engine's margins are narrow: setup +15.5 ps (func, SS) and hold
+  +1.1 ps (shift, FF) in sign-off, against +29.3 ps and +7.5 ps in release
+  2.0. The worst hold is at the east inputs in shift, where the flow's
+  extraction reads about 7 ps above sign-off's; the routed hold stage aims
+  at 9 ps for that (runs/release-5.rst).
 - The routed hold stage's second routing pass after a router marker is not
   listed in its summary (design review, row 41).
 - The core clock tree misses 60 ps of slew at SS, which `make
   check-clock-slew` reads at every pin of the tree (sign-off reads only the
-  registers' clock pins, at TT). On a clean build of 713fb7b, 601 pins on
-  70 nets are over, the same in func and shift: `clk_core_out` at 85.4 ps
-  behind the layout flow's BUFx3 port buffer, five trunk and split nets up
-  to 70.4 ps, whose repeaters stand 78 to 107 um apart, and in every tile
-  four of the tree builder's BUFx8 nets up to 74.1 ps and the four register
-  file clock buffers at 65.1 ps (runs/clock-slew-1.rst, which lists each
-  net's driver, wire and load). It stands in `signoff/pending`.
+  registers' clock pins, at TT). On the release build 124 pins on 48 nets
+  are over, the same in func and shift (601 on 70 in release 2.0):
+  `clk_core_out` at 79.8 ps behind the layout flow's BUFx3 port buffer, one
+  branch net of `clk_spine_1` at 70.1 ps, the trunk nets up to 66.1 ps,
+  and in every tile the four register file clock buffers at 65.0 ps and
+  one BUFx8 net of the tree builder at 63.4 ps (runs/clock-slew-1.rst
+  lists each net's driver, wire and load). It stands in `signoff/pending`.
+- The trunk's rule of twice the width and spacing is kept only in part:
+  the router writes tapers at the least width into the pins, and reports
+  11 of the 12 trunk nets leaving their layer or length somewhere
+  (runs/trunk-1.rst). The stage judges the arrival at the taps, not the
+  wire.
+- The top's own registers reach 590.3 ps of insertion at SS, 4.7 ps under
+  595 ps, at a gated merge queue register on `clk_face_2`.
 - Shapes end on the south edges of both levels (M5 straps over the tile's
   memories, the engine's M7 to M9 straps, V7 arrays 9 nm inside). Engines
   may abut north edge to south edge; two south edges need 45 nm between
@@ -244,8 +252,9 @@ project's own checks (flat timing across the engine and its tiles, clock
 insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
 the scan shift and capture simulation against the synthesized netlist,
 the four-state simulation, the column queue proof, the outline of both
-GDS files, the tile port budgets in every position and the spine register
-that faces every tile pin in the synthesized engine), and
+GDS files, the tile port budgets in every position, the spine register
+that faces every tile pin in the synthesized engine and the clock slew at
+SS on every net of the tree), and
 `make checks-bad` shows each of them failing on its bad input. `make handoff`
 writes the views that chip integration takes (GDS, abstracts, timing models,
 netlists, parasitics and constraints of the tile and of the engine,
