@@ -6,7 +6,7 @@ HANDOFF_WORK := $(BUILD)/handoff-work
 # the run table.
 HANDOFF_TILE_RUN ?= tile-signoff-10
 HANDOFF_ENGINE_RUN ?= engine-signoff-8
-HANDOFF_RUN ?= handoff-5
+HANDOFF_RUN ?= handoff-6
 HANDOFF_ENGINE_RESULTS ?= $(ENGINE_RESULTS)
 HANDOFF_ENGINE_SIGNOFF ?= spmspv_engine
 
