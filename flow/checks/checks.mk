@@ -193,7 +193,7 @@ check-tile-budgets: check-inputs
 # $(call budget_worst,log,tile,direction,over or under,pin as a pattern)
 # fails unless the pin is the worst of its tile and direction, beyond its
 # figure
-budget_worst = grep -A2 "^  $(2) " $(1) | grep -q -E "^    $(3) +[0-9]+ pins, +[1-9][0-9]* $(4), worst -?[0-9.]+/[0-9.]+ $(2)/$(5)(,|$$)" \
+budget_worst = grep -A2 "^  $(2) " $(1) | grep -q -E "^    $(3) +[0-9]+ pins, +[1-9][0-9]* $(4), worst -?[0-9.]+/-?[0-9.]+ $(2)/$(5)(,|$$)" \
   || { echo "tile budget check failed, but not on $(5) of $(2)"; exit 1; }
 
 # $(call budget_new,folder,session,pins)

@@ -59,12 +59,13 @@ order and the outlines are release 2.0's. What changed from 2.0:
   build of this release showed (hold -1.5 ps at 12 east inputs in shift,
   one pin 2.8 ps over the slew limit; release-5).
 
-One `make signoff` from an empty build folder at commit 07ea711 gives
-`SIGNOFF PASS` for the tile (29 passed) and for the engine (30 passed).
-The engine of that build was made again in the same folder after the
-routed hold stage's change, and a second build from an empty folder at the
-same commit gave a byte-identical tile and engine layout and `SIGNOFF PASS`
-for the tile; its engine sign-off was stopped to free the machine
+The release was built from a clean clone. `make signoff` at c49443f built
+both levels; after the routed hold stage's change the engine was made
+again in the same folder at 07ea711, and its sign-off gives `SIGNOFF PASS`
+(30 passed), with the tile's (29 passed). A second `make signoff` from an
+empty build folder at 07ea711 gave byte-identical final layouts of both
+levels and `SIGNOFF PASS` for the tile; its engine sign-off was stopped to
+free the machine for the release bars
 (runs/release-5.rst). Every own check passes on that build but the tile
 budgets (526 pins over their -max figure) and the clock slew (124 pins
 over 60 ps), both listed below and in `signoff/pending`. The pictures
