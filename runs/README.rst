@@ -682,3 +682,13 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 727.2 x 221.1 um
      - 07ea711
+   * - handoff-6
+     - both
+     - hand-off views of the release 2.1 build, read back
+     - see release-5
+     -
+     -
+     -
+     -
+     -
+     - 37b7b04

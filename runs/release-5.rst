@@ -96,4 +96,27 @@ queue proof, the outline and the tile structure pass. Two fail, both in
    FAIL clock slew func SS
    FAIL clock slew shift SS
 
+``make checks-bad`` on the build saw every own check fail on its bad
+inputs, with one mistake of its own: the budget check failed on
+``out_end`` of ``u_tile_6`` as it must, but the target's grep took no minus
+sign in the output's -min figure of -30 ps and stopped. 585b72f mends the
+grep, and the target then passed on the same build::
+
+   tile budget check: failed on every bad input as it must
+
+Release bars and hand-off
+-------------------------
+
+The release bars ran on this build, each level in its own folder, as
+``make release`` runs them::
+
+   SIGNOFF PASS spmspv_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The engine's release run had not ended when this record was written.
+
+``make handoff`` (handoff-6, at 37b7b04, which names the sign-off runs in
+its manifest) wrote the views of both levels and the PLL's and read each
+back (``PASS manifest: 27 files``), and ``make handoff-bad`` saw the
+read-back and the manifest fail on every bad input.
+
 Not run on this build: the engine sign-off of the second clone.
