@@ -111,8 +111,7 @@ The release bars ran on this build, each level in its own folder, as
 ``make release`` runs them::
 
    SIGNOFF PASS spmspv_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-
-The engine's release run had not ended when this record was written.
+   SIGNOFF PASS spmspv_engine: 31 passed; not applicable: frozen, antenna, rebuilt
 
 ``make handoff`` (handoff-6, at 37b7b04, which names the sign-off runs in
 its manifest) wrote the views of both levels and the PLL's and read each
