@@ -558,3 +558,31 @@ check-clock-slew-bad: check-inputs
 	grep -q "^    over: $$net .*HB1xp67_ASAP7_75t_R" $(SLEW_BAD)/func-SS.log \
 	  || { echo "clock slew check failed, but not on $$net"; exit 1; }
 	@echo "clock slew check: failed on the bad input as it must"
+
+# Measurements behind the tile's port figures: the wire RC of the boundary
+# layers, the stages of the placement rule at SS and FF, and the tile's own
+# side of each port group, read from its sign-off run.
+DERIVE_OUT = $(BUILD)/derive
+DERIVE_WIRE_RC = $(DERIVE_OUT)/wire_rc.txt
+
+.PHONY: derive-budgets
+derive-budgets:
+	@$(call need,$(foreach session,func-SS func-FF,$(SIGNOFF_RUNS)/spmspv_tile/timing/$(subst -,/,$(session))/effective.sdc) \
+	  $(CHECK_TILE_NETLIST) $(CHECK_TILE_SPEF_SS) $(CHECK_TILE_SPEF_FF))
+	mkdir -p $(DERIVE_OUT)
+	$(call layout_script,scripts/wire_rc.tcl,$(DERIVE_OUT)/wire_rc.log,WIRE_RC=$(DERIVE_WIRE_RC) \
+	  ESTIMATE_RC=$(PLATFORM_DIR)/setRC.tcl EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TECH_LEF=$(TECH_LEF)) \
+	  || { tail -20 $(DERIVE_OUT)/wire_rc.log; exit 1; }
+	@sed -n '/^boundary stages: wire RC/,$$p' $(DERIVE_OUT)/wire_rc.log
+	@$(foreach corner,SS FF,\
+	  $(call layout_script,scripts/boundary_stages.tcl,$(DERIVE_OUT)/stages-$(corner).log,STAGE_OUT=$(DERIVE_OUT)/stages-$(corner) \
+	    WIRE_RC=$(DERIVE_WIRE_RC) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' FLAT_LIBS='$(flat_libs_$(corner))' FLAT_CORNER=$(corner)) \
+	    || { tail -20 $(DERIVE_OUT)/stages-$(corner).log; exit 1; }; \
+	  sed -n '/^boundary stages at/,$$p' $(DERIVE_OUT)/stages-$(corner).log; )true
+	@$(foreach session,func-SS func-FF,\
+	  $(call layout_script,scripts/tile_side.tcl,$(DERIVE_OUT)/tile_side-$(session).log,FLAT_LIBS='$(flat_libs_$(lastword $(subst -, ,$(session))))' \
+	    TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF_$(lastword $(subst -, ,$(session)))) TILE_SDC=constraints/spmspv_tile.sdc \
+	    TILE_FIGURES=$(SIGNOFF_RUNS)/spmspv_tile/timing/$(subst -,/,$(session))/effective.sdc TIMER_SETTINGS=$(TIMER_SETTINGS) \
+	    SIGNOFF_MODE=$(firstword $(subst -, ,$(session))) FLAT_CORNER=$(lastword $(subst -, ,$(session)))) \
+	    || { tail -20 $(DERIVE_OUT)/tile_side-$(session).log; exit 1; }; \
+	  sed -n '/^tile side/,$$p' $(DERIVE_OUT)/tile_side-$(session).log; )true
