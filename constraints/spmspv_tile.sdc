@@ -50,15 +50,20 @@ set_load 4 [all_outputs]
 
 # spine interface
 # Each port but out_valid faces a spine register clocked at the tile's mean
-# port-register arrival. 250 ps covers that register's clock to output and up to 165 um of
-# repeated wire at SS with derates, and the same wire plus its setup time on
-# the way out, so one figure holds in every position.
+# port-register arrival. The figures follow from the engine's boundary rule:
+# the facing register within 300 um of its pin, an x3 driver beside it, and a
+# BUFx4 at most every 50 um, with up to 30% detour on M4 to M7. Inputs take
+# the register's clock to output, that wire and this tile's pin buffer;
+# outputs take this tile's pin buffer, the wire, a unit reset gate and the
+# register's setup. Both add 20 ps of facing-branch clock offset and 5%.
 set edge [at_mean_arrival $clock]
 set inputs [get_ports {rst_n bc_valid bc_swap bc_data[*] ld_valid ld_mem ld_addr[*] ld_data[*] out_credit}]
 set outputs [get_ports {bc_credit ld_written out_valid out_end out_row[*] out_sum[*] clear_done buf_sel stat_busy stat_grants[*]}]
-set_input_delay {*}$edge -max 250 $inputs
+set input_budget 760
+set output_budget 730
+set_input_delay {*}$edge -max $input_budget $inputs
 set_input_delay {*}$edge -min 0 $inputs
-set_output_delay {*}$edge -max 250 $outputs
+set_output_delay {*}$edge -max $output_budget $outputs
 
 # The tile holds every output for output_hold after its reference edge, so
 # the top's side may be that much faster than the edge. The earliest output
@@ -68,20 +73,20 @@ set_output_delay {*}$edge -max 250 $outputs
 set output_hold 30
 set_output_delay {*}$edge -min [expr {-$output_hold}] $outputs
 
-# out_valid ends at the enables of the merge queue's entry clock gates
-# and at its count, not at one register. Its figure adds two levels of
-# enable logic, the gate's setup and its clock ahead of the tiles' mean
-# arrival (the gate and the tree behind it) to the same wire, 420 ps in all
-# with 5%, which also covers the count's adder.
-set out_valid_budget 420
+# out_valid ends at the enables of the merge queue's entry clock gates and
+# at its count, not at one register. Its figure takes the same wire over the
+# queue's reach of 200 um, two levels of enable logic, the gate's setup and
+# its clock up to 112 ps ahead of the tiles' mean arrival, which also covers
+# the count's adder.
+set out_valid_budget 750
 set_output_delay {*}$edge -max $out_valid_budget [get_ports out_valid]
 
 # scan interface
 # In shift the chains reach the engine's scan ports, whose tester budget is
 # 4 ns, over up to 750 um of repeated wire. In func the ports take the spine
-# figure, since only scan_out has a path there.
-set scan_budget [expr {$mode eq "shift" ? 5000 : 250}]
-set_input_delay {*}$edge -max $scan_budget [get_ports {scan_in[*]}]
+# figures, since only scan_out has a path there.
+set scan_shift_budget 5000
+set_input_delay {*}$edge -max [expr {$mode eq "shift" ? $scan_shift_budget : $input_budget}] [get_ports {scan_in[*]}]
 set_input_delay {*}$edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$edge -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$edge -max [expr {$mode eq "shift" ? $scan_shift_budget : $output_budget}] [get_ports {scan_out[*]}]
 set_output_delay {*}$edge -min [expr {-$output_hold}] [get_ports {scan_out[*]}]

@@ -1,5 +1,5 @@
 # placement rule for boundary nets
-set reach 400.0
+set reach 300.0
 set spacing 50.0
 set detour 1.3
 set layers {M4 M5 M6 M7}
@@ -11,7 +11,7 @@ set input_pin_buffer BUFx2_ASAP7_75t_R
 set reset_gate AND2x2_ASAP7_75t_R
 set capture_register SDFHx1_ASAP7_75t_R
 set settle_stages 6
-set shorter_reaches {250.0 300.0 350.0}
+set shorter_reaches {150.0 200.0 250.0}
 set clock_slew 60.0
 set local_wire 2.0
 set local_layer M2

@@ -235,8 +235,8 @@ output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+input_ns = [0.0, 0.76]
+output_ns = [0.0, 0.73]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -244,7 +244,7 @@ load_ff = 4
 # its own (Implementation plan, Timing budgets)
 [[timing.port]]
 name = "out_valid"
-output_ns = [0.0, 0.42]
+output_ns = [0.0, 0.75]
 
 # inputs that the tile never reads
 [[allow]]
