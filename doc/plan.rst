@@ -310,48 +310,76 @@ to output is 218 ps, so every read lands in a register before further logic.
 The engine's port budgets are the requirements' (matrix 555 ps, vector
 445 ps, result 500 ps, APB 5 ns), counted from the mean clock arrival at the
 port registers, and each ready signal takes its interface's figure in the
-other direction. Every tile port is registered on both sides of the
-boundary, so the tile's budgets cover one spine register's clock to output
-and the wire to the pin, the same in all eight positions since no such wire
-is longer than one tile edge. The one exception is ``out_valid``, which
-reaches the enables of the merge queue's entry clock gates and its write
-pointer. A register stage there would lengthen the queue's credit loop
-from 5 to 6 cycles with 4 credits, so a vector whose rows all fall in one
-tile would drain at 0.67 entries a cycle instead of 0.8, and it would add
-352 registers clocked every cycle. ``out_valid`` takes a figure of its own
-instead, derived below. The tile's constraints carry every figure, and the
-tile signs off against them. The minimum budget of an input is 0 ps. An
-output is held 30 ps past the tile's reference edge, so the top's side of
-an output may be up to 30 ps faster than that edge. The scan ports'
-budgets hold in shift.
+other direction.
+
+Every tile port is registered on both sides of the boundary but
+``out_valid``, which reaches the enables of the merge queue's entry clock
+gates and its write pointer. A register stage there would lengthen the
+queue's credit loop from 5 to 6 cycles with 4 credits, so a vector whose
+rows all fall in one tile would drain at 0.67 entries a cycle instead of
+0.8, and it would add 352 registers clocked every cycle. ``out_valid``
+takes a figure of its own instead.
+
+The tile's figures follow from a boundary rule that the engine's layout
+flow enforces for every facing register, so that one set holds in all
+eight positions. The facing register stands within 300 um (Manhattan) of
+the farthest tile pin that it faces. The stage that drives the boundary
+wire is at least an x3 inverter or a BUFx4 beside the register, and a
+BUFx4 repeater stands at most every 50 um, with routed wire at most 1.3
+times the Manhattan length on M4 to M7. A unit reset gate stands beside
+its capture register. The merge queue's entry gates and count stand within
+200 um of their tile's ``out_valid`` pin. A facing register may stand in
+another column than its tile and takes the clock branch of the column
+where it stands, so the tolerance on its clock offset from the tile's
+reference edge covers the 8 ps that the routed column taps may differ by
+and 12 ps of branch balance, 20 ps in all. Facing registers are stitched
+into the scan chains by location as before.
+
+Each figure is built the way the budget check measures the top's side,
+at SS with 5% counted once and the worst of the four layers (M4, 20.3 ohm
+and 0.263 fF per um, the extraction rules' channel capacitance). A BUFx4
+stage over a routed 65 um takes 100.0 ps, so the rule's rate is 2.0 ps
+per Manhattan um. The tile's side is read from the tile's own sign-off
+netlist and extraction against the reference edge that the check uses.
+The closure leaves the budget period (1,111 ps less 40 ps of setup
+uncertainty) minus U, the clock spread at the tile's reference that the
+engine does not share with the tile's sharp-edge sign-off, 4 ps at a
+register on the tile's own tap and 9 ps on another column's tap, taken as
+10 ps. ``make derive-budgets`` prints every figure below.
 
 .. list-table::
    :header-rows: 1
 
    * - tile port budget
-     - derivation at SS
+     - derivation at SS with 5%
      - budget
    * - input
-     - spine register clock to output 72 ps, up to 165 um of M5 with two
-       repeaters 145 ps, final wire 11 ps, 228 ps, 240 ps with 5%
-     - 250 ps
+     - facing register (SDFHx2) clock to output 94.3 ps, its INVx3 and
+       six routed segments of 65 um to the pin 665.9 ps in all, the tile's
+       BUFx2 pin buffer 49.7 ps, clock offset 20 ps, 735.6 ps
+     - 760 ps
    * - output
-     - the same wire 156 ps and the spine register's setup 58 ps, 214 ps,
-       225 ps with 5%
-     - 250 ps
+     - the tile's BUFx4 pin buffer and the same six segments 599.9 ps,
+       the unit reset gate 45.6 ps, the register's setup 41.0 ps, clock
+       offset 20 ps, 706.4 ps
+     - 730 ps
    * - output ``out_valid``
-     - the same wire 156 ps, two levels of enable logic 40 ps, the merge
-       entry clock gate's setup up to 86 ps, and that gate's clock up to
-       112 ps ahead of the tiles' mean arrival (the gate and the tree
-       behind it), 394 ps, 414 ps with 5%. The queue's count takes the
-       same pin through a three-stage adder and a register's setup, 311 ps,
-       327 ps with 5%.
-     - 420 ps
+     - the pin buffer and four segments over 200 um 399.9 ps, two levels
+       of enable logic 138.9 ps, the entry gate's setup 77.5 ps, and that
+       gate's clock up to 112 ps ahead of the tiles' mean arrival, 728.3
+       ps. The queue's count takes the same wire, a three-stage adder and a
+       register's setup, about 710 ps.
+     - 750 ps
    * - output hold
      - the earliest output arc of the tile's fast view (``clear_done``,
        a register and the pin buffer) comes 50 ps after the reference
        register's late clock, 43 ps with 5% derates
      - 30 ps
+   * - input minimum
+     - a facing register beside the pin reaches the tile's pin buffer 34.0
+       ps after its clock at FF, 14 ps after the reference edge with the
+       clock offset
+     - 0 ps
    * - scan ports in shift (engine)
      - the tester takes 4 ns of the 10 ns cycle each way, leaving about
        6 ns for up to 750 um of repeated wire
@@ -360,7 +388,72 @@ budgets hold in shift.
      - 4 ns at the engine's ports and up to 710 ps of wire to a tile
      - 5 ns
 
-Minimum delays are 0, against a fast-corner clock to output of about 36 ps.
+With 300 um the tightest group keeps 44 ps on the tile's side and the top
+keeps 24 ps on its own; at 350 um the status and result outputs no longer
+close. The tile's side below is release 2.1's tile, read against the
+check's reference edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - budget
+     - tile's side
+     - budget + tile + U
+     - tile's margin
+   * - load
+     - ``ld_*``
+     - 760 ps
+     - 241.3 ps (``ld_valid``)
+     - 1,011.3 ps
+     - 59.7 ps
+   * - broadcast
+     - ``bc_valid``, ``bc_swap``, ``bc_data``
+     - 760 ps
+     - 177.7 ps
+     - 947.7 ps
+     - 123.3 ps
+   * - result credit
+     - ``out_credit``
+     - 760 ps
+     - 175.5 ps
+     - 945.5 ps
+     - 125.5 ps
+   * - reset
+     - ``rst_n``
+     - 760 ps
+     - 177.1 ps
+     - 947.1 ps
+     - 123.9 ps
+   * - broadcast credit
+     - ``bc_credit``
+     - 730 ps
+     - 179.5 ps
+     - 919.5 ps
+     - 151.5 ps
+   * - status and clear
+     - ``stat_*``, ``clear_done``, ``buf_sel``, ``ld_written``
+     - 730 ps
+     - 248.0 ps (``buf_sel``)
+     - 988.0 ps
+     - 83.0 ps
+   * - result
+     - ``out_end``, ``out_row``, ``out_sum``
+     - 730 ps
+     - 287.1 ps (``out_row[4]``)
+     - 1,027.1 ps
+     - 43.9 ps
+   * - ``out_valid``
+     - ``out_valid``
+     - 750 ps
+     - 214.3 ps
+     - 974.3 ps
+     - 96.7 ps
+
+The tile's constraints carry every figure, and the tile signs off against
+them. Port delays do not enter the tile's timing models, so a top that
+reuses the tile must meet the same rule.
 
 The engine's layout flow repairs hold twice, and each time it times func
 and shift together, so that a hold cell added for shift never spends
