@@ -51,16 +51,17 @@ set_load 4 [all_outputs]
 # spine interface
 # Each port but out_valid faces a spine register clocked at the tile's mean
 # port-register arrival. The figures follow from the engine's boundary rule:
-# the facing register within 300 um of its pin, an x3 driver beside it, and a
-# BUFx4 at most every 50 um, with up to 30% detour on M4 to M7. Inputs take
-# the register's clock to output, that wire and this tile's pin buffer;
-# outputs take this tile's pin buffer, the wire, a unit reset gate and the
-# register's setup. Both add 20 ps of facing-branch clock offset and 5%.
+# the facing register within 300 um of its pin and in its tile's half of the
+# die, an x3 driver beside it, and a BUFx4 at most every 50 um, with up to
+# 30% detour on M4 to M7. Inputs take the register's clock to output, that
+# wire and this tile's wire up to its pin buffer; outputs take this tile's
+# pin buffer, the wire, a unit reset gate and the register's setup. Both add
+# 35 ps of facing-branch clock offset and 5%.
 set edge [at_mean_arrival $clock]
 set inputs [get_ports {rst_n bc_valid bc_swap bc_data[*] ld_valid ld_mem ld_addr[*] ld_data[*] out_credit}]
 set outputs [get_ports {bc_credit ld_written out_valid out_end out_row[*] out_sum[*] clear_done buf_sel stat_busy stat_grants[*]}]
-set input_budget 760
-set output_budget 730
+set input_budget 740
+set output_budget 740
 set_input_delay {*}$edge -max $input_budget $inputs
 set_input_delay {*}$edge -min 0 $inputs
 set_output_delay {*}$edge -max $output_budget $outputs
@@ -84,7 +85,8 @@ set_output_delay {*}$edge -max $out_valid_budget [get_ports out_valid]
 # scan interface
 # In shift the chains reach the engine's scan ports, whose tester budget is
 # 4 ns, over up to 750 um of repeated wire. In func the ports take the spine
-# figures, since only scan_out has a path there.
+# figures, since the chains' hops from one tile's scan_out to its next
+# scan_in are timed there too.
 set scan_shift_budget 5000
 set_input_delay {*}$edge -max [expr {$mode eq "shift" ? $scan_shift_budget : $input_budget}] [get_ports {scan_in[*]}]
 set_input_delay {*}$edge -min 0 [get_ports {scan_in[*]}]

@@ -323,29 +323,39 @@ takes a figure of its own instead.
 The tile's figures follow from a boundary rule that the engine's layout
 flow enforces for every facing register, so that one set holds in all
 eight positions. The facing register stands within 300 um (Manhattan) of
-the farthest tile pin that it faces. The stage that drives the boundary
-wire is at least an x3 inverter or a BUFx4 beside the register, and a
-BUFx4 repeater stands at most every 50 um, with routed wire at most 1.3
-times the Manhattan length on M4 to M7. A unit reset gate stands beside
-its capture register. The merge queue's entry gates and count stand within
-200 um of their tile's ``out_valid`` pin. A facing register may stand in
-another column than its tile and takes the clock branch of the column
-where it stands, so the tolerance on its clock offset from the tile's
-reference edge covers the 8 ps that the routed column taps may differ by
-and 12 ps of branch balance, 20 ps in all. Facing registers are stitched
-into the scan chains by location as before.
+the farthest tile pin that it faces, and in the same half of the die as
+its tile, on the same side of the trunk's first split. The stage that
+drives the boundary wire is at least an x3 inverter or a BUFx4 beside the
+register. The net carries at most one BUFx4 repeater for every 50 um of
+Manhattan distance, rounded up and less one, and no other cell but the
+driver and a unit reset gate, which stands beside its capture register.
+Routed wire is at most 1.3 times the Manhattan length, on M4 to M7. The
+tile's output pin buffers are BUFx4 or stronger within 10 um of their
+pins. The merge queue's entry gates and count stand within 200 um of their
+tile's ``out_valid`` pin. A facing register may stand in another column
+than its tile and takes the clock branch of the column where it stands, so
+its clock may be offset from the tile's reference edge by the 8 ps that the
+routed column taps may differ by and by a branch's balance, up to 31.2 ps
+late on a gated part in release 2.1. The tolerance is 35 ps. Facing
+registers are stitched into the scan chains by location as before.
 
-Each figure is built the way the budget check measures the top's side,
-at SS with 5% counted once and the worst of the four layers (M4, 20.3 ohm
-and 0.263 fF per um, the extraction rules' channel capacitance). A BUFx4
-stage over a routed 65 um takes 100.0 ps, so the rule's rate is 2.0 ps
-per Manhattan um. The tile's side is read from the tile's own sign-off
+Each figure is built the way the budget check measures the top's side, at
+SS with 5% counted once and the worst of the four layers (M4, 20.3 ohm and
+0.263 fF per um, the extraction rules' channel capacitance). The check
+reads an input at the first load inside the tile, the input pin buffer, so
+the tile's own wire up to that buffer (up to 33 um on ``ld_data``) is on the
+top's side, and it reads an output from the input of the tile's pin buffer.
+A BUFx4 stage over a routed 65 um takes 100.0 ps, so the rule's rate is 2.0
+ps per Manhattan um. The tile's side is read from the tile's own sign-off
 netlist and extraction against the reference edge that the check uses.
 The closure leaves the budget period (1,111 ps less 40 ps of setup
 uncertainty) minus U, the clock spread at the tile's reference that the
-engine does not share with the tile's sharp-edge sign-off, 4 ps at a
-register on the tile's own tap and 9 ps on another column's tap, taken as
-10 ps. ``make derive-budgets`` prints every figure below.
+engine does not share with the tile's sharp-edge sign-off. U is 4 ps at a
+register on the tile's own tap and 9 ps on another column's tap in the same
+half, taken as 10 ps. Across the halves it would be about 20 ps, which the
+rule excludes. ``make derive-budgets`` prints the stages and the tile's
+side; the enable logic and the early gate clock of ``out_valid`` are read
+from the release 2.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -356,19 +366,19 @@ register on the tile's own tap and 9 ps on another column's tap, taken as
    * - input
      - facing register (SDFHx2) clock to output 94.3 ps, its INVx3 and
        six routed segments of 65 um to the pin 665.9 ps in all, the tile's
-       BUFx2 pin buffer 49.7 ps, clock offset 20 ps, 735.6 ps
-     - 760 ps
+       wire to its pin buffer up to 20 ps, clock offset 35 ps, 720.9 ps
+     - 740 ps
    * - output
-     - the tile's BUFx4 pin buffer and the same six segments 599.9 ps,
-       the unit reset gate 45.6 ps, the register's setup 41.0 ps, clock
-       offset 20 ps, 706.4 ps
-     - 730 ps
+     - the tile's BUFx4 pin buffer and six segments 599.9 ps, its 10 um
+       to the pin 3 ps, the unit reset gate 45.6 ps, the register's setup
+       41.0 ps, clock offset 35 ps, 724.4 ps
+     - 740 ps
    * - output ``out_valid``
-     - the pin buffer and four segments over 200 um 399.9 ps, two levels
-       of enable logic 138.9 ps, the entry gate's setup 77.5 ps, and that
-       gate's clock up to 112 ps ahead of the tiles' mean arrival, 728.3
-       ps. The queue's count takes the same wire, a three-stage adder and a
-       register's setup, about 710 ps.
+     - the pin buffer and four segments over 200 um 399.9 ps, its 10 um
+       3 ps, two levels of enable logic 138.9 ps, the entry gate's setup
+       77.5 ps, and that gate's clock up to 112 ps ahead of the tiles' mean
+       arrival, 731.3 ps. The queue's count takes the same wire, a
+       three-stage adder and a register's setup, about 710 ps.
      - 750 ps
    * - output hold
      - the earliest output arc of the tile's fast view (``clear_done``,
@@ -377,8 +387,8 @@ register on the tile's own tap and 9 ps on another column's tap, taken as
      - 30 ps
    * - input minimum
      - a facing register beside the pin reaches the tile's pin buffer 34.0
-       ps after its clock at FF, 14 ps after the reference edge with the
-       clock offset
+       ps after its clock at FF, with an early clock offset of 20 ps and
+       the unshared spread of the same half still above 0
      - 0 ps
    * - scan ports in shift (engine)
      - the tester takes 4 ns of the 10 ns cycle each way, leaving about
@@ -388,10 +398,9 @@ register on the tile's own tap and 9 ps on another column's tap, taken as
      - 4 ns at the engine's ports and up to 710 ps of wire to a tile
      - 5 ns
 
-With 300 um the tightest group keeps 44 ps on the tile's side and the top
-keeps 24 ps on its own; at 350 um the status and result outputs no longer
-close. The tile's side below is release 2.1's tile, read against the
-check's reference edge.
+A reach of 350 um would add one segment, 100 ps, which the result group's
+tile margin cannot take. The tile's side below is release 2.1's tile, read
+against the check's reference edge.
 
 .. list-table::
    :header-rows: 1
@@ -404,46 +413,46 @@ check's reference edge.
      - tile's margin
    * - load
      - ``ld_*``
-     - 760 ps
+     - 740 ps
      - 241.3 ps (``ld_valid``)
-     - 1,011.3 ps
-     - 59.7 ps
+     - 991.3 ps
+     - 79.7 ps
    * - broadcast
      - ``bc_valid``, ``bc_swap``, ``bc_data``
-     - 760 ps
+     - 740 ps
      - 177.7 ps
-     - 947.7 ps
-     - 123.3 ps
+     - 927.7 ps
+     - 143.3 ps
    * - result credit
      - ``out_credit``
-     - 760 ps
+     - 740 ps
      - 175.5 ps
-     - 945.5 ps
-     - 125.5 ps
+     - 925.5 ps
+     - 145.5 ps
    * - reset
      - ``rst_n``
-     - 760 ps
+     - 740 ps
      - 177.1 ps
-     - 947.1 ps
-     - 123.9 ps
+     - 927.1 ps
+     - 143.9 ps
    * - broadcast credit
      - ``bc_credit``
-     - 730 ps
+     - 740 ps
      - 179.5 ps
-     - 919.5 ps
-     - 151.5 ps
+     - 929.5 ps
+     - 141.5 ps
    * - status and clear
      - ``stat_*``, ``clear_done``, ``buf_sel``, ``ld_written``
-     - 730 ps
+     - 740 ps
      - 248.0 ps (``buf_sel``)
-     - 988.0 ps
-     - 83.0 ps
+     - 998.0 ps
+     - 73.0 ps
    * - result
      - ``out_end``, ``out_row``, ``out_sum``
-     - 730 ps
+     - 740 ps
      - 287.1 ps (``out_row[4]``)
-     - 1,027.1 ps
-     - 43.9 ps
+     - 1,037.1 ps
+     - 33.9 ps
    * - ``out_valid``
      - ``out_valid``
      - 750 ps

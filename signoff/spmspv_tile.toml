@@ -235,8 +235,8 @@ output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.76]
-output_ns = [0.0, 0.73]
+input_ns = [0.0, 0.74]
+output_ns = [0.0, 0.74]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
