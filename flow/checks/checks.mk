@@ -586,3 +586,33 @@ derive-budgets:
 	    SIGNOFF_MODE=$(firstword $(subst -, ,$(session))) FLAT_CORNER=$(lastword $(subst -, ,$(session)))) \
 	    || { tail -20 $(DERIVE_OUT)/tile_side-$(session).log; exit 1; }; \
 	  sed -n '/^tile side/,$$p' $(DERIVE_OUT)/tile_side-$(session).log; )true
+
+# The tile's output pin buffers, whose cell and wire the budgets put on the
+# top's side: each a BUFx4 or stronger within 10 um of its pin, read from the
+# routed tile.
+.PHONY: check-pin-buffers check-pin-buffers-bad
+CHECK_TARGETS += check-pin-buffers
+CHECK_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
+PIN_BUFFERS_BAD := $(CHECK_OUT)/bad/pin_buffers
+pin_buffer_check = $(call layout_script,scripts/pin_buffers.tcl,$(2),TILE_ODB=$(1))
+
+check-pin-buffers:
+	@$(call need,$(CHECK_TILE_ODB))
+	@mkdir -p $(CHECK_OUT)/pin_buffers
+	@$(call pin_buffer_check,$(CHECK_TILE_ODB),$(CHECK_OUT)/pin_buffers/check.log); status=$$?; \
+	$(call show_verdict,$(CHECK_OUT)/pin_buffers/check.log,tile pin buffers:); exit $$status
+
+# out_row[4]'s buffer swapped to a BUFx2 and stat_grants[1]'s moved 30 um
+check-pin-buffers-bad:
+	@$(call need,$(CHECK_TILE_ODB))
+	@mkdir -p $(PIN_BUFFERS_BAD)
+	$(call layout_script,tests/cases/checks/pin_buffers_damage.tcl,$(PIN_BUFFERS_BAD)/damage.log,\
+	  TILE_ODB=$(CHECK_TILE_ODB) DAMAGED_ODB=$(PIN_BUFFERS_BAD)/tile.odb)
+	@if $(call pin_buffer_check,$(PIN_BUFFERS_BAD)/tile.odb,$(PIN_BUFFERS_BAD)/check.log); then \
+	  echo "pin buffer check passed a BUFx2 and a buffer 30 um from its pin"; exit 1; fi
+	@grep -E "^(FAIL|  over)" $(PIN_BUFFERS_BAD)/check.log
+	@test "$$(grep -c '^  over: ' $(PIN_BUFFERS_BAD)/check.log)" = 2 \
+	  && grep -q '^  over: out_row\[4\]: driven by .* BUFx2_ASAP7_75t_R, not a BUFx4 or stronger' $(PIN_BUFFERS_BAD)/check.log \
+	  && grep -q '^  over: stat_grants\[1\]: pin buffer .* um from the pin, over 10 um' $(PIN_BUFFERS_BAD)/check.log \
+	  || { echo "pin buffer check failed, but not on exactly the two damaged buffers"; exit 1; }
+	@echo "pin buffer check: failed on the bad input as it must"
