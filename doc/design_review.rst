@@ -636,3 +636,133 @@ had no part in them (rows 45 to 50).
      - minor
      - Each is brought up to the new figure in this release.
      - the integration note's budget table
+
+Release 2.2
+-----------
+
+Release 2.2 derives the tile's port budgets again from a boundary rule that
+the engine's flow enforces. Its plan was reviewed before it was filed
+(rows 51 to 55). The new set was then read against the plan, the interface
+specification and the tile's constraints, and recomputed, by a reviewer
+who had no part in it (rows 56 to 61).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 51
+     - A placement rule bounded by the tree's column boundaries allows at
+       most 169 to 184 um of wire, about 258 ps with 5%, the 250 ps
+       premise that six layouts missed. Left to a delay per um measured
+       on the layout, the figure can be fitted: ``ld_data[434]`` at
+       592.3 ps over 184 um is 2.67 ps per um, which only a weak driver
+       gives.
+     - serious
+     - The rule is stated electrically as well as by distance: reach,
+       driver, repeater cell and count, layers and the routed detour. The
+       rate is that repeater's on a straight wire at SS. The flow reports
+       the boundary nets outside the rule at every stage.
+     - ``make derive-budgets``; the flow's boundary reports;
+       ``make check-tile-budgets``; runs/budget-derivation-1.rst
+   * - 52
+     - The tile's side of an output taken from its path and from a timing
+       read that counted from the ideal edge differ by about 200 ps, close
+       to the tile's clock insertion, so a split built on one fails the
+       other.
+     - serious
+     - The tile's side is read from the tile's own sign-off netlist and
+       extraction against the reference edge that the check uses, after
+       the clock slew work that changes the tile's tree.
+     - ``make derive-budgets`` on the release build; the tile's sign-off
+   * - 53
+     - The planned top side (clock to output, wire and setup) leaves out
+       what the check counts there: the tile's pin buffer, the unit reset
+       gate ahead of D on 64 output pins, and the facing register's clock
+       offset. ``out_valid`` derived with a register's setup misses the
+       gate's setup, its early clock and the enable logic.
+     - serious
+     - Each figure is built the way the check measures it, with a stated
+       clock offset tolerance. ``out_valid`` and the count take their own
+       paths.
+     - runs/budget-derivation-1.rst; ``make check-tile-budgets``
+   * - 54
+     - Budget plus tile side within 1,071 ps leaves out the clock spread
+       at the tile's reference that the engine does not share with the
+       tile's sharp-edge sign-off, so boundary paths at the split's limit
+       would set the engine's worst path.
+     - serious
+     - The closure subtracts that spread, U = 10 ps, and a margin on each
+       side. The engine's margins are held no lower than release 2.1's,
+       with each worst path's cause named.
+     - runs/budget-derivation-1.rst; the engine's sign-off and
+       ``make check-flat-timing``
+   * - 55
+     - Hold cells and power had 48 cells and 0.16 mW left under release
+       2.1's bounds, and each budget step can spend both.
+     - serious
+     - Each step's hold cells and power are measured before it lands,
+       within 1,500 hold cells with their area below release 1.1's, and
+       514.6 mW.
+     - ``make report-hold-engine``; the engine's sign-off power;
+       runs/budget-closure-1.rst
+   * - 56
+     - The output figure assumed a BUFx4 pin buffer at the pin. In release
+       2.1's tile 46 of 52 signal outputs leave through a BUFx2 or BUFx3
+       standing up to 81.7 um from the pin, and the check puts that buffer
+       and its wire on the top's side: at 300 um ``stat_grants[1]`` would
+       read 748.4 ps and an ``out_sum`` bit 749.6 ps against 730 ps.
+     - serious
+     - The tile's flow gives every signal output a BUFx4 or stronger
+       within 10 um of its pin, and a check fails any weaker or farther
+       buffer.
+     - ``make check-pin-buffers`` and its bad input
+   * - 57
+     - The closure took U = 10 ps for every position, but a facing
+       register in the other half of the die shares only the trunk with
+       its tile: ``u_tile_0/stat_grants[1]`` into a register on
+       ``clk_face_2`` spreads 41.8 ps at SS against 21.9 ps of credit,
+       about 20 ps, and about 14 ps at FF, which an input that meets its
+       0 ps minimum exactly would miss in flat hold.
+     - major
+     - Every facing register stands in its tile's half of the die, where U
+       is at most 9 ps.
+     - the flow's boundary reports; ``make check-flat-timing``
+   * - 58
+     - The rule bounded the repeater spacing only from above and said
+       nothing of other cells, so a net with a BUFx4 every 20 um, or with
+       hold cells, meets its words and takes about 1,035 ps over 300 um.
+       Eleven boundary nets of the release 2.1 engine carry delay cells.
+     - major
+     - The rule bounds the count: one repeater for every 50 um of
+       Manhattan distance, rounded up, less one, and no cell but the
+       driver, the repeaters and a unit reset gate. The flow's report
+       judges every net against it.
+     - the flow's boundary reports
+   * - 59
+     - A clock offset tolerance of 20 ps is below what the plan's own tree
+       gives: a gated facing branch reached 31.2 ps after tile 4's
+       reference on the release 2.1 layout.
+     - minor
+     - The tolerance is 35 ps.
+     - ``make check-tile-budgets``
+   * - 60
+     - The input figure counted the tile's input pin buffer, which the
+       check does not measure, since it reads the arrival at that buffer.
+     - minor
+     - The input figure takes the tile's wire up to that buffer instead.
+     - runs/budget-derivation-1.rst
+   * - 61
+     - The plan said that ``make derive-budgets`` prints every figure, but
+       U, the clock offset and the parts of ``out_valid`` are not in its
+       output, and the tile's constraints said that only ``scan_out`` has
+       a path in func, while the chain hops into ``scan_in`` are timed
+       there too.
+     - minor
+     - The plan names what the target prints and where the other parts
+       come from, and the comment is corrected.
+     - the plan, Timing budgets
