@@ -44,6 +44,16 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/post_global_place.tcl
+# Tile boundary rule, enforced after global placement: each facing register
+# within the reach (Manhattan, um) of the farthest tile pin it faces, its
+# driver at least x3 and it and any reset gate within the near distance of
+# the register, repeaters of one cell at most the spacing apart, and each
+# routed boundary net at most the ratio times its Manhattan length.
+export ENGINE_BOUNDARY_REACH = 400
+export ENGINE_BOUNDARY_SPACING = 50
+export ENGINE_BOUNDARY_NEAR = 10
+export ENGINE_BOUNDARY_REPEATER = BUFx4_ASAP7_75t_R
+export ENGINE_BOUNDARY_ROUTED_RATIO = 1.3
 export ENGINE_TILE_CHAINS = $(PROJECT_ROOT)/build/spmspv_tile/pnr/results/asap7/spmspv_tile/base/scan_chains.txt
 
 # clock tree
