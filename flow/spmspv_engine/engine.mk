@@ -33,9 +33,54 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ENGINE_HOLD_STAGES := flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/tree_hold.tcl \
   flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/port_hold.tcl
 ENGINE_ROUTE_HOOKS := flow/spmspv_engine/trunk_route.tcl flow/spmspv_engine/trunk_delay.tcl tools/route_first.tcl
-ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl flow/spmspv_engine/report_place.tcl \
+ENGINE_REPORTS_ONLY := flow/spmspv_engine/report_place.tcl flow/spmspv_engine/boundary_report.tcl \
+  flow/spmspv_engine/tile_reference.tcl
+ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl $(ENGINE_REPORTS_ONLY) \
   $(ENGINE_HOLD_STAGES) $(ENGINE_ROUTE_HOOKS),$(wildcard flow/spmspv_engine/*.tcl)) \
   flow/common/scan_swap.tcl flow/common/pin_table.tcl flow/spmspv_engine/pin_table.txt flow/spmspv_engine/config.mk
+
+# Views of the tile whose port arcs carry its figures, one for each corner,
+# for the boundary reports alone: the layout flow keeps timing the tile by
+# its own views. The figures and the register that they count from are read
+# from the routed tile with its constraints.
+ENGINE_BOUNDARY_VIEWS := $(ENGINE_BUILD)/boundary_views
+ENGINE_BOUNDARY_KINDS := func_SS func_FF
+ENGINE_BOUNDARY_FILES := $(foreach kind,$(ENGINE_BOUNDARY_KINDS),$(ENGINE_BOUNDARY_VIEWS)/spmspv_tile_$(kind).lib \
+  $(ENGINE_BOUNDARY_VIEWS)/$(kind).reference)
+ENGINE_TILE_FINAL := $(BUILD)/spmspv_tile/pnr/results/asap7/spmspv_tile/base/6_final
+boundary_mode = $(word 1,$(subst _, ,$(1)))
+boundary_corner = $(word 2,$(subst _, ,$(1)))
+
+$(ENGINE_BOUNDARY_VIEWS)/%.reference: $(ENGINE_TILE_FINAL).odb constraints/spmspv_tile.sdc \
+  flow/spmspv_engine/tile_reference.tcl
+	mkdir -p $(dir $@)
+	$(call run_on_layout,flow/spmspv_engine/tile_reference.tcl,$(ENGINE_BOUNDARY_VIEWS)/$*.log,\
+	  LIB_FILES='$($(call boundary_corner,$*)_CELL_LIBS) $(SRAM_LIBS)' DESIGN_ODB=$(ENGINE_TILE_FINAL).odb \
+	  DESIGN_SPEF=$(ENGINE_TILE_FINAL).spef DESIGN_SDC=$(abspath constraints/spmspv_tile.sdc) SDC_NO_DRIVER=1 \
+	  SIGNOFF_MODE=$(call boundary_mode,$*) REFERENCE_OUT=$@)
+	grep "^tile reference" $(ENGINE_BOUNDARY_VIEWS)/$*.log
+
+# The engine's derates count on the output arcs once. The budget check
+# counts the tile's output buffer on the top's side (BUFx2 at SS, 20 ps of
+# input slew, into the view's lightest load of 0.49 fF: 26 ps), so the slow
+# views add it to every output arc.
+$(ENGINE_BOUNDARY_VIEWS)/spmspv_tile_%.lib: $(ENGINE_BOUNDARY_VIEWS)/%.reference flow/spmspv_engine/budget_view.py \
+  $(ENGINE_TILE_LIB) $(subst _SS.lib,_FF.lib,$(ENGINE_TILE_LIB))
+	python3 flow/spmspv_engine/budget_view.py $(subst _SS.lib,_$(call boundary_corner,$*).lib,$(ENGINE_TILE_LIB)) $@ \
+	  --reference $< --library spmspv_tile_$* --late 1.05 --early 0.95 --keep 'scan_in[[]*] scan_out[[]*]' \
+	  $(if $(filter SS,$(call boundary_corner,$*)),--output-buffer 26,--minimum)
+
+# $(call engine_boundary,label,database,tree built,more environment)
+define engine_boundary
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spmspv_engine/boundary_report.tcl RUN_LOG_NAME_STEM=$(2)_boundary \
+	  BOUNDARY_LABEL='$(1)' BOUNDARY_ODB=$(ENGINE_RESULTS)/$(2).odb BOUNDARY_TREE=$(3) \
+	  BOUNDARY_VIEWS=$(abspath $(ENGINE_BOUNDARY_VIEWS)) TIMER_SETTINGS=$(CURDIR)/$(TIMER_SETTINGS) $(4) > /dev/null \
+	  || { tail -30 $(ENGINE_LOGS)/$(2)_boundary.log; exit 1; }
+	grep "^engine b" $(ENGINE_LOGS)/$(2)_boundary.log
+endef
+
+.PHONY: boundary-views-engine
+boundary-views-engine: $(ENGINE_BOUNDARY_FILES)
 
 SYNTH_TARGETS += synth-engine
 FLOORPLAN_TARGETS += floorplan-engine
@@ -73,11 +118,12 @@ place-engine: $(ENGINE_RESULTS)/3_place.odb.def
 
 # placed timing is read as placed and again after a first timing repair, which
 # the later stages would run anyway, to tell wire and sizing misses from the rest
-$(ENGINE_RESULTS)/3_place.odb.def: $(ENGINE_RESULTS)/2_floorplan.odb.def
+$(ENGINE_RESULTS)/3_place.odb.def: $(ENGINE_RESULTS)/2_floorplan.odb.def | $(ENGINE_BOUNDARY_FILES)
 	$(ENGINE_ORFS) clean_place clean_cts clean_route clean_finish
 	$(ENGINE_ORFS) place
 	$(ENGINE_ORFS) place_repair_timing
 	$(ENGINE_ORFS) all_defs
+	$(call engine_boundary,global placement,3_3_place_gp,0)
 	$(call engine_report,3_place)
 	$(call engine_report,3_6_place_repair_timing)
 	QT_QPA_PLATFORM=offscreen $(ENGINE_ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
@@ -90,7 +136,7 @@ cts-engine: $(ENGINE_RESULTS)/4_cts.odb.def
 # modes, and routing reads the result.
 $(ENGINE_RESULTS)/4_cts.odb.def: $(ENGINE_RESULTS)/3_place.odb.def flow/spmspv_engine/clock.tcl \
   flow/spmspv_engine/clock_common.tcl flow/spmspv_engine/clock_balance.tcl flow/spmspv_engine/tree_hold.tcl \
-  flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/trunk_delay.tcl
+  flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/trunk_delay.tcl | $(ENGINE_BOUNDARY_FILES)
 	$(ENGINE_ORFS) clean_cts clean_route clean_finish
 	$(ENGINE_ORFS) cts
 	grep "^engine clock" $(ENGINE_LOGS)/4_1_cts.log
@@ -100,13 +146,14 @@ $(ENGINE_RESULTS)/4_cts.odb.def: $(ENGINE_RESULTS)/3_place.odb.def flow/spmspv_e
 	grep "^engine tree hold" $(ENGINE_LOGS)/4_2_hold.log
 	cp $(ENGINE_RESULTS)/4_2_hold.odb $(ENGINE_RESULTS)/4_cts.odb
 	$(ENGINE_ORFS) all_defs
+	$(call engine_boundary,after the tree,4_cts,1)
 
 route-engine: $(ENGINE_RESULTS)/5_route.odb.def
 
 # The electrical repair and hold are taken up again on the detailed route's
 # extraction, both modes in one session, before the fill cells go in.
 $(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/hold_sessions.tcl \
-  $(ENGINE_ROUTE_HOOKS)
+  $(ENGINE_ROUTE_HOOKS) | $(ENGINE_BOUNDARY_FILES)
 	$(ENGINE_ORFS) clean_route clean_finish
 	$(ENGINE_ORFS) do-5_1_grt do-5_2_route
 	grep "^engine trunk" $(ENGINE_LOGS)/5_1_grt.log
@@ -116,8 +163,9 @@ $(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_e
 	  || { tail -30 $(ENGINE_LOGS)/5_2_hold.log; exit 1; }
 	grep "^engine \(routed hold\|trunk\)" $(ENGINE_LOGS)/5_2_hold.log
 	$(ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ENGINE_ORFS) all_defs
 	tools/route_summary.sh $(ENGINE_LOGS)
+	$(call engine_boundary,routed,5_route,1,BOUNDARY_SPEF=$(ENGINE_RESULTS)/5_2_hold.spef BOUNDARY_STOP=1)
+	$(ENGINE_ORFS) all_defs
 
 # the final database, DEF, netlist, parasitics and the GDS with the tile's merged in
 ENGINE_TILE_GDS ?= $(BUILD)/spmspv_tile/pnr/results/asap7/spmspv_tile/base/6_final.gds
