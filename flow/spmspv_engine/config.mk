@@ -52,7 +52,11 @@ export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/post_global_place.tcl
 export ENGINE_BOUNDARY_REACH = 400
 export ENGINE_BOUNDARY_SPACING = 50
 export ENGINE_BOUNDARY_NEAR = 10
-export ENGINE_BOUNDARY_REPEATER = BUFx4_ASAP7_75t_R
+# The repeaters are LVT: a stage of 45 um took about 68 ps at SS in RVT and
+# 52 ps in LVT at the tree's estimate, and the worst tile output of the
+# routed layout came to 733.0 ps with RVT and 625.6 ps with LVT in the
+# budget check (boundary-rule-1).
+export ENGINE_BOUNDARY_REPEATER = BUFx4_ASAP7_75t_L
 export ENGINE_BOUNDARY_ROUTED_RATIO = 1.3
 export ENGINE_TILE_CHAINS = $(PROJECT_ROOT)/build/spmspv_tile/pnr/results/asap7/spmspv_tile/base/scan_chains.txt
 
