@@ -692,3 +692,13 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - 37b7b04
+   * - boundary-rule-1
+     - engine
+     - tile boundary rule after global placement, two layouts routed (RVT and LVT repeaters); budget check 668 and 561 pins over 250 ps, 12 over 560 ps with LVT
+     - +7.3 (LVT, timing only)
+     - 0
+     - +4.5 (FF)
+     - 236
+     - not run
+     - 727.2 x 221.1 um
+     - dcfde12
