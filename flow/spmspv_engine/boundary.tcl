@@ -249,6 +249,28 @@ proc engine::output_boundary { tile_pin name } {
 
 # Facing register to the farthest tile pin that it faces, in um. For
 # out_valid the pin to its farthest load.
+# The trunk splits first between columns 1 and 2, so a facing register in
+# its tile's half shares the trunk and that half's split with the tile.
+proc engine::middle_x { } {
+  variable plan
+  set east [lindex [engine::tile_location 2] 0]
+  set west [lindex [engine::tile_location 4] 0]
+  return [expr { ($east + $west + [dict get $plan tile_w]) / 2.0 }]
+}
+
+# the half of the die (east or west) of a tile pin's tile, or of a place
+proc engine::half_of_x { x } {
+  return [expr { $x > [engine::middle_x] ? "east" : "west" }]
+}
+
+proc engine::half_of_pins { pins } {
+  set halves [lsort -unique [lmap pin $pins {
+    regexp {u_tile_([0-7])$} [[$pin getInst] getName] -> index
+    expr { $index / 2 < 2 ? "east" : "west" }
+  }]]
+  return [expr { [llength $halves] == 1 ? [lindex $halves 0] : "" }]
+}
+
 proc engine::reach { entry } {
   set reach 0.0
   set pins [lmap pin [dict get $entry pins] { engine::pin_xy $pin }]
@@ -275,6 +297,16 @@ proc engine::rule_misses { entry } {
   set reach [engine::reach $entry]
   if { $reach > $::env(ENGINE_BOUNDARY_REACH) } {
     lappend misses [format "reach %.1f um" $reach]
+  }
+  set half [engine::half_of_pins [dict get $entry pins]]
+  foreach register [dict get $entry register] {
+    if { $half != "" && [engine::half_of_x [lindex [engine::inst_xy $register] 0]] != $half } {
+      lappend misses "[$register getName] outside its tile's $half half"
+    }
+  }
+  set allowed [expr { int(ceil($::env(ENGINE_BOUNDARY_REACH) / double($::env(ENGINE_BOUNDARY_SPACING)) - 1e-9)) - 1 }]
+  if { [llength [dict get $entry buffers]] > $allowed } {
+    lappend misses [format "%d repeaters, at most %d" [llength [dict get $entry buffers]] $allowed]
   }
   set near $::env(ENGINE_BOUNDARY_NEAR)
   if { [dict get $entry kind] == "input" } {
@@ -334,8 +366,13 @@ proc engine::report_boundary { label nets } {
   set reaches {}
   dict for {key entry} $nets {
     if { [dict get $entry exempt] } {
-      puts [format "engine boundary %s: %s ends at the merge queue's clock gates and count, reach %.1f um" \
-        $label $key [engine::reach $entry]]
+      set reach [engine::reach $entry]
+      set verdict [expr { $reach > $::env(ENGINE_BOUNDARY_QUEUE_REACH) ? "over" : "within" }]
+      puts [format "engine boundary %s: %s ends at the merge queue's clock gates and count, reach %.1f um, %s %d um" \
+        $label $key $reach $verdict $::env(ENGINE_BOUNDARY_QUEUE_REACH)]
+      if { $verdict == "over" } {
+        incr outside
+      }
       continue
     }
     lappend reaches [engine::reach $entry]

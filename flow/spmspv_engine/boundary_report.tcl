@@ -135,12 +135,12 @@ foreach row [lrange [lsort -real -index 0 $over_pins] 0 19] {
 }
 
 # The rule on the placed nets, and once routed, each net's routed length
-# against its Manhattan length. Nets within the near distance are left out
-# of the ratio, since pin access alone doubles a wire of a few um.
+# against the longest segment that the budgets allow, the spacing times the
+# detour.
 set nets [engine::boundary_nets]
 set outside [engine::report_boundary $label $nets]
 if { [info exists ::env(BOUNDARY_SPEF)] } {
-  set ratio_limit $::env(ENGINE_BOUNDARY_ROUTED_RATIO)
+  set longest [expr { $::env(ENGINE_BOUNDARY_SPACING) * $::env(ENGINE_BOUNDARY_DETOUR) }]
   set judged 0
   set detoured {}
   set worst 0.0
@@ -152,25 +152,21 @@ if { [info exists ::env(BOUNDARY_SPEF)] } {
       set net [lindex $stage 0]
       set box [$net getTermBBox]
       set manhattan [engine::um [expr { [$box dx] + [$box dy] }]]
-      if { $manhattan < $::env(ENGINE_BOUNDARY_NEAR) } {
-        continue
-      }
       incr judged
       set wire [$net getWire]
       set routed [expr { $wire == "NULL" ? 0.0 : [engine::um [$wire getLength]] }]
-      set ratio [expr { $routed / $manhattan }]
-      set worst [expr { max($worst, $ratio) }]
-      if { $wire == "NULL" || $ratio > $ratio_limit } {
-        lappend detoured [list $ratio $key [$net getName] $routed $manhattan]
+      set worst [expr { max($worst, $routed) }]
+      if { $wire == "NULL" || $routed > $longest } {
+        lappend detoured [list $routed $key [$net getName] $manhattan]
       }
     }
   }
   foreach row [lrange [lsort -real -decreasing -index 0 $detoured] 0 19] {
-    lassign $row ratio key net routed manhattan
-    puts [format "engine boundary %s: %s net %s routed %.1f um over %.1f um, %.2f" $label $key $net $routed $manhattan $ratio]
+    lassign $row routed key net manhattan
+    puts [format "engine boundary %s: %s net %s routed %.1f um over %.1f um" $label $key $net $routed $manhattan]
   }
-  puts [format "engine boundary %s: %d routed boundary nets of %.0f um and more, %d over %.2f times their Manhattan length, worst %.2f" \
-    $label $judged $::env(ENGINE_BOUNDARY_NEAR) [llength $detoured] $ratio_limit $worst]
+  puts [format "engine boundary %s: %d routed boundary nets, %d over %.0f um, the longest %.1f um" \
+    $label $judged [llength $detoured] $longest $worst]
 }
 
 # The tree gives each facing register the branch of the column where it

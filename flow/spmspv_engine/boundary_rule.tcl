@@ -108,7 +108,8 @@ dict for {key entry} $nets {
   foreach register [dict get $entry register] {
     set start [engine::inst_xy $register]
     set farthest [tcl::mathfunc::max {*}[lmap pin $pins { engine::manhattan $start $pin }]]
-    if { $farthest <= $reach_limit } {
+    set half [engine::half_of_pins [dict get $entry pins]]
+    if { $farthest <= $reach_limit && ($half == "" || [engine::half_of_x [lindex $start 0]] == $half) } {
       continue
     }
     if { [$register getGroup] != "NULL" } {
@@ -121,7 +122,8 @@ dict for {key entry} $nets {
     for { set step 0 } { $step < 30 } { incr step } {
       set middle [expr { ($low + $high) / 2.0 }]
       set point [engine::way_point $way $middle]
-      if { [tcl::mathfunc::max {*}[lmap pin $pins { engine::manhattan $point $pin }]] > $reach_aim } {
+      if { [tcl::mathfunc::max {*}[lmap pin $pins { engine::manhattan $point $pin }]] > $reach_aim
+           || ($half != "" && [engine::half_of_x [expr { [lindex $point 0] + ($half == "east" ? -2 : 2) * $near }]] != $half) } {
         set low $middle
       } else {
         set high $middle

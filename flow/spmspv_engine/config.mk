@@ -44,20 +44,25 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/post_global_place.tcl
-# Tile boundary rule, enforced after global placement: each facing register
-# within the reach (Manhattan, um) of the farthest tile pin it faces, its
-# driver at least x3 and it and any reset gate within the near distance of
-# the register, repeaters of one cell at most the spacing apart, and each
-# routed boundary net at most the ratio times its Manhattan length.
-export ENGINE_BOUNDARY_REACH = 400
+# Tile boundary rule (Implementation plan, Timing budgets), enforced after
+# global placement: each facing register within the reach (Manhattan, um)
+# of the farthest tile pin that it faces and in its tile's half of the die,
+# its driver at least x3 and it and any reset gate within the near distance
+# of the register, repeaters at most the spacing apart and no more than
+# the reach takes at that spacing, and every routed net of the chain at most
+# the spacing times the detour long.
+export ENGINE_BOUNDARY_REACH = 300
 export ENGINE_BOUNDARY_SPACING = 50
 export ENGINE_BOUNDARY_NEAR = 10
+export ENGINE_BOUNDARY_DETOUR = 1.3
+# out_valid's figure takes the merge queue's entry gates and count within
+# this reach of its pin
+export ENGINE_BOUNDARY_QUEUE_REACH = 200
 # The repeaters are LVT: a stage of 45 um took about 68 ps at SS in RVT and
 # 52 ps in LVT at the tree's estimate, and the worst tile output of the
 # routed layout came to 733.0 ps with RVT and 625.6 ps with LVT in the
-# budget check (boundary-rule-1).
+# budget check (boundary-rule-1). The budgets are derived for RVT.
 export ENGINE_BOUNDARY_REPEATER = BUFx4_ASAP7_75t_L
-export ENGINE_BOUNDARY_ROUTED_RATIO = 1.3
 export ENGINE_TILE_CHAINS = $(PROJECT_ROOT)/build/spmspv_tile/pnr/results/asap7/spmspv_tile/base/scan_chains.txt
 
 # clock tree
