@@ -49,6 +49,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TILE_FLOW)/port_buffers.tcl
 
 # From the clock tree on the make entry adds CORNERS = slow fast, so that
 # setup is repaired at SS and hold at FF. The memories' views are typical

@@ -24,7 +24,7 @@ TILE_LAYOUT_ENV := LIB_FILES='$(SS_CELL_LIBS) $(SRAM_LIBS)' PLATFORM_DIR=$(PLATF
 
 TILE_FLOORPLAN_HOOKS := flow/spmspv_tile/config.mk flow/spmspv_tile/macro_place.tcl flow/spmspv_tile/pdn.tcl \
   flow/spmspv_tile/corridors.tcl flow/spmspv_tile/via_pads.tcl flow/common/scan_swap.tcl
-TILE_PLACE_HOOKS := flow/spmspv_tile/pins.tcl flow/spmspv_tile/pin_table.txt flow/common/pin_table.tcl flow/common/scan_stitch.tcl flow/common/report_placed.tcl flow/common/layout_image.sh
+TILE_PLACE_HOOKS := flow/spmspv_tile/pins.tcl flow/spmspv_tile/pin_table.txt flow/spmspv_tile/port_buffers.tcl flow/common/pin_table.tcl flow/common/scan_stitch.tcl flow/common/report_placed.tcl flow/common/layout_image.sh
 TILE_VIEWS := $(TILE_BUILD)/views
 
 SYNTH_TARGETS += synth-tile
