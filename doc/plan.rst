@@ -297,7 +297,13 @@ Skew across the registers of all eight tiles must stay under 100 ps with
 derates, made up of 30 ps inside a tile, 15 ps between taps and up to 45 ps
 of variation on the unshared branches (5% of about 340 ps on each side of
 the split at the middle of the die, plus margin). Clock buffers are LVT. The
-tile's SRAM clock pins hang on its register tree.
+tile's SRAM clock pins hang on its register tree. Each SRAM clock pin has a
+BUFx12 of its own. Every pin of the core tree must see at most 60 ps of slew
+at SS, the limit that sign-off holds at TT. Inside the tile the tree
+builder's cells drive at most a derated share of their capacitance limit,
+and after the tree a clock buffer whose net reads over 50 ps at SS on the
+flow's estimate is sized up together with every buffer of its cell at its
+depth.
 
 Timing budgets
 --------------

@@ -692,3 +692,13 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - 37b7b04
+   * - clock-slew-2
+     - tile
+     - a BUFx12 for each SRAM clock pin, tree builder's capacitance derate, output pin buffers BUFx4 at their pins, 740 ps budgets; tile tree 42.7 ps at SS (65.0 before), SIGNOFF PASS
+     - +33.7
+     - 0
+     - +13.3 (FF)
+     -
+     - 0
+     - 158.4 x 105.6 um, 56.5%
+     - 307879d

@@ -14,15 +14,15 @@ spmspv_engine,synth_cells,14320
 spmspv_engine,timed_endpoints,24197
 spmspv_engine,wire_length_um,387016
 spmspv_tile,bench_lane_rate,0.745
-spmspv_tile,cell_area_um2,4689.28
+spmspv_tile,cell_area_um2,4697.82
 spmspv_tile,core_area_um2,16640.5
 spmspv_tile,die_area_um2,16726.1
 spmspv_tile,excepted_endpoints,0
 spmspv_tile,exceptions,2
-spmspv_tile,hold_slack_ns,0.013828
+spmspv_tile,hold_slack_ns,0.013251
 spmspv_tile,period_ns,1.111
-spmspv_tile,power_mw,63.0924
-spmspv_tile,setup_slack_ns,0.050388
-spmspv_tile,synth_cells,27173
+spmspv_tile,power_mw,63.0752
+spmspv_tile,setup_slack_ns,0.033659
+spmspv_tile,synth_cells,27230
 spmspv_tile,timed_endpoints,28522
-spmspv_tile,wire_length_um,188930
+spmspv_tile,wire_length_um,193172
