@@ -67,9 +67,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The stock tree drove its nets above the leaves with BUFx8 over up to
 # 147 um of wire, 55 to 68 ps at SS. Derating the cells' capacitance limit
-# to 5% keeps every tree net under 45 ps, with no more insertion or skew.
-# From 0.045 to 0.06 the trees were alike on two placements, while 0.03
-# added a level and about 30 ps of insertion.
+# to 5% keeps every tree net under 45 ps, at about the stock tree's
+# insertion and skew.
+# On two placements 0.05 kept the stock tree's insertion, while 0.03 and
+# 0.04 added up to 35 ps of it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
   -sink_buffer_max_cap_derate 0.05
 # After the tree, and again once the memories hang on it, a clock buffer
