@@ -252,10 +252,14 @@ proc engine::output_boundary { tile_pin name } {
 # The trunk splits first between columns 1 and 2, so a facing register in
 # its tile's half shares the trunk and that half's split with the tile.
 proc engine::middle_x { } {
-  variable plan
-  set east [lindex [engine::tile_location 2] 0]
-  set west [lindex [engine::tile_location 4] 0]
-  return [expr { ($east + $west + [dict get $plan tile_w]) / 2.0 }]
+  variable middle
+  if { ![info exists middle] } {
+    set plan [engine::derive]
+    set east [lindex [engine::tile_location 2] 0]
+    set west [lindex [engine::tile_location 4] 0]
+    set middle [expr { ($east + $west + [dict get $plan tile_w]) / 2.0 }]
+  }
+  return $middle
 }
 
 # the half of the die (east or west) of a tile pin's tile, or of a place
