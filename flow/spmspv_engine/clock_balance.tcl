@@ -117,6 +117,12 @@ proc engine::delay_to { part target } {
     set arrival [engine::mean_arrival [engine::clock_sinks [$block findNet $part]]]
     if { [llength $added] == 0 } {
       set first $arrival
+    } elseif { $arrival - $target > $target - $last } {
+      engine::take_out [lindex $added end]
+      set added [lrange $added 0 end-1]
+      estimate_parasitics -placement
+      set arrival $last
+      break
     } else {
       set step [expr { max(5.0, $arrival - $last) }]
     }
@@ -145,10 +151,29 @@ proc engine::delay_to { part target } {
     $part $target $first $arrival [llength $added]]
 }
 
+# A delay buffer whose measured step overshoots the target by more than the
+# arrival fell short of it is taken out again (release 2.1: clk_face_0's
+# gated part was 14.8 ps short, and its one buffer, taken as 20 ps, gave 34).
+proc engine::take_out { buffer } {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 # The gates of one part are delayed, each at its own clock pin, onto the
 # latest of them, since their trees differ in size: the result data's gate
 # came 60 ps after the matrix beat's, and a chain hop between them was left
-# with 3.8 ps of hold at sign-off.
+# with 3.8 ps of hold at sign-off. They go no further than the column's
+# tile target, and a gate after it is left as it is. Balanced onto a gate
+# 38 ps after the target, column 2's face branch took 15 delay buffers, and
+# its gated registers set the insertion (590.3 of 595 ps at sign-off).
 proc engine::gates_below { net } {
   set gates {}
   foreach iterm [$net getITerms] {
@@ -166,43 +191,49 @@ proc engine::gates_below { net } {
   return $gates
 }
 
-proc engine::balance_gates { part } {
+proc engine::balance_gates { part target } {
   variable delay_buffer
   set gates [engine::gates_below [[ord::get_db_block] findNet $part]]
   if { [llength $gates] < 2 } {
     return
   }
   set arrivals [lmap gate $gates { engine::mean_arrival [engine::clock_sinks [[$gate findITerm GCLK] getNet]] }]
-  set target [tcl::mathfunc::max {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set level [expr { min($latest, $target) }]
   set count 0
+  set step 20.0
   foreach gate $gates arrival $arrivals {
-    set step 20.0
     set added 0
-    while { $target - $arrival >= $step / 2.0 && $added < 10 } {
+    while { $level - $arrival >= $step / 2.0 && $added < 10 } {
       lassign [$gate getLocation] x y
       set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [list [sta::db_to_sta_pin [$gate findITerm CLK]]] \
         -buffer_cell $delay_buffer -buffer_name ${part}_gate_delay_buf -net_name ${part}_gate_delay \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+      estimate_parasitics -placement
+      set next [engine::mean_arrival [engine::clock_sinks [[$gate findITerm GCLK] getNet]]]
+      set step [expr { max(5.0, $next - $arrival) }]
+      if { $next - $level > $level - $arrival } {
+        engine::take_out $buffer
+        estimate_parasitics -placement
+        break
+      }
       $buffer setDoNotTouch 1
       incr added
-      estimate_parasitics -placement
-      set last $arrival
-      set arrival [engine::mean_arrival [engine::clock_sinks [[$gate findITerm GCLK] getNet]]]
-      set step [expr { max(5.0, $arrival - $last) }]
+      set arrival $next
     }
     incr count $added
   }
-  set spread [expr { $target - [tcl::mathfunc::min {*}[lmap gate $gates { engine::mean_arrival [engine::clock_sinks [[$gate findITerm GCLK] getNet]] }]] }]
-  puts [format "engine clock: %s, %d gates onto %.1f ps with %d delay buffers, %.1f ps apart after" \
-    $part [llength $gates] $target $count $spread]
+  set after [lmap gate $gates { engine::mean_arrival [engine::clock_sinks [[$gate findITerm GCLK] getNet]] }]
+  puts [format "engine clock: %s, %d gates onto %.1f ps with %d delay buffers, latest %.1f ps, %.1f to %.1f ps after" \
+    $part [llength $gates] $level $count $latest [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 }
 
 foreach {branch column} $branches {
-  if { [[ord::get_db_block] findNet ${branch}_gates] != "NULL" } {
-    engine::balance_gates ${branch}_gates
-  }
   set tiles [lrange $tile_names [expr { 2 * $column }] [expr { 2 * $column + 1 }]]
   set target [expr { [engine::mean_arrival [lmap tile $tiles { engine::tile_clock_pin $tile }]] + $tile_mean }]
+  if { [[ord::get_db_block] findNet ${branch}_gates] != "NULL" } {
+    engine::balance_gates ${branch}_gates $target
+  }
   set parts {}
   foreach part [list ${branch}_regs ${branch}_gates] {
     if { [$block findNet $part] != "NULL" } {
