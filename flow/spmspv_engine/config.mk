@@ -85,6 +85,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export FLOW_ESTIMATE_HOLD_MARGIN = 2
 export FLOW_PORT_SETUP_MARGIN = 25
+# Setup after the tree aims 20 ps past zero on the estimate, and the routed
+# stage's sizing 10 ps on its extraction. Without a margin three layouts of
+# this release read +0.7 to +7.3 ps at sign-off, where the repair had left
+# x1 cells on paths that met at the estimate (engine-margins-1,
+# boundary-rule-1).
+export SETUP_SLACK_MARGIN = 20
+export ROUTED_SETUP_MARGIN = 10
 # The kit's delay cells give the delay of two or three buffers in one cell
 # (HB4xp67 about 35 ps at FF), so hold repair alone may use them. The sub-1x
 # pattern of the dont-use list bars them everywhere else, because their weak

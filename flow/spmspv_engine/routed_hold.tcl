@@ -182,7 +182,7 @@ foreach net $untouched {
 # setup fell from +26 ps at the estimate to -62 ps on the extraction), so
 # setup is repaired by sizing alone, which keeps every net and cell in
 # place but for the resized ones.
-repair_timing -setup -sequence sizeup,vt_swap -verbose
+repair_timing -setup -sequence sizeup,vt_swap -setup_margin $::env(ROUTED_SETUP_MARGIN) -verbose
 
 # The repair pads ends that meet its margin narrowly: on extracted wires
 # that took 1,133 cells for 30 chain hops that missed by under 2 ps. It is
