@@ -118,16 +118,25 @@ foreach iterm $sinks {
 }
 
 # trunk along the spine to the middle, then two splits to the four taps
+# Each way out of a split takes a buffer of its own. One BUFx16f for both
+# ways drove 80 um of wire to either side, which left 39 to 41 ps of slew at
+# its output at SS on sign-off's extraction, and 49 ps on the wide trunk
+# (clock-slew-2).
 set trunk_x [expr { [lindex [dict get $plan keepout] 2] + 1.0 }]
 set trunk_start [engine::clock_buffer $root_net $trunk_x $spine_y clk_trunk_0 $engine::trunk_buffer]
-set trunk_end [engine::clock_wire $trunk_start $trunk_x $middle_x $spine_y clk_trunk]
-set west_net [engine::clock_wire $trunk_end $middle_x $west_split_x $spine_y clk_west]
-set east_net [engine::clock_wire $trunk_end $middle_x $east_split_x $spine_y clk_east]
-set tap_nets [list \
-  [engine::clock_wire $east_net $east_split_x [lindex $column_x 0] $spine_y clk_tap_0] \
-  [engine::clock_wire $east_net $east_split_x [lindex $column_x 1] $spine_y clk_tap_1] \
-  [engine::clock_wire $west_net $west_split_x [lindex $column_x 2] $spine_y clk_tap_2] \
-  [engine::clock_wire $west_net $west_split_x [lindex $column_x 3] $spine_y clk_tap_3]]
+set trunk_end [engine::clock_wire $trunk_start $trunk_x $middle_x $spine_y clk_trunk 0]
+set west_start [engine::clock_buffer $trunk_end $middle_x $spine_y clk_west_0 $engine::trunk_buffer]
+set east_start [engine::clock_buffer $trunk_end $middle_x $spine_y clk_east_0 $engine::trunk_buffer]
+set west_net [engine::clock_wire $west_start $middle_x $west_split_x $spine_y clk_west 0]
+set east_net [engine::clock_wire $east_start $middle_x $east_split_x $spine_y clk_east 0]
+set tap_nets {}
+set tap_starts {}
+foreach column {0 1 2 3} split_net [list $east_net $east_net $west_net $west_net] \
+  split_x [list $east_split_x $east_split_x $west_split_x $west_split_x] {
+  set tap_start [engine::clock_buffer $split_net $split_x $spine_y clk_tap_${column}_0 $engine::trunk_buffer]
+  lappend tap_starts $tap_start
+  lappend tap_nets [engine::clock_wire $tap_start $split_x [lindex $column_x $column] $spine_y clk_tap_$column]
+}
 
 # each tap: one driver for the two tiles' clk pins, and the register branches
 set tile_names [engine::instances_of spmspv_tile]
@@ -152,8 +161,12 @@ for { set column 0 } { $column < 4 } { incr column } {
 # leaves from that branch's root, ahead of the registers' tree, since as a
 # leaf of the tree it came 55 ps after them, at the edge of its window; the
 # tree's balancing then delays it onto their mean arrival.
+# The branch has a tap driver of its own beside column 0's. On that driver
+# its 80 um of wire put column 0's tiles 14 ps after the others at sign-off,
+# which took as much from the skew and from the east inputs' hold.
 set port_x [expr { [dict get $plan core_w] - [dict get $plan east] / 2.0 }]
-lappend tree_nets {*}[engine::branch [lindex $tap_nets 0] $port_x $spine_y clk_port [dict get $groups port]]
+set port_tap [engine::clock_buffer [lindex $tap_starts 0] [lindex $column_x 0] $spine_y clk_tap_0_2 $engine::trunk_buffer]
+lappend tree_nets {*}[engine::branch $port_tap $port_x $spine_y clk_port [dict get $groups port]]
 if { $output_buffer == "NULL" } {
   utl::error FLW 825 "no buffer drives clk_core_out"
 }

@@ -84,6 +84,41 @@ lassign [engine::tile_latency] tile_min tile_max
 set tile_mean [expr { ($tile_min + $tile_max) / 2.0 }]
 puts [format "engine clock: tile latency from its view %.1f to %.1f ps" $tile_min $tile_max]
 
+# The tree builder roots every branch in a BUFx8. The root of the spine's
+# second register branch drives four leaf buffers 130 um apart and read
+# 70.1 ps of slew at SS on the sign-off extraction, 5 ps over the estimate.
+# A root whose loads read over root_slew on the estimate is sized up, to
+# x12f and then x16f. Being common to its branch, it moves no skew inside
+# the branch, and the branch delays below take up its gain.
+proc engine::worst_load_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      set worst [expr { max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max]) }]
+    }
+  }
+  return $worst
+}
+
+set root_slew 50.0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_0_clk_* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set before [engine::worst_load_slew $net]
+  foreach master {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+    if { [engine::worst_load_slew $net] <= $root_slew } {
+      break
+    }
+    replace_cell [$inst getName] $master
+  }
+  if { [[$inst getMaster] getName] != $engine::branch_buffer } {
+    puts [format "engine clock: %s sized to %s, load slew %.1f ps before and %.1f ps after" \
+      [$inst getName] [[$inst getMaster] getName] $before [engine::worst_load_slew $net]]
+  }
+}
+
 set branches {}
 for { set column 0 } { $column < 4 } { incr column } {
   foreach kind {face spine} {
@@ -279,6 +314,24 @@ dict for {name kind} [engine::register_kinds] {
 set port_mean [expr { [tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] }]
 set forward_port [get_ports clk_core_out]
 set forward_buffer [[lindex [[[$block findBTerm clk_core_out] getNet] getITerms] 0] getInst]
+
+# The port buffer that the flow put on clk_core_out is a BUFx3, which the
+# placer left 57 um from the pin, outside the east strip, and the port read
+# 79.8 ps of slew at SS. It becomes a branch buffer beside the pin, and it
+# and its delay buffers join the strip's group, which keeps other cells out.
+set east_group [$block findGroup engine_east]
+if { $east_group == "NULL" } {
+  utl::error FLW 827 "no engine_east group for the clk_core_out buffers"
+}
+replace_cell [$forward_buffer getName] $engine::branch_buffer
+set pin_box [[lindex [[$block findBTerm clk_core_out] getBPins] 0] getBBox]
+$forward_buffer setLocation [expr { [$pin_box xMin] - [[$forward_buffer getMaster] getWidth] - [ord::microns_to_dbu 1.0] }] \
+  [$pin_box yMin]
+if { [$forward_buffer getGroup] == "NULL" } {
+  $east_group addInst $forward_buffer
+}
+estimate_parasitics -placement
+
 set added {}
 set step 20.0
 while { 1 } {
@@ -300,6 +353,7 @@ while { 1 } {
     -buffer_cell $engine::delay_buffer -buffer_name clk_core_out_delay_buf -net_name clk_core_out_delay \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
   $buffer setDoNotTouch 1
+  $east_group addInst $buffer
   lappend added $buffer
   estimate_parasitics -placement
 }

@@ -1,6 +1,9 @@
 namespace eval engine {
   variable trunk_buffer BUFx16f_ASAP7_75t_L
-  variable trunk_step 160.0
+  # Sign-off's extraction gives every M6 wire the resistance of the least
+  # width, and 107 um of it between trunk buffers read 58 to 60 ps of slew
+  # at SS (clock-slew-2). At 100 um the trunk takes four steps of 80 um.
+  variable trunk_step 100.0
   variable tile_driver BUFx12f_ASAP7_75t_L
   variable branch_buffer BUFx8_ASAP7_75t_L
   # The last delay buffer of a part drives the wire to the part's first tree
@@ -40,13 +43,14 @@ proc engine::clock_buffer { in_net x y name master_name } {
   return $net
 }
 
-# repeaters from x0 to x1 along y, the last one at x1
-proc engine::clock_wire { in_net x0 x1 y name } {
+# repeaters from x0 to x1 along y, the last one at x1 unless the wire ends
+# in a split there
+proc engine::clock_wire { in_net x0 x1 y name { last 1 } } {
   variable trunk_buffer
   variable trunk_step
   set steps [expr { max(1, int(ceil(abs($x1 - $x0) / $trunk_step))) }]
   set net $in_net
-  for { set step 1 } { $step <= $steps } { incr step } {
+  for { set step 1 } { $step <= $steps - !$last } { incr step } {
     set x [expr { $x0 + ($x1 - $x0) * $step / double($steps) }]
     set net [engine::clock_buffer $net $x $y ${name}_$step $trunk_buffer]
   }
