@@ -420,17 +420,37 @@ Tile
 Every tile port is registered inside the tile. Every port but
 ``out_valid`` faces one spine register clocked at the tile's mean
 port-register arrival (``make check-tile-structure``), and one set of
-budgets is meant to hold in all eight positions. ``out_valid`` ends at the
-merge queue's entry clock gates and its count, and takes a figure of its
-own. The tile holds its outputs 30 ps past its reference edge, so the top
-may be that much faster there. The figures are derived in the plan,
-section Timing budgets, and stand in the tile's constraints, against which
-the tile signs off. In the release the maximum budgets do not hold at every
-pin, because the facing registers stand where the placement puts them (see
-the budget check's figures below). Flat timing across the engine and its
-tiles passes, so a die that uses the engine's own views is not affected,
-but a tile placed again by another top must not rely on these figures at
-the pins that miss them.
+budgets holds in all eight positions. ``out_valid`` ends at the merge
+queue's entry clock gates and its count, and takes a figure of its own.
+The tile holds its outputs 30 ps past its reference edge, so the top may be
+that much faster there. The figures are derived in the plan, section Timing
+budgets, and stand in the tile's constraints, against which the tile signs
+off. Port delays do not enter the tile's timing models, so a top that
+places the tile must meet the rule that the figures come from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - reach
+     - every facing register within 300 um (Manhattan) of the farthest
+       tile pin that it faces, in the tile's half of the die (on the
+       tile's side of the trunk's first split)
+   * - driver
+     - an x3 inverter or a BUFx4 or stronger within 10 um of the register
+   * - repeaters
+     - BUFx4 (any threshold), at most 50 um apart and at most five on a
+       net, with no other cell but the driver and a unit reset gate
+   * - reset gate
+     - within 10 um of its capture register
+   * - wires
+     - M4 to M7, each routed net of a chain at most 65 um
+   * - ``out_valid``
+     - the merge queue's entry gates and count within 200 um of the pin
+   * - clock
+     - the facing register's clock within 35 ps of the tile's reference
+       edge, and its branch common with the tile's up to that half's split
 
 .. list-table::
    :header-rows: 1
@@ -441,24 +461,28 @@ the pins that miss them.
      - min
    * - every input but ``scan_in``
      - both
-     - 250 ps
+     - 740 ps
      - 0
    * - every output but ``scan_out`` and ``out_valid``
      - both
-     - 250 ps
+     - 740 ps
      - -30 ps
    * - ``out_valid``
      - both
-     - 420 ps
+     - 750 ps
      - -30 ps
    * - ``scan_in``
      - func, shift
-     - 250 ps, 5 ns
+     - 740 ps, 5 ns
      - 0
    * - ``scan_out``
      - func, shift
-     - 250 ps, 5 ns
+     - 740 ps, 5 ns
      - -30 ps
+
+Every signal output leaves the tile through a BUFx4 or stronger within
+10 um of its pin (``make check-pin-buffers``), since the budgets put that
+buffer and its wire on the top's side.
 
 The tile's constraints load every output with 4 fF and drive every input
 through ``BUFx4_ASAP7_75t_R``. Its timing models are written without the

@@ -405,8 +405,10 @@ from the release 2.1 layout.
      - 5 ns
 
 A reach of 350 um would add one segment, 100 ps, which the result group's
-tile margin cannot take. The tile's side below is release 2.1's tile, read
-against the check's reference edge.
+tile margin cannot take. The tile's side below is read on the release 2.2
+tile (release-6) against the check's reference edge. With release 2.1's
+tile the result group kept 33.9 ps; the BUFx4 pin buffers and the new
+clock tree leave it 23.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -420,51 +422,51 @@ against the check's reference edge.
    * - load
      - ``ld_*``
      - 740 ps
-     - 241.3 ps (``ld_valid``)
-     - 991.3 ps
-     - 79.7 ps
+     - 245.5 ps (``ld_valid``)
+     - 995.5 ps
+     - 75.5 ps
    * - broadcast
      - ``bc_valid``, ``bc_swap``, ``bc_data``
      - 740 ps
-     - 177.7 ps
-     - 927.7 ps
-     - 143.3 ps
+     - 171.0 ps
+     - 921.0 ps
+     - 150.0 ps
    * - result credit
      - ``out_credit``
      - 740 ps
-     - 175.5 ps
-     - 925.5 ps
-     - 145.5 ps
+     - 165.3 ps
+     - 915.3 ps
+     - 155.7 ps
    * - reset
      - ``rst_n``
      - 740 ps
-     - 177.1 ps
-     - 927.1 ps
-     - 143.9 ps
+     - 162.4 ps
+     - 912.4 ps
+     - 158.6 ps
    * - broadcast credit
      - ``bc_credit``
      - 740 ps
-     - 179.5 ps
-     - 929.5 ps
-     - 141.5 ps
+     - 212.3 ps
+     - 962.3 ps
+     - 108.7 ps
    * - status and clear
      - ``stat_*``, ``clear_done``, ``buf_sel``, ``ld_written``
      - 740 ps
-     - 248.0 ps (``buf_sel``)
-     - 998.0 ps
-     - 73.0 ps
+     - 246.3 ps (``stat_busy``)
+     - 996.3 ps
+     - 74.7 ps
    * - result
      - ``out_end``, ``out_row``, ``out_sum``
      - 740 ps
-     - 287.1 ps (``out_row[4]``)
-     - 1,037.1 ps
-     - 33.9 ps
+     - 297.8 ps (``out_sum[28]``)
+     - 1,047.8 ps
+     - 23.2 ps
    * - ``out_valid``
      - ``out_valid``
      - 750 ps
-     - 214.3 ps
-     - 974.3 ps
-     - 96.7 ps
+     - 211.7 ps
+     - 971.7 ps
+     - 99.3 ps
 
 The tile's constraints carry every figure, and the tile signs off against
 them. Port delays do not enter the tile's timing models, so a top that
