@@ -14,17 +14,20 @@ note gives what the die needs to place, connect, time and test the engine.
 Figures name the run in ``runs/`` that made them. After a new release build
 the runs are renewed, and so are the tables here.
 
-Release 2.0 is a respin of both levels. The change of release 1.1
-(``STATUS.SUM_EXCEPTION`` and ``CTRL.CLEAR_EXCEPTION``, interface
-specification, Register map) is now in the RTL, and both levels were
-rebuilt from it. The outline, the pins and their places, the pin order and
-the tiles' places are those of release 1.1, since both levels place their
-pins from tables written from release 1.1's final layouts. No shape of
-either level's GDS lies outside its outline any more (see Outline and
-pins). The engine's hold is repaired in both modes and on its routed
-parasitics, and the clock gates of its spine branches take the column
-taps, so its netlist, parasitics and timing models are new, and so are the
-tile's. Scan chain lengths follow from the new placement (see Scan).
+Release 2.2 gives the tile one set of port budgets, 740 ps on inputs and
+outputs and 750 ps on ``out_valid``, that holds in every position. The
+figures are derived from a boundary rule for the engine's side of each tile
+pin (see Port budgets), which the engine's layout flow enforces after global
+placement and reports after global placement, after the clock tree and after
+routing. Every tile output but ``scan_out`` now leaves through a BUFx4 or
+stronger within 10 um of its pin, and the tile's clock tree gives each SRAM
+clock pin a buffer of its own. In the engine the roots of the clock branches
+are larger, ``clk_core_out`` leaves through a branch buffer beside its pin
+and the trunk is wider, which brings the clock slew within 60 ps at SS. The
+clock gates of each spine branch are balanced onto its latest gate, no later
+than the column's tile target. The netlists, parasitics and timing models of
+both levels are therefore new. The RTL, the pins and their places, the pin
+order, the outlines and the tiles' places are those of release 2.0.
 
 Views
 -----
@@ -126,18 +129,18 @@ halo, runs from 0.046 to 66.046 um in x and from 82.72 to 138.72 um in y.
      - M8, M9
      - the PLL's own straps, over the PLL
 
-The abstract has 528 signal pins and the four supply pins (handoff-2).
+The engine has 528 signal pins and the four supply pins (release-6).
 Each signal pin is 0.084 by 0.024 um at the die edge, in the place that
 release 1.1 gave it.
 
 No shape of the engine's or the tile's GDS lies outside its outline
-(``make check-outline``, outline-1). Some shapes end on the south edge: the
-tiles' M5 straps over their memories, and the engine's M7, M8 and M9
-straps, with V7 arrays 9 nm inside that edge. On the north edge nothing on
-M7 or V7 lies within 0.2 um. Engines may therefore abut north edge to south
-edge, as the die stacks its rows, where the M5 straps meet end to end on
-one net. Two south edges must stand at least 45 nm apart, the V7 spacing of
-the layout rules.
+(``make check-outline``, engine-signoff-10). Some shapes end on the south
+edge: the tiles' M5 straps over their memories, and the engine's M7, M8
+and M9 straps, with V7 arrays 9 nm inside that edge. On the north edge
+nothing on M7 or V7 lies within 0.2 um. Engines may therefore abut north
+edge to south edge, as the die stacks its rows, where the M5 straps meet
+end to end on one net. Two south edges must stand at least 45 nm apart,
+the V7 spacing of the layout rules.
 
 Inside the engine the tiles stand as follows, the north row mirrored so that
 every tile's pins face the spine. A tile's signal pins are on M5 along its
@@ -180,7 +183,7 @@ digital supplies over the keep-out.
 
 The tile's abstract closes M1 to M4, and M5 but for a 1 um strip along its
 pin edge. On M6 it leaves the routing corridors open, which are 33.7% of the
-tile's height (engine-route-2), and closes the rest of the layer but the
+tile's height (release-6), and closes the rest of the layer but the
 straps.
 
 Power hookup
@@ -292,45 +295,51 @@ of setup uncertainty in the constraints.
      - limit
      - run
    * - insertion from the PLL output to the tiles' registers
-     - 563.2 ps
-     - 369.4 ps
+     - 516.1 ps
+     - 339.6 ps
      - 595 ps
-     - engine-signoff-8 (own check)
+     - engine-signoff-10 (own check)
    * - insertion to the tiles' SRAM clock pins
-     - 577.1 ps
-     - 377.1 ps
+     - 521.8 ps
+     - 343.8 ps
      - 595 ps
-     - engine-signoff-8 (own check)
+     - engine-signoff-10 (own check)
    * - insertion to the top's own registers
-     - 580.1 ps
-     - 377.9 ps
+     - 539.5 ps
+     - 349.8 ps
      - 595 ps
-     - engine-signoff-8 (own check)
+     - engine-signoff-10 (own check)
    * - skew over the 53,072 tile registers
-     - 61.0 ps
-     - 39.8 ps
+     - 65.0 ps
+     - 36.4 ps
      - 100 ps
-     - engine-signoff-8 (own check)
+     - engine-signoff-10 (own check)
    * - mean arrival at the 595 port registers
-     - 525.1 ps
-     - 344.2 ps
+     - 481.9 ps
+     - 314.7 ps
      -
-     - engine-signoff-8 (own check)
+     - engine-signoff-10 (own check)
    * - ``clk_core_out`` against that mean
-     - -27.2 ps
-     - -10.6 ps
+     - +16.8 ps
+     - +12.2 ps
      - 55.6 ps
-     - engine-signoff-8 (own check)
-   * - clock slew, worst pin of the core tree (``clk_core_out``)
-     - 85.4 ps
+     - engine-signoff-10 (own check)
+   * - clock slew, worst pin of the core tree (root buffer of column 3's
+       face branch)
+     - 55.0 ps
      - not run
      - 60 ps
-     - clock-slew-1 (own check), missed
-   * - clock slew inside a tile (upper tree buffer's loads)
-     - 74.1 ps
+     - engine-signoff-10 (own check)
+   * - clock slew at ``clk_core_out``
+     - 24.4 ps
      - not run
      - 60 ps
-     - clock-slew-1 (own check), missed
+     - engine-signoff-10 (own check)
+   * - clock slew, worst pin inside a tile
+     - 42.7 ps
+     - not run
+     - 60 ps
+     - engine-signoff-10 (own check)
 
 Port budgets
 ------------
@@ -344,9 +353,10 @@ specification's. Minimum delays are 0. The constraints drive every input
 through ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
 
 Against the ``clk_core_out`` pin the fabric must take the window off every
-budget, since the pin may be up to 55.6 ps from the mean either way. With
-the edge 55.1 ps after the mean, as measured at SS, the fabric's hold from
-the engine's outputs is the short side.
+budget, since the pin may be up to 55.6 ps from the mean either way. The
+edge comes 16.8 ps after the mean at SS and 12.2 ps after it at FF
+(engine-signoff-10), so the fabric's hold from the engine's outputs is the
+short side.
 
 .. list-table::
    :header-rows: 1
@@ -418,39 +428,13 @@ Tile
 ~~~~
 
 Every tile port is registered inside the tile. Every port but
-``out_valid`` faces one spine register clocked at the tile's mean
-port-register arrival (``make check-tile-structure``), and one set of
-budgets holds in all eight positions. ``out_valid`` ends at the merge
-queue's entry clock gates and its count, and takes a figure of its own.
-The tile holds its outputs 30 ps past its reference edge, so the top may be
-that much faster there. The figures are derived in the plan, section Timing
-budgets, and stand in the tile's constraints, against which the tile signs
-off. Port delays do not enter the tile's timing models, so a top that
-places the tile must meet the rule that the figures come from:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - rule
-   * - reach
-     - every facing register within 300 um (Manhattan) of the farthest
-       tile pin that it faces, in the tile's half of the die (on the
-       tile's side of the trunk's first split)
-   * - driver
-     - an x3 inverter or a BUFx4 or stronger within 10 um of the register
-   * - repeaters
-     - BUFx4 (any threshold), at most 50 um apart and at most five on a
-       net, with no other cell but the driver and a unit reset gate
-   * - reset gate
-     - within 10 um of its capture register
-   * - wires
-     - M4 to M7, each routed net of a chain at most 65 um
-   * - ``out_valid``
-     - the merge queue's entry gates and count within 200 um of the pin
-   * - clock
-     - the facing register's clock within 35 ps of the tile's reference
-       edge, and its branch common with the tile's up to that half's split
+``out_valid`` and the scan and test ports faces one spine register (``make
+check-tile-structure``), and one set of budgets holds in all eight
+positions. ``out_valid`` ends at the merge queue's entry clock gates and
+its count, and takes a figure of its own. The tile holds its outputs 30 ps
+past its reference edge, so the top may be that much faster there. The
+figures are derived in the plan, section Timing budgets, and stand in the
+tile's constraints, against which the tile signs off.
 
 .. list-table::
    :header-rows: 1
@@ -480,13 +464,123 @@ places the tile must meet the rule that the figures come from:
      - 740 ps, 5 ns
      - -30 ps
 
-Every signal output leaves the tile through a BUFx4 or stronger within
-10 um of its pin (``make check-pin-buffers``), since the budgets put that
+Every signal output but ``scan_out`` leaves the tile through a BUFx4 or
+stronger within 10 um of its pin (``make check-pin-buffers``, the farthest
+2.0 um from its pin in engine-signoff-10), since the budgets put that
 buffer and its wire on the top's side.
 
 The tile's constraints load every output with 4 fF and drive every input
 through ``BUFx4_ASAP7_75t_R``. Its timing models are written without the
 driving cell, so that no buffer delay is counted into their arcs.
+
+Port delays do not enter the tile's timing models, so a top that places
+the tile must meet the boundary rule that the figures come from. The rule
+binds the top's side of every tile pin but the clock, scan and test pins.
+As the engine holds it, the rule is this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - reach
+     - every facing register within 300 um (Manhattan) of the farthest
+       tile pin that it faces, and in its tile's half of the die, on the
+       tile's side of x = 390.7 um, where the trunk first splits between
+       columns 1 and 2
+   * - driver of an input
+     - an inverter of x3 or stronger, fed straight from the facing
+       register and within 10 um of it
+   * - repeaters
+     - BUFx4 of any threshold, at most 50 um apart and at most five on a
+       net
+   * - other cells
+     - none on the net but the driver, the repeaters and a unit reset gate
+   * - reset gate of an output
+     - within 10 um of its capture register
+   * - routed segments
+     - on M4 to M7, with at most 65 um of routed wire between two stages
+       (the 50 um spacing with 1.3 for detours)
+   * - ``out_valid``
+     - the merge queue's entry gates and count within 200 um of the pin
+   * - clock
+     - the facing register's clock within 35 ps of the tile's reference
+       edge
+
+The engine's layout flow enforces the rule after global placement. It
+moves each facing register that is out of reach toward its pins, takes the
+repair's buffers out of the boundary nets, sizes the drivers, sets each
+reset gate beside its register, places the repeaters
+(``BUFx4_ASAP7_75t_L``) and keeps the chains from later repair. It reports
+every boundary net against the rule after global placement, after the tree
+and after routing, and after routing it also measures every routed net of
+a chain against 65 um. A net outside the rule is reported and not mended.
+The flow holds the rule only in part:
+
+- The layers are not held. Boundary nets are routed on M2 to M7 like every
+  other net of the engine.
+- The clock offset is not measured. After routing 550 of the 2,143 facing
+  registers are clocked from the branch of another column than their
+  tile's (release-6). The budget check below times every pin with the
+  clock that its register has.
+- The repeaters are counted against five on every net, which is what the
+  reach takes at 50 um, and not against one for every 50 um of the net's
+  own Manhattan distance, less one, as the plan states it.
+- The detour is judged against 65 um on every routed net of a chain, and
+  not against 1.3 times that net's Manhattan length.
+- The report does not trace a cell that stands between a facing register
+  and its driver, and then finds the driver behind no register.
+
+In the release build (release-6) the report after routing finds 7 of the
+1,124 boundary nets outside the rule, and a reach of at most 240.1 um.
+The five inputs are reported from global placement on and the two outputs
+from the tree on. In the final netlist each of the five inverters is fed
+from its facing register through a buffer of the timing repair
+(``rebuffer591`` to ``rebuffer595``), and none is x3. Each of the two
+outputs has one of its four merge queue entries just past the line between
+the halves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary net
+     - tile pins
+     - facing register
+     - outside the rule
+   * - input ``_14942_``
+     - ``bc_data[20]`` of tiles 0 and 1
+     - ``u_vector_broadcast.bc_data[20]``
+     - INVx1 behind a BUFx2
+   * - input ``_15448_``
+     - ``ld_valid`` of tile 5
+     - ``u_load_demux.ld_valid[5]``
+     - INVx1 behind a BUFx3
+   * - input ``_15482_``
+     - ``bc_data[29]`` of tiles 6 and 7
+     - ``u_vector_broadcast.bc_data[125]``
+     - INVx2 behind a BUFx2
+   * - input ``_15519_``
+     - ``ld_data[24]`` of tiles 6 and 7
+     - ``u_load_demux.ld_data[408]``
+     - INVx1 behind a BUFx2
+   * - input ``_15544_``
+     - ``ld_data[49]`` of tiles 6 and 7
+     - ``u_load_demux.ld_data[433]``
+     - INVx1 behind a BUFx2
+   * - output ``u_tile_4/out_sum[17]``
+     - ``out_sum[17]`` of tile 4
+     - ``u_merge.g_queue[4].g_entry[0].value[17]``
+     - 0.5 um into the east half
+   * - output ``u_tile_5/out_sum[15]``
+     - ``out_sum[15]`` of tile 5
+     - ``u_merge.g_queue[5].g_entry[2].value[15]``
+     - 0.2 um into the east half
+
+After routing, 377 of the 3,214 routed nets of the chains are longer than
+65 um. The longest, 124.1 um (``_06334_``), joins pins that span 39.4 um
+(half-perimeter), so it is a detour of the router and not reach. The
+budget check passes at every pin of these nets and of the seven
+above.
 
 ``make check-tile-budgets`` judges the top's side of every pin of all eight
 tiles against the figures that the tile's own sign-off read, taken port by
@@ -502,53 +596,43 @@ hold path that ends in a tile is judged at that tile's input, so
 ``scan_out[0]`` to ``scan_out[2]``, which feed the next chain of the same
 tile, have no -min side of their own.
 
-On the release 2.1 build (release-5) the -max side at SS in func finds 526
-of 1,816 pins over their figure. The scan ports pass in shift, and the
--min side passes at FF in both modes, every output at least 4.5 ps inside
-its -30 ps and every input at least 41.9 ps above 0 ps. ``out_valid``
-passes against its 420 ps in every position. The pins over come from
-facing registers placed far from their tile: the load demux's copies of
-the load data for tiles 6 and 7 (``u_load_demux.ld_data[434]`` and its
-neighbours, up to 592.3 ps), the credit and buffer flags that tiles 6 and
-7 return to the spine (``bc_credit`` up to 699.4 ps, into
-``u_vector_broadcast.credit_near``), and ``stat_grants`` of tiles 0 to 3
-into ``u_core_control.grants_near`` (up to 580.9 ps). Flat timing passes
-at every one of them.
+On the release 2.2 build (engine-signoff-10) no pin is over its figure in
+any of the four sessions. At SS in func the worst input takes 578.9 ps of
+its 740 ps (``ld_data[50]`` of tile 6), the worst output 434.3 ps of
+740 ps (``stat_grants[1]`` of tile 0), and ``out_valid`` 420.3 ps of its
+750 ps (tile 6). At FF every output stays at
+least 5.5 ps inside its -30 ps and every input at least 38.9 ps above 0 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - tiles
-     - -max, func SS: inputs, outputs over
-     - worst -max pin
+     - worst input, func SS (figure 740 ps)
+     - worst output, func SS
      - worst -min output at FF (figure -30 ps)
-     - worst ``scan_in[0]``, shift SS
+     - worst ``scan_in[0]``, shift SS (figure 5 ns)
    * - 0, 1
-     - 12, 22; 12, 14
-     - 580.9 ps (``stat_grants[2]`` of tile 1)
-     - -10.2, -16.1 ps (``scan_out[3]``)
-     - 4,617.4, 4,593.3 ps
+     - 382.1 ps (``ld_addr[3]``)
+     - 434.3 ps of 740 ps (``stat_grants[1]`` of tile 0)
+     - -3.2, -7.5 ps (``scan_out[3]``)
+     - 4,822.7, 4,671.1 ps
    * - 2, 3
-     - 1, 7; 1, 6
-     - 367.1 ps (``stat_grants[1]`` of tile 3)
-     - -2.3, -4.7 ps (``scan_out[3]``)
-     - 4,421.3, 4,484.5 ps
+     - 269.2 ps (``ld_data[93]`` of tile 3)
+     - 324.7 ps of 750 ps (``out_valid`` of tile 3)
+     - 0.6, -2.0 ps (``scan_out[3]``)
+     - 4,438.6, 4,432.0 ps
    * - 4, 5
-     - 19, 4; 19, 8
-     - 353.0 ps (``ld_data[39]`` of tile 5)
-     - -25.5 ps (``scan_out[3]``), -22.8 ps (``out_row[7]``)
-     - 4,257.1, 4,338.8 ps
+     - 302.6 ps (``ld_data[114]`` of tile 5)
+     - 332.9 ps of 750 ps (``out_valid`` of tile 5)
+     - -15.2, -24.5 ps (``scan_out[3]``)
+     - 4,218.5, 4,242.3 ps
    * - 6, 7
-     - 167, 32; 167, 35
-     - 699.4 ps (``bc_credit`` of tile 7)
-     - -0.2, -0.5 ps (``scan_out[3]``)
-     - 4,113.4, 4,106.7 ps
+     - 578.9 ps (``ld_data[50]`` of tile 6)
+     - 420.3 ps of 750 ps (``out_valid`` of tile 6)
+     - 6.0, 6.5 ps (``scan_out[3]``)
+     - 4,092.5, 4,116.2 ps
 
 The ``scan_in[0]`` figures hold the engine's own 4 ns scan input budget.
-Release 2.1 keeps release 2.0's pins, pin order and outlines at both
-levels; its scan chains are given below. The tile's timing views are written as before;
-its constraints, and the hand-off's copy of them, carry the new
-``out_valid`` figure and the output hold.
 
 Reset and start
 ---------------
@@ -595,42 +679,42 @@ an odd number of registers returns the complement of its input.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``ref_clk``
-     - 7,457
-     - inverted
+     - 7,456
+     - true
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``ref_clk``
-     - 7,458
+     - 7,456
      - true
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``ref_clk``
-     - 7,148
+     - 7,158
      - true
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``ref_clk``
-     - 7,148
+     - 7,158
      - true
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``ref_clk``
-     - 7,311
-     - inverted
+     - 7,306
+     - true
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``ref_clk``
-     - 7,311
+     - 7,307
      - inverted
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``ref_clk``
-     - 7,208
+     - 7,204
      - true
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``ref_clk``
-     - 7,209
+     - 7,205
      - inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
@@ -639,15 +723,13 @@ an odd number of registers returns the complement of its input.
      - inverted
 
 Chain ``k`` (0 to 7) runs through the four chains of tile ``k`` and then
-part of the top's core registers. The tile's chains hold 1,658, 1,658, 1,658
-and 1,660 registers. Chain 8 holds the APB domain. Release 2.1's tile was
-built again with its new constraints, and the top's registers were
-stitched again by their places, so chains 0 to 7 differ in length from
-release 2.0 (7,456, 7,456, 7,159, 7,159, 7,302, 7,302, 7,208 and 7,208),
-and so does the polarity of chains 0, 2, 3, 4, 5 and 7. The lengths and the
-polarity are those of the release 2.1 build (release-5), where the own
-scan check shifted every chain 64 bits past its length without error. The
-reset synchronizers are in no chain.
+part of the top's core registers. The tile's chains hold 1,658, 1,658,
+1,658 and 1,660 registers. Chain 8 holds the APB domain. The top's
+registers are stitched by their places, so the lengths of chains 0 to 7
+and their polarity follow the layout. They are those of the release 2.2
+build (engine-signoff-10), where the own scan check shifted every chain 64
+bits past its length without error. The reset synchronizers are in no
+chain.
 
 Power and IR drop
 -----------------
@@ -667,26 +749,26 @@ engine's grid and 0.6% inside a tile.
      - value
      - run
    * - engine power, estimate
-     - 513.7 mW
-     - engine-signoff-8
+     - 513.8 mW
+     - engine-signoff-10
    * - of which the tiles and the PLL, estimate
      - 508.6 mW
-     - engine-signoff-8
+     - engine-signoff-10
    * - tile power, estimate
      - 63.1 mW, 55.1 mW in its SRAMs
-     - tile-signoff-10
+     - tile-signoff-12
    * - PLL power on VDD_PLL, estimate
      - 2 mW, as stated
      - views
    * - engine drop, VDD and VSS
-     - 1.27% and 1.23% (7.98 mV)
-     - engine-signoff-8
+     - 1.33% and 1.23% (8.35 and 7.74 mV)
+     - engine-signoff-10
    * - engine drop, VDD_PLL and VSS_PLL
      - 0.26% and 0.47%
-     - engine-signoff-8
+     - engine-signoff-10
    * - tile drop, VDD and VSS
-     - 0.414% and 0.397%
-     - tile-signoff-10
+     - 0.569% and 0.339%
+     - tile-signoff-12
 
 What was checked
 ----------------
@@ -699,50 +781,65 @@ What was checked
      - run
      - result
    * - whole sign-off of the tile, both modes, SS, TT and FF
-     - tile-signoff-10
+     - tile-signoff-12
      - SIGNOFF PASS
    * - whole sign-off of the engine on the tile's views
-     - engine-signoff-8
+     - engine-signoff-10
      - SIGNOFF PASS
    * - release bars at both levels
-     - release-4
-     - SIGNOFF PASS at both levels
+     - release-6
+     - not read, see below
    * - flat timing across the engine and all eight tiles, ports included
-     - engine-signoff-8 (own check)
-     - setup +27.1 ps, hold +7.5 ps
+     - engine-signoff-10 (own check)
+     - setup +14.5 ps (func, SS), hold +8.8 ps (FF, both modes)
    * - clock insertion, skew and ``clk_core_out``
-     - engine-signoff-8 (own check)
-     - met at the tiles' registers and SRAMs and at the top's registers, see Clocks
+     - engine-signoff-10 (own check)
+     - met at the tiles' registers and SRAMs and at the top's registers,
+       see Clocks
    * - clock slew at every pin of the core tree at SS, both modes
-     - clock-slew-1 (own check)
-     - 601 pins on 70 nets over 60 ps, see Clocks
+     - engine-signoff-10 (own check)
+     - no pin over 60 ps, the worst 55.0 ps, see Clocks
+   * - tile port budgets in all eight positions, both modes
+     - engine-signoff-10 (own check)
+     - no pin over its figure, see Port budgets
+   * - tile output pin buffers
+     - engine-signoff-10 (own check)
+     - every output but ``scan_out`` within 10 um, the farthest 2.0 um
    * - PLL keep-out and supply
-     - engine-signoff-8 (own check)
+     - engine-signoff-10 (own check)
      - no cell, wire or digital grid in the keep-out, own supply nets
    * - scan shift and capture through every chain
-     - engine-signoff-8 (own check)
-     - 9 chains, no shift error, captures match the synthesized netlist
+     - engine-signoff-10 (own check)
+     - 9 chains, no shift error, no wrong bit in two captures against the
+       synthesized netlist, 3,156 bits not predicted
    * - no shape of either GDS past its outline
-     - engine-signoff-8 (own check)
+     - engine-signoff-10 (own check)
      - none
    * - every hand-off view read back, manifest against sign-off's inputs
-     - handoff-5
-     - all read, 27 files listed
+     - handoff-7
+     - not read, see below
 
 These were not checked, or only in part.
 
+- The release bars (release-6) and the hand-off read-back (handoff-7) had
+  not finished on the release 2.2 build when its figures were read into
+  this note, so no result is given for them.
 - The layout rules ran on the windows that the deck draws, 36 of 176 in the
   tile and 336 of 1,679 in the engine. Markers in the rules that stock
   blocks also break are not judged.
 - LVS traced the GDS's metal and vias to the cells' pins, and no device was
   extracted. The SRAMs and the PLL were taken as their LEF pins in the rule
   checks and in LVS.
-- Clearance at the edges was not checked: shapes end on the south edges
-  (see Outline and pins).
+- Clearance at the edges was not checked, and shapes end on the south
+  edges (see Outline and pins).
 - The engine's timing models were not checked against its layout, and have
   no arcs on the streaming ports. No die-level timing with them was run.
 - The PLL's timing views are written from the requirements, not
   characterized, and carry a 10% derate.
-- Hold passes by 7.5 ps at FF (engine-signoff-8). The layout flow
-  repairs hold on its own extraction after routing, which read hold up to
-  6 ps above sign-off's.
+- The boundary rule is enforced at global placement and only reported after
+  it. In the release build 7 boundary nets and 377 routed nets of the chains
+  stand outside it, and the flow does not hold its layers or its clock
+  offset (see Port budgets, Tile). The budget check passes at every pin.
+- Hold passes by 8.8 ps at FF in both modes (engine-signoff-10). The
+  layout flow repairs hold after routing on its own extraction, which read
+  +10.3 ps on the same layout (release-6).
