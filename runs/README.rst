@@ -198,8 +198,8 @@ global-route congestion markers of the placement's trial route.
      - +22.2 (read back)
      - 0
      - +2.4 (FF, shift, read back)
-     - -
-     - -
+     -
+     -
      - 27 files, 435 MB
      - 1933122
    * - flat-timing-2
@@ -712,3 +712,63 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 158.4 x 105.6 um, 56.5%
      - 307879d
+   * - budget-derivation-1
+     - both
+     - make derive-budgets on the release 2.1 build: boundary wire RC, the rule's stages at SS and FF, the tile's side per port group; figures 740, 740 and 750 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - 5d14e83
+   * - engine-margins-1
+     - engine
+     - two east strip changes and the gate balance on the tree, from release 2.1's synthesis; run 2 and run 3 routed, timing and power only; gate balance kept
+     - +6.3 (run 2), +0.7 (run 3)
+     - 0
+     - +5.5 (shift, FF, run 3)
+     -
+     - not run
+     - 727.2 x 221.1 um
+     - 4ab859e
+   * - tile-signoff-12
+     - tile
+     - release 2.2 build from a clean clone, whole sign-off, SIGNOFF PASS
+     - +33.7
+     - 0
+     - +13.3 (FF)
+     -
+     - 0
+     - 158.4 x 105.6 um, 54.32% at the floorplan
+     - 03cc111
+   * - engine-signoff-10
+     - engine
+     - the same build, whole sign-off, SIGNOFF PASS; every own check passes, tile budgets 0 of 1,816 pins over
+     - +15.2
+     - 0
+     - +8.8 (FF)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - 03cc111
+   * - release-6
+     - both
+     - release 2.2 build: make signoff, release bars, hand-off and checks-bad on one build
+     - +15.2
+     - 0
+     - +8.8 (FF)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - 03cc111
+   * - handoff-7
+     - both
+     - hand-off views of the release 2.2 build, read back
+     - see release-6
+     -
+     -
+     -
+     -
+     -
+     - 03cc111

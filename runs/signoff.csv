@@ -1,18 +1,18 @@
 name,figure,value
 spmspv_engine,bench_lane_rate,0.745
-spmspv_engine,cell_area_um2,3260.44
+spmspv_engine,cell_area_um2,3395.57
 spmspv_engine,core_area_um2,160405
 spmspv_engine,die_area_um2,160798
 spmspv_engine,excepted_endpoints,673
 spmspv_engine,exceptions,23
-spmspv_engine,hold_slack_ns,0.001078
+spmspv_engine,hold_slack_ns,0.008772
 spmspv_engine,max_delays_ns,22.833
 spmspv_engine,period_ns,10
-spmspv_engine,power_mw,513.891
-spmspv_engine,setup_slack_ns,0.015476
-spmspv_engine,synth_cells,14320
+spmspv_engine,power_mw,513.775
+spmspv_engine,setup_slack_ns,0.015243
+spmspv_engine,synth_cells,14343
 spmspv_engine,timed_endpoints,24197
-spmspv_engine,wire_length_um,387016
+spmspv_engine,wire_length_um,411337
 spmspv_tile,bench_lane_rate,0.745
 spmspv_tile,cell_area_um2,4697.82
 spmspv_tile,core_area_um2,16640.5
