@@ -15,10 +15,15 @@ proc pin_buffer { port } {
   exit 1
 }
 
+# the tile's flow marks its pin buffers dont_touch and fixed, which blocks both edits
 set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-[pin_buffer {out_row[4]}] swapMaster $weak
+set swapped [pin_buffer {out_row[4]}]
+$swapped setDoNotTouch 0
+$swapped swapMaster $weak
 
 set moved [pin_buffer {stat_grants[1]}]
+$moved setDoNotTouch 0
+$moved setPlacementStatus PLACED
 lassign [$moved getLocation] x y
 $moved setLocation $x [expr { $y - 30 * [$block getDbUnitsPerMicron] }]
 
