@@ -58,3 +58,4 @@ foreach span $spans {
 utl::info FLW 921 [format "corridors: %d M6 bands, %.1f%% of the tile height" \
   [llength $spans] [expr 100.0 * $blocked / $die_height]]
 source [file join [file dirname [info script]] via_pads.tcl]
+source [file join [file dirname [info script]] south_edge.tcl]

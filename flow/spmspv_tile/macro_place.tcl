@@ -16,6 +16,12 @@ set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set site_width 0.054
 set row_height 0.27
 
+# The south edge abuts the neighbouring engine's tile, and the memories' M4
+# supply pins and obstructions reach their own bottom edge. The memories
+# along it stand one M4 pitch above the die, which keeps their pins on track.
+set m4 [[ord::get_db_tech] findLayer M4]
+set south_y [expr { $die_y + [ord::dbu_to_microns [$m4 getPitch]] }]
+
 # pin edges face a strip of rows; 14 um of rows is the least that gets taps,
 # and 2 um of halo on each side come on top
 set strip 20.0
@@ -127,8 +133,8 @@ lassign [macro_size fakeregfile_128x64] bank_width bank_height
 # nonzero stores, flush with the west and east die edges
 set west_inner [expr $die_x + $nonzero_width + $strip]
 set east_inner [expr $die_x + $die_width - $nonzero_width - $strip]
-place_at [lindex $nonzero_stores 0] MY $die_x $die_y
-place_at [lindex $nonzero_stores 1] R0 [expr $die_x + $die_width - $nonzero_width] $die_y
+place_at [lindex $nonzero_stores 0] MY $die_x $south_y
+place_at [lindex $nonzero_stores 1] R0 [expr $die_x + $die_width - $nonzero_width] $south_y
 
 # Pointer stores, below the north edge, pins facing the nonzero stores. Their
 # M4 pins reach the router only on M4 tracks (0.048 um pitch), which meet
@@ -139,7 +145,7 @@ set pointer_east [snap [expr $east_inner - $pointer_width - $die_x] $site_width]
 place_at [lindex $pointer_stores 0] R0 [expr $die_x + $pointer_west] [expr $die_y + $pointer_y]
 place_at [lindex $pointer_stores 1] MY [expr $die_x + $pointer_east] [expr $die_y + $pointer_y]
 
-# accumulator banks on the south edge in two facing pairs; the middle pair
+# accumulator banks along the south edge in two facing pairs; the middle pair
 # stands back to back at the centre line, each moving away from it
 set centre [snap [expr $die_width / 2] $site_width]
 set bank_x [list \
@@ -153,7 +159,7 @@ set bank_x [lmap x $bank_x orientation $bank_orientation direction $bank_directi
   bank_place fakeregfile_128x64 $orientation $x $direction
 }]
 foreach bank $banks x $bank_x orientation $bank_orientation {
-  place_at $bank $orientation [expr $die_x + $x] $die_y
+  place_at $bank $orientation [expr $die_x + $x] $south_y
 }
 
 foreach inst [concat $nonzero_stores $pointer_stores $banks] {

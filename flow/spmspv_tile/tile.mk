@@ -23,7 +23,8 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_LAYOUT_ENV := LIB_FILES='$(SS_CELL_LIBS) $(SRAM_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR)
 
 TILE_FLOORPLAN_HOOKS := flow/spmspv_tile/config.mk flow/spmspv_tile/macro_place.tcl flow/spmspv_tile/pdn.tcl \
-  flow/spmspv_tile/corridors.tcl flow/spmspv_tile/via_pads.tcl flow/common/scan_swap.tcl
+  flow/spmspv_tile/corridors.tcl flow/spmspv_tile/via_pads.tcl flow/spmspv_tile/south_edge.tcl \
+  flow/common/edge_rules.tcl flow/common/scan_swap.tcl
 TILE_PLACE_HOOKS := flow/spmspv_tile/pins.tcl flow/spmspv_tile/pin_table.txt flow/spmspv_tile/port_buffers.tcl flow/common/pin_table.tcl flow/common/scan_stitch.tcl flow/common/report_placed.tcl flow/common/layout_image.sh
 TILE_VIEWS := $(TILE_BUILD)/views
 
