@@ -37,7 +37,8 @@ ENGINE_REPORTS_ONLY := flow/spmspv_engine/report_place.tcl flow/spmspv_engine/bo
   flow/spmspv_engine/tile_reference.tcl
 ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl $(ENGINE_REPORTS_ONLY) \
   $(ENGINE_HOLD_STAGES) $(ENGINE_ROUTE_HOOKS),$(wildcard flow/spmspv_engine/*.tcl)) \
-  flow/common/scan_swap.tcl flow/common/pin_table.tcl flow/spmspv_engine/pin_table.txt flow/spmspv_engine/config.mk
+  flow/common/scan_swap.tcl flow/common/pin_table.tcl flow/common/edge_rules.tcl flow/spmspv_engine/pin_table.txt \
+  flow/spmspv_engine/config.mk
 
 # Views of the tile whose port arcs carry its figures, one for each corner,
 # for the boundary reports alone: the layout flow keeps timing the tile by

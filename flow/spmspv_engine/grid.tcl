@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] .. common edge_rules.tcl]
 
 set plan [engine::derive]
 set block [ord::get_db_block]
@@ -48,6 +49,20 @@ set digital {VDD VSS}
 # Rails on M1 and M2 reach M6 over M5 in the spine and the strips. M7 pairs
 # every 5.4 um carry the via stacks from M8 onto the tiles' M6 straps, and
 # M8 and M9 are a dense mesh under the bumps.
+# Engines abut at their north and south edges, where an M8 strap runs along
+# the edge, so the outermost straps stand back half the deck's wide-metal
+# spacing. The grid puts a strap's centre at its offset. M7 and M9 end at
+# their last via onto M8, so they stand back as well.
+set setback [edge_clearance M8.S.8]
+set core_m8_offset [expr { $setback + $engine::mesh_width / 2.0 }]
+set core_height [dict get $plan core_h]
+set core_m8_last [expr { $core_m8_offset + floor(($core_height - $core_m8_offset) / ($engine::m8_pitch / 2.0)) \
+  * $engine::m8_pitch / 2.0 }]
+if { $core_height - $core_m8_last - $engine::mesh_width / 2.0 < $setback - 1e-6 } {
+  utl::error FLW 832 "engine grid: the last M8 strap ends within $setback um of the north edge"
+}
+puts [format "engine grid: core M8 from %.3f um, the last at %.3f um, %.3f um set back" $core_m8_offset \
+  $core_m8_last $setback]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins -nets $digital
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins -nets $digital
@@ -55,7 +70,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0 -nets $digital
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $engine::m7_pitch -offset 2.0 -nets $digital
 add_pdn_stripe -grid core -layer M8 -width $engine::mesh_width -spacing [expr { $engine::m8_pitch / 2.0 - $engine::mesh_width }] \
-  -pitch $engine::m8_pitch -offset 1.384 -nets $digital
+  -pitch $engine::m8_pitch -offset $core_m8_offset -nets $digital
 add_pdn_stripe -grid core -layer M9 -width $engine::mesh_width -spacing [expr { $engine::m9_pitch / 2.0 - $engine::mesh_width }] \
   -pitch $engine::m9_pitch -offset $engine::m9_offset -nets $digital
 add_pdn_connect -grid core -layers {M1 M2}
@@ -71,7 +86,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # tile's M6 straps alternate VDD and VSS at half the mesh pitch, so each M8
 # strap lies over a tile strap of its own net and every M7 crossing is a
 # straight via stack. The north row is mirrored, so its pattern starts from
-# its other edge, and with the other net.
+# its other edge, and with the other net. Each M8 strap is centred on its
+# tile strap, which keeps the outermost ones 1 um inside the die, over the
+# tile's first strap at 2 um from its south edge.
 set tiles [engine::instances_of spmspv_tile]
 foreach row {south north} first {0 1} {
   set instances {}
@@ -80,7 +97,13 @@ foreach row {south north} first {0 1} {
   }
   lassign [engine::tile_location $first] tile_x tile_y orientation
   lassign [engine::first_strap $orientation] first_y first_net
-  set offset [expr { $first_y - $engine::mesh_width / 2.0 }]
+  set offset $first_y
+  set tile_height [dict get $plan tile_h]
+  set last_y [expr { $first_y + floor(($tile_height - $first_y) / ($engine::m8_pitch / 2.0)) * $engine::m8_pitch / 2.0 }]
+  set outer [expr { $row == "south" ? $first_y : $tile_height - $last_y }]
+  if { $outer - $engine::mesh_width / 2.0 < $setback - 1e-6 } {
+    utl::error FLW 833 "engine grid: the $row row's outermost M8 strap ends within $setback um of the die edge"
+  }
   set starts [expr { $first_net == "VDD" ? "POWER" : "GROUND" }]
   puts [format "engine grid: %s row, M8 from %.3f um over the row with %s, every %.2f um" $row $offset $first_net [expr { $engine::m8_pitch / 2.0 }]]
   # The halo on the spine side keeps the spine's M5 straps half a row clear
