@@ -452,33 +452,68 @@ check-column-queue-bad:
 	  || { echo "column queue proof failed, but not on its assertion"; exit 1; }
 	@echo "column queue proof: failed on the bad input as it must"
 
-# every shape of each level's final GDS inside the die area of its DEF, at
-# any check stage, since only the final layout has a GDS
+# Every shape of each level's final GDS inside the die area of its DEF, and
+# every shape at an abutting edge, the memories' abstracts at their
+# placements included, at half the rule deck's spacing from it. The tile
+# abuts at its south edge and the engine at its north and south edges. The
+# check runs at any check stage, since only the final layout has a GDS.
 OUTLINE_PYTHON ?= python3
+OUTLINE_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
 CHECK_TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
 CHECK_TILE_FINAL_DEF ?= $(TILE_RESULTS)/6_final.def
 CHECK_ENGINE_GDS ?= $(ENGINE_RESULTS)/6_final.gds
 CHECK_ENGINE_FINAL_DEF ?= $(ENGINE_RESULTS)/6_final.def
-outline_check = $(OUTLINE_PYTHON) scripts/check_outline.py $(1) > $(2) 2>&1
+OUTLINE_INPUTS = $(OUTLINE_DECK) $(SRAM_LEFS) $(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF) \
+  $(CHECK_ENGINE_GDS) $(CHECK_ENGINE_FINAL_DEF)
+# $(call outline_check,tile gds,tile def,engine gds,engine def,log)
+outline_check = $(OUTLINE_PYTHON) scripts/check_outline.py --deck $(OUTLINE_DECK) $(addprefix --lef ,$(SRAM_LEFS)) \
+  --level spmspv_tile $(1) $(2) south --level spmspv_engine $(3) $(4) north,south > $(5) 2>&1
 
 check-outline:
-	@$(call need,$(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF) $(CHECK_ENGINE_GDS) $(CHECK_ENGINE_FINAL_DEF))
+	@$(call need,$(OUTLINE_INPUTS))
 	@mkdir -p $(CHECK_OUT)/outline
-	@$(call outline_check,spmspv_tile $(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF) \
-	  spmspv_engine $(CHECK_ENGINE_GDS) $(CHECK_ENGINE_FINAL_DEF),$(CHECK_OUT)/outline/check.log); status=$$?; \
-	cat $(CHECK_OUT)/outline/check.log; exit $$status
+	@$(call outline_check,$(CHECK_TILE_GDS),$(CHECK_TILE_FINAL_DEF),$(CHECK_ENGINE_GDS),$(CHECK_ENGINE_FINAL_DEF),\
+	  $(CHECK_OUT)/outline/check.log); status=$$?; cat $(CHECK_OUT)/outline/check.log; exit $$status
 
-# the tile's GDS with one shape pushed 1 nm past the north edge
+# Four bad inputs, each of which must fail the level that it damages on that
+# damage alone: the tile's GDS with one shape 1 nm past its north edge, the
+# tile's M5 strap nearest the south edge moved onto it, the engine's M7 strap
+# nearest the south edge moved onto it, and the tile's first accumulator
+# bank flush on its south edge. The bank also stands flush in every tile of
+# the engine, whose check reads its placement from the tile's DEF, so both
+# levels fail on that one.
+OUTLINE_BAD := $(CHECK_OUT)/bad/outline
+# $(call outline_bad,name,tile gds,tile def,engine gds,engine def,failing level,finding)
+define outline_bad
+	@if $(call outline_check,$(2),$(3),$(4),$(5),$(OUTLINE_BAD)/$(1).log); then \
+	  echo "outline check passed the bad input $(1)"; exit 1; fi
+	@grep -E "^(FAIL|PASS)|^  ([MV][0-9]|[0-9]+/[0-9]+) [a-z]+: " $(OUTLINE_BAD)/$(1).log
+	$(if $(filter both,$(6)),,@grep -q "^PASS outline $(if $(filter spmspv_tile,$(6)),spmspv_engine,spmspv_tile):" \
+	  $(OUTLINE_BAD)/$(1).log || { echo "outline check: $(1) failed the undamaged level too"; exit 1; })
+	@test "$$(grep -c -E '^  ([MV][0-9]|[0-9]+/[0-9]+) [a-z]+: ' $(OUTLINE_BAD)/$(1).log)" = \
+	  "$$(grep -c -E '^  $(7)' $(OUTLINE_BAD)/$(1).log)" \
+	  && grep -q -E '^  $(7)' $(OUTLINE_BAD)/$(1).log \
+	  || { echo "outline check: $(1) failed, but not on the damage alone"; exit 1; }
+	@echo "outline check: $(1) failed as it must"
+endef
+
 check-outline-bad:
-	@$(call need,$(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF))
-	@mkdir -p $(CHECK_OUT)/bad
-	$(OUTLINE_PYTHON) tests/cases/checks/outline_push.py $(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF) $(CHECK_OUT)/bad/tile_pushed.gds
-	@if $(call outline_check,spmspv_tile $(CHECK_OUT)/bad/tile_pushed.gds $(CHECK_TILE_FINAL_DEF),$(CHECK_OUT)/bad/outline.log); then \
-	  echo "outline check passed a tile with a shape past its north edge"; exit 1; fi
-	@grep -E "^(FAIL|PASS)|north" $(CHECK_OUT)/bad/outline.log
-	@grep -q "^FAIL outline spmspv_tile: 1 shape past the die, up to 1 nm" $(CHECK_OUT)/bad/outline.log \
-	  || { echo "outline check failed, but not on the pushed shape alone"; exit 1; }
-	@echo "outline check: failed on the bad input as it must"
+	@$(call need,$(OUTLINE_INPUTS))
+	@mkdir -p $(OUTLINE_BAD)
+	$(OUTLINE_PYTHON) tests/cases/checks/outline_push.py $(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF) $(OUTLINE_BAD)/tile_pushed.gds
+	$(call outline_bad,tile_pushed,$(OUTLINE_BAD)/tile_pushed.gds,$(CHECK_TILE_FINAL_DEF),$(CHECK_ENGINE_GDS),\
+	  $(CHECK_ENGINE_FINAL_DEF),spmspv_tile,[0-9]+/[0-9]+ north: 1 shapes past the die. up to 1 nm)
+	$(OUTLINE_PYTHON) tests/cases/checks/outline_strap_south.py $(CHECK_TILE_GDS) $(CHECK_TILE_FINAL_DEF) 50 \
+	  $(OUTLINE_BAD)/tile_m5_south.gds
+	$(call outline_bad,tile_m5_south,$(OUTLINE_BAD)/tile_m5_south.gds,$(CHECK_TILE_FINAL_DEF),$(CHECK_ENGINE_GDS),\
+	  $(CHECK_ENGINE_FINAL_DEF),spmspv_tile,M5 south: 1 shapes inside 20.0 nm \(M5.S.2\). the nearest 0 nm)
+	$(OUTLINE_PYTHON) tests/cases/checks/outline_strap_south.py $(CHECK_ENGINE_GDS) $(CHECK_ENGINE_FINAL_DEF) 70 \
+	  $(OUTLINE_BAD)/engine_m7_south.gds
+	$(call outline_bad,engine_m7_south,$(CHECK_TILE_GDS),$(CHECK_TILE_FINAL_DEF),$(OUTLINE_BAD)/engine_m7_south.gds,\
+	  $(CHECK_ENGINE_FINAL_DEF),spmspv_engine,M7 south: 1 shapes inside 20.0 nm \(M7.S.2\). the nearest 0 nm)
+	$(OUTLINE_PYTHON) tests/cases/checks/outline_memory_flush.py $(CHECK_TILE_FINAL_DEF) $(OUTLINE_BAD)/tile_bank_flush.def
+	$(call outline_bad,tile_bank_flush,$(CHECK_TILE_GDS),$(OUTLINE_BAD)/tile_bank_flush.def,$(CHECK_ENGINE_GDS),\
+	  $(CHECK_ENGINE_FINAL_DEF),both,M[1-4] (south|north): [0-9]+ memory pin or obstruction shapes inside .* on (u_tile_[0-9]/)?u_accumulate.gen_bank)
 
 # Every signal pin of every tile faces one register on the top's side, in
 # the engine's synthesized netlist. The check reads that netlist at any
