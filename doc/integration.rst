@@ -130,14 +130,26 @@ The abstract has 528 signal pins and the four supply pins (handoff-2).
 Each signal pin is 0.084 by 0.024 um at the die edge, in the place that
 release 1.1 gave it.
 
-No shape of the engine's or the tile's GDS lies outside its outline
-(``make check-outline``, outline-1). Some shapes end on the south edge: the
-tiles' M5 straps over their memories, and the engine's M7, M8 and M9
-straps, with V7 arrays 9 nm inside that edge. On the north edge nothing on
-M7 or V7 lies within 0.2 um. Engines may therefore abut north edge to south
-edge, as the die stacks its rows, where the M5 straps meet end to end on
-one net. Two south edges must stand at least 45 nm apart, the V7 spacing of
-the layout rules.
+Engines abut only at their north and south edges, as the die stacks its
+rows, upright or turned over (MX). Both edges are the south edges of the
+engine's tiles, which is the tile's abutting edge wherever it is placed. At
+those edges every shape keeps half the rule deck's spacing of its layer from
+the edge (20 nm for the line ends of M5 and M7, 22.5 nm for V7 arrays, 500 nm
+for M8 and M9), so that it meets a like shape of the neighbour at the full
+spacing. The nearest shapes are the memories' pins and obstructions and the
+M5 straps over them, 48 nm inside, and the M6 wires, 64 nm inside, while M7,
+V7 and M8 stand 500 nm inside the south edge and 1 um inside the north edge
+(``make check-outline``, edges-1). The M9 straps are 2 um wide, with centres
+1.0 + 6k um (VDD) and 4.0 + 6k um (VSS) from the west edge. Only the
+westmost, VDD at x = 0 to 2 um, runs from edge to edge, and an abutting
+engine in either orientation meets it with the same strap on the same net.
+Every other M8 and M9 strap ends at least 500 nm inside. No shape lies
+outside either outline.
+
+The west and east edges do not abut. The signal pins stand there on M4, and
+the M1 and M2 rails and the M8 and M9 straps run to those edges. The die
+keeps its own shapes at least 1 um (M8.S.8 and M9.S.8) from them, except for
+its wires onto the pins, and routes those wires there.
 
 Inside the engine the tiles stand as follows, the north row mirrored so that
 every tile's pins face the spine. A tile's signal pins are on M5 along its
@@ -737,8 +749,9 @@ These were not checked, or only in part.
 - LVS traced the GDS's metal and vias to the cells' pins, and no device was
   extracted. The SRAMs and the PLL were taken as their LEF pins in the rule
   checks and in LVS.
-- Clearance at the edges was not checked: shapes end on the south edges
-  (see Outline and pins).
+- Clearance at the abutting edges is judged on M1 to M9 and their vias with
+  one rule a layer, against a neighbour that is this engine. The memories
+  count by their abstracts (see Outline and pins).
 - The engine's timing models were not checked against its layout, and have
   no arcs on the streaming ports. No die-level timing with them was run.
 - The PLL's timing views are written from the requirements, not
