@@ -159,10 +159,16 @@ in the tile, and in all eight tiles at both engine edges).
 Timing, layout rules and power
 ------------------------------
 
-The tile's layout flow reads setup +35.8 ps and hold +13.3 ps on its own
-extraction, and the engine's routed stage setup +13.6 ps (func, SS) and hold
-+8.2 ps (FF), with no router violation. The sign-off figures against
-release 2.2's are in the table below.
+The tile was rebuilt from its floorplan and the engine from its floorplan
+on the new tile views, with the same netlists, at 4 threads. The tile's
+layout flow read setup +35.8 ps and hold +13.3 ps on its own extraction, and
+the engine's routed stage setup +13.6 ps (func, SS) and hold +8.2 ps (FF),
+with no router violation. The tile's abstract lost the 24 nm VDD and VSS pin
+shapes on M5 that stood on its south edge, and keeps its M6 supply pins and
+every signal pin where they were. The whole sign-off of the tile
+(``build/edge-signoff/spmspv_tile``) reads::
+
+   SIGNOFF PASS spmspv_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 .. list-table::
    :header-rows: 1
@@ -172,22 +178,37 @@ release 2.2's are in the table below.
      - edges-1
    * - tile setup (func, SS)
      - +33.7 ps
-     - see below
-   * - tile hold (FF)
+     - +47.6 ps
+   * - tile hold (FF, both modes)
      - +13.3 ps
-     - see below
+     - +13.4 ps
+   * - tile setup (shift, SS)
+     - +4.736 ns
+     - +4.733 ns
    * - tile power
      - 63.075 mW
-     - see below
+     - 63.116 mW
+   * - tile static IR drop
+     - 0.569%
+     - 0.361%
+   * - tile router violations, rule violations judged
+     - 0, 0
+     - 0, 0
+   * - tile cell area, wire
+     - 4,697.8 um2, 193,172 um
+     - 4,687.8 um2, 190,268 um
    * - engine setup (func, SS)
      - +15.2 ps
-     - see below
+     - engine sign-off running
    * - engine hold (FF)
      - +8.8 ps
-     - see below
+     - engine sign-off running
    * - engine power, IR drop
      - 513.77 mW, 1.33%
-     - see below
+     - engine sign-off running
+
+The tile's setup gain and IR change come from a new placement of the same
+netlist and are not claimed as effects of the edge fix.
 
 What was not checked
 --------------------
@@ -209,3 +230,6 @@ What was not checked
 - The memories' abstracts are read from the kit's LEF; their real layout is
   not on this machine.
 - The west and east edges are held to the outline, not to a clearance.
+- Sign-off's layout rules ran on 36 of the tile's 176 windows, drawn by its
+  seed, so the rules themselves were not seen across the south edge. No
+  layout of two abutting engines was built or checked.
