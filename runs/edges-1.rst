@@ -199,16 +199,30 @@ every signal pin where they were. The whole sign-off of the tile
      - 4,687.8 um2, 190,268 um
    * - engine setup (func, SS)
      - +15.2 ps
-     - engine sign-off running
-   * - engine hold (FF)
+     - +27.1 ps
+   * - engine hold (FF, func and shift)
      - +8.8 ps
-     - engine sign-off running
-   * - engine power, IR drop
-     - 513.77 mW, 1.33%
-     - engine sign-off running
+     - +7.5 ps and +7.4 ps
+   * - engine static IR drop (VDD, VSS)
+     - 1.33%
+     - 1.32%, 1.29% (0.26% and 0.47% on the PLL's pair)
+   * - engine power
+     - 513.77 mW
+     - not yet read
 
 The tile's setup gain and IR change come from a new placement of the same
 netlist and are not claimed as effects of the edge fix.
+
+The engine's sign-off (``build/edge-signoff/spmspv_engine``, on the tile's
+new sign-off report) passed every check up to the layout rules, which were
+still running when this record was written. Its hold margin at FF is 1.3 ps
+under release 2.2's, so the release's goal of margins no lower than 2.2's
+is missed there, though hold is met. The worst paths are the same scan and
+east-input hops that the routed hold stage aims at 9 ps, which it left at
++8.2 ps on its own extraction::
+
+   func  FF  +7.5 ps  u_merge.res_data[127] -> u_vector_broadcast.skid_data[23] (SI)
+   shift FF  +7.4 ps  vec_data[8] -> u_vector_broadcast.skid_data[8]
 
 What was not checked
 --------------------
