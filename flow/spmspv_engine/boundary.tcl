@@ -178,12 +178,21 @@ proc engine::input_boundary { tile_pin } {
   dict set entry sinks $pins
   dict set entry buffers $buffers
   dict set entry stages $stages
+  dict set entry launch_buffers {}
   if { [engine::is_register $inst] } {
     dict set entry register [list $inst]
   } elseif { [regexp {^INV} [[$inst getMaster] getName]] } {
+    # buffers that a repair put between the register and its inverter are
+    # recorded, so that the rule can take them out
+    set launch {}
     set source [engine::driver_of [[engine::input_iterm $inst] getNet]]
+    while { $source != "NULL" && ![[[$source getInst] getMaster] isBlock] && [engine::is_buffer [$source getInst]] } {
+      lappend launch [$source getInst]
+      set source [engine::driver_of [[engine::input_iterm [$source getInst]] getNet]]
+    }
     if { $source != "NULL" && [engine::is_register [$source getInst]] } {
       dict set entry register [list [$source getInst]]
+      dict set entry launch_buffers $launch
     } else {
       dict set entry reason "[$inst getName] ([[$inst getMaster] getName]) is not behind a register"
     }
@@ -314,6 +323,10 @@ proc engine::rule_misses { entry } {
   }
   set near $::env(ENGINE_BOUNDARY_NEAR)
   if { [dict get $entry kind] == "input" } {
+    set launch [dict get $entry launch_buffers]
+    if { [llength $launch] > 0 } {
+      lappend misses "[llength $launch] buffers between the register and its inverter ([join [lmap inst $launch { $inst getName }] { }])"
+    }
     set driver [dict get $entry driver]
     set register [lindex [dict get $entry register] 0]
     set drive [engine::drive_of $driver]
@@ -394,4 +407,53 @@ proc engine::report_boundary { label nets } {
   puts [format "engine boundary %s: %d nets, %d outside the rule, reach at most %.1f um" $label \
     [dict size $nets] $outside [tcl::mathfunc::max 0 {*}$reaches]]
   return $outside
+}
+
+# The chain nets of every net under the rule, each with its routed length
+# and the Manhattan size of its pins' box, in um; routed is -1 for a net
+# without wire.
+proc engine::chain_nets { nets } {
+  set rows {}
+  dict for {key entry} $nets {
+    if { [dict get $entry exempt] || [dict get $entry reason] != "" } {
+      continue
+    }
+    foreach stage [dict get $entry stages] {
+      set net [lindex $stage 0]
+      set box [$net getTermBBox]
+      set manhattan [engine::um [expr { [$box dx] + [$box dy] }]]
+      set wire [$net getWire]
+      set routed [expr { $wire == "NULL" ? -1.0 : [engine::um [$wire getLength]] }]
+      lappend rows [list $routed $key $net $manhattan]
+    }
+  }
+  return $rows
+}
+
+# Each routed chain net at most the spacing times the detour long, the
+# longest segment that the budgets are derived for. Prints the longest
+# misses and returns their number.
+proc engine::report_routes { label nets } {
+  set longest [expr { $::env(ENGINE_BOUNDARY_SPACING) * $::env(ENGINE_BOUNDARY_DETOUR) }]
+  set rows [engine::chain_nets $nets]
+  set over {}
+  set worst 0.0
+  foreach row $rows {
+    lassign $row routed key net manhattan
+    set worst [expr { max($worst, $routed) }]
+    if { $routed < 0 || $routed > $longest } {
+      lappend over $row
+    }
+  }
+  foreach row [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
+    lassign $row routed key net manhattan
+    if { $routed < 0 } {
+      puts "engine boundary $label: $key net [$net getName] has no wire"
+    } else {
+      puts [format "engine boundary %s: %s net %s routed %.1f um over %.1f um" $label $key [$net getName] $routed $manhattan]
+    }
+  }
+  puts [format "engine boundary %s: %d routed boundary nets, %d over %.0f um, the longest %.1f um" \
+    $label [llength $rows] [llength $over] $longest $worst]
+  return [llength $over]
 }

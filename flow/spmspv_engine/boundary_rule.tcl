@@ -95,8 +95,38 @@ proc engine::remove_buffer { inst } {
 
 set nets [engine::boundary_nets]
 
-# facing registers beyond reach go toward their pins, with their driver or
-# reset gate beside them
+# The timing-driven placement buffers a facing register's output where its
+# scan hop runs far, and the buffer then stands between the register and
+# the inverter that drives the tile pin. The inverter goes back onto the
+# register's output, the buffer keeps the other loads, and the register's
+# output net is kept from repair.
+set rejoined 0
+dict for {key entry} $nets {
+  if { [dict get $entry kind] != "input" || [llength [dict get $entry launch_buffers]] == 0 } {
+    continue
+  }
+  set register [lindex [dict get $entry register] 0]
+  set output [engine::output_net $register]
+  set input [engine::input_iterm [dict get $entry driver]]
+  $input disconnect
+  $input connect $output
+  foreach buffer [dict get $entry launch_buffers] {
+    set loads [engine::output_net $buffer]
+    if { [llength [$loads getITerms]] == 1 && [llength [$loads getBTerms]] == 0 } {
+      engine::remove_buffer $buffer
+    }
+  }
+  $output setDoNotTouch 1
+  incr rejoined
+}
+if { $rejoined > 0 } {
+  set nets [engine::boundary_nets]
+}
+
+# Facing registers beyond reach go toward their pins, with their driver or
+# reset gate beside them. A register within twice the near distance of the
+# middle of the die counts as outside its half, since legalization moves
+# cells that far in the spine.
 set moved 0
 set moved_most 0.0
 set fenced {}
@@ -109,7 +139,8 @@ dict for {key entry} $nets {
     set start [engine::inst_xy $register]
     set farthest [tcl::mathfunc::max {*}[lmap pin $pins { engine::manhattan $start $pin }]]
     set half [engine::half_of_pins [dict get $entry pins]]
-    if { $farthest <= $reach_limit && ($half == "" || [engine::half_of_x [lindex $start 0]] == $half) } {
+    set inward [expr { [lindex $start 0] + ($half == "east" ? -2 : 2) * $near }]
+    if { $farthest <= $reach_limit && ($half == "" || [engine::half_of_x $inward] == $half) } {
       continue
     }
     if { [$register getGroup] != "NULL" } {
@@ -140,6 +171,7 @@ dict for {key entry} $nets {
     }
   }
 }
+puts "engine boundary: $rejoined inverters taken from behind buffers back onto their registers"
 puts [format "engine boundary: %d facing registers moved within %.0f um of their pins, the farthest by %.1f um" \
   $moved $reach_aim $moved_most]
 if { [llength $fenced] > 0 } {
