@@ -99,7 +99,9 @@ export ROUTED_SETUP_MARGIN = 10
 export ENGINE_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/trunk_route.tcl
+# The trunk and then the boundary chain nets are routed first, each held to
+# a length.
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/boundary_route.tcl
 # Timing is repaired once the tree stands. The repair at global routing added
 # buffers whose reroute took the overflow from 343 tracks to 77,918 (M6 alone
 # 28,229), so it is left out.

@@ -32,7 +32,8 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # prerequisites of their own stages alone
 ENGINE_HOLD_STAGES := flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/tree_hold.tcl \
   flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/port_hold.tcl
-ENGINE_ROUTE_HOOKS := flow/spmspv_engine/trunk_route.tcl flow/spmspv_engine/trunk_delay.tcl tools/route_first.tcl
+ENGINE_ROUTE_HOOKS := flow/spmspv_engine/boundary_route.tcl flow/spmspv_engine/trunk_route.tcl \
+  flow/spmspv_engine/trunk_delay.tcl tools/route_first.tcl
 ENGINE_REPORTS_ONLY := flow/spmspv_engine/report_place.tcl flow/spmspv_engine/boundary_report.tcl \
   flow/spmspv_engine/tile_reference.tcl
 ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl $(ENGINE_REPORTS_ONLY) \
