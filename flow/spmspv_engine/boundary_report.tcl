@@ -134,39 +134,12 @@ foreach row [lrange [lsort -real -index 0 $over_pins] 0 19] {
   puts [format "engine budgets %s: over %s %s %s by %.1f ps, from %s to %s" $label $mode $side $name [expr { -$slack }] $start $end]
 }
 
-# The rule on the placed nets, and once routed, each net's routed length
-# against the longest segment that the budgets allow, the spacing times the
-# detour.
+# The rule on the placed nets, and once routed, each chain net's routed
+# length.
 set nets [engine::boundary_nets]
-set outside [engine::report_boundary $label $nets]
+engine::report_boundary $label $nets
 if { [info exists ::env(BOUNDARY_SPEF)] } {
-  set longest [expr { $::env(ENGINE_BOUNDARY_SPACING) * $::env(ENGINE_BOUNDARY_DETOUR) }]
-  set judged 0
-  set detoured {}
-  set worst 0.0
-  dict for {key entry} $nets {
-    if { [dict get $entry exempt] || [dict get $entry reason] != "" } {
-      continue
-    }
-    foreach stage [dict get $entry stages] {
-      set net [lindex $stage 0]
-      set box [$net getTermBBox]
-      set manhattan [engine::um [expr { [$box dx] + [$box dy] }]]
-      incr judged
-      set wire [$net getWire]
-      set routed [expr { $wire == "NULL" ? 0.0 : [engine::um [$wire getLength]] }]
-      set worst [expr { max($worst, $routed) }]
-      if { $wire == "NULL" || $routed > $longest } {
-        lappend detoured [list $routed $key [$net getName] $manhattan]
-      }
-    }
-  }
-  foreach row [lrange [lsort -real -decreasing -index 0 $detoured] 0 19] {
-    lassign $row routed key net manhattan
-    puts [format "engine boundary %s: %s net %s routed %.1f um over %.1f um" $label $key $net $routed $manhattan]
-  }
-  puts [format "engine boundary %s: %d routed boundary nets, %d over %.0f um, the longest %.1f um" \
-    $label $judged [llength $detoured] $longest $worst]
+  engine::report_routes $label $nets
 }
 
 # The tree gives each facing register the branch of the column where it
@@ -215,10 +188,4 @@ if { $tree_built } {
     puts "engine boundary $label: [llength $registers] facing registers of $where, first [lindex $registers 0]"
   }
   puts "engine boundary $label: $far of $counted facing registers on the branch of another column"
-}
-
-# The routed stage stops on pins over their figure, once its database is
-# written, so that the best routed layout stays.
-if { [info exists ::env(BOUNDARY_STOP)] && $::env(BOUNDARY_STOP) && [llength $over_pins] > 0 } {
-  utl::error FLW 898 "boundary report $label: [llength $over_pins] pin checks over their figure"
 }

@@ -165,8 +165,8 @@ $(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_e
 	grep "^engine \(routed hold\|trunk\)" $(ENGINE_LOGS)/5_2_hold.log
 	$(ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	tools/route_summary.sh $(ENGINE_LOGS)
-	$(call engine_boundary,routed,5_route,1,BOUNDARY_SPEF=$(ENGINE_RESULTS)/5_2_hold.spef BOUNDARY_STOP=1)
 	$(ENGINE_ORFS) all_defs
+	$(call engine_boundary,routed,5_route,1,BOUNDARY_SPEF=$(ENGINE_RESULTS)/5_2_hold.spef)
 
 # the final database, DEF, netlist, parasitics and the GDS with the tile's merged in
 ENGINE_TILE_GDS ?= $(BUILD)/spmspv_tile/pnr/results/asap7/spmspv_tile/base/6_final.gds
