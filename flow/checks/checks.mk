@@ -616,3 +616,44 @@ check-pin-buffers-bad:
 	  && grep -q '^  over: stat_grants\[1\]: pin buffer .* um from the pin, over 10 um' $(PIN_BUFFERS_BAD)/check.log \
 	  || { echo "pin buffer check failed, but not on exactly the two damaged buffers"; exit 1; }
 	@echo "pin buffer check: failed on the bad input as it must"
+
+# The tile boundary rule on the engine's layout, with the rule's values from
+# the engine flow's settings. Routed lengths are judged on the final layout.
+.PHONY: check-boundary-rule check-boundary-rule-bad
+CHECK_TARGETS += check-boundary-rule
+BOUNDARY_BAD := $(CHECK_OUT)/bad/boundary_rule
+boundary_check = $(call layout_script,scripts/check_boundary_rule.tcl,$(2),PLATFORM_DIR=$(PLATFORM_DIR) \
+  MACRO_LEFS='$(CHECK_MACRO_LEFS)' DESIGN_DEF=$(1) BOUNDARY_SETTINGS=flow/spmspv_engine/config.mk \
+  BOUNDARY_SCRIPT=flow/spmspv_engine/boundary.tcl BOUNDARY_ROUTED=$(if $(filter final,$(CHECK_STAGE)),1,0))
+
+check-boundary-rule:
+	@$(call need,$(CHECK_ENGINE_DEF))
+	@mkdir -p $(CHECK_OUT)/boundary_rule
+	@$(call boundary_check,$(CHECK_ENGINE_DEF),$(CHECK_OUT)/boundary_rule/check.log); status=$$?; \
+	grep -E "^(PASS|FAIL|boundary rule|engine boundary)" $(CHECK_OUT)/boundary_rule/check.log || tail -20 $(CHECK_OUT)/boundary_rule/check.log; \
+	exit $$status
+
+# u_tile_0's ld_valid register moved 200 um west and u_tile_3's out_end net
+# given a 100 um spur
+check-boundary-rule-bad:
+	@$(call need,$(CHECK_ENGINE_DEF))
+	@mkdir -p $(BOUNDARY_BAD)
+	$(call run_on_layout,tests/cases/checks/boundary_damage.tcl,$(BOUNDARY_BAD)/damage.log,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(CHECK_MACRO_LEFS)' DESIGN_DEF=$(CHECK_ENGINE_DEF) \
+	  DAMAGED_DEF=$(BOUNDARY_BAD)/engine.def)
+	@if $(call boundary_check,$(BOUNDARY_BAD)/engine.def,$(BOUNDARY_BAD)/check.log); then \
+	  echo "boundary rule check passed a register 200 um from its place and a net with a 100 um spur"; exit 1; fi
+	@grep -E "^(FAIL|engine boundary check: (input|output|[0-9]+ routed))" $(BOUNDARY_BAD)/check.log
+	@register=$$(grep "^moved " $(BOUNDARY_BAD)/damage.log | cut -d' ' -f2); \
+	spur=$$(grep "^gave " $(BOUNDARY_BAD)/damage.log | cut -d' ' -f2); \
+	test -n "$$register" -a -n "$$spur" || { echo "damage log names no register or net"; exit 1; }; \
+	grep -F "$$register" $(BOUNDARY_BAD)/check.log | grep -q "outside its tile's east half" \
+	  || { echo "boundary rule check did not find $$register outside its half"; exit 1; }; \
+	grep -q -F "net $$spur routed" $(BOUNDARY_BAD)/check.log \
+	  || { echo "boundary rule check did not find the spur on $$spur"; exit 1; }
+	@$(call boundary_check,$(CHECK_ENGINE_DEF),$(BOUNDARY_BAD)/good.log) || true
+	@counts() { sed -n 's/^FAIL boundary rule: \([0-9]*\) nets outside the rule, \([0-9]*\) routed.*/\1 \2/p; s/^PASS boundary rule.*/0 0/p' $$1; }; \
+	set -- $$(counts $(BOUNDARY_BAD)/good.log) $$(counts $(BOUNDARY_BAD)/check.log); \
+	test $$# = 4 -a "$$3" = $$(($$1 + 1)) -a "$$4" = $$(($$2 + 1)) \
+	  || { echo "boundary rule check found other misses than the two damaged nets: $$*"; exit 1; }
+	@echo "boundary rule check: failed on the bad input as it must"
