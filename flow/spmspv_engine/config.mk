@@ -55,6 +55,8 @@ export ENGINE_BOUNDARY_REACH = 300
 export ENGINE_BOUNDARY_SPACING = 50
 export ENGINE_BOUNDARY_NEAR = 10
 export ENGINE_BOUNDARY_DETOUR = 1.3
+# layers of the chain nets, the ways into pins aside
+export ENGINE_BOUNDARY_LAYERS = M4-M7
 # out_valid's figure takes the merge queue's entry gates and count within
 # this reach of its pin
 export ENGINE_BOUNDARY_QUEUE_REACH = 200
