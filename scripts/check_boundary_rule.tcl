@@ -7,21 +7,22 @@ proc fail { text } {
 }
 
 # the rule's values, from the engine flow's settings
-set settings {REACH SPACING NEAR DETOUR QUEUE_REACH}
+set settings {REACH SPACING NEAR DETOUR LAYERS QUEUE_REACH}
 if { [catch { open $env(BOUNDARY_SETTINGS) } file] } {
   fail "cannot read $env(BOUNDARY_SETTINGS)"
 }
 set text [read $file]
 close $file
 foreach name $settings {
-  if { ![regexp -line "^export ENGINE_BOUNDARY_$name = (\[0-9.\]+)\$" $text -> value] } {
+  if { ![regexp -line "^export ENGINE_BOUNDARY_$name = (\\S+)\$" $text -> value] } {
     fail "no ENGINE_BOUNDARY_$name in $env(BOUNDARY_SETTINGS)"
   }
   set ::env(ENGINE_BOUNDARY_$name) $value
 }
-puts [format "boundary rule: reach %s um, repeaters %s um apart, driver and reset gate within %s um, routed segment at most %.1f um, out_valid within %s um" \
+puts [format "boundary rule: reach %s um, repeaters %s um apart, driver and reset gate within %s um, routed segment at most %.1f um on %s, out_valid within %s um" \
   $env(ENGINE_BOUNDARY_REACH) $env(ENGINE_BOUNDARY_SPACING) $env(ENGINE_BOUNDARY_NEAR) \
-  [expr { $env(ENGINE_BOUNDARY_SPACING) * $env(ENGINE_BOUNDARY_DETOUR) }] $env(ENGINE_BOUNDARY_QUEUE_REACH)]
+  [expr { $env(ENGINE_BOUNDARY_SPACING) * $env(ENGINE_BOUNDARY_DETOUR) }] $env(ENGINE_BOUNDARY_LAYERS) \
+  $env(ENGINE_BOUNDARY_QUEUE_REACH)]
 
 read_lef $env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
@@ -51,6 +52,6 @@ if { $env(BOUNDARY_ROUTED) } {
 }
 
 if { $outside > 0 || $detoured > 0 } {
-  fail "$outside nets outside the rule, $detoured routed chain nets over their length"
+  fail "$outside nets outside the rule, $detoured routed chain nets over their length or off the rule's layers"
 }
 puts "PASS boundary rule: [dict size $nets] nets"

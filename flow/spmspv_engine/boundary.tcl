@@ -409,9 +409,32 @@ proc engine::report_boundary { label nets } {
   return $outside
 }
 
-# The chain nets of every net under the rule, each with its routed length
-# and the Manhattan size of its pins' box, in um; routed is -1 for a net
-# without wire.
+# wire length in um below the lowest layer that the rule allows
+proc engine::low_length { wire } {
+  set lowest [lindex [split $::env(ENGINE_BOUNDARY_LAYERS) -] 0]
+  set floor [[[ord::get_db_tech] findLayer $lowest] getRoutingLevel]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last ""
+  while { [set op [$decoder next]] != 7 } {
+    if { $op <= 2 } {
+      set last ""
+    } elseif { $op <= 5 } {
+      set point [lrange [$decoder getPoint] 0 1]
+      set layer [$decoder getLayer]
+      if { $last != "" && [lindex $last 0] == $layer && [$layer getRoutingLevel] < $floor } {
+        set length [expr { $length + abs([lindex $point 0] - [lindex $last 1]) + abs([lindex $point 1] - [lindex $last 2]) }]
+      }
+      set last [list $layer {*}$point]
+    }
+  }
+  return [engine::um $length]
+}
+
+# The chain nets of every net under the rule, each with its routed length,
+# the Manhattan size of its pins' box, its length under the rule's layers
+# and its number of pins, in um; routed is -1 for a net without wire.
 proc engine::chain_nets { nets } {
   set rows {}
   dict for {key entry} $nets {
@@ -424,25 +447,34 @@ proc engine::chain_nets { nets } {
       set manhattan [engine::um [expr { [$box dx] + [$box dy] }]]
       set wire [$net getWire]
       set routed [expr { $wire == "NULL" ? -1.0 : [engine::um [$wire getLength]] }]
-      lappend rows [list $routed $key $net $manhattan]
+      set low [expr { $wire == "NULL" ? 0.0 : [engine::low_length $wire] }]
+      set pins [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
+      lappend rows [list $routed $key $net $manhattan $low $pins]
     }
   }
   return $rows
 }
 
 # Each routed chain net at most the spacing times the detour long, the
-# longest segment that the budgets are derived for. Prints the longest
-# misses and returns their number.
+# longest segment that the budgets are derived for, and on the rule's
+# layers but for 2 um at each pin, the local wire that the derivation
+# allows. Prints the worst misses and returns the number of nets that miss.
 proc engine::report_routes { label nets } {
   set longest [expr { $::env(ENGINE_BOUNDARY_SPACING) * $::env(ENGINE_BOUNDARY_DETOUR) }]
   set rows [engine::chain_nets $nets]
   set over {}
+  set low {}
   set worst 0.0
+  set lowest 0.0
   foreach row $rows {
-    lassign $row routed key net manhattan
+    lassign $row routed key net manhattan below pins
     set worst [expr { max($worst, $routed) }]
+    set lowest [expr { max($lowest, $below) }]
     if { $routed < 0 || $routed > $longest } {
       lappend over $row
+    }
+    if { $below > 2.0 * $pins } {
+      lappend low $row
     }
   }
   foreach row [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
@@ -453,7 +485,15 @@ proc engine::report_routes { label nets } {
       puts [format "engine boundary %s: %s net %s routed %.1f um over %.1f um" $label $key [$net getName] $routed $manhattan]
     }
   }
+  foreach row [lrange [lsort -real -decreasing -index 4 $low] 0 9] {
+    lassign $row routed key net manhattan below pins
+    puts [format "engine boundary %s: %s net %s has %.1f um under %s, over %.0f um" $label $key [$net getName] \
+      $below $::env(ENGINE_BOUNDARY_LAYERS) [expr { 2.0 * $pins }]]
+  }
   puts [format "engine boundary %s: %d routed boundary nets, %d over %.0f um, the longest %.1f um" \
     $label [llength $rows] [llength $over] $longest $worst]
-  return [llength $over]
+  puts [format "engine boundary %s: %d nets with more than 2 um a pin under %s, the most %.1f um" \
+    $label [llength $low] $::env(ENGINE_BOUNDARY_LAYERS) $lowest]
+  set missed [lsort -unique [lmap row [concat $over $low] { [lindex $row 2] getName }]]
+  return [llength $missed]
 }
