@@ -256,6 +256,28 @@ proc engine::output_boundary { tile_pin name } {
   return $entry
 }
 
+proc engine::centroid { points } {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr { $x + [lindex $point 0] }]
+    set y [expr { $y + [lindex $point 1] }]
+  }
+  return [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
+}
+
+proc engine::place_at { inst xy } {
+  $inst setLocation [ord::microns_to_dbu [lindex $xy 0]] [ord::microns_to_dbu [lindex $xy 1]]
+  $inst setPlacementStatus PLACED
+}
+
+# a cell beside another one, at its right edge
+proc engine::place_beside { inst anchor } {
+  set box [$anchor getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
 # Facing register to the farthest tile pin that it faces, in um. For
 # out_valid the pin to its farthest load.
 # The trunk splits first between columns 1 and 2, so a facing register in

@@ -1,6 +1,56 @@
 source [file join [file dirname [info script]] trunk_route.tcl]
 source [file join [file dirname [info script]] boundary.tcl]
 
+# Legalization after the tree can move the rule's cells apart in the
+# crowded spine (up to 7 um, 15 nets outside the rule after the tree in the
+# first layout of release 2.3). Before routing, each driver and reset gate
+# of a net outside the rule goes back beside its register, and each
+# repeater of its chain midway between its neighbours, and the placement is
+# legalized again.
+set near $::env(ENGINE_BOUNDARY_NEAR)
+set spacing $::env(ENGINE_BOUNDARY_SPACING)
+set touched 0
+dict for {key entry} [engine::boundary_nets] {
+  if { [dict get $entry exempt] || [dict get $entry reason] != "" || [llength [engine::rule_misses $entry]] == 0 } {
+    continue
+  }
+  incr touched
+  set register [lindex [dict get $entry register] 0]
+  if { [dict get $entry kind] == "input" && [dict get $entry driver] != $register } {
+    engine::place_beside [dict get $entry driver] $register
+  }
+  dict for {name gate} [dict get $entry gates] {
+    engine::place_beside $gate [[ord::get_db_block] findInst $name]
+  }
+  set stages [dict get $entry stages]
+  foreach stage $stages {
+    lassign $stage net xy buffer loads
+    if { $buffer == "" } {
+      continue
+    }
+    set before ""
+    foreach other $stages {
+      if { [lsearch -exact [lmap load [lindex $other 3] { $load getInst }] $buffer] >= 0 } {
+        set before [lindex $other 1]
+      }
+    }
+    set after [engine::centroid [lmap load $loads { engine::pin_xy $load }]]
+    if { $before == "" || [llength $loads] == 0 } {
+      continue
+    }
+    set far [expr { max([engine::manhattan $before $xy], [engine::manhattan $xy $after]) }]
+    if { $far > 0.9 * $spacing } {
+      engine::place_at $buffer [list [expr { ([lindex $before 0] + [lindex $after 0]) / 2.0 }] \
+        [expr { ([lindex $before 1] + [lindex $after 1]) / 2.0 }]]
+    }
+  }
+}
+if { $touched > 0 } {
+  detailed_placement
+}
+puts "engine boundary route: $touched nets outside the rule placed again before routing"
+engine::report_boundary "before routing" [engine::boundary_nets]
+
 # Every chain net of the boundary rule is routed ahead of the rest under the
 # longest segment that the budgets allow, 5% short of it where its pins
 # leave room. Unbounded, the router took 377 of 3,214 of these nets out of

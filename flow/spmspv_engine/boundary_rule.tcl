@@ -48,28 +48,6 @@ proc engine::way_point { points distance } {
   return [lindex $points end]
 }
 
-proc engine::centroid { points } {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr { $x + [lindex $point 0] }]
-    set y [expr { $y + [lindex $point 1] }]
-  }
-  return [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
-}
-
-proc engine::place_at { inst xy } {
-  $inst setLocation [ord::microns_to_dbu [lindex $xy 0]] [ord::microns_to_dbu [lindex $xy 1]]
-  $inst setPlacementStatus PLACED
-}
-
-# a cell beside another one, at its right edge
-proc engine::place_beside { inst anchor } {
-  set box [$anchor getBBox]
-  $inst setLocation [$box xMax] [$box yMin]
-  $inst setPlacementStatus PLACED
-}
-
 proc engine::same_flavour { inst cell } {
   regsub {^[A-Z0-9]+x[0-9p]+f?} [[$inst getMaster] getName] {} flavour
   set master [[ord::get_db] findMaster $cell$flavour]
@@ -124,11 +102,13 @@ if { $rejoined > 0 } {
 }
 
 # Facing registers beyond reach go toward their pins, with their driver or
-# reset gate beside them. A register within twice the near distance of the
-# middle of the die counts as outside its half, since legalization moves
-# cells that far in the spine.
+# reset gate beside them. A register in reach but within half the near
+# distance of the middle of the die steps that far into its half, since
+# legalization moves cells by a few um in the spine, and a register that
+# it pushes past the middle takes another column's clock branch.
 set moved 0
 set moved_most 0.0
+set stepped 0
 set fenced {}
 dict for {key entry} $nets {
   if { [dict get $entry reason] != "" || [dict get $entry exempt] } {
@@ -139,8 +119,20 @@ dict for {key entry} $nets {
     set start [engine::inst_xy $register]
     set farthest [tcl::mathfunc::max {*}[lmap pin $pins { engine::manhattan $start $pin }]]
     set half [engine::half_of_pins [dict get $entry pins]]
-    set inward [expr { [lindex $start 0] + ($half == "east" ? -2 : 2) * $near }]
-    if { $farthest <= $reach_limit && ($half == "" || [engine::half_of_x $inward] == $half) } {
+    set step [expr { ($half == "east" ? 0.5 : -0.5) * $near }]
+    if { $farthest <= $reach_limit && $half != "" && [engine::half_of_x [lindex $start 0]] == $half
+         && [engine::half_of_x [expr { [lindex $start 0] - $step }]] != $half } {
+      engine::place_at $register [list [expr { [lindex $start 0] + $step }] [lindex $start 1]]
+      incr stepped
+      if { [dict get $entry kind] == "input" && [dict get $entry driver] != $register } {
+        engine::place_beside [dict get $entry driver] $register
+      }
+      if { [dict exists $entry gates [$register getName]] } {
+        engine::place_beside [dict get $entry gates [$register getName]] $register
+      }
+      continue
+    }
+    if { $farthest <= $reach_limit && ($half == "" || [engine::half_of_x [lindex $start 0]] == $half) } {
       continue
     }
     if { [$register getGroup] != "NULL" } {
@@ -172,6 +164,7 @@ dict for {key entry} $nets {
   }
 }
 puts "engine boundary: $rejoined inverters taken from behind buffers back onto their registers"
+puts [format "engine boundary: %d facing registers within %.0f um of the middle stepped into their half" $stepped [expr { $near / 2.0 }]]
 puts [format "engine boundary: %d facing registers moved within %.0f um of their pins, the farthest by %.1f um" \
   $moved $reach_aim $moved_most]
 if { [llength $fenced] > 0 } {
