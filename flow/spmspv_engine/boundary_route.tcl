@@ -51,6 +51,14 @@ if { $touched > 0 } {
 puts "engine boundary route: $touched nets outside the rule placed again before routing"
 engine::report_boundary "before routing" [engine::boundary_nets]
 
+# The spine's M4 and M6 carry through wires and no pins (the cells' pins are
+# on M1 and M2, the tiles' on M5), so the global router keeps 10% of their
+# tracks in reserve there, not 25%. At 25% it found too few east-west
+# tracks in the spine and sent 145 chain nets over the tiles and back; at
+# 10% the global routes of 7 stayed over 65 um on the same tree database.
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
+
 # Every chain net of the boundary rule is routed ahead of the rest under the
 # longest segment that the budgets allow, 5% short of it where its pins
 # leave room. Unbounded, the router took 377 of 3,214 of these nets out of
