@@ -445,7 +445,8 @@ places the tile must meet the rule that the figures come from:
    * - reset gate
      - within 10 um of its capture register
    * - wires
-     - M4 to M7, each routed net of a chain at most 65 um
+     - M4 to M7 (up to 2 um for each pin on the layers below), each
+       routed net of a chain at most 65 um
    * - ``out_valid``
      - the merge queue's entry gates and count within 200 um of the pin
    * - clock
@@ -479,6 +480,12 @@ places the tile must meet the rule that the figures come from:
      - func, shift
      - 740 ps, 5 ns
      - -30 ps
+
+``make check-boundary-rule`` judges every item of the rule but the clock on
+the engine's final layout. The release 2.3 engine holds all of them but the
+wire length of 8 of its 3,236 chain nets, which are routed 66.3 to 72.0 um
+(boundary-nets-1): six into ``u_tile_6`` and ``u_tile_7``, and
+``out_sum[8]`` of ``u_tile_7`` and ``stat_grants[1]`` of ``u_tile_1``.
 
 Every signal output leaves the tile through a BUFx4 or stronger within
 10 um of its pin (``make check-pin-buffers``), since the budgets put that

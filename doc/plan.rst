@@ -335,7 +335,9 @@ drives the boundary wire is at least an x3 inverter or a BUFx4 beside the
 register. The net carries at most one BUFx4 repeater for every 50 um of
 Manhattan distance, rounded up and less one, and no other cell but the
 driver and a unit reset gate, which stands beside its capture register.
-Routed wire is at most 1.3 times the Manhattan length, on M4 to M7. The
+Each routed net of a chain is at most 65 um long (the spacing times 1.3)
+and runs on M4 to M7, with at most 2 um for each of its pins on the layers
+below, the local wire that the derivation counts at each end. The
 tile's output pin buffers are BUFx4 or stronger within 10 um of their
 pins. The merge queue's entry gates and count stand within 200 um of their
 tile's ``out_valid`` pin. A facing register may stand in another column
@@ -344,6 +346,25 @@ its clock may be offset from the tile's reference edge by the 8 ps that the
 routed column taps may differ by and by a branch's balance, up to 31.2 ps
 late on a gated part in release 2.1. The tolerance is 35 ps. Facing
 registers are stitched into the scan chains by location as before.
+
+The engine's flow places the rule's cells once global placement is done
+and places again, before routing, any that later legalization has moved
+apart. A register in reach that stands within 5 um of the middle of the
+die steps that far into its half, since legalization moves spine cells by
+a few um. The router takes every chain net ahead of the other signals,
+held to the rule's layers and to 61.8 um of wire (65 um where its pins lie
+farther apart), and keeps 10% of the M4 and M6 tracks in reserve, not
+25%, because the 10 um spine holds every east-west wire between the
+columns and its M4 and M6 carry no pins. ``make check-boundary-rule``
+judges the rule on the final layout, all but the clock item, which
+``make check-tile-budgets`` covers by timing. In release 2.3, 8 of the
+3,236 chain nets are routed 66.3 to 72.0 um and stand outside the rule
+(boundary-nets-1). A longer segment bound, with the chain's total held, was not
+taken: a stage gains 1.04 ps for each um over 65 um and loses only 0.87 to
+0.91 ps for each um under 50 um, so gathering the wire into fewer, longer
+segments makes the 300 um chain slower (about 608 ps for six stages of up
+to 80 um within 390 um, against 600.0 ps) and its top's side rises above
+the 720.9 ps that the input figure is derived from.
 
 Each figure is built the way the budget check measures the top's side, at
 SS with 5% counted once and the worst of the four layers (M4, 20.3 ohm and
