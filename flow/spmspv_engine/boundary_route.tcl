@@ -2,12 +2,11 @@ source [file join [file dirname [info script]] trunk_route.tcl]
 source [file join [file dirname [info script]] boundary.tcl]
 
 # Legalization after the tree can move the rule's cells apart in the
-# crowded spine (up to 7 um, 15 nets outside the rule after the tree in the
-# first layout of release 2.3). Before routing, each driver and reset gate
+# crowded spine (up to 7 um, 15 nets outside the rule after the tree in
+# layout a of boundary-nets-1). Before routing, each driver and reset gate
 # of a net outside the rule goes back beside its register, and each
 # repeater of its chain midway between its neighbours, and the placement is
 # legalized again.
-set near $::env(ENGINE_BOUNDARY_NEAR)
 set spacing $::env(ENGINE_BOUNDARY_SPACING)
 set touched 0
 dict for {key entry} [engine::boundary_nets] {
@@ -53,9 +52,10 @@ engine::report_boundary "before routing" [engine::boundary_nets]
 
 # The spine's M4 and M6 carry through wires and no pins (the cells' pins are
 # on M1 and M2, the tiles' on M5), so the global router keeps 10% of their
-# tracks in reserve there, not 25%. At 25% it found too few east-west
-# tracks in the spine and sent 145 chain nets over the tiles and back; at
-# 10% the global routes of 7 stayed over 65 um on the same tree database.
+# tracks in reserve, not 25%, over the whole die. At 25% it found too few
+# east-west tracks in the spine and sent 145 chain nets over the tiles and
+# back (layout b); at 10% the global routes of 7 stayed over 65 um on the
+# same tree database.
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
