@@ -284,6 +284,12 @@ What failed or went unchecked
 - The clock item of the rule (a facing register within 35 ps of the
   tile's reference edge) is judged by ``make check-tile-budgets`` on
   timing, not by the boundary check.
+- The sign-off run's timing of layout c reads setup +42.2 ps in func at SS
+  (``mat_valid`` into ``u_load_demux.beat_header``, release 2.2 +15.2 ps)
+  and hold +8.5 ps at FF in both modes (``u_core_control.busy_near[7]``
+  into ``busy_far[7]``), 0.3 ps under release 2.2's +8.8 ps, so the hold
+  margin is not held. The power figure and drc were not read before this
+  record was written.
 - Layout a was not signed off, and layout b's sign-off was stopped when
   layout c was started. Each layout was built once.
 - The 10% reserve on M4 and M6 holds over the whole die, the tiles' M6
