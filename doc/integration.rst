@@ -476,6 +476,12 @@ tile's constraints, against which the tile signs off.
      - 740 ps, 5 ns
      - -30 ps
 
+``make check-boundary-rule`` judges every item of the rule but the clock on
+the engine's final layout. The release 2.3 engine holds all of them but the
+wire length of 8 of its 3,236 chain nets, which are routed 66.3 to 72.0 um
+(boundary-nets-1): six into ``u_tile_6`` and ``u_tile_7``, and
+``out_sum[8]`` of ``u_tile_7`` and ``stat_grants[1]`` of ``u_tile_1``.
+
 Every signal output but ``scan_out`` leaves the tile through a BUFx4 or
 stronger within 10 um of its pin (``make check-pin-buffers``, the farthest
 2.0 um from its pin in engine-signoff-10), since the budgets put that
@@ -501,8 +507,8 @@ As the engine holds it, the rule is this.
        tile's side of x = 390.7 um, where the trunk first splits between
        columns 1 and 2
    * - driver of an input
-     - an inverter of x3 or stronger, fed straight from the facing
-       register and within 10 um of it
+     - an inverter of x3 or stronger on the facing register's own output
+       net, within 10 um of it
    * - repeaters
      - BUFx4 of any threshold, at most 50 um apart and at most five on a
        net
@@ -511,8 +517,9 @@ As the engine holds it, the rule is this.
    * - reset gate of an output
      - within 10 um of its capture register
    * - routed segments
-     - on M4 to M7, with at most 65 um of routed wire between two stages
-       (the 50 um spacing with 1.3 for detours)
+     - on M4 to M7, up to 2 um a pin on the layers below, with at most
+       65 um of routed wire between two stages (the 50 um spacing with 1.3
+       for detours)
    * - ``out_valid``
      - the merge queue's entry gates and count within 200 um of the pin
    * - clock
@@ -527,72 +534,20 @@ reset gate beside its register, places the repeaters
 every boundary net against the rule after global placement, after the tree
 and after routing, and after routing it also measures every routed net of
 a chain against 65 um. A net outside the rule is reported and not mended.
-The flow holds the rule only in part:
+The chain nets are routed ahead of the other signals on M4 to M7, each
+held to the segment bound, and the routed stage reports the rule and keeps
+its database. ``make check-boundary-rule`` judges the rule on the final
+layout. Two parts of the rule are held otherwise than the plan words them:
 
-- The layers are not held. Boundary nets are routed on M2 to M7 like every
-  other net of the engine.
-- The clock offset is not measured. After routing 550 of the 2,143 facing
-  registers are clocked from the branch of another column than their
-  tile's (release-6). The budget check below times every pin with the
-  clock that its register has.
+- The clock offset is not judged by the boundary check. The budget check
+  below times every pin with the clock that its register has.
 - The repeaters are counted against five on every net, which is what the
   reach takes at 50 um, and not against one for every 50 um of the net's
-  own Manhattan distance, less one, as the plan states it.
-- The detour is judged against 65 um on every routed net of a chain, and
-  not against 1.3 times that net's Manhattan length.
-- The report does not trace a cell that stands between a facing register
-  and its driver, and then finds the driver behind no register.
+  own Manhattan distance, less one.
 
-In the release build (release-6) the report after routing finds 7 of the
-1,124 boundary nets outside the rule, and a reach of at most 240.1 um.
-The five inputs are reported from global placement on and the two outputs
-from the tree on. In the final netlist each of the five inverters is fed
-from its facing register through a buffer of the timing repair
-(``rebuffer591`` to ``rebuffer595``), and none is x3. Each of the two
-outputs has one of its four merge queue entries just past the line between
-the halves.
-
-.. list-table::
-   :header-rows: 1
-
-   * - boundary net
-     - tile pins
-     - facing register
-     - outside the rule
-   * - input ``_14942_``
-     - ``bc_data[20]`` of tiles 0 and 1
-     - ``u_vector_broadcast.bc_data[20]``
-     - INVx1 behind a BUFx2
-   * - input ``_15448_``
-     - ``ld_valid`` of tile 5
-     - ``u_load_demux.ld_valid[5]``
-     - INVx1 behind a BUFx3
-   * - input ``_15482_``
-     - ``bc_data[29]`` of tiles 6 and 7
-     - ``u_vector_broadcast.bc_data[125]``
-     - INVx2 behind a BUFx2
-   * - input ``_15519_``
-     - ``ld_data[24]`` of tiles 6 and 7
-     - ``u_load_demux.ld_data[408]``
-     - INVx1 behind a BUFx2
-   * - input ``_15544_``
-     - ``ld_data[49]`` of tiles 6 and 7
-     - ``u_load_demux.ld_data[433]``
-     - INVx1 behind a BUFx2
-   * - output ``u_tile_4/out_sum[17]``
-     - ``out_sum[17]`` of tile 4
-     - ``u_merge.g_queue[4].g_entry[0].value[17]``
-     - 0.5 um into the east half
-   * - output ``u_tile_5/out_sum[15]``
-     - ``out_sum[15]`` of tile 5
-     - ``u_merge.g_queue[5].g_entry[2].value[15]``
-     - 0.2 um into the east half
-
-After routing, 377 of the 3,214 routed nets of the chains are longer than
-65 um. The longest, 124.1 um (``_06334_``), joins pins that span 39.4 um
-(half-perimeter), so it is a detour of the router and not reach. The
-budget check passes at every pin of these nets and of the seven
-above.
+Release 2.2 left 7 of its 1,124 boundary nets outside the rule and 377 of
+its 3,214 chain nets over 65 um (release-6). Their causes and fixes are in
+boundary-nets-1.
 
 ``make check-tile-budgets`` judges the top's side of every pin of all eight
 tiles against the figures that the tile's own sign-off read, taken port by

@@ -178,12 +178,21 @@ proc engine::input_boundary { tile_pin } {
   dict set entry sinks $pins
   dict set entry buffers $buffers
   dict set entry stages $stages
+  dict set entry launch_buffers {}
   if { [engine::is_register $inst] } {
     dict set entry register [list $inst]
   } elseif { [regexp {^INV} [[$inst getMaster] getName]] } {
+    # buffers that a repair put between the register and its inverter are
+    # recorded, so that the rule can take them out
+    set launch {}
     set source [engine::driver_of [[engine::input_iterm $inst] getNet]]
+    while { $source != "NULL" && ![[[$source getInst] getMaster] isBlock] && [engine::is_buffer [$source getInst]] } {
+      lappend launch [$source getInst]
+      set source [engine::driver_of [[engine::input_iterm [$source getInst]] getNet]]
+    }
     if { $source != "NULL" && [engine::is_register [$source getInst]] } {
       dict set entry register [list [$source getInst]]
+      dict set entry launch_buffers $launch
     } else {
       dict set entry reason "[$inst getName] ([[$inst getMaster] getName]) is not behind a register"
     }
@@ -245,6 +254,28 @@ proc engine::output_boundary { tile_pin name } {
   dict set entry register $registers
   dict set entry gates $gates
   return $entry
+}
+
+proc engine::centroid { points } {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr { $x + [lindex $point 0] }]
+    set y [expr { $y + [lindex $point 1] }]
+  }
+  return [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
+}
+
+proc engine::place_at { inst xy } {
+  $inst setLocation [ord::microns_to_dbu [lindex $xy 0]] [ord::microns_to_dbu [lindex $xy 1]]
+  $inst setPlacementStatus PLACED
+}
+
+# a cell beside another one, at its right edge
+proc engine::place_beside { inst anchor } {
+  set box [$anchor getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+  $inst setPlacementStatus PLACED
 }
 
 # Facing register to the farthest tile pin that it faces, in um. For
@@ -314,6 +345,10 @@ proc engine::rule_misses { entry } {
   }
   set near $::env(ENGINE_BOUNDARY_NEAR)
   if { [dict get $entry kind] == "input" } {
+    set launch [dict get $entry launch_buffers]
+    if { [llength $launch] > 0 } {
+      lappend misses "[llength $launch] buffers between the register and its inverter ([join [lmap inst $launch { $inst getName }] { }])"
+    }
     set driver [dict get $entry driver]
     set register [lindex [dict get $entry register] 0]
     set drive [engine::drive_of $driver]
@@ -394,4 +429,93 @@ proc engine::report_boundary { label nets } {
   puts [format "engine boundary %s: %d nets, %d outside the rule, reach at most %.1f um" $label \
     [dict size $nets] $outside [tcl::mathfunc::max 0 {*}$reaches]]
   return $outside
+}
+
+# wire length in um below the lowest layer that the rule allows
+proc engine::low_length { wire } {
+  set lowest [lindex [split $::env(ENGINE_BOUNDARY_LAYERS) -] 0]
+  set floor [[[ord::get_db_tech] findLayer $lowest] getRoutingLevel]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last ""
+  while { [set op [$decoder next]] != 7 } {
+    if { $op <= 2 } {
+      set last ""
+    } elseif { $op <= 5 } {
+      set point [lrange [$decoder getPoint] 0 1]
+      set layer [$decoder getLayer]
+      if { $last != "" && [lindex $last 0] == $layer && [$layer getRoutingLevel] < $floor } {
+        set length [expr { $length + abs([lindex $point 0] - [lindex $last 1]) + abs([lindex $point 1] - [lindex $last 2]) }]
+      }
+      set last [list $layer {*}$point]
+    }
+  }
+  return [engine::um $length]
+}
+
+# The chain nets of every net under the rule, each with its routed length,
+# the Manhattan size of its pins' box, its length under the rule's layers
+# and its number of pins, in um; routed is -1 for a net without wire.
+proc engine::chain_nets { nets } {
+  set rows {}
+  dict for {key entry} $nets {
+    if { [dict get $entry exempt] || [dict get $entry reason] != "" } {
+      continue
+    }
+    foreach stage [dict get $entry stages] {
+      set net [lindex $stage 0]
+      set box [$net getTermBBox]
+      set manhattan [engine::um [expr { [$box dx] + [$box dy] }]]
+      set wire [$net getWire]
+      set routed [expr { $wire == "NULL" ? -1.0 : [engine::um [$wire getLength]] }]
+      set low [expr { $wire == "NULL" ? 0.0 : [engine::low_length $wire] }]
+      set pins [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
+      lappend rows [list $routed $key $net $manhattan $low $pins]
+    }
+  }
+  return $rows
+}
+
+# Each routed chain net at most the spacing times the detour long, the
+# longest segment that the budgets are derived for, and on the rule's
+# layers but for 2 um at each pin, the local wire that the derivation
+# allows. Prints the worst misses and returns the number of nets that miss.
+proc engine::report_routes { label nets } {
+  set longest [expr { $::env(ENGINE_BOUNDARY_SPACING) * $::env(ENGINE_BOUNDARY_DETOUR) }]
+  set rows [engine::chain_nets $nets]
+  set over {}
+  set low {}
+  set worst 0.0
+  set lowest 0.0
+  foreach row $rows {
+    lassign $row routed key net manhattan below pins
+    set worst [expr { max($worst, $routed) }]
+    set lowest [expr { max($lowest, $below) }]
+    if { $routed < 0 || $routed > $longest } {
+      lappend over $row
+    }
+    if { $below > 2.0 * $pins } {
+      lappend low $row
+    }
+  }
+  foreach row [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
+    lassign $row routed key net manhattan
+    if { $routed < 0 } {
+      puts "engine boundary $label: $key net [$net getName] has no wire"
+    } else {
+      puts [format "engine boundary %s: %s net %s routed %.1f um over %.1f um" $label $key [$net getName] $routed $manhattan]
+    }
+  }
+  foreach row [lrange [lsort -real -decreasing -index 4 $low] 0 9] {
+    lassign $row routed key net manhattan below pins
+    puts [format "engine boundary %s: %s net %s has %.1f um under %s, over %.0f um" $label $key [$net getName] \
+      $below $::env(ENGINE_BOUNDARY_LAYERS) [expr { 2.0 * $pins }]]
+  }
+  puts [format "engine boundary %s: %d routed boundary nets, %d over %.0f um, the longest %.1f um" \
+    $label [llength $rows] [llength $over] $longest $worst]
+  puts [format "engine boundary %s: %d nets with more than 2 um a pin under %s, the most %.1f um" \
+    $label [llength $low] $::env(ENGINE_BOUNDARY_LAYERS) $lowest]
+  set missed [lsort -unique [lmap row [concat $over $low] { [lindex $row 2] getName }]]
+  return [llength $missed]
 }

@@ -55,6 +55,8 @@ export ENGINE_BOUNDARY_REACH = 300
 export ENGINE_BOUNDARY_SPACING = 50
 export ENGINE_BOUNDARY_NEAR = 10
 export ENGINE_BOUNDARY_DETOUR = 1.3
+# layers of the chain nets, the ways into pins aside
+export ENGINE_BOUNDARY_LAYERS = M4-M7
 # out_valid's figure takes the merge queue's entry gates and count within
 # this reach of its pin
 export ENGINE_BOUNDARY_QUEUE_REACH = 200
@@ -99,7 +101,9 @@ export ROUTED_SETUP_MARGIN = 10
 export ENGINE_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/trunk_route.tcl
+# The trunk and then the boundary chain nets are routed first, each held to
+# a length.
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/boundary_route.tcl
 # Timing is repaired once the tree stands. The repair at global routing added
 # buffers whose reroute took the overflow from 343 tracks to 77,918 (M6 alone
 # 28,229), so it is left out.

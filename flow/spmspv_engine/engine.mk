@@ -32,7 +32,8 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # prerequisites of their own stages alone
 ENGINE_HOLD_STAGES := flow/spmspv_engine/hold_sessions.tcl flow/spmspv_engine/tree_hold.tcl \
   flow/spmspv_engine/routed_hold.tcl flow/spmspv_engine/port_hold.tcl
-ENGINE_ROUTE_HOOKS := flow/spmspv_engine/trunk_route.tcl flow/spmspv_engine/trunk_delay.tcl tools/route_first.tcl
+ENGINE_ROUTE_HOOKS := flow/spmspv_engine/boundary_route.tcl flow/spmspv_engine/trunk_route.tcl \
+  flow/spmspv_engine/trunk_delay.tcl tools/route_first.tcl
 ENGINE_REPORTS_ONLY := flow/spmspv_engine/report_place.tcl flow/spmspv_engine/boundary_report.tcl \
   flow/spmspv_engine/tile_reference.tcl
 ENGINE_HOOKS := $(filter-out flow/spmspv_engine/clock% flow/spmspv_engine/%image.tcl $(ENGINE_REPORTS_ONLY) \
@@ -165,8 +166,8 @@ $(ENGINE_RESULTS)/5_route.odb.def: $(ENGINE_RESULTS)/4_cts.odb.def flow/spmspv_e
 	grep "^engine \(routed hold\|trunk\)" $(ENGINE_LOGS)/5_2_hold.log
 	$(ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	tools/route_summary.sh $(ENGINE_LOGS)
-	$(call engine_boundary,routed,5_route,1,BOUNDARY_SPEF=$(ENGINE_RESULTS)/5_2_hold.spef BOUNDARY_STOP=1)
 	$(ENGINE_ORFS) all_defs
+	$(call engine_boundary,routed,5_route,1,BOUNDARY_SPEF=$(ENGINE_RESULTS)/5_2_hold.spef)
 
 # the final database, DEF, netlist, parasitics and the GDS with the tile's merged in
 ENGINE_TILE_GDS ?= $(BUILD)/spmspv_tile/pnr/results/asap7/spmspv_tile/base/6_final.gds
