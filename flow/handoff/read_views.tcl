@@ -30,26 +30,28 @@ puts [format "read back %s LEF: %s, %.3f by %.3f um, %d signal pins, supply pins
   $top [$master getType] [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] \
   [llength $signal_pins] [lsort $supply_pins] [lsort -dictionary $obstructed]]
 
-# every corner's model against the abstract, pin for pin
+# every model against the abstract, pin for pin, each in a corner of its own
 set status 0
-set corners {SS TT FF}
-define_corners {*}$corners
-foreach corner $corners {
-  read_liberty -corner $corner $env(VIEW_LIB_$corner)
+set models {}
+foreach path $env(VIEW_LIBS) {
+  lappend models [file rootname [file tail $path]] $path
 }
-foreach corner $corners {
-  set library [file rootname [file tail $env(VIEW_LIB_$corner)]]
+define_corners {*}[dict keys $models]
+dict for {library path} $models {
+  read_liberty -corner $library $path
+}
+dict for {library path} $models {
   set lib_pins [lmap pin [get_lib_pins $library/$top/*] { get_name $pin }]
   set missing [lmap pin $signal_pins { expr { $pin in $lib_pins ? [continue] : $pin } }]
   set extra [lmap pin $lib_pins { expr { $pin in $signal_pins ? [continue] : $pin } }]
   set clocks [lmap pin [get_lib_pins $library/$top/*] { expr { [get_property $pin is_clock] ? [get_name $pin] : [continue] } }]
-  puts "read back $top Liberty $corner: library $library, [llength $lib_pins] pins, clock pins [lsort $clocks]"
+  puts "read back $top Liberty $library: [llength $lib_pins] pins, clock pins [lsort $clocks]"
   if { [llength $missing] } {
-    puts "FAIL read back $top Liberty $corner: [llength $missing] abstract pins not in the model, [lrange $missing 0 9]"
+    puts "FAIL read back $top Liberty $library: [llength $missing] abstract pins not in the model, [lrange $missing 0 9]"
     set status 1
   }
   if { [llength $extra] } {
-    puts "FAIL read back $top Liberty $corner: [llength $extra] model pins not in the abstract, [lrange $extra 0 9]"
+    puts "FAIL read back $top Liberty $library: [llength $extra] model pins not in the abstract, [lrange $extra 0 9]"
     set status 1
   }
 }
