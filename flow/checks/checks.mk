@@ -69,17 +69,19 @@ checks-bad:
 
 # Both levels built to GDS, the sign-off of the tile and of the engine, then
 # the project's own checks on the final views. Every run goes on when an
-# earlier one fails, so that every figure is seen. SIGNOFF_FLAGS adds flags
-# to every sign-off run.
-# The tile's views follow from the stage that exists when make reads this
-# file, so the engine is built by a second make once the tile is routed: in
-# an empty build folder the engine otherwise read views of the placed tile,
-# whose clock pin carried no tree latency (3.7 ns of insertion).
+# earlier one fails, so that every figure is seen, but for the engine's
+# layout, which needs the tile's views. SIGNOFF_FLAGS adds flags to every
+# sign-off run.
+# The tile's views follow from the stage and extraction that exist when make
+# reads this file, so the engine is built by a second make once the tile is
+# routed and signed off: in an empty build folder the engine otherwise read
+# views of the placed tile, whose clock pin carried no tree latency (3.7 ns
+# of insertion), or of the router's extraction.
 signoff:
 	$(MAKE) --no-print-directory gds-tile
-	$(MAKE) --no-print-directory views-tile gds-engine
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory views-tile gds-engine || exit 1; \
 	$(MAKE) --no-print-directory signoff-engine || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
 	exit $$status

@@ -106,23 +106,29 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb flow/common/gds_pins.py
 
 # Views for the engine, one session a corner, since with several corners
 # loaded every view gets the slow clock to output. They come from the routed
-# tile once it exists, else from the placed one.
+# tile once it exists, else from the placed one. The routed tile's views take
+# sign-off's extraction once the tile's sign-off has run: the router's own
+# extraction made the clock-to-output arcs up to 10.6 ps longer, so the
+# engine read hold at the tile's outputs up to 8.9 ps optimistically.
 TILE_VIEW_STAGE := $(if $(wildcard $(TILE_RESULTS)/6_final.odb),6_final,3_place)
+TILE_SIGNOFF_SPEF = $(wildcard $(BUILD)/signoff/$(TILE)/parasitics/$(1).spef)
+tile_view_spef = $(or $(call TILE_SIGNOFF_SPEF,$(1)),$(TILE_RESULTS)/6_final.spef)
 TILE_VIEW_ENV := DESIGN_ODB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb DESIGN_SDC=$(abspath $(TILE_SDC)) SDC_NO_DRIVER=1 \
-  $(if $(filter 6_final,$(TILE_VIEW_STAGE)),CLOCK_TREE_BUILT=1 DESIGN_SPEF=$(TILE_RESULTS)/6_final.spef)
+  $(if $(filter 6_final,$(TILE_VIEW_STAGE)),CLOCK_TREE_BUILT=1)
+tile_view_parasitics = $(if $(filter 6_final,$(TILE_VIEW_STAGE)),DESIGN_SPEF=$(call tile_view_spef,$(1)))
 TILE_VIEW_SOURCE := $(TILE_RESULTS)/$(if $(filter 6_final,$(TILE_VIEW_STAGE)),6_final.gds,3_place.def)
 
 views-tile: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib $(TILE_VIEWS)/$(TILE)_TT.lib $(TILE_VIEWS)/$(TILE)_FF.lib
 
-$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib &: $(TILE_VIEW_SOURCE) flow/common/write_views.tcl
+$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib &: $(TILE_VIEW_SOURCE) $(wildcard $(BUILD)/signoff/$(TILE)/parasitics/*.spef) flow/common/write_views.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call run_on_layout,flow/common/write_views.tcl,$(TILE_VIEWS)/write_views.log,\
-	  $(TILE_LAYOUT_ENV) $(TILE_VIEW_ENV) VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef VIEW_LIB=$(TILE_VIEWS)/$(TILE)_SS.lib)
+	  $(TILE_LAYOUT_ENV) $(TILE_VIEW_ENV) $(call tile_view_parasitics,SS) VIEW_LEF=$(TILE_VIEWS)/$(TILE).lef VIEW_LIB=$(TILE_VIEWS)/$(TILE)_SS.lib)
 
-$(TILE_VIEWS)/$(TILE)_TT.lib $(TILE_VIEWS)/$(TILE)_FF.lib: $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_VIEW_SOURCE) flow/common/write_views.tcl
+$(TILE_VIEWS)/$(TILE)_TT.lib $(TILE_VIEWS)/$(TILE)_FF.lib: $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_VIEW_SOURCE) $(wildcard $(BUILD)/signoff/$(TILE)/parasitics/*.spef) flow/common/write_views.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call run_on_layout,flow/common/write_views.tcl,$(TILE_VIEWS)/write_views_$*.log,\
-	  LIB_FILES='$($*_CELL_LIBS) $(SRAM_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(TILE_VIEW_ENV) VIEW_LIB=$@)
+	  LIB_FILES='$($*_CELL_LIBS) $(SRAM_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(TILE_VIEW_ENV) $(call tile_view_parasitics,$*) VIEW_LIB=$@)
 
 # the whole sign-off of the routed tile
 # into the folder that the command uses by default, where the engine's
