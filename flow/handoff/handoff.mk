@@ -29,7 +29,7 @@ HANDOFF_INPUTS = $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.odb \
 
 .PHONY: handoff handoff-views handoff-read handoff-manifest handoff-bad check-models check-models-bad
 
-handoff: handoff-views handoff-read handoff-manifest check-models
+handoff: handoff-views handoff-read check-models handoff-manifest
 
 # $(call hand_over,source,destination,run) copies a file and notes where it came from
 define hand_over
