@@ -7,16 +7,14 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # derates
-# The model writer leaves the session's derates out of the arcs, so they go
-# back onto the model cell here as on any cell.
+# The model writer leaves the derates out of its clock-to-output and
+# combinational arcs and keeps them in its setup and hold arcs, so the model
+# cell takes the 5% as a cell delay derate like any other cell, and no check
+# derate.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-if {[info exists ::env(MODEL_CHECK_DERATE)]} {
-    set_timing_derate -early [expr {2.0 - $::env(MODEL_CHECK_DERATE)}] -cell_check [get_cells u_model]
-    set_timing_derate -late $::env(MODEL_CHECK_DERATE) -cell_check [get_cells u_model]
-}
 
 # test
 set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
