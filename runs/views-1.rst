@@ -284,6 +284,9 @@ Not checked
   hold tile-signoff-12 and engine-signoff-10, and because the tile's views
   were written again after the engine's sign-off. Both go away with the
   release build's records and its full sign-off.
+* ``make handoff-bad`` ran with ``HANDOFF_TILE_RUN=tile-signoff-11`` for
+  the same reason, so that its manifest case fails on the changed abstract
+  and not on the missing run. Every bad input then failed as it must.
 * The reset, lock and divider-hold arcs into the gated outputs are compared
   by neither form (see the exclusions). The func model keeps them as before.
 * The tolerance rests on the largest effects measured on this build, not on
