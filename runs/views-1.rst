@@ -174,7 +174,7 @@ the group follows in brackets.
 The shift model reads every streaming slack 34 to 88 ps pessimistically. Its
 arcs and the generated ``clk_core_out`` both run through the core tree from
 ``ref_clk``, and a model gives the timer no common clock path to credit, so
-the 5% derates on the shared trunk count twice. The func view keeps the
+the 5% derates on the common trunk count twice. The func view keeps the
 tree and does not have this error.
 
 Bad inputs
