@@ -50,8 +50,9 @@ foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
   dict set path_cells [$inst getName] $inst
 }
 
-# Cells upstream of a startpoint that is not on clk_core, such as the divider
-# hold, come in with the output cones and go out again here.
+# A register that starts a path on another clock, such as the divider hold on
+# pclk, comes in with the output cones and goes out again here, so that the
+# gate it feeds keeps that input open.
 foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
   if { [get_property $pin is_port] } {
     continue
