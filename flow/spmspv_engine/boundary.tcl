@@ -278,6 +278,13 @@ proc engine::place_beside { inst anchor } {
   $inst setPlacementStatus PLACED
 }
 
+# the global routing reserve of the spine's layers, set in every session
+# that routes
+proc engine::route_reserve { } {
+  set_global_routing_layer_adjustment M4 0.10
+  set_global_routing_layer_adjustment M6 0.10
+}
+
 # Facing register to the farthest tile pin that it faces, in um. For
 # out_valid the pin to its farthest load.
 # The trunk splits first between columns 1 and 2, so a facing register in

@@ -119,7 +119,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the flow, -1.5 ps at sign-off), so the aim is 9 ps and the bound 400, and
 # the stage repairs every net over 300 ps of slew, since a hold cell's input
 # that the flow read under the limit of 320 ps came to 322.8 ps at sign-off.
-export ROUTED_HOLD_MARGIN = 9
+# Two layouts of release 2.3's changes left their worst hops at +8.2 ps on
+# the stage's extraction and +7.4 to +8.5 ps at sign-off, under release 2.2's
+# +8.8 ps, so the aim is 11 ps.
+export ROUTED_HOLD_MARGIN = 11
 export ROUTED_HOLD_CELLS = 400
 export ROUTED_MAX_SLEW = 300
 # A second router call goes on from the first one's wires (515 violations
