@@ -766,3 +766,207 @@ who had no part in it (rows 56 to 61).
      - The plan names what the target prints and where the other parts
        come from, and the comment is corrected.
      - the plan, Timing budgets
+
+Release 2.3
+-----------
+
+Release 2.3 lets engines abut at their north and south edges, has the
+engine's flow hold the tile boundary rule through routing, and hands over
+the streaming ports in a timing view that is checked against the layout.
+Its plan was reviewed before it was filed (rows 62 to 70). The changes were
+then read against the plan, the interface specification and the integration
+note by a reviewer who had no part in them, with the figures recomputed
+from the flow's scripts, the rule deck and the extraction rules (rows 71 to
+74). The delays in row 71 are estimates and were not timed on a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 62
+     - ``clk_core`` starts at ``u_pll/clk_out``, and the model writer makes
+       check and clock-to-output arcs only against clocks whose source is a
+       port of the model. No func model can carry the streaming arcs or
+       relate them to ``clk_core_out``, which clocks no register, and
+       relating them to ``ref_clk`` ties them to the bypass and the 10 ns
+       reference. Leaving the item pending as a fault of the sign-off
+       command would misname a limit of the timer.
+     - serious
+     - In func the streaming ports are handed over as an interface view
+       that a timer reads: the netlist from each streaming port to its
+       register and back, the clock path from the PLL output with its cell,
+       sign-off's extraction of those nets and the func constraints. Shift
+       keeps a timing model. A miss after three attempts stays pending with
+       its figure.
+     - ``make check-models`` and its bad input; ``make handoff``, which
+       reads every view back; views-1
+   * - 63
+     - The model writer sets the session's derates aside, so a tile arc at
+       ``ld_valid`` lacks 5% of its 245.5 ps tile side and of the 190.7 ps
+       reference clock, about 20 ps, more than the engine's setup margin.
+       The tile's views came from the router's extraction, 16 ps off
+       sign-off's at one clock arrival (engine-margins-1). A view compared
+       with the session that wrote it shows only what the writer dropped,
+       and port delays taken from the mean arrival on one side and from
+       ``clk_core_out`` on the other differ by 68.1 ps on inputs and 43.1 ps
+       on outputs.
+     - serious
+     - Views are written from sign-off's extraction, and the model's
+       session puts the derates back. Both sides take the same port delays
+       on the same extraction, in func and shift at SS and FF. The
+       tolerance is derived from what the views still leave out and stays
+       below the smallest flat port slack, and the record states how far
+       the engine's sign-off read the tile's ports optimistically.
+     - ``make check-models`` and its bad input; ``make check-flat-timing``;
+       views-1
+   * - 64
+     - Half of a layer's minimum spacing is not the deck's figure for a
+       shape that ends at an edge. Straps end in line ends (M5.S.2 and
+       M7.S.2, 40 nm, against minimums of 24 and 32 nm), so two engines' M5
+       straps 12 nm from each edge fail. The 2 um M9 straps need 1,000 nm
+       beside a long edge (M8.S.8, M9.S.8), so 45 nm between south edges
+       leaves about 240 strap ends in violation, and V7 arrays 9 nm inside
+       need 22.5 nm.
+     - serious
+     - Each clearance is read from the deck by the name of the rule for the
+       shape that ends at the edge: 20 nm for line ends on M5 to M7, 22.5
+       nm for V7. M8 and M9 straps either end on the edge where the same
+       strap on the same net continues into the neighbour, or stand 500 nm
+       inside.
+     - ``make check-outline`` and its bad inputs; edges-1
+   * - 65
+     - The routed stage judged the boundary rule inside the routing recipe,
+       so a stop on one net outside the rule ended ``make signoff`` before
+       GDS and sign-off, and a release with one segment over its bound after
+       three attempts could not be built from a clean checkout.
+     - major
+     - The stage reports the rule and keeps its database, and a check of
+       its own in ``make checks`` judges the rule on the final layout.
+     - ``make check-boundary-rule`` and its bad input; boundary-nets-1
+   * - 66
+     - With the views and their check done first, the edge change (both
+       grids) and the boundary change (the engine's routing) rebuild both
+       levels, sign the tile off again and rewrite its views, so the
+       comparison is done twice.
+     - major
+     - The changes land in order: edges, the boundary rule, then the views
+       and their check on the release build.
+     - the release build record, release-7
+   * - 67
+     - Abutment at any edge fails at the west and east edges, where 528
+       signal pins stand and a neighbour's abstract would close M1 to M7
+       over them, and at the tile's south edge, where the accumulator banks
+       stand flush with the register file's M4 supply pin at y = 0 to 0.096
+       um. The GDS holds the memories as empty cells, so a check of the GDS
+       alone passes.
+     - major
+     - Engines abut at their north and south edges alone. The check reads
+       the memories' abstracts at their placements, and a memory that
+       reaches an abutting edge stands one M4 pitch (48 nm) off it, which
+       keeps its pins on track.
+     - ``make check-outline`` with a bank moved flush as a bad input;
+       edges-1
+   * - 68
+     - A boundary change that restates a bound of the rule and moves the
+       tile's figures breaks the aim that the tile's port budgets stay as
+       they are, since a new figure changes the tile's constraints, its
+       sign-off and its views.
+     - major
+     - A restated bound stands only if its derivation keeps the top's side
+       at or under 720.9, 724.4 and 731.3 ps.
+     - ``make derive-budgets``; ``make check-tile-budgets``;
+       boundary-nets-1
+   * - 69
+     - A bad input that moves one strap onto the edge passes when the strap
+       is on M8, M9 or the tile's M6, which are supply pins and exempt.
+     - minor
+     - The bad inputs move an engine M7 strap and a tile M5 strap onto the
+       south edge, and a memory flush with it.
+     - ``make check-outline-bad``
+   * - 70
+     - One model per corner puts shift arcs on ``ref_clk``, which in func
+       is the 10 ns reference.
+     - minor
+     - One view per mode and corner, each named in the integration note.
+     - ``make handoff``; views-1
+   * - 71
+     - The rule now lets each chain net carry up to 2 um per pin below M4
+       inside its 65 um, and the plan (Timing budgets) says that the
+       derivation counts this local wire at each end. It does not. The
+       derivation's stage runs the whole 65 um on M4, and its 2 um of M2
+       lie only between the facing register and its driver and behind the
+       tile's input pin buffer, neither of them a chain net. A stage of
+       61 um on M4 with 2 um of M2 at each pin meets the rule. At the
+       driver's end the M2 adds (46.2 - 20.3) x 2 = 52 ohm ahead of about
+       17 fF (63 um at 0.263 fF per um and the repeater's input), about
+       0.9 ps by Elmore, and about 0.05 ps at the far end, so about 1 ps a
+       stage. Six stages take the input's top side from 720.9 to about
+       727 ps and the output's from 724.4 to about 730 ps, and four take
+       ``out_valid`` from 731.3 to about 735 ps. M1, at 70.4 ohm per um,
+       doubles this. These are estimates, not timed.
+     - major
+     - Time the rule's stage in the derivation with 2 um of the worst layer
+       below M4 at both pins inside the 65 um. If the top's side then
+       exceeds 720.9, 724.4 or 731.3 ps, bound the low wire per pin (or
+       count it against the segment's length at the M1 rate) until the
+       figures hold, and state the bound in the plan.
+     - ``make derive-budgets`` with the low wire at every pin of every
+       stage; ``make check-boundary-rule``
+   * - 72
+     - The integration note does not describe the views that release 2.3
+       hands over. Views still gives one timing model per corner, with the
+       tile's from the router's extraction, where the tile's views now come
+       from sign-off's extraction and the engine has a model per mode and
+       corner (``spmspv_engine_func_SS.lib`` to
+       ``spmspv_engine_shift_FF.lib``). Port budgets (Engine) tells the die
+       to time the streaming ports from the table or flat, and names
+       neither the interface view (``spmspv_engine_interface.v``, its
+       SPEF per corner and ``_func.sdc``) nor how to read it. What was
+       checked says that the engine's models were not checked against its
+       layout and that the flow does not hold the rule's layers, both
+       untrue on this branch, and does not say that TT was handed over
+       without a comparison. A die that follows the note looks for
+       ``spmspv_engine_SS.lib``, which no longer exists.
+     - major
+     - Bring Views, Port budgets (Engine) and What was checked up to the
+       change: every view per mode and corner by file name, the interface
+       view and the session that reads it (cell derate of 5% on the model
+       cells, as the model check applies), the extraction that the tile's
+       views come from, the model check and its 4 ps, and TT as unchecked.
+     - ``make handoff``, with the manifest's file names held against the
+       note's Views table (no such check exists yet)
+   * - 73
+     - The tile's views fall back without a message to the router's
+       extraction wherever sign-off left no SPEF. A tile sign-off that stops
+       before its extraction, for example on a time-out, leaves its folder
+       empty, since a run empties it, and ``make signoff`` then builds and
+       signs off the engine on views whose clock-to-output arcs are up to
+       10.6 ps longer, the case in which the engine read hold at the tile's
+       outputs up to 8.9 ps optimistically. The overall run still fails on
+       the tile, but the engine's figures of that run do not say what they
+       rest on.
+     - minor
+     - Once the tile has a routed layout, the view rules fail when a
+       corner's sign-off SPEF is missing or older than the tile's final
+       database, instead of falling back.
+     - a bad input: ``make views-tile`` with an empty sign-off folder must
+       fail
+   * - 74
+     - The second route of the chain nets left over 65 um (the routed
+       stage's second pass) is bounded by the larger of 1.2 times the pins'
+       Manhattan size and that size plus 5 um, which exceeds the rule's
+       65 um once the pins are over 54.2 um apart. A net whose pins stand
+       58 um apart and which the first route left at 66 um is routed again
+       under 69.6 um and can stay outside the rule. The plan (Timing
+       budgets) does not mention this pass and still gives 8 chain nets
+       outside the rule, which the pass took to 1 on layout c of
+       boundary-nets-1.
+     - minor
+     - Bound the second route at the smaller of that figure and 65 um, and
+       state the pass and the release build's count in the plan.
+     - ``make check-boundary-rule`` on the release build
