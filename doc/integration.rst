@@ -60,9 +60,17 @@ shows the read-back and the manifest failing on damaged copies.
      - the tile's as the engine read it at sign-off, with the M6 corridors
        and pins open. The engine's is written by ``flow/handoff/engine_views.tcl``.
    * - timing models
-     - ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``
-     - one session a corner, from the constraints without a driving cell.
-       The engine's read the tile's model of the same corner.
+     - ``spmspv_tile_{SS,TT,FF}.lib``,
+       ``spmspv_engine_{func,shift}_{SS,TT,FF}.lib``
+     - one session a corner, and for the engine a mode, from the
+       constraints without a driving cell and sign-off's extraction. The
+       engine's read the tile's model of the same corner.
+   * - interface view
+     - ``spmspv_engine_interface.v``, ``spmspv_engine_interface_func.sdc``,
+       ``spmspv_engine_interface_{SS,TT,FF}.spef``
+     - the engine's routed netlist cut to the streaming ports' first and
+       last registers and their clock path from ``u_pll/clk_out``, with
+       sign-off's extraction of those nets (see Timing views)
    * - netlist
      - ``spmspv_tile.v``, ``spmspv_engine.v``
      - the sign-off runs' netlists. The engine's instantiates ``spmspv_tile``
@@ -80,9 +88,9 @@ shows the read-back and the manifest failing on damaged copies.
 
 The kit has one set of extraction rules for ASAP7, so the three SPEF files of
 a level are the same extraction under three names, and the TT timing models
-rest on it too. The tile's timing models come from the layout flow's own
-extraction, since those are the views that the engine was signed off with.
-The engine's come from its sign-off extraction.
+rest on it too. Both levels' timing models come from sign-off's extraction,
+and the tile is signed off before the engine is built, so the engine is
+signed off with the tile's models that are handed over.
 
 The resolved constraints name the port register nearest the mean clock
 arrival at both SS and FF as ``-reference_pin`` of every port delay, so they
@@ -95,6 +103,67 @@ The GDS holds the SRAMs (``fakeram_256x128``, ``fakeram7_256x32``,
 ``fakeregfile_128x64``) and ``core_pll`` as empty cells, because the kit and
 the clocking team deliver no layout for them. The die's GDS merge must fill
 them from their owners' GDS.
+
+Timing views
+~~~~~~~~~~~~
+
+The die times the engine's streaming ports in func from an interface view
+and everything else from the engine's timing models. Every view below is in
+``build/handoff/spmspv_engine/`` and is listed in the manifest (views-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 36 40
+
+   * - mode
+     - corner
+     - files
+     - ports timed
+   * - func
+     - SS, TT, FF
+     - ``spmspv_engine_interface.v``, ``spmspv_engine_interface_func.sdc``,
+       ``spmspv_engine_interface_SS.spef`` (``_TT``, ``_FF``)
+     - ``mat_*``, ``vec_*``, ``res_*`` and ``clk_core_out``
+   * - func
+     - SS, TT, FF
+     - ``spmspv_engine_func_SS.lib`` (``_TT``, ``_FF``)
+     - ``apb_*``, ``scan_*``, the reset arcs of ``rst_n`` and ``presetn``,
+       and the clock pins
+   * - shift
+     - SS, TT, FF
+     - ``spmspv_engine_shift_SS.lib`` (``_TT``, ``_FF``)
+     - every port, against ``ref_clk``, ``pclk`` and ``clk_core_out``
+
+The interface view is the routed netlist from each streaming port to its
+first registers and from its last registers to the port, the core tree from
+``u_pll/clk_out`` to those registers and to ``clk_core_out`` with the PLL's
+cell, and every load of those nets, with sign-off's extraction of them. Its
+module is ``spmspv_engine`` with all 528 ports, so the die's netlist
+instantiates it in place of the engine, and reads the view's extraction
+under the engine's instance path. The view's constraints are sourced for
+that instance. They create ``clk_core`` at the PLL's output pin and
+``clk_core_out`` as a generated clock on the port, as the engine's own
+constraints do, hold the scan enables and the PLL bypass at their func
+values, and give the streaming budgets against ``clk_core_out`` (Port
+budgets). The die replaces those port delays with its own fabric paths
+once it times the fabric flat.
+
+In func the die therefore defines ``clk_core`` at ``u_pll/clk_out`` of each
+engine instance, and reads the APB, scan and reset arcs from the func model
+with ``clk_apb`` on ``pclk`` and ``clk_ref`` on ``ref_clk``. In shift it
+defines ``clk_scan`` on ``ref_clk`` and ``clk_core_out`` as a clock
+generated from ``ref_clk`` on the engine's ``clk_core_out`` pin, and reads
+the shift model. The models carry no derate: the die's 5% cell delay derate
+applies to their clock-to-output and combinational arcs, and their setup
+and hold arcs carry the engine's derates already.
+
+``make check-models`` compares every port's setup and hold slack from these
+views with the engine timed flat on sign-off's extraction, in func and
+shift at SS and FF, and does the same for the tile's models. A view may be
+at most 4 ps more optimistic than the flat session (views-1). The shift
+model reads the streaming ports 34 to 88 ps pessimistically, because it
+gives the timer no common clock path between ``clk_core_out`` and the port
+registers, and the func view does not have that error.
 
 Outline and pins
 ----------------
@@ -800,14 +869,21 @@ These were not checked, or only in part.
 - Clearance at the abutting edges is judged on M1 to M9 and their vias with
   one rule a layer, against a neighbour that is this engine. The memories
   count by their abstracts (see Outline and pins).
-- The engine's timing models were not checked against its layout, and have
-  no arcs on the streaming ports. No die-level timing with them was run.
+- ``make check-models`` compares the port slacks of every model and of the
+  interface view with the level timed flat in func and shift at SS and FF,
+  with one-sided tolerance of 4 ps (views-1). Pessimism is not bounded (the
+  shift model reads the streaming ports up to 88 ps pessimistic), the TT
+  views are written and read back but not compared, and nine reset and
+  divider-hold slacks bounded by ``set_max_delay`` are left out. No
+  die-level timing with the views was run.
 - The PLL's timing views are written from the requirements, not
   characterized, and carry a 10% derate.
-- The boundary rule is enforced at global placement and only reported after
-  it. In the release build 7 boundary nets and 377 routed nets of the chains
-  stand outside it, and the flow does not hold its layers or its clock
-  offset (see Port budgets, Tile). The budget check passes at every pin.
+- The boundary rule is enforced at global placement, its chain nets are
+  routed first on M4 to M7, and ``make check-boundary-rule`` judges it on
+  the final layout, all but its clock offset (see Port budgets, Tile).
+  Release 2.2 left 7 boundary nets and 377 routed chain nets outside it
+  (release-6). The derivation does not count the wire of up to 2 um a pin
+  that the rule allows under M4 (design review, row 71).
 - Hold passes by 8.8 ps at FF in both modes (engine-signoff-10). The
   layout flow repairs hold after routing on its own extraction, which read
   +10.3 ps on the same layout (release-6).
