@@ -871,7 +871,7 @@ These were not checked, or only in part.
   count by their abstracts (see Outline and pins).
 - ``make check-models`` compares the port slacks of every model and of the
   interface view with the level timed flat in func and shift at SS and FF,
-  with one-sided tolerance of 4 ps (views-1). Pessimism is not bounded (the
+  with a one-sided tolerance of 4 ps (views-1). Pessimism is not bounded (the
   shift model reads the streaming ports up to 88 ps pessimistic), the TT
   views are written and read back but not compared, and nine reset and
   divider-hold slacks bounded by ``set_max_delay`` are left out. No
