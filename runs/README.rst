@@ -772,3 +772,33 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - 03cc111
+   * - edges-1
+     - both
+     - memories 48 nm off the tile's south edge, engine M8 straps set back, outline check reads the deck's clearance per layer and edge; tile SIGNOFF PASS, engine sign-off stopped in the rule checks
+     - +47.6 (tile), +27.1 (engine)
+     - 0
+     - +7.4 (engine, shift FF)
+     -
+     - 0 (tile)
+     - 158.4 x 105.6 um, 55.1%
+     - 99eb71d
+   * - boundary-nets-1
+     - engine
+     - the boundary rule held: inverters back on their registers, registers near the middle step into their half, chain nets routed first on M4 to M7; three layouts, c signed off but for its rule checks, 8 of 3,236 chain nets over 65 um
+     - +42.2 (c)
+     - 0
+     - +8.5 (c, FF)
+     - 31 tracks (c)
+     - not run
+     - 727.2 x 221.1 um
+     - 5d5bbe9
+   * - views-1
+     - both
+     - func interface view of the streaming ports, a model per mode and corner, the model check at both levels; the tile's views from sign-off's extraction
+     - see release-6
+     -
+     -
+     -
+     -
+     -
+     - a602bc3
