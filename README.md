@@ -24,146 +24,135 @@ the column's broadcast stage registers in yellow and its tiles' result
 queues in magenta. The hatched bands are the tiles' own M6, and the dark
 bands between them are the corridors left to the top.
 
-This is **release 2.1**, a respin of both levels that makes the tile's
-port budgets a complete, checked set. The function, the pins, the pin
-order and the outlines are release 2.0's. What changed from 2.0:
+This is **release 2.2**, which derives the tile's port budgets from a
+boundary rule that the engine's layout flow enforces, so that one set of
+budgets holds in every position. The function, the pins, the pin order and
+the outlines are release 2.1's. What changed from 2.1:
 
-- `make check-tile-structure` checks in the engine's synthesized netlist
-  that every tile signal pin faces one register on the top's side (one
-  edge-triggered flop on the core clock, or one behind its own unit's
-  reset gate), and it passes at 1,800 of 1,808 pins
-  (runs/tile-structure-1.rst). The eighth kind, `out_valid`, ends at the
-  merge queue's entry clock gates and count and takes a figure of its own,
-  420 ps, derived in the plan (Timing budgets). A register stage there was
-  not taken, since it would lengthen the merge queue's credit loop and
-  clock 352 more registers every cycle (design review, rows 42 to 46).
-- The tile holds its outputs 30 ps past its reference edge, so the top's
-  side of an output may be that much faster. The tile signs off against
-  both new figures, which its constraints carry.
-- `make check-tile-budgets` reads every figure from the constraints that
-  the tile's sign-off wrote, and judges the -max figures at SS, the -min
-  figures at FF in both modes and the scan ports in shift, in all eight
-  positions, each side with a bad input of its own.
-- The engine's clock trunk is routed ahead of the signals on M6 at twice
-  the width and spacing, and the routed stage stops if a column tap comes
-  more than 25 ps after the arrival that the tree was balanced on
-  (runs/trunk-1.rst). The taps came 12.7 to 16.1 ps after it, against
-  27 ps in release 2.0.
-- `make check-clock-slew` reads the slew at SS at every pin of the core
-  clock tree (runs/clock-slew-1.rst).
-- The scan check's reference takes the PLL lock that the shift run saw,
-  which traced tile-budgets-2's capture mismatch to the check
-  (runs/scan-capture-1.rst).
-- The routed hold stage aims at 9 ps and repairs every net over 300 ps of
-  slew, for the gap between its extraction and sign-off's that a first
-  build of this release showed (hold -1.5 ps at 12 east inputs in shift,
-  one pin 2.8 ps over the slew limit; release-5).
+- The tile's figures are 740 ps on every spine input and output and
+  750 ps on `out_valid` (250 and 420 ps before), derived by `make
+  derive-budgets` from the rule and the tile's own sign-off netlist (plan,
+  Timing budgets; runs/budget-derivation-1.rst). The rule puts every
+  facing register within 300 um of its farthest tile pin and in its tile's
+  half of the die, with an x3 driver beside it and BUFx4 repeaters at most
+  50 um apart, at most one for every 50 um of Manhattan distance less one.
+- The engine's flow applies the rule right after global placement (it
+  moves facing registers, takes out the placer's buffers, sizes the drivers
+  and inserts the repeaters) and reports every boundary net and tile pin
+  against it after global placement, after the tree and after routing
+  (runs/boundary-rule-1.rst, runs/budget-closure-1.rst).
+- Every tile output but `scan_out` leaves through a BUFx4 or stronger
+  within 10 um of its pin, which `make check-pin-buffers` checks, and each
+  SRAM clock pin of the tile has a BUFx12 of its own (runs/clock-slew-2.rst).
+- The engine's clock branch roots are sized up where their loads read
+  over 50 ps, and `clk_core_out` leaves through a branch buffer beside its
+  pin, so the core tree meets 60 ps of slew at SS on every pin.
+- The spine's clock gates are balanced onto their latest gate, no later
+  than the column's tile target (runs/engine-margins-1.rst). The top's own
+  registers reach 539.5 ps of insertion, against 590.3 ps in release 2.1.
+- The setup repair after the tree keeps 20 ps of margin, and the routed
+  stage's sizing 10 ps.
 
-The release was built from a clean clone. `make signoff` at c49443f built
-both levels; after the routed hold stage's change the engine was made
-again in the same folder at 07ea711, and its sign-off gives `SIGNOFF PASS`
-(30 passed), with the tile's (29 passed). A second `make signoff` from an
-empty build folder at 07ea711 gave byte-identical final layouts of both
-levels and `SIGNOFF PASS` for the tile; its engine sign-off was stopped to
-free the machine for the release bars
-(runs/release-5.rst). Every own check passes on that build but the tile
-budgets (526 pins over their -max figure) and the clock slew (124 pins
-over 60 ps), both listed below and in `signoff/pending`. The pictures
-above are drawn from it. Both levels pass the release bars (release-5),
-and `make handoff` wrote the release 2.1 views and read each back
-(handoff-6). Tile 158.436 by
-105.57 um (16,726.1 um2), die
-727.164 by 221.13 um (160,797.8 um2).
+The release was built from a clean clone of 03cc111 with `make signoff
+THREADS=8` from an empty build folder, in 126 minutes on a machine shared with
+three other layout runs. Both levels
+give `SIGNOFF PASS` (tile-signoff-12, 29 passed; engine-signoff-10, 30
+passed), every own check passes, and `signoff/pending` is empty. On the
+same build `make release` passed the release bars of both levels, `make
+handoff` wrote the release 2.2 views and read each back (handoff-7, at
+2268124, whose run table names the release runs for the manifest), and
+`make checks-bad` saw every own check fail on its bad inputs but one: the
+pin buffer check's bad input could not edit the tile's fixed pin buffers,
+and it failed as it must once mended (bfa7a93, runs/release-6.rst). The
+final DEF files of both levels are byte for byte
+those of an earlier build at 52b1c7f, whose flow files are the same. The
+pictures above are drawn from the release build. Tile 158.436 by
+105.57 um (16,726.1 um2), die 727.164 by 221.13 um (160,797.8 um2).
 
-Release 2.0 was built at bba586d (runs/release-4.rst), and release 1.1
-was a functional ECO on the frozen engine of release 1.0, which builds
-from its own commit, 8bd4bcd (runs/eco-1.rst).
+Release 2.1 was built at 07ea711 (runs/release-5.rst), release 2.0 at
+bba586d (runs/release-4.rst), and release 1.1 was a functional ECO on the
+frozen engine of release 1.0, which builds from its own commit, 8bd4bcd
+(runs/eco-1.rst).
 
 ## Targets
 
-Figures come from the release build at 07ea711 (release-5) and name the
+Figures come from the release build at 03cc111 (release-6) and name the
 sign-off or own check that made them.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +50.4 ps (func, SS), +4.74 ns (shift) | tile-signoff-11 | met |
-| hold, tile | 8 ps uncertainty, every corner | +13.8 ps (FF) | tile-signoff-11 | met |
-| core clock, engine | as above | setup +15.5 ps (func, SS), +176.7 ps (shift, SS); flat across the top and all tiles +15.5 ps and +176.9 ps | engine-signoff-9 | met |
-| hold, engine | as above | +9.9 ps (func, FF), +1.1 ps (shift, FF); flat +9.9 ps and +1.0 ps, the worst in shift at the engine's east inputs | engine-signoff-9 | met, narrow |
-| insertion from the PLL | under 595 ps | 558.7 ps at SS to the tiles' registers, 572.2 ps to their SRAM clock pins and 590.3 ps to the top's own registers (own check) | engine-signoff-9 | met |
-| skew across tiles | under 100 ps | 59.9 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 63.2 ps | engine-signoff-9 | met |
-| `clk_core_out` | within the port window of 55.6 ps | -12.5 ps at SS, -2.4 ps at FF from the 595 port registers' mean (own check) | engine-signoff-9 | met |
-| static IR drop | 0.6% in a tile, 2.4% for the top | 0.468% (tile); 1.21% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-11, engine-signoff-9 | met, estimate |
-| SLVT share | at most 25% of cells per level | 0.5% (tile), 4.6% (engine), final netlists (own check) | engine-signoff-9 | met |
+| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +33.7 ps (func, SS), +4.74 ns (shift) | tile-signoff-12 | met |
+| hold, tile | 8 ps uncertainty, every corner | +13.3 ps (FF) | tile-signoff-12 | met |
+| core clock, engine | as above | setup +15.2 ps (func, SS), +183.4 ps (shift, SS); flat across the top and all tiles +14.5 ps and +183.4 ps | engine-signoff-10 | met |
+| hold, engine | as above | +8.8 ps (func and shift, FF); flat +8.8 ps in both | engine-signoff-10 | met |
+| insertion from the PLL | under 595 ps | 516.1 ps at SS to the tiles' registers, 521.8 ps to their SRAM clock pins and 539.5 ps to the top's own registers (own check) | engine-signoff-10 | met |
+| skew across tiles | under 100 ps | 65.0 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 50.3 ps | engine-signoff-10 | met |
+| `clk_core_out` | within the port window of 55.6 ps | +16.8 ps at SS, +12.2 ps at FF from the 595 port registers' mean (own check) | engine-signoff-10 | met |
+| clock slew at SS | sign-off's 60 ps clock-pin limit (at TT), read at SS on every tree net | 0 of 63,768 pins over in func and shift, worst 55.0 ps on a branch of `clk_face_3`, 42.7 ps in the tiles, 24.4 ps at `clk_core_out` (own check) | engine-signoff-10 | met |
+| static IR drop | 0.6% in a tile, 2.4% for the top | 0.569% (tile); 1.33% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-12, engine-signoff-10 | met, estimate |
+| SLVT share | at most 25% of cells per level | 0.6% (tile), 4.3% (engine), final netlists (own check) | engine-signoff-10 | met |
 | sustained rate | 0.7 products per lane per cycle | 0.745 (lowest tile) | bench-2, every sign-off run since | met on the RTL and the gate-level runs |
-| tile size | about 26,000 cells | 27,173 at four lanes (24,311 at three, 21,726 at two, release 2.0) | tile-signoff-11 | four lanes kept, 4.5% over |
-| top size | about 14,000 cells | 14,320 after synthesis, 19,137 placed with 1,252 hold cells | engine-signoff-9 | |
-| engine size | about 222,000 cells | 231,661 (eight tiles and the top), 64 SRAMs | engine-signoff-9 | 4.4% over, from the tiles |
-| tile utilization | 54% at about 1.5:1 | 54.26% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-11 | met |
-| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-9 | met |
-| outline | every shape of each level inside its outline | no shape past the die in either GDS (own check) | engine-signoff-9 | met |
-| engine hold cells | at most 1,300, their area below 1.1's, power no higher than 1.1's 514.05 mW | 1,252 hold cells, 90.12 um2 (`make report-hold-engine`); 513.89 mW | engine-signoff-9 | met |
-| tile port budgets | one set in every position | 526 of 1,816 tile pins over their -max figure at SS (own check): load data into tiles 6 and 7 up to 592.3 ps, `bc_credit` of tile 7 699.4 ps, `stat_grants` of tiles 0 to 3 up to 580.9 ps; the -min side at FF in both modes, the scan ports in shift and `out_valid` against its 420 ps pass; flat timing passes | tile-budgets-3, release-5 | missed (pending) |
-| tile port structure | every tile port registered on the top's side | 1,800 of 1,808 signal pins face one register, the 8 `out_valid` pins are admitted with their own figure (own check) | tile-structure-1 | met |
-| clock slew at SS | sign-off's 60 ps clock-pin limit (at TT), read at SS on every tree net | 124 pins on 48 nets over, worst 79.8 ps at `clk_core_out` (own check) | clock-slew-1, release-5 | missed (pending) |
-| function | bit-exact results, every bench run | 16 of 16 bench items pass, each release 1.0 case with the exception cases joined; lines and branches 100% at both levels; mutants pass with two survivors listed below; the planted faults caught at the engine | engine-signoff-9 | met |
-| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-11, engine-signoff-9 | met |
+| tile size | about 26,000 cells | 27,225 at four lanes (24,311 at three, 21,726 at two, release 2.0) | tile-signoff-12 | four lanes kept, 4.7% over |
+| top size | about 14,000 cells | 14,340 after synthesis, 20,478 placed with 1,109 hold cells | engine-signoff-10 | |
+| engine size | about 222,000 cells | 232,140 (eight tiles and the top), 64 SRAMs | engine-signoff-10 | 4.6% over, from the tiles |
+| tile utilization | 54% at about 1.5:1 | 54.32% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-12 | met |
+| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-10 | met |
+| outline | every shape of each level inside its outline | no shape past the die in either GDS (own check); clearance at the edges not checked | engine-signoff-10 | met, edges open |
+| engine hold cells and power | at most 1,500 hold cells, their area below release 1.1's 233.44 um2; at most 514.6 mW | 1,109 hold cells, 90.96 um2 (`make report-hold-engine`); 513.77 mW | engine-signoff-10 | met |
+| tile port budgets | one set in every position | 0 of 1,816 tile pins over their figure in any position and mode (own check): worst input 578.9 of 740 ps (`u_tile_6/ld_data[50]`), worst output 434.3 of 740 ps (`u_tile_0/stat_grants[1]`), `out_valid` 420.3 of 750 ps; the -min side at FF in both modes and the scan ports in shift pass | engine-signoff-10 | met |
+| tile port structure | every tile port registered on the top's side | 1,800 of 1,808 signal pins face one register, the 8 `out_valid` pins are admitted with their own figure (own check) | engine-signoff-10 | met |
+| tile pin buffers | every signal output behind a BUFx4 or stronger within 10 um of its pin | 52 outputs, the farthest buffer 2.0 um (own check) | tile-signoff-12, engine-signoff-10 | met |
+| function | bit-exact results, every bench run | 16 of 16 bench items pass at the engine and 15 of 15 at the tile, each release 1.0 case with the exception cases joined; lines and branches 100% at both levels; mutants pass with two survivors listed below; the planted faults caught at the engine | engine-signoff-10 | met |
+| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-12, engine-signoff-10 | met |
 
 ## What is open
 
-- `signoff/pending` lists two own figures, the clock slew below and this
-  one: one set of tile port budgets does not hold in every position.
-  `make check-tile-budgets` finds 526 of 1,816 tile pins over their -max
-  figure at SS on the release build: the load demux's copies of the load
-  data for tiles 6 and 7 stand far from them (up to 592.3 ps), and so do
-  the registers that take `bc_credit` of tiles 6 and 7 (up to 699.4 ps)
-  and `stat_grants` of tiles 0 to 3 (up to 580.9 ps). The release flow
-  leaves the facing registers where the placement puts them. Release 2.0's
-  three tries are in runs/tile-budgets-1.rst and runs/tile-budgets-2.rst.
-  This release's budget flow, with that record's corrections, a minimum
-  view and the facing registers kept inside their column, met every
-  budget at the tree's estimate, but in three layouts the routed wires
-  left the merge tree and the reset fan-out across the spine 124 to 298 ps
-  short (runs/tile-budgets-3.rst), so the release keeps its flow. The
-  minimum budgets, the scan ports and `out_valid` pass. Flat timing across
-  the top and all eight tiles passes, so no path fails.
+- The boundary rule is not held everywhere. After routing, the flow's
+  report finds 7 of 1,124 boundary nets outside it: five tile inputs whose
+  driver is an inverter that the report finds behind no register
+  (`_14942_`, `_15448_`, `_15482_`, `_15519_`, `_15544_`), and the merge
+  queue entries of `u_tile_4/out_sum[17]` and `u_tile_5/out_sum[15]`,
+  which stand just past their tile's half line after the tree. 377 of the
+  3,214 routed boundary nets have a segment over the rule's 65 um, the
+  longest 124.1 um over 39.4 um of Manhattan distance. No pin misses its
+  figure, since the derivation's margins absorb them, but the rule that the
+  figures rest on is not what this engine holds (runs/budget-closure-1.rst).
+- The flow's report judges the rule only in part. Boundary nets are routed
+  on M2 to M7, while the rule's rate assumes M4 to M7; the repeater count
+  is bounded by five on every net, not by each net's own distance; and the
+  35 ps clock offset tolerance is not measured, although 550 of the 2,143
+  facing registers hang on another column's branch (all in their tile's
+  half). The integration note states the rule as the flow holds it.
+- The engine's setup in func at SS is +15.2 ps, 0.3 ps under release 2.1's
+  +15.5 ps, which the plan's review asked to hold (design review, row 54).
+  The worst path runs from `mat_valid` into `u_load_demux.ready_reg`: 555
+  ps of input delay, a BUFx2 hold cell on the input and ten levels of the
+  demux's ready logic (release-6).
+- The tile's setup margin fell from +50.4 ps to +33.7 ps with its new
+  constraints and pin buffers, and the result group has 23.2 ps left
+  between the tile's side and its budget (plan, Timing budgets).
 - Three spine branches (`clk_face_2`, `clk_spine_3`, `clk_port`) are still
-  set by their gated registers, 7 to 19 ps after the tiles' mean at the
-  placement estimate, and the port branch's chain hops from plain into
-  gated registers hold the engine's worst hold slack, +7.5 ps at FF
-  (design review, rows 39 and 40).
-- The engine's margins are narrow: setup +15.5 ps (func, SS) and hold
-  +1.1 ps (shift, FF) in sign-off, against +29.3 ps and +7.5 ps in release
-  2.0. The worst hold is at the east inputs in shift, where the flow's
-  extraction reads about 7 ps above sign-off's; the routed hold stage aims
-  at 9 ps for that (runs/release-5.rst).
-- The routed hold stage's second routing pass after a router marker is not
-  listed in its summary (design review, row 41).
-- The core clock tree misses 60 ps of slew at SS, which `make
-  check-clock-slew` reads at every pin of the tree (sign-off reads only the
-  registers' clock pins, at TT). On the release build 124 pins on 48 nets
-  are over, the same in func and shift (601 on 70 in release 2.0):
-  `clk_core_out` at 79.8 ps behind the layout flow's BUFx3 port buffer, one
-  branch net of `clk_spine_1` at 70.1 ps, the trunk nets up to 66.1 ps,
-  and in every tile the four register file clock buffers at 65.0 ps and
-  one BUFx8 net of the tree builder at 63.4 ps (runs/clock-slew-1.rst
-  lists each net's driver, wire and load). It stands in `signoff/pending`.
-- The trunk's rule of twice the width and spacing is kept only in part:
-  the router writes tapers at the least width into the pins, and reports
-  11 of the 12 trunk nets leaving their layer or length somewhere
-  (runs/trunk-1.rst). The stage judges the arrival at the taps, not the
-  wire.
-- The top's own registers reach 590.3 ps of insertion at SS, 4.7 ps under
-  595 ps, at a gated merge queue register on `clk_face_2`.
+  set by their gated part: at the tree's estimate their registers are
+  balanced onto 516.7, 513.7 and 511.2 ps, 19.5 to 26.5 ps after their
+  column's tile target, and their gates stand up to 38 ps after it.
+- The trunk is routed first on M6 at three times the spacing (17 nets),
+  but its rule sets no width, and whether the router kept the spacing into
+  the pins is not measured on the release build (release 2.1's routes
+  tapered at the pins, runs/trunk-1.rst).
 - Shapes end on the south edges of both levels (M5 straps over the tile's
-  memories, the engine's M7 to M9 straps, V7 arrays 9 nm inside). Engines
-  may abut north edge to south edge; two south edges need 45 nm between
-  them (integration note, Outline and pins). No check reads clearance at
-  the edges.
+  memories, the engine's M7 to M9 straps, V7 arrays 9 nm inside), and the
+  accumulator banks stand flush on the tile's south edge. No check reads
+  clearance at the edges, and the GDS files hold the memories as empty
+  cells, so their metal is not seen there either.
+- The engine's timing models (`make handoff`) have no arcs on the streaming
+  ports, since the core clock starts at the PLL inside the engine. The
+  integration note gives those ports' budgets against `clk_core_out`, and
+  the die can time them only flat. No check compares any model, the
+  tile's included, with the layout.
 - Loads at tile pins on nets that a mode holds constant are not checked
   for their wire across the pin in the own flat timing (flat-timing-2).
 - The own scan check cannot predict the bits that a memory's read data
-  loads in capture (3.6% of the engine's captured bits), and its limit of
+  loads in capture (3,156 bits in two captures of 58,325 flops), and its limit of
   10% unpredicted bits has no bad input of its own (scan-check-2). The
   PLL's lock reaches the lock synchronizer in capture and is taken from the
   shift run into the reference, so a fault on the PLL's inputs is not seen
@@ -171,8 +160,8 @@ sign-off or own check that made them.
 - Power and static drop rest on typical-only SRAM views and the PLL's
   stated figures; the PLL's timing views are written from the requirements,
   not characterized.
-- The tile has 27,208 cells at four lanes against the estimate of 26,000
-  (4.6% over); three lanes would give 24,311. Four lanes are kept, since
+- The tile has 27,225 cells at four lanes against the estimate of 26,000
+  (4.7% over); three lanes would give 24,311. Four lanes are kept, since
   the lane rate is met there and the rest of the plan is sized for it.
 - The engine bench runs at four lanes only; two and three lanes are run in
   the tile's unit benches.
@@ -191,18 +180,12 @@ sign-off or own check that made them.
   only when the divider changes. An entry whose valid bit is low never
   reaches the port with an all-ones exponent (the merge sends unused
   entries as zero), so a design that ignored the valid bit would pass.
-- The engine's timing models (`make handoff`) have no arcs on the streaming
-  ports, since the core clock starts at the PLL inside the engine. The
-  integration note gives those ports' budgets against `clk_core_out`.
 - The SRAMs and the PLL are empty cells in both GDS files.
 - A transfer on the edge at which `presetn` falls completes no handshake
   but may still take effect; the interface specification states it.
-- Release 1.1's worst setup path (the ECO's reset crossing path) read 7 ps
-  apart in sign-off and the own flat timing, because the own check counted
-  a delay for gate inputs on one net that sign-off does not count. The own
-  timing sessions now time as sign-off does (runs/reset-path-1.rst). The
-  layout flow keeps that term, so its setup estimate stays slightly
-  pessimistic.
+- The layout flow keeps the timer's delay term for gate inputs on one net,
+  which sign-off does not count, so its setup estimate stays slightly
+  pessimistic (runs/reset-path-1.rst).
 
 ## Layout of the repository
 
@@ -247,7 +230,8 @@ to 10 minutes at eight threads, most of them in the mutants.
 `make place` builds both levels to placement, and `make signoff` builds
 both levels to GDS from a clean checkout, then runs the sign-off of the
 tile and of the engine and the project's own checks on their views
-(52 minutes at eight threads from an empty build folder, release-4). `make release` then judges that build against the
+(52 minutes at eight threads from an empty build folder on an idle
+machine, release-4; 126 minutes for release-6 on a shared one). `make release` then judges that build against the
 release bars. The README's pictures are generated by
 `make doc/images/engine_final.png`, `doc/images/tile_final.png` and
 `doc/images/engine_column.png`, the last two from the final DEF of each
@@ -257,8 +241,8 @@ insertion and skew, the PLL keep-out and supply, utilization and SLVT share,
 the scan shift and capture simulation against the synthesized netlist,
 the four-state simulation, the column queue proof, the outline of both
 GDS files, the tile port budgets in every position, the spine register
-that faces every tile pin in the synthesized engine and the clock slew at
-SS on every net of the tree), and
+that faces every tile pin in the synthesized engine, the clock slew at
+SS on every net of the tree and the tile's output pin buffers), and
 `make checks-bad` shows each of them failing on its bad input. `make handoff`
 writes the views that chip integration takes (GDS, abstracts, timing models,
 netlists, parasitics and constraints of the tile and of the engine,
