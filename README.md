@@ -69,6 +69,19 @@ those of an earlier build at 52b1c7f, whose flow files are the same. The
 pictures above are drawn from the release build. Tile 158.436 by
 105.57 um (16,726.1 um2), die 727.164 by 221.13 um (160,797.8 um2).
 
+Release 2.3 is being built on this tree. It keeps the function, pins and
+budgets of 2.2 and changes the layout and the hand-off: every shape keeps
+half the rule deck's spacing from the abutting north and south edges, and
+`make check-outline` reads that clearance per layer and edge with the
+memories' abstracts (runs/edges-1.rst); the boundary rule is held by the
+engine's flow and judged by `make check-boundary-rule`
+(runs/boundary-nets-1.rst); and the hand-off has a func interface view of
+the streaming ports, a timing model per mode and corner, and `make
+check-models`, which compares them with the layout at both levels
+(runs/views-1.rst). The design review's rows 62 to 74 cover the change.
+Its release build has not been read yet, so the figures below are release
+2.2's.
+
 Release 2.1 was built at 07ea711 (runs/release-5.rst), release 2.0 at
 bba586d (runs/release-4.rst), and release 1.1 was a functional ECO on the
 frozen engine of release 1.0, which builds from its own commit, 8bd4bcd
