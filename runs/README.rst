@@ -802,3 +802,43 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - a602bc3
+   * - tile-signoff-13
+     - tile
+     - release 2.3 build from a clean clone, whole sign-off, SIGNOFF PASS
+     - see release-7
+     -
+     -
+     -
+     -
+     -
+     - e59f159
+   * - engine-signoff-11
+     - engine
+     - the same build, whole sign-off, and the own checks on it
+     - see release-7
+     -
+     -
+     -
+     -
+     -
+     - e59f159
+   * - release-7
+     - both
+     - release 2.3 build: make signoff, the hand-off with the model check, checks-bad
+     - see release-7
+     -
+     -
+     -
+     -
+     -
+     - e59f159
+   * - handoff-8
+     - both
+     - hand-off views of the release 2.3 build with the interface view, read back and checked against the layout
+     - see release-7
+     -
+     -
+     -
+     -
+     -
+     - e59f159
