@@ -124,7 +124,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # +8.8 ps, so the aim is 11 ps.
 export ROUTED_HOLD_MARGIN = 11
 export ROUTED_HOLD_CELLS = 400
-export ROUTED_MAX_SLEW = 300
+# On release 2.3's first build sign-off read 321.6 ps at the 21 loads of a
+# BUFx2 in the scan enable tree, which the stage had read under 300 ps, so
+# the limit is 280 ps.
+export ROUTED_MAX_SLEW = 280
 # A second router call goes on from the first one's wires (515 violations
 # were left after the first call in the first route).
 export POST_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/route_more.tcl
