@@ -50,9 +50,26 @@ proc east_hold { label } {
   puts [format "engine routed hold %s: %+.1f ps at the east inputs" $label $worst]
 }
 
+# test_mode and scan_en are held by case analysis, so the timer sees no
+# slew on the nets that they drive, which sign-off judges all the same
+# (release 2.3's first build: the scan_en tree's loads at 321.6 ps that
+# this stage had not seen). The case is lifted in func while those nets are
+# read and repaired.
+proc static_nets_free { script } {
+  set_mode func
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  uplevel 1 $script
+  set_mode func
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # the nets of the pins over a slew or load limit
 proc electrical_misses { label } {
-  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 3 }
+  static_nets_free {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 3 }
+  }
   set nets [dict create]
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
     foreach net [get_nets -of_objects [get_pins $pin]] {
@@ -254,7 +271,7 @@ for { set round 1 } { $round <= 2 && [llength $missed] > 0 } { incr round } {
       lappend untouched $net
     }
   }
-  repair_design
+  static_nets_free { repair_design }
   foreach net $untouched {
     $net setDoNotTouch 0
   }
