@@ -805,33 +805,33 @@ global-route congestion markers of the placement's trial route.
    * - tile-signoff-13
      - tile
      - release 2.3 build from a clean clone, whole sign-off, SIGNOFF PASS
-     - see release-7
+     - +47.6
+     - 0
+     - +13.4 (FF)
      -
-     -
-     -
-     -
-     -
+     - 0
+     - 158.4 x 105.6 um, 54.32% at the floorplan
      - e59f159
    * - engine-signoff-11
      - engine
-     - the same build, whole sign-off, and the own checks on it
-     - see release-7
+     - the same build, the engine made again from its route stage at 0693b4e after a first sign-off failed on 5 scan enable slew pins; whole sign-off, SIGNOFF PASS; own checks pass but the boundary rule (2 long chain nets) and the clock slew (1 net)
+     - +29.6
+     - 0
+     - +11.8 (FF)
      -
-     -
-     -
-     -
-     -
-     - e59f159
+     - 0
+     - 727.2 x 221.1 um
+     - 0693b4e
    * - release-7
      - both
-     - release 2.3 build: make signoff, the hand-off with the model check, checks-bad
-     - see release-7
+     - release 2.3 build: make signoff, the engine again from its route stage, checks, checks-bad, hand-off with the model check, release bars
+     - +29.6
+     - 0
+     - +11.8 (FF)
      -
-     -
-     -
-     -
-     -
-     - e59f159
+     - 0
+     - 727.2 x 221.1 um
+     - 0693b4e
    * - handoff-8
      - both
      - hand-off views of the release 2.3 build with the interface view, read back and checked against the layout

@@ -24,152 +24,151 @@ the column's broadcast stage registers in yellow and its tiles' result
 queues in magenta. The hatched bands are the tiles' own M6, and the dark
 bands between them are the corridors left to the top.
 
-This is **release 2.2**, which derives the tile's port budgets from a
-boundary rule that the engine's layout flow enforces, so that one set of
-budgets holds in every position. The function, the pins, the pin order and
-the outlines are release 2.1's. What changed from 2.1:
+This is **release 2.3**, which makes the engine's hand-off usable at the
+die. The function, the pins, the pin order, the outlines and the tile's
+port budgets are release 2.2's. What changed from 2.2:
 
-- The tile's figures are 740 ps on every spine input and output and
-  750 ps on `out_valid` (250 and 420 ps before), derived by `make
-  derive-budgets` from the rule and the tile's own sign-off netlist (plan,
-  Timing budgets; runs/budget-derivation-1.rst). The rule puts every
-  facing register within 300 um of its farthest tile pin and in its tile's
-  half of the die, with an x3 driver beside it and BUFx4 repeaters at most
-  50 um apart, at most one for every 50 um of Manhattan distance less one.
-- The engine's flow applies the rule right after global placement (it
-  moves facing registers, takes out the placer's buffers, sizes the drivers
-  and inserts the repeaters) and reports every boundary net and tile pin
-  against it after global placement, after the tree and after routing
-  (runs/boundary-rule-1.rst, runs/budget-closure-1.rst).
-- Every tile output but `scan_out` leaves through a BUFx4 or stronger
-  within 10 um of its pin, which `make check-pin-buffers` checks, and each
-  SRAM clock pin of the tile has a BUFx12 of its own (runs/clock-slew-2.rst).
-- The engine's clock branch roots are sized up where their loads read
-  over 50 ps, and `clk_core_out` leaves through a branch buffer beside its
-  pin, so the core tree meets 60 ps of slew at SS on every pin.
-- The spine's clock gates are balanced onto their latest gate, no later
-  than the column's tile target (runs/engine-margins-1.rst). The top's own
-  registers reach 539.5 ps of insertion, against 590.3 ps in release 2.1.
-- The setup repair after the tree keeps 20 ps of margin, and the routed
-  stage's sizing 10 ps.
+- Engines abut at their north and south edges, and every shape there keeps
+  half the rule deck's spacing for its layer from the edge: the tile's
+  south memories stand one M4 pitch (48 nm) off its south edge, and the
+  engine's M8 straps are set back 500 nm or, for the westmost M9 strap,
+  meet the abutting engine's on the same net. `make check-outline` reads
+  each layer's clearance from the deck by rule name and judges both GDS
+  files and the memories' abstracts at their placements
+  (runs/edges-1.rst).
+- The engine holds the tile boundary rule: the inverters behind a facing
+  register stay on its own output net, registers near the die's middle
+  step into their tile's half, and the chain nets are routed ahead of the
+  rest on M4 to M7 under the rule's segment length, with a second route
+  for those left over it. The routed stage reports the rule and keeps its
+  database, and `make check-boundary-rule` judges the final layout
+  (runs/boundary-nets-1.rst).
+- The hand-off has a func interface view of the streaming ports (the
+  routed netlist from each port to its first register and back, the clock
+  path from the PLL with its cell, sign-off's extraction of those nets and
+  the func constraints), and a timing model per mode and corner. `make
+  check-models` compares every port's slack from the views with the level
+  timed flat, at both levels, in func and shift at SS and FF
+  (runs/views-1.rst). The tile's views are written from sign-off's
+  extraction, so the tile is signed off before the engine is built.
+- The routed stage aims hold at 11 ps, and reads and repairs slew on the
+  nets of `test_mode` and `scan_en` with their case analysis lifted, with a
+  limit of 280 ps.
+- The design review has rows 62 to 74 for this release.
 
-The release was built from a clean clone of 03cc111 with `make signoff
-THREADS=8` from an empty build folder, in 126 minutes on a machine shared with
-three other layout runs. Both levels
-give `SIGNOFF PASS` (tile-signoff-12, 29 passed; engine-signoff-10, 30
-passed), every own check passes, and `signoff/pending` is empty. On the
-same build `make release` passed the release bars of both levels, `make
-handoff` wrote the release 2.2 views and read each back (handoff-7, at
-2268124, whose run table names the release runs for the manifest), and
-`make checks-bad` saw every own check fail on its bad inputs but one: the
-pin buffer check's bad input could not edit the tile's fixed pin buffers,
-and it failed as it must once mended (bfa7a93, runs/release-6.rst). The
-final DEF files of both levels are byte for byte
-those of an earlier build at 52b1c7f, whose flow files are the same. The
-pictures above are drawn from the release build. Tile 158.436 by
+The release was built from a clean clone of e59f159 with `make signoff
+THREADS=8` from an empty build folder. The tile signed off (tile-signoff-13,
+29 passed). The engine's first sign-off failed on five pins of the scan
+enable tree 1.6 ps over the slew limit, which the routed stage had not seen
+because it timed those nets under case analysis. 0693b4e has the stage read
+and repair them with the case lifted, and the engine was made again from
+its route stage in the same folder, since no earlier stage reads that
+change. Its sign-off gives `SIGNOFF PASS` (engine-signoff-11, 30 passed).
+Every own check passes but two, both in `signoff/pending`: the boundary
+rule check finds 2 of 3,198 chain nets over 65 um, and the clock slew check
+finds one clock gate output at 62.5 ps, so `make signoff` on this tree ends
+with an error. `make checks-bad` saw every own check fail on its bad inputs,
+including the outline check's four and the boundary rule check's. `make
+handoff` (handoff-8) wrote 35 views with the interface view, and the model
+check passed at both levels; `make handoff-bad` and `make check-models-bad`
+failed on every bad input. The release bars (`make release`) were started
+on the build and had not ended when this was written (runs/release-7.rst). The pictures above are drawn from the release
+build. Tile 158.436 by
 105.57 um (16,726.1 um2), die 727.164 by 221.13 um (160,797.8 um2).
 
-Release 2.3 is being built on this tree. It keeps the function, pins and
-budgets of 2.2 and changes the layout and the hand-off: every shape keeps
-half the rule deck's spacing from the abutting north and south edges, and
-`make check-outline` reads that clearance per layer and edge with the
-memories' abstracts (runs/edges-1.rst); the boundary rule is held by the
-engine's flow and judged by `make check-boundary-rule`
-(runs/boundary-nets-1.rst); and the hand-off has a func interface view of
-the streaming ports, a timing model per mode and corner, and `make
-check-models`, which compares them with the layout at both levels
-(runs/views-1.rst). The design review's rows 62 to 74 cover the change.
-Its release build has not been read yet, so the figures below are release
-2.2's.
-
-Release 2.1 was built at 07ea711 (runs/release-5.rst), release 2.0 at
-bba586d (runs/release-4.rst), and release 1.1 was a functional ECO on the
-frozen engine of release 1.0, which builds from its own commit, 8bd4bcd
-(runs/eco-1.rst).
+Release 2.2 was built at 03cc111 (runs/release-6.rst), release 2.1 at
+07ea711 (runs/release-5.rst), release 2.0 at bba586d (runs/release-4.rst),
+and release 1.1 was a functional ECO on the frozen engine of release 1.0,
+which builds from its own commit, 8bd4bcd (runs/eco-1.rst).
 
 ## Targets
 
-Figures come from the release build at 03cc111 (release-6) and name the
-sign-off or own check that made them.
+Figures come from the release build at e59f159, with the engine made again
+at 0693b4e (release-7), and name the sign-off or own check that made them.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +33.7 ps (func, SS), +4.74 ns (shift) | tile-signoff-12 | met |
-| hold, tile | 8 ps uncertainty, every corner | +13.3 ps (FF) | tile-signoff-12 | met |
-| core clock, engine | as above | setup +15.2 ps (func, SS), +183.4 ps (shift, SS); flat across the top and all tiles +14.5 ps and +183.4 ps | engine-signoff-10 | met |
-| hold, engine | as above | +8.8 ps (func and shift, FF); flat +8.8 ps in both | engine-signoff-10 | met |
-| insertion from the PLL | under 595 ps | 516.1 ps at SS to the tiles' registers, 521.8 ps to their SRAM clock pins and 539.5 ps to the top's own registers (own check) | engine-signoff-10 | met |
-| skew across tiles | under 100 ps | 65.0 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 50.3 ps | engine-signoff-10 | met |
-| `clk_core_out` | within the port window of 55.6 ps | +16.8 ps at SS, +12.2 ps at FF from the 595 port registers' mean (own check) | engine-signoff-10 | met |
-| clock slew at SS | sign-off's 60 ps clock-pin limit (at TT), read at SS on every tree net | 0 of 63,768 pins over in func and shift, worst 55.0 ps on a branch of `clk_face_3`, 42.7 ps in the tiles, 24.4 ps at `clk_core_out` (own check) | engine-signoff-10 | met |
-| static IR drop | 0.6% in a tile, 2.4% for the top | 0.569% (tile); 1.33% VDD, 1.23% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-12, engine-signoff-10 | met, estimate |
-| SLVT share | at most 25% of cells per level | 0.6% (tile), 4.3% (engine), final netlists (own check) | engine-signoff-10 | met |
+| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +47.6 ps (func, SS), +4.73 ns (shift) | tile-signoff-13 | met |
+| hold, tile | 8 ps uncertainty, every corner | +13.4 ps (FF) | tile-signoff-13 | met |
+| core clock, engine | as above | setup +29.6 ps (func, SS), +104.2 ps (shift, SS); flat across the top and all tiles +29.6 ps and +103.7 ps | engine-signoff-11 | met |
+| hold, engine | as above | +11.8 ps (func and shift, FF); flat +11.8 ps in both | engine-signoff-11 | met |
+| insertion from the PLL | under 595 ps | 522.1 ps at SS to the tiles' registers, 527.5 ps to their SRAM clock pins and 567.9 ps to the top's own registers (own check) | engine-signoff-11 | met |
+| skew across tiles | under 100 ps | 66.4 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 74.1 ps | engine-signoff-11 | met |
+| `clk_core_out` | within the port window of 55.6 ps | -6.5 ps at SS, -0.8 ps at FF from the 595 port registers' mean (own check) | engine-signoff-11 | met |
+| clock slew at SS | sign-off's 60 ps clock-pin limit (at TT), read at SS on every tree net | 2 of 63,852 pins over in func and shift, on net `_05701_` of the merge's data clock gate (62.5 ps); every other pin at most 59.7 ps (own check) | engine-signoff-11 | missed (pending) |
+| static IR drop | 0.6% in a tile, 2.4% for the top | 0.361% (tile); 1.25% VDD, 1.29% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-13, engine-signoff-11 | met, estimate |
+| SLVT share | at most 25% of cells per level | 0.6% (tile), 3.7% (engine), final netlists (own check) | engine-signoff-11 | met |
 | sustained rate | 0.7 products per lane per cycle | 0.745 (lowest tile) | bench-2, every sign-off run since | met on the RTL and the gate-level runs |
-| tile size | about 26,000 cells | 27,225 at four lanes (24,311 at three, 21,726 at two, release 2.0) | tile-signoff-12 | four lanes kept, 4.7% over |
-| top size | about 14,000 cells | 14,340 after synthesis, 20,478 placed with 1,109 hold cells | engine-signoff-10 | |
-| engine size | about 222,000 cells | 232,140 (eight tiles and the top), 64 SRAMs | engine-signoff-10 | 4.6% over, from the tiles |
-| tile utilization | 54% at about 1.5:1 | 54.32% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-12 | met |
-| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-10 | met |
-| outline | every shape of each level inside its outline | no shape past the die in either GDS (own check); clearance at the edges not checked | engine-signoff-10 | met, edges open |
-| engine hold cells and power | at most 1,500 hold cells, their area below release 1.1's 233.44 um2; at most 514.6 mW | 1,109 hold cells, 90.96 um2 (`make report-hold-engine`); 513.77 mW | engine-signoff-10 | met |
-| tile port budgets | one set in every position | 0 of 1,816 tile pins over their figure in any position and mode (own check): worst input 578.9 of 740 ps (`u_tile_6/ld_data[50]`), worst output 434.3 of 740 ps (`u_tile_0/stat_grants[1]`), `out_valid` 420.3 of 750 ps; the -min side at FF in both modes and the scan ports in shift pass | engine-signoff-10 | met |
-| tile port structure | every tile port registered on the top's side | 1,800 of 1,808 signal pins face one register, the 8 `out_valid` pins are admitted with their own figure (own check) | engine-signoff-10 | met |
-| tile pin buffers | every signal output behind a BUFx4 or stronger within 10 um of its pin | 52 outputs, the farthest buffer 2.0 um (own check) | tile-signoff-12, engine-signoff-10 | met |
-| function | bit-exact results, every bench run | 16 of 16 bench items pass at the engine and 15 of 15 at the tile, each release 1.0 case with the exception cases joined; lines and branches 100% at both levels; mutants pass with two survivors listed below; the planted faults caught at the engine | engine-signoff-10 | met |
-| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-12, engine-signoff-10 | met |
+| tile size | about 26,000 cells | 27,225 at four lanes (24,311 at three, 21,726 at two, release 2.0) | tile-signoff-13 | four lanes kept, 4.7% over |
+| top size | about 14,000 cells | 14,352 after synthesis, 20,555 placed with 1,253 hold cells | engine-signoff-11 | |
+| engine size | about 222,000 cells | 232,152 (eight tiles and the top), 64 SRAMs | engine-signoff-11 | 4.6% over, from the tiles |
+| tile utilization | 54% at about 1.5:1 | 54.32% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-13 | met |
+| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-11 | met |
+| outline and edges | every shape inside its outline, and half the deck's spacing at the abutting edges | no shape past the die, every abutting edge clear in both GDS files and the memories' abstracts (own check) | engine-signoff-11 | met |
+| engine hold cells and power | at most 1,500 hold cells, their area below release 1.1's 233.44 um2; at most 514.6 mW | 1,253 hold cells, 96.68 um2 (`make report-hold-engine`); 514.12 mW | engine-signoff-11 | met |
+| tile port budgets | one set in every position | 0 of 1,816 tile pins over their figure in any position and mode (own check): worst input 563.9 of 740 ps (`u_tile_6/ld_valid`), worst output 408.0 of 740 ps (`u_tile_0/stat_grants[1]`), `out_valid` 422.7 of 750 ps | engine-signoff-11 | met |
+| tile boundary rule | the rule that the budgets are derived from, held by the engine | 0 of 1,124 boundary nets outside the rule, 2 of 3,198 routed chain nets over 65 um, the longest 69.7 um (own check) | engine-signoff-11 | missed (pending) |
+| tile port structure | every tile port registered on the top's side | 1,800 of 1,808 signal pins face one register, the 8 `out_valid` pins are admitted with their own figure (own check) | engine-signoff-11 | met |
+| tile pin buffers | every signal output behind a BUFx4 or stronger within 10 um of its pin | every one of the 52 outputs (own check) | engine-signoff-11 | met |
+| timing views | every model and the interface view within the stated tolerance of the layout | `make check-models` passes at both levels in func and shift at SS and FF: the views read every port at most 3.75 ps more optimistically than flat timing (`mat_valid` setup in func at SS, against a tolerance of 4 ps); the tile's models within 0.31 ps | handoff-8 | met, one-sided |
+| function | bit-exact results, every bench run | 16 of 16 bench items pass at the engine and 15 of 15 at the tile; lines and branches 100% at both levels; mutants pass with two survivors listed below; the planted faults caught at the engine | engine-signoff-11 | met |
+| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-13, engine-signoff-11 | met |
 
 ## What is open
 
-- The boundary rule is not held everywhere. After routing, the flow's
-  report finds 7 of 1,124 boundary nets outside it: five tile inputs whose
-  driver is an inverter that the report finds behind no register
-  (`_14942_`, `_15448_`, `_15482_`, `_15519_`, `_15544_`), and the merge
-  queue entries of `u_tile_4/out_sum[17]` and `u_tile_5/out_sum[15]`,
-  which stand just past their tile's half line after the tree. 377 of the
-  3,214 routed boundary nets have a segment over the rule's 65 um, the
-  longest 124.1 um over 39.4 um of Manhattan distance. No pin misses its
-  figure, since the derivation's margins absorb them, but the rule that the
-  figures rest on is not what this engine holds (runs/budget-closure-1.rst).
-- The flow's report judges the rule only in part. Boundary nets are routed
-  on M2 to M7, while the rule's rate assumes M4 to M7; the repeater count
-  is bounded by five on every net, not by each net's own distance; and the
-  35 ps clock offset tolerance is not measured, although 550 of the 2,143
-  facing registers hang on another column's branch (all in their tile's
-  half). The integration note states the rule as the flow holds it.
-- The engine's setup in func at SS is +15.2 ps, 0.3 ps under release 2.1's
-  +15.5 ps, which the plan's review asked to hold (design review, row 54).
-  The worst path runs from `mat_valid` into `u_load_demux.ready_reg`: 555
-  ps of input delay, a BUFx2 hold cell on the input and ten levels of the
-  demux's ready logic (release-6).
-- The tile's setup margin fell from +50.4 ps to +33.7 ps with its new
-  constraints and pin buffers, and the result group has 23.2 ps left
-  between the tile's side and its budget (plan, Timing budgets).
-- Three spine branches (`clk_face_2`, `clk_spine_3`, `clk_port`) are still
-  set by their gated part: at the tree's estimate their registers are
-  balanced onto 516.7, 513.7 and 511.2 ps, 19.5 to 26.5 ps after their
-  column's tile target, and their gates stand up to 38 ps after it.
-- The trunk is routed first on M6 at three times the spacing (17 nets),
-  but its rule sets no width, and whether the router kept the spacing into
-  the pins is not measured on the release build (release 2.1's routes
-  tapered at the pins, runs/trunk-1.rst).
-- Shapes end on the south edges of both levels (M5 straps over the tile's
-  memories, the engine's M7 to M9 straps, V7 arrays 9 nm inside), and the
-  accumulator banks stand flush on the tile's south edge. No check reads
-  clearance at the edges, and the GDS files hold the memories as empty
-  cells, so their metal is not seen there either.
-- The engine's timing models (`make handoff`) have no arcs on the streaming
-  ports, since the core clock starts at the PLL inside the engine. The
-  integration note gives those ports' budgets against `clk_core_out`, and
-  the die can time them only flat. No check compares any model, the
-  tile's included, with the layout.
+- `signoff/pending` lists two own figures, so `make signoff` ends with an
+  error. The boundary rule check finds 2 of 3,198 routed chain nets over
+  the rule's 65 um segment (`boundary_net_12164005` of `_15505_`, 69.7 um
+  over 44.6 um of Manhattan distance, and `_06437_` of `_15620_`, 66.0 um
+  over 41.3 um). Both were routed first under the bound and again after
+  the detailed route under 1.2 times their Manhattan distance, and the
+  detailed router still left them long (release 2.2 had 7 nets outside the
+  rule and 377 long segments). The clock slew check finds the output net
+  of the merge's data clock gate (`u_merge.u_data_gate.u_icg`, ICGx1) at
+  62.5 ps against 60 ps, 3.0 fF of wire, where release 2.2 read 47.8 ps.
+  No path fails: every tile pin meets its figure and the flat timing
+  passes. Each was found on the release build and has had one layout.
+- The budget derivation times every stage wholly on M4, while the rule
+  allows up to 2 um a pin on the layers below (the release build uses at
+  most 0.5 um). The review estimates about 1 ps a stage, which would bring
+  the top's side over the 720.9, 724.4 and 731.3 ps that the figures rest
+  on (design review, row 71). It has not been timed.
+- The tile's views fall back to the router's extraction when sign-off
+  leaves no extraction of a corner (row 73), and the second route of the
+  chain nets may allow a net over 65 um when its pins are more than 54 um
+  apart (row 74).
+- The model check's tolerance (4 ps, one-sided) comes from the largest
+  optimism measured on one build, not from a bound for any layout.
+  Pessimism is not bounded: the shift model reads the streaming ports up to
+  88 ps pessimistically, since it has no common clock path between
+  `clk_core_out` and the port registers. The TT views are written and read
+  back but not compared, and nine reset and divider-hold slacks bounded by
+  `set_max_delay` are left out (runs/views-1.rst).
+- The edge check judges one rule a layer on M1 to M9 and their vias,
+  against a neighbour that is this engine. Cell layers are reported, not
+  judged, the memories count by their kit abstracts, and sign-off's rule
+  deck runs on sampled windows, so no two abutting engines were checked as
+  one layout (runs/edges-1.rst).
+- The rule's clock offset of 35 ps is judged by the budget check through
+  each register's own clock, not by the boundary check; 553 of the 2,148
+  facing registers hang on another column's branch, all in their tile's
+  half.
+- The top's own registers reach 567.9 ps of insertion at SS, against
+  539.5 ps in release 2.2. Three spine branches (`clk_face_2`,
+  `clk_spine_3`, `clk_port`) are still set by their gated part: at the
+  tree's estimate their registers are balanced 16.7 to 31.9 ps after their
+  column's tile target.
+- The trunk is routed first on M6 at three times the spacing, but its rule
+  sets no width, and whether the router kept the spacing into the pins is
+  not measured (runs/trunk-1.rst).
 - Loads at tile pins on nets that a mode holds constant are not checked
   for their wire across the pin in the own flat timing (flat-timing-2).
 - The own scan check cannot predict the bits that a memory's read data
-  loads in capture (3,156 bits in two captures of 58,325 flops), and its limit of
-  10% unpredicted bits has no bad input of its own (scan-check-2). The
-  PLL's lock reaches the lock synchronizer in capture and is taken from the
-  shift run into the reference, so a fault on the PLL's inputs is not seen
-  by that check (scan-capture-1).
+  loads in capture (3,536 bits in two captures of 58,325 flops), and its
+  limit of 10% unpredicted bits has no bad input of its own (scan-check-2).
+  The PLL's lock reaches the lock synchronizer in capture and is taken from
+  the shift run into the reference, so a fault on the PLL's inputs is not
+  seen by that check (scan-capture-1).
 - Power and static drop rest on typical-only SRAM views and the PLL's
   stated figures; the PLL's timing views are written from the requirements,
   not characterized.
@@ -255,10 +254,13 @@ the scan shift and capture simulation against the synthesized netlist,
 the four-state simulation, the column queue proof, the outline of both
 GDS files, the tile port budgets in every position, the spine register
 that faces every tile pin in the synthesized engine, the clock slew at
-SS on every net of the tree and the tile's output pin buffers), and
+SS on every net of the tree, the tile's output pin buffers and the
+boundary rule on the routed engine), and
 `make checks-bad` shows each of them failing on its bad input. `make handoff`
-writes the views that chip integration takes (GDS, abstracts, timing models,
+writes the views that chip integration takes (GDS, abstracts, timing models
+per mode and corner, the engine's interface view of its streaming ports,
 netlists, parasitics and constraints of the tile and of the engine,
 the PLL's views and a manifest) from the layouts and sign-off runs that
-`make signoff` leaves, into
-`build/handoff/`, and reads each of them back. Build output goes to `build/`.
+`make signoff` leaves, into `build/handoff/`, reads each of them back, and
+compares every model with its level timed flat (`make check-models`).
+Build output goes to `build/`.
