@@ -14,20 +14,23 @@ note gives what the die needs to place, connect, time and test the engine.
 Figures name the run in ``runs/`` that made them. After a new release build
 the runs are renewed, and so are the tables here.
 
-Release 2.2 gives the tile one set of port budgets, 740 ps on inputs and
-outputs and 750 ps on ``out_valid``, that holds in every position. The
-figures are derived from a boundary rule for the engine's side of each tile
-pin (see Port budgets), which the engine's layout flow enforces after global
-placement and reports after global placement, after the clock tree and after
-routing. Every tile output but ``scan_out`` now leaves through a BUFx4 or
-stronger within 10 um of its pin, and the tile's clock tree gives each SRAM
-clock pin a buffer of its own. In the engine the roots of the clock branches
-are larger, ``clk_core_out`` leaves through a branch buffer beside its pin
-and the trunk is wider, which brings the clock slew within 60 ps at SS. The
-clock gates of each spine branch are balanced onto its latest gate, no later
-than the column's tile target. The netlists, parasitics and timing models of
-both levels are therefore new. The RTL, the pins and their places, the pin
-order, the outlines and the tiles' places are those of release 2.0.
+Release 2.3 lets engines abut at their north and south edges. The memories
+along the tile's south edge stand one M4 pitch above it, and the engine's
+M8 straps are set back from both edges, so that every shape keeps half the
+rule deck's spacing from an abutting edge (see Outline and pins). The
+engine's layout flow holds the tile boundary rule through routing, with the
+chain nets routed first on M4 to M7, and ``make check-boundary-rule``
+judges the rule on the final layout (see Port budgets). In func the die
+times the streaming ports from an interface view, and the engine has a
+timing model for each mode and corner. ``make check-models`` compares every
+view with the layout timed flat, and the tile's views are written from
+sign-off's extraction (see Timing views). Both levels were laid out again,
+so their netlists, parasitics and views are new. The RTL, the constraints
+and the port budgets are those of release 2.2. The signal pins of both
+levels' final DEFs match, by name, layer, place and size, the pin tables
+that the flows place them from, which have not changed since release 1.1.
+The pins, their order, the outlines and the tiles' places are therefore
+those of release 2.2.
 
 Views
 -----
@@ -109,7 +112,7 @@ Timing views
 
 The die times the engine's streaming ports in func from an interface view
 and everything else from the engine's timing models. Every view below is in
-``build/handoff/spmspv_engine/`` and is listed in the manifest (views-1).
+``build/handoff/spmspv_engine/`` and is listed in the manifest (handoff-8).
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +163,13 @@ and hold arcs carry the engine's derates already.
 ``make check-models`` compares every port's setup and hold slack from these
 views with the engine timed flat on sign-off's extraction, in func and
 shift at SS and FF, and does the same for the tile's models. A view may be
-at most 4 ps more optimistic than the flat session (views-1). The shift
-model reads the streaming ports 34 to 88 ps pessimistically, because it
-gives the timer no common clock path between ``clk_core_out`` and the port
-registers, and the func view does not have that error.
+at most 4 ps more optimistic than the flat session (views-1). On the
+release 2.3 build every view is within it, and the interface view reads the
+setup of ``mat_valid`` 3.75 ps optimistically at SS, the most of any port
+(handoff-8). The shift model reads the streaming ports 34.2 to 68.5 ps
+pessimistically, because it gives the timer no common clock path between
+``clk_core_out`` and the port registers, and the func view does not have
+that error.
 
 Outline and pins
 ----------------
@@ -198,25 +204,90 @@ halo, runs from 0.046 to 66.046 um in x and from 82.72 to 138.72 um in y.
      - M8, M9
      - the PLL's own straps, over the PLL
 
-The engine has 528 signal pins and the four supply pins (release-6).
-Each signal pin is 0.084 by 0.024 um at the die edge, in the place that
-release 1.1 gave it.
+The engine's abstract has 528 signal pins and the four supply pins
+(handoff-8). Each signal pin is 0.084 by 0.024 um at the die edge, in the
+place that release 1.1 gave it.
 
 Engines abut only at their north and south edges, as the die stacks its
 rows, upright or turned over (MX). Both edges are the south edges of the
 engine's tiles, which is the tile's abutting edge wherever it is placed. At
 those edges every shape keeps half the rule deck's spacing of its layer from
-the edge (20 nm for the line ends of M5 and M7, 22.5 nm for V7 arrays, 500 nm
-for M8 and M9), so that it meets a like shape of the neighbour at the full
-spacing. The nearest shapes are the memories' pins and obstructions and the
-M5 straps over them, 48 nm inside, and the M6 wires, 64 nm inside, while M7,
-V7 and M8 stand 500 nm inside the south edge and 1 um inside the north edge
-(``make check-outline``, edges-1). The M9 straps are 2 um wide, with centres
-1.0 + 6k um (VDD) and 4.0 + 6k um (VSS) from the west edge. Only the
-westmost, VDD at x = 0 to 2 um, runs from edge to edge, and an abutting
-engine in either orientation meets it with the same strap on the same net.
-Every other M8 and M9 strap ends at least 500 nm inside. No shape lies
-outside either outline.
+the edge, so that it meets a like shape of the neighbour at the full
+spacing. The table gives the nearest shape of each layer to the engine's
+edges, with the memories' pins and obstructions at their placements in
+brackets (``make check-outline``, engine-signoff-11). The tile's own south
+edge reads the same on M1 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - rule, clearance
+     - south edge, nm
+     - north edge, nm
+   * - M1, M2
+     - M1.S.4-5, M2.S.4-5, 15.5 nm
+     - 261 (48)
+     - 261 (48)
+   * - V1, V2
+     - V1.S.3, V2.S.3, 15 nm
+     - 261
+     - 261
+   * - M3
+     - M3.S.4-5, 15.5 nm
+     - 91 (48)
+     - 91 (48)
+   * - V3
+     - V3.S.3, 15 nm
+     - 96
+     - 96
+   * - M4
+     - M4.S.1, 12 nm
+     - 60 (48)
+     - 60 (48)
+   * - V4
+     - V4.S.1-2-3, 16.5 nm
+     - 84
+     - 84
+   * - M5
+     - M5.S.2, 20 nm
+     - 48
+     - 48
+   * - V5, M6
+     - V5.S.1-2-3, 16.5 nm, M6.S.1, 16 nm
+     - 64
+     - 64
+   * - V6
+     - V6.S.1-2-3, 22.5 nm
+     - 1,750
+     - 874
+   * - M7
+     - M7.S.2, 20 nm
+     - 500
+     - 863
+   * - V7
+     - V7.S.1-2-3, 22.5 nm
+     - 509
+     - 1,009
+   * - M8
+     - M8.S.8, 500 nm
+     - 500
+     - 1,000
+   * - V8
+     - V8.S.1-2, 28.5 nm
+     - 568
+     - 1,068
+   * - M9
+     - M9.S.8, 500 nm, or the same strap across the edge
+     - 0 (one strap, continued across the edge)
+     - 0 (the same strap)
+
+The M9 straps are 2 um wide, with centres 1.0 + 6k um (VDD) and
+4.0 + 6k um (VSS) from the west edge. Only the westmost, VDD at x = 0 to
+2 um, runs from edge to edge, and an abutting engine in either orientation
+meets it with the same strap on the same net. Every other M8 and M9 strap
+ends at least 500 nm inside. No shape of either GDS lies outside its
+outline.
 
 The west and east edges do not abut. The signal pins stand there on M4, and
 the M1 and M2 rails and the M8 and M9 straps run to those edges. The die
@@ -264,15 +335,15 @@ digital supplies over the keep-out.
 
 The tile's abstract closes M1 to M4, and M5 but for a 1 um strip along its
 pin edge. On M6 it leaves the routing corridors open, which are 33.7% of the
-tile's height (release-6), and closes the rest of the layer but the
+tile's height (tile-signoff-13), and closes the rest of the layer but the
 straps.
 
 Power hookup
 ------------
 
 The engine has two digital supplies and the PLL's pair. Every supply is
-brought in from bumps on M9, and the digital grid reaches the tiles'
-M6 straps through straight via stacks.
+brought in from bumps on M9, and the digital grid reaches the tiles' M6
+straps through via stacks on its M7 pairs.
 
 .. list-table::
    :header-rows: 1
@@ -290,9 +361,12 @@ M6 straps through straight via stacks.
    * - M8
      - VDD, VSS
      - 2.0
-     - horizontal, each net every 6.48 um, the two nets 3.24 um apart. Over
-       each tile row the pattern starts on the row's lowest tile strap, so
-       every M8 strap lies over a tile strap of its own net
+     - horizontal, each net every 6.48 um, the two nets 3.24 um apart,
+       centred on the tiles' M6 straps. Over the north row every M8 strap
+       lies over a tile strap of its own net and the via stacks are
+       straight. Over the south row it lies over a strap of the other net
+       (VDD centred at y = 2.0 + 6.48k um), and each stack steps 3.24 um
+       along its M7 strap to the tile strap of its net
    * - M7
      - VDD, VSS
      - 0.544
@@ -316,13 +390,20 @@ pads. The PLL has its own pair over its body, VDD_PLL at (21.046, 110.72) um
 and VSS_PLL at (45.046, 110.72) um.
 
 The engine's drop is computed with ideal supplies at three points of each M9
-strap of the pad's net under every pad (483 VDD, 492 VSS, 9 VDD_PLL and
+strap of the pad's net under every pad (483 VDD, 495 VSS, 9 VDD_PLL and
 6 VSS_PLL points, in ``signoff/spmspv_engine.bumps.toml``, which
-``make bumps-engine`` reads from the layout). The tile's drop is computed
-with its feeds at the via stacks, every 5.4 um along each M6 strap, at
-x = 2.7 + 5.4i um (i = 0 to 28) in the tile's coordinates. The die's bumps
-must therefore land on these straps at these pitches, or the drop figures
-below no longer hold.
+``make bumps-engine`` reads from the layout). The die's bumps must
+therefore land on these straps at these pitches, or the drop figures below
+no longer hold.
+
+The tile's drop is computed with its feeds every 5.4 um along each M6
+strap, at x = 2.7 + 5.4i um (i = 0 to 28) in the tile's coordinates. The
+engine's via stacks land on each tile strap at the same pitch, but at an
+offset that differs by column: in the tile's coordinates the VDD stacks
+stand at x = 1.784 + 5.4i um in tiles 6 and 7, 3.08 + 5.4i um in tiles 4
+and 5, 4.376 + 5.4i um in tiles 2 and 3 and 0.272 + 5.4i um in tiles 0
+and 1, and the VSS stacks 1.044 um east of them. The tile's figure was
+therefore not computed at the engine's own feed points.
 
 ``VDD_PLL`` and ``VSS_PLL`` are nets of their own from their bumps to the
 PLL's pins, and were kept apart from VDD and VSS through LVS. The die must
@@ -376,51 +457,62 @@ of setup uncertainty in the constraints.
      - limit
      - run
    * - insertion from the PLL output to the tiles' registers
-     - 516.1 ps
-     - 339.6 ps
+     - 522.1 ps
+     - 342.9 ps
      - 595 ps
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
    * - insertion to the tiles' SRAM clock pins
-     - 521.8 ps
-     - 343.8 ps
+     - 527.5 ps
+     - 346.4 ps
      - 595 ps
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
    * - insertion to the top's own registers
-     - 539.5 ps
-     - 349.8 ps
+     - 567.9 ps
+     - 361.0 ps
      - 595 ps
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
    * - skew over the 53,072 tile registers
-     - 65.0 ps
-     - 36.4 ps
+     - 66.4 ps
+     - 43.0 ps
      - 100 ps
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
    * - mean arrival at the 595 port registers
-     - 481.9 ps
-     - 314.7 ps
+     - 486.2 ps
+     - 317.9 ps
      -
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
    * - ``clk_core_out`` against that mean
-     - +16.8 ps
-     - +12.2 ps
+     - -6.5 ps
+     - -0.8 ps
      - 55.6 ps
-     - engine-signoff-10 (own check)
-   * - clock slew, worst pin of the core tree (root buffer of column 3's
-       face branch)
-     - 55.0 ps
+     - engine-signoff-11 (own check)
+   * - clock slew, worst pin of the trunk and branches (on the root net
+       of spine branch 1)
+     - 59.7 ps
      - not run
      - 60 ps
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
+   * - clock slew, worst clock gate output (``u_merge.u_data_gate``)
+     - 62.5 ps, over
+     - not run
+     - 60 ps
+     - engine-signoff-11 (own check)
    * - clock slew at ``clk_core_out``
      - 24.4 ps
      - not run
      - 60 ps
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
    * - clock slew, worst pin inside a tile
-     - 42.7 ps
+     - 39.0 ps
      - not run
      - 60 ps
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
+
+The clock slew figures come from the project's own check at SS, which holds
+every pin of the core tree to the kit's 60 ps for clock pins. It fails on
+one net, the output of the merge data clock gate (``u_merge.u_data_gate``),
+which drives one buffer and reads 62.5 ps in both modes. Sign-off judges
+clock slew at TT and passes, with 35.1 ps at worst (engine-signoff-11).
 
 Port budgets
 ------------
@@ -435,9 +527,9 @@ through ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
 
 Against the ``clk_core_out`` pin the fabric must take the window off every
 budget, since the pin may be up to 55.6 ps from the mean either way. The
-edge comes 16.8 ps after the mean at SS and 12.2 ps after it at FF
-(engine-signoff-10), so the fabric's hold from the engine's outputs is the
-short side.
+edge comes 6.5 ps before the mean at SS and 0.8 ps before it at FF
+(engine-signoff-11), so the fabric's setup on the engine's outputs and the
+engine's hold on its inputs are the short sides.
 
 .. list-table::
    :header-rows: 1
@@ -546,14 +638,19 @@ tile's constraints, against which the tile signs off.
      - -30 ps
 
 ``make check-boundary-rule`` judges every item of the rule but the clock on
-the engine's final layout. The release 2.3 engine holds all of them but the
-wire length of 8 of its 3,236 chain nets, which are routed 66.3 to 72.0 um
-(boundary-nets-1): six into ``u_tile_6`` and ``u_tile_7``, and
-``out_sum[8]`` of ``u_tile_7`` and ``stat_grants[1]`` of ``u_tile_1``.
+the engine's final layout. On the release 2.3 build (engine-signoff-11) all
+1,124 boundary nets are inside the rule, with a reach of at most 237.1 um,
+and no chain net has more than 2 um a pin below M4 (0.5 um at most). The
+check fails on 2 of the 3,198 routed chain nets, which are longer than
+65 um. Both leave the inverter of a load demux register and feed
+``u_tile_6`` and ``u_tile_7``: the net toward ``ld_addr[7]`` is routed
+69.7 um between pins 44.6 um apart, and the net toward ``ld_data[114]``
+66.0 um between pins 41.3 um apart. The layout flow's report after routing
+reads the same.
 
 Every signal output but ``scan_out`` leaves the tile through a BUFx4 or
 stronger within 10 um of its pin (``make check-pin-buffers``, the farthest
-2.0 um from its pin in engine-signoff-10), since the budgets put that
+2.0 um from its pin in tile-signoff-13), since the budgets put that
 buffer and its wire on the top's side.
 
 The tile's constraints load every output with 4 fF and drive every input
@@ -604,8 +701,9 @@ every boundary net against the rule after global placement, after the tree
 and after routing, and after routing it also measures every routed net of
 a chain against 65 um. A net outside the rule is reported and not mended.
 The chain nets are routed ahead of the other signals on M4 to M7, each
-held to the segment bound, and the routed stage reports the rule and keeps
-its database. ``make check-boundary-rule`` judges the rule on the final
+held to the segment bound, and those still over 65 um after the detailed
+route are routed once more. The routed stage reports the rule and keeps
+its database, and ``make check-boundary-rule`` judges the rule on the final
 layout. Two parts of the rule are held otherwise than the plan words them:
 
 - The clock offset is not judged by the boundary check. The budget check
@@ -613,10 +711,6 @@ layout. Two parts of the rule are held otherwise than the plan words them:
 - The repeaters are counted against five on every net, which is what the
   reach takes at 50 um, and not against one for every 50 um of the net's
   own Manhattan distance, less one.
-
-Release 2.2 left 7 of its 1,124 boundary nets outside the rule and 377 of
-its 3,214 chain nets over 65 um (release-6). Their causes and fixes are in
-boundary-nets-1.
 
 ``make check-tile-budgets`` judges the top's side of every pin of all eight
 tiles against the figures that the tile's own sign-off read, taken port by
@@ -632,12 +726,12 @@ hold path that ends in a tile is judged at that tile's input, so
 ``scan_out[0]`` to ``scan_out[2]``, which feed the next chain of the same
 tile, have no -min side of their own.
 
-On the release 2.2 build (engine-signoff-10) no pin is over its figure in
-any of the four sessions. At SS in func the worst input takes 578.9 ps of
-its 740 ps (``ld_data[50]`` of tile 6), the worst output 434.3 ps of
-740 ps (``stat_grants[1]`` of tile 0), and ``out_valid`` 420.3 ps of its
-750 ps (tile 6). At FF every output stays at
-least 5.5 ps inside its -30 ps and every input at least 38.9 ps above 0 ps.
+On the release 2.3 build (engine-signoff-11) no pin is over its figure in
+any of the four sessions. At SS in func the worst input takes 563.9 ps of
+its 740 ps (``ld_valid`` of tile 6), the worst output 408.0 ps of 740 ps
+(``stat_grants[1]`` of tile 0), and ``out_valid`` 422.7 ps of its 750 ps
+(tile 6). At FF every output stays at least 7.8 ps inside its -30 ps and
+every input at least 43.2 ps above 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -648,25 +742,25 @@ least 5.5 ps inside its -30 ps and every input at least 38.9 ps above 0 ps.
      - worst -min output at FF (figure -30 ps)
      - worst ``scan_in[0]``, shift SS (figure 5 ns)
    * - 0, 1
-     - 382.1 ps (``ld_addr[3]``)
-     - 434.3 ps of 740 ps (``stat_grants[1]`` of tile 0)
-     - -3.2, -7.5 ps (``scan_out[3]``)
-     - 4,822.7, 4,671.1 ps
+     - 366.3 ps (``bc_swap``)
+     - 408.0 ps of 740 ps (``stat_grants[1]`` of tile 0)
+     - -4.3, -6.9 ps (``scan_out[3]``)
+     - 4,594.9, 4,823.7 ps
    * - 2, 3
-     - 269.2 ps (``ld_data[93]`` of tile 3)
-     - 324.7 ps of 750 ps (``out_valid`` of tile 3)
-     - 0.6, -2.0 ps (``scan_out[3]``)
-     - 4,438.6, 4,432.0 ps
+     - 227.2 ps (``scan_in[2]`` of tile 3)
+     - 289.2 ps of 750 ps (``out_valid`` of tile 3)
+     - -4.3, -3.0 ps (``scan_out[3]``)
+     - 4,422.9, 4,416.0 ps
    * - 4, 5
-     - 302.6 ps (``ld_data[114]`` of tile 5)
-     - 332.9 ps of 750 ps (``out_valid`` of tile 5)
-     - -15.2, -24.5 ps (``scan_out[3]``)
-     - 4,218.5, 4,242.3 ps
+     - 262.8 ps (``bc_data[18]``)
+     - 290.8 ps of 750 ps (``out_valid`` of tile 5)
+     - -21.1, -22.2 ps (``scan_out[3]``)
+     - 4,217.6, 4,224.9 ps
    * - 6, 7
-     - 578.9 ps (``ld_data[50]`` of tile 6)
-     - 420.3 ps of 750 ps (``out_valid`` of tile 6)
-     - 6.0, 6.5 ps (``scan_out[3]``)
-     - 4,092.5, 4,116.2 ps
+     - 563.9 ps (``ld_valid`` of tile 6)
+     - 422.7 ps of 750 ps (``out_valid`` of tile 6)
+     - 10.2, 10.1 ps (``scan_out[3]``)
+     - 4,113.8, 4,117.6 ps
 
 The ``scan_in[0]`` figures hold the engine's own 4 ns scan input budget.
 
@@ -715,33 +809,33 @@ an odd number of registers returns the complement of its input.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``ref_clk``
-     - 7,456
+     - 7,458
      - true
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``ref_clk``
-     - 7,456
+     - 7,458
      - true
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``ref_clk``
-     - 7,158
+     - 7,148
      - true
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``ref_clk``
-     - 7,158
+     - 7,148
      - true
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``ref_clk``
-     - 7,306
-     - true
+     - 7,315
+     - inverted
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``ref_clk``
-     - 7,307
-     - inverted
+     - 7,316
+     - true
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``ref_clk``
@@ -750,7 +844,7 @@ an odd number of registers returns the complement of its input.
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``ref_clk``
-     - 7,205
+     - 7,203
      - inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
@@ -762,8 +856,8 @@ Chain ``k`` (0 to 7) runs through the four chains of tile ``k`` and then
 part of the top's core registers. The tile's chains hold 1,658, 1,658,
 1,658 and 1,660 registers. Chain 8 holds the APB domain. The top's
 registers are stitched by their places, so the lengths of chains 0 to 7
-and their polarity follow the layout. They are those of the release 2.2
-build (engine-signoff-10), where the own scan check shifted every chain 64
+and their polarity follow the layout. They are those of the release 2.3
+build (engine-signoff-11), where the own scan check shifted every chain 64
 bits past its length without error. The reset synchronizers are in no
 chain.
 
@@ -785,26 +879,26 @@ engine's grid and 0.6% inside a tile.
      - value
      - run
    * - engine power, estimate
-     - 513.8 mW
-     - engine-signoff-10
+     - 514.1 mW
+     - engine-signoff-11
    * - of which the tiles and the PLL, estimate
-     - 508.6 mW
-     - engine-signoff-10
+     - 508.9 mW
+     - engine-signoff-11
    * - tile power, estimate
      - 63.1 mW, 55.1 mW in its SRAMs
-     - tile-signoff-12
+     - tile-signoff-13
    * - PLL power on VDD_PLL, estimate
      - 2 mW, as stated
      - views
    * - engine drop, VDD and VSS
-     - 1.33% and 1.23% (8.35 and 7.74 mV)
-     - engine-signoff-10
+     - 1.25% and 1.29% (7.87 and 8.10 mV)
+     - engine-signoff-11
    * - engine drop, VDD_PLL and VSS_PLL
      - 0.26% and 0.47%
-     - engine-signoff-10
+     - engine-signoff-11
    * - tile drop, VDD and VSS
-     - 0.569% and 0.339%
-     - tile-signoff-12
+     - 0.361% and 0.338%
+     - tile-signoff-13
 
 What was checked
 ----------------
@@ -817,49 +911,69 @@ What was checked
      - run
      - result
    * - whole sign-off of the tile, both modes, SS, TT and FF
-     - tile-signoff-12
+     - tile-signoff-13
      - SIGNOFF PASS
    * - whole sign-off of the engine on the tile's views
-     - engine-signoff-10
+     - engine-signoff-11
      - SIGNOFF PASS
    * - release bars at both levels
-     - release-6
-     - not read, see below
+     - release-7
+     - not run, see below
    * - flat timing across the engine and all eight tiles, ports included
-     - engine-signoff-10 (own check)
-     - setup +14.5 ps (func, SS), hold +8.8 ps (FF, both modes)
+     - engine-signoff-11 (own check)
+     - setup +29.6 ps (func, SS), hold +11.8 ps (FF, both modes)
    * - clock insertion, skew and ``clk_core_out``
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
      - met at the tiles' registers and SRAMs and at the top's registers,
        see Clocks
    * - clock slew at every pin of the core tree at SS, both modes
-     - engine-signoff-10 (own check)
-     - no pin over 60 ps, the worst 55.0 ps, see Clocks
+     - engine-signoff-11 (own check)
+     - failed: one clock gate output at 62.5 ps, every other pin within
+       60 ps, see Clocks
    * - tile port budgets in all eight positions, both modes
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
      - no pin over its figure, see Port budgets
+   * - tile boundary rule on the engine's final layout
+     - engine-signoff-11 (own check)
+     - failed: no boundary net outside the rule, 2 of 3,198 routed chain
+       nets over 65 um, see Port budgets
    * - tile output pin buffers
-     - engine-signoff-10 (own check)
+     - tile-signoff-13 (own check)
      - every output but ``scan_out`` within 10 um, the farthest 2.0 um
    * - PLL keep-out and supply
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
      - no cell, wire or digital grid in the keep-out, own supply nets
    * - scan shift and capture through every chain
-     - engine-signoff-10 (own check)
+     - engine-signoff-11 (own check)
      - 9 chains, no shift error, no wrong bit in two captures against the
-       synthesized netlist, 3,156 bits not predicted
-   * - no shape of either GDS past its outline
-     - engine-signoff-10 (own check)
-     - none
+       synthesized netlist, 3,536 bits not predicted
+   * - SLVT share, tile utilization, tile pin structure, four-state reset
+       run, column queue proof
+     - engine-signoff-11 (own checks)
+     - passed (SLVT 0.6% of the tile's cells and 3.7% of the engine's,
+       tile 54.32% at the floorplan)
+   * - every shape of either GDS inside its outline and clear of the
+       abutting edges
+     - engine-signoff-11 (own check)
+     - passed, see Outline and pins
+   * - every own check on its bad inputs
+     - release-7
+     - each failed as it must
    * - every hand-off view read back, manifest against sign-off's inputs
-     - handoff-7
-     - not read, see below
+     - handoff-8
+     - every view read back, manifest of 35 files passed
+   * - models and interface view against the layout timed flat
+     - handoff-8
+     - passed at both levels within 4 ps, see Timing views
 
 These were not checked, or only in part.
 
-- The release bars (release-6) and the hand-off read-back (handoff-7) had
-  not finished on the release 2.2 build when its figures were read into
-  this note, so no result is given for them.
+- The release bars were not run on the release 2.3 build, which ran
+  ``make signoff``, ``make handoff`` and ``make checks-bad`` (release-7).
+- Two of the project's own checks fail on the release 2.3 build. The clock
+  slew check finds the output of the merge data clock gate at 62.5 ps at SS
+  in both modes, against 60 ps, and the boundary rule check finds 2 routed
+  chain nets 66.0 and 69.7 um long, against 65 um. Neither was mended.
 - The layout rules ran on the windows that the deck draws, 36 of 176 in the
   tile and 336 of 1,679 in the engine. Markers in the rules that stock
   blocks also break are not judged.
@@ -871,19 +985,28 @@ These were not checked, or only in part.
   count by their abstracts (see Outline and pins).
 - ``make check-models`` compares the port slacks of every model and of the
   interface view with the level timed flat in func and shift at SS and FF,
-  with a one-sided tolerance of 4 ps (views-1). Pessimism is not bounded (the
-  shift model reads the streaming ports up to 88 ps pessimistic), the TT
-  views are written and read back but not compared, and nine reset and
+  with a one-sided tolerance of 4 ps. Pessimism is not bounded (the shift
+  model reads the streaming ports up to 68.5 ps pessimistic), the TT views
+  are written and read back but not compared, and nine reset and
   divider-hold slacks bounded by ``set_max_delay`` are left out. No
   die-level timing with the views was run.
+- The tolerance of 4 ps is the largest optimism seen in views-1 (3.2 ps)
+  rounded up. On the release 2.3 build the interface view reads the setup
+  of ``mat_valid`` 3.75 ps optimistic at SS and 3.63 ps at FF, more than
+  that figure and 0.25 ps inside the tolerance.
+- The bad inputs of the model check and of the hand-off read-back (``make
+  check-models-bad``, ``make handoff-bad``) were not run on the release 2.3
+  build. They failed as they must in views-1.
 - The PLL's timing views are written from the requirements, not
   characterized, and carry a 10% derate.
+- The tile's drop was computed with feeds at x = 2.7 + 5.4i um, and not at
+  the engine's via stacks, which stand up to 2.7 um from those points (see
+  Power hookup).
 - The boundary rule is enforced at global placement, its chain nets are
   routed first on M4 to M7, and ``make check-boundary-rule`` judges it on
-  the final layout, all but its clock offset (see Port budgets, Tile).
-  Release 2.2 left 7 boundary nets and 377 routed chain nets outside it
-  (release-6). The derivation does not count the wire of up to 2 um a pin
-  that the rule allows under M4 (design review, row 71).
-- Hold passes by 8.8 ps at FF in both modes (engine-signoff-10). The
+  the final layout, all but its clock offset (see Port budgets, Tile). The
+  derivation does not count the wire of up to 2 um a pin that the rule
+  allows under M4 (design review, row 71).
+- Hold passes by 11.8 ps at FF in both modes (engine-signoff-11). The
   layout flow repairs hold after routing on its own extraction, which read
-  +10.3 ps on the same layout (release-6).
+  +12.3 ps on the same layout (release-7).
