@@ -918,7 +918,7 @@ What was checked
      - SIGNOFF PASS
    * - release bars at both levels
      - release-7
-     - not run, see below
+     - tile SIGNOFF PASS, engine not read, see below
    * - flat timing across the engine and all eight tiles, ports included
      - engine-signoff-11 (own check)
      - setup +29.6 ps (func, SS), hold +11.8 ps (FF, both modes)
@@ -968,8 +968,9 @@ What was checked
 
 These were not checked, or only in part.
 
-- The release bars were not run on the release 2.3 build, which ran
-  ``make signoff``, ``make handoff`` and ``make checks-bad`` (release-7).
+- The engine's release bars (release-7) had not finished when the figures
+  of the release 2.3 build were read into this note, so no result is given
+  for them.
 - Two of the project's own checks fail on the release 2.3 build. The clock
   slew check finds the output of the merge data clock gate at 62.5 ps at SS
   in both modes, against 60 ps, and the boundary rule check finds 2 routed
