@@ -996,8 +996,8 @@ These were not checked, or only in part.
   of ``mat_valid`` 3.75 ps optimistic at SS and 3.63 ps at FF, more than
   that figure and 0.25 ps inside the tolerance.
 - The bad inputs of the model check and of the hand-off read-back (``make
-  check-models-bad``, ``make handoff-bad``) were not run on the release 2.3
-  build. They failed as they must in views-1.
+  check-models-bad``, ``make handoff-bad``) failed as they must on the
+  release 2.3 build (release-7).
 - The PLL's timing views are written from the requirements, not
   characterized, and carry a 10% derate.
 - The tile's drop was computed with feeds at x = 2.7 + 5.4i um, and not at

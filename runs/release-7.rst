@@ -236,3 +236,6 @@ Not run or not met
   clean build at e59f159.
 - The budget derivation was not run again for the rule's wire under M4
   (design review, row 71).
+- The hand-off's manifest takes engine-signoff-11's commit from the run
+  table of 0693b4e, which still named e59f159; the engine's layout and
+  sign-off are those made at 0693b4e.

@@ -149,6 +149,11 @@ at 0693b4e (release-7), and name the sign-off or own check that made them.
   judged, the memories count by their kit abstracts, and sign-off's rule
   deck runs on sampled windows, so no two abutting engines were checked as
   one layout (runs/edges-1.rst).
+- Over the south row of tiles each engine M8 strap lies over the tile strap
+  of the other net, and the via stacks step 3.24 um along M7 to reach
+  their own net; the north row is straight. The tile's drop is computed
+  with feeds at x = 2.7 + 5.4i um, up to 2.7 um from the engine's via
+  stacks that feed it (integration note, Power hookup).
 - The rule's clock offset of 35 ps is judged by the budget check through
   each register's own clock, not by the boundary check; 553 of the 2,148
   facing registers hang on another column's branch, all in their tile's
