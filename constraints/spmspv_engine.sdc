@@ -110,8 +110,9 @@ if {$mode eq "func"} {
 
 # resets
 # rst_n asserts the core reset at once through the synchronizer's clear and
-# the gates on mat_ready, vec_ready and res_valid, and its release is
-# resynchronized. The 2.5 ns bound counts the gated port's own output delay.
+# the clears of the port gates on mat_ready, vec_ready and res_valid, and its
+# release is resynchronized. The 2.5 ns bound counts the gated port's own
+# output delay.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # presetn clears the APB reset synchronizer and gates apb_pready, whose
@@ -128,8 +129,9 @@ set_false_path -hold -from [get_cells {*u_pll_control.hold*}] -to [get_clocks $c
 # request. One core period keeps its wires short.
 set_max_delay 1111 -ignore_clock_latency -from [get_pins u_pll/lock]
 # Lock loss and the divider hold reach the gated ready and valid outputs
-# through the core reset synchronizer's clear, at no set phase of the core
-# clock, so they take the bound of rst_n, which crosses the die the same way.
+# through the clears of the core reset synchronizer and the port gates, at no
+# set phase of the core clock, so they take the bound of rst_n, which crosses
+# the die the same way.
 set_max_delay 2500 -ignore_clock_latency -from [get_pins u_pll/lock] -to [get_ports {mat_ready vec_ready res_valid}]
 set_max_delay 2500 -ignore_clock_latency -from [get_cells {*u_pll_control.hold*}] -to [get_ports {mat_ready vec_ready res_valid}]
 # The divider only changes while the core is held in reset and the PLL then
@@ -148,11 +150,14 @@ set_false_path -hold -from [get_cells {*u_apb_regs.cmd_bits*}] -to [get_clocks $
 
 # core to apb
 # The acknowledge and the status bits enter two-flop synchronizers. The
-# acknowledge leaves two core cycles after the state it reports, so one core
-# period keeps them in order.
+# acknowledge leaves two core cycles after the state it reports, and the swap
+# status falls two core cycles after the active buffer changes, so one core
+# period keeps each pair in order.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_cells {*u_apb_regs.u_*_sync.meta*}]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_cells {*u_apb_regs.u_*_sync.meta*}]
 # The snapshot copies are written two core cycles before the acknowledge
-# leaves and are held until the next snapshot, so they settle in that time.
+# leaves and then held, so they settle in that time. A core reset rewrites
+# them to zero at no set phase of pclk, so a read that meets its assertion
+# returns an unpredictable value.
 set_max_delay 2222 -ignore_clock_latency -from [get_cells {*u_core_control.counter_copy*}] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_cells {*u_core_control.counter_copy*}] -to [get_clocks clk_apb]

@@ -12,6 +12,7 @@
     "rtl/spmspv_merge.sv",
     "rtl/spmspv_pll_control.sv",
     "rtl/spmspv_reset_sync.sv",
+    "rtl/spmspv_port_gate.sv",
     "rtl/spmspv_acc_ram.sv",
     "rtl/spmspv_fp32_add.sv",
     "rtl/spmspv_acc_bank.sv",

@@ -71,7 +71,7 @@ module spmspv_engine
   logic                                       swap_request;
   logic                                       swap_ready;
   logic                                       swap_marker_sent;
-  logic                                       swap_pending;
+  logic                                       swap_status;
   logic                                       active_buffer;
   logic [19:0][31:0]                          counter_copy;
   logic                                       vector_taken;
@@ -166,7 +166,7 @@ module spmspv_engine
     .pll_lock_sync(pll_lock_sync),
     .core_reset(!core_rst_n),
     .core_running(running),
-    .core_swap_pending(swap_pending),
+    .core_swap_pending(swap_status),
     .core_active_buffer(active_buffer),
     .core_sum_exception(sum_exception),
     .counter_copy(counter_copy)
@@ -245,7 +245,7 @@ module spmspv_engine
     .swap_request(swap_request),
     .swap_ready(swap_ready),
     .swap_marker_sent(swap_marker_sent),
-    .swap_pending(swap_pending),
+    .swap_status(swap_status),
     .active_buffer(active_buffer),
     .ld_valid(ld_valid),
     .ld_mem(column_ld_mem),

@@ -18,7 +18,7 @@ module spmspv_load_demux
   input  logic                                swap_request,
   output logic                                swap_ready,
   input  logic                                swap_marker_sent,
-  output logic                                swap_pending,
+  output logic                                swap_status,
   output logic                                active_buffer,
 
   // tiles, data registers per column and a valid per tile
@@ -35,6 +35,7 @@ module spmspv_load_demux
   localparam int OUTSTANDING_BITS = 6;
 
   logic                          ready_reg;
+  logic                          gate_open;
   logic                          take;
   logic                          beat_clk;
   logic                          beat_valid;
@@ -56,7 +57,11 @@ module spmspv_load_demux
   logic [2:0]                    slot_next;
   logic                          done_next;
   logic                          header_expected;
+  logic                          swap_pending;
   logic                          swap_pending_next;
+  logic                          swap_done;
+  logic                          pending_next;
+  logic                          pending_trail;
   logic [NZ_WORD_BITS-1:0]       word;
   logic                          marker_sent;
   logic [OUTSTANDING_BITS-1:0]   outstanding;
@@ -69,7 +74,9 @@ module spmspv_load_demux
   logic [NZ_ADDR_BITS-1:0]       stage_addr;
   logic [NZ_WORD_BITS-1:0]       stage_data;
 
-  assign take = mat_valid && mat_ready;
+  // The handshake follows ready_reg alone, so the core reset's asynchronous
+  // assertion reaches the pin through the port gate and no register here.
+  assign take = mat_valid && ready_reg;
 
   // port register
   spmspv_clock_gate u_beat_gate (
@@ -140,7 +147,14 @@ module spmspv_load_demux
     end
   end
 
-  assign mat_ready = ready_reg && port_rst_n;
+  spmspv_port_gate u_port_gate (
+    .clk(clk),
+    .port_rst_n(port_rst_n),
+    .rst_n(rst_n),
+    .open(gate_open)
+  );
+
+  assign mat_ready = ready_reg && gate_open;
 
   // word select
   always_comb begin
@@ -206,24 +220,40 @@ module spmspv_load_demux
   // swap
   assign swap_ready = swap_pending && !marker_sent && !beat_valid && packet_left == 9'd0 && outstanding == '0;
 
+  assign swap_done = marker_sent && buf_far == {TILES{!active_buffer}};
+
+  always_comb begin
+    pending_next = swap_pending || swap_request;
+    if (swap_done || !rst_n) begin
+      pending_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      swap_pending <= 1'b0;
       marker_sent <= 1'b0;
       active_buffer <= 1'b0;
     end else begin
-      if (swap_request) begin
-        swap_pending <= 1'b1;
-      end
       if (swap_marker_sent) begin
         marker_sent <= 1'b1;
       end
-      if (marker_sent && buf_far == {TILES{!active_buffer}}) begin
-        swap_pending <= 1'b0;
+      if (swap_done) begin
         marker_sent <= 1'b0;
         active_buffer <= !active_buffer;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    swap_pending <= pending_next;
+  end
+
+  // The status copy rises with swap_pending and falls two cycles after it,
+  // so active_buffer reaches the APB synchronizers first and a STATUS read
+  // that shows the swap complete also shows the new buffer.
+  always_ff @(posedge clk) begin
+    pending_trail <= swap_pending;
+    swap_status <= pending_next || swap_pending || pending_trail;
   end
 
 endmodule

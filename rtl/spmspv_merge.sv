@@ -107,6 +107,7 @@ module spmspv_merge
   localparam int ROOT = 2 * TILES - 2;
 
   logic                              res_valid_reg;
+  logic                              gate_open;
   logic                              res_fire;
   logic                              out_load;
   logic                              skid_valid;
@@ -126,8 +127,10 @@ module spmspv_merge
   logic                              beat_exception;
 
   // res_ready only moves the port register and its skid entry, so the
-  // packer sees registered state alone and the port keeps its budget.
-  assign res_fire = res_valid && res_ready;
+  // packer sees registered state alone and the port keeps its budget. The
+  // handshake follows res_valid_reg alone, so the core reset's asynchronous
+  // assertion reaches the pin through the port gate and no register here.
+  assign res_fire = res_valid_reg && res_ready;
   assign out_load = !res_valid_reg || res_fire;
   assign out_free = !skid_valid;
   assign need_emit = item_end[ROOT] || (first_valid && second_valid);
@@ -220,6 +223,13 @@ module spmspv_merge
     end
   end
 
-  assign res_valid = res_valid_reg && port_rst_n;
+  spmspv_port_gate u_port_gate (
+    .clk(clk),
+    .port_rst_n(port_rst_n),
+    .rst_n(rst_n),
+    .open(gate_open)
+  );
+
+  assign res_valid = res_valid_reg && gate_open;
 
 endmodule

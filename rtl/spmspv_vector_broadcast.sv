@@ -31,6 +31,7 @@ module spmspv_vector_broadcast
   localparam int CREDIT_BITS = $clog2(TILE_QUEUE_DEPTH + 1);
 
   logic                               ready_reg;
+  logic                               gate_open;
   logic                               take;
   logic                               head_valid;
   logic [31:0]                        head_data;
@@ -51,7 +52,9 @@ module spmspv_vector_broadcast
   logic                               stage_swap;
   logic [31:0]                        stage_data;
 
-  assign take = vec_valid && vec_ready;
+  // The handshake follows ready_reg alone, so the core reset's asynchronous
+  // assertion reaches the pin through the port gate and no register here.
+  assign take = vec_valid && ready_reg;
 
   // port register with skid entry
   always_comb begin
@@ -84,7 +87,14 @@ module spmspv_vector_broadcast
     end
   end
 
-  assign vec_ready = ready_reg && port_rst_n;
+  spmspv_port_gate u_port_gate (
+    .clk(clk),
+    .port_rst_n(port_rst_n),
+    .rst_n(rst_n),
+    .open(gate_open)
+  );
+
+  assign vec_ready = ready_reg && gate_open;
 
   // A vector is open from its first beat taken at the port. While a swap is
   // ready, the port stops at the next vector boundary until the marker has

@@ -92,7 +92,7 @@ scheme = "other"
 from = ["u_pll.lock", "u_pll_control.hold"]
 to = ["mat_ready", "vec_ready", "res_valid", "spine_rst_n"]
 modes = ["func"]
-reason = "a lost lock or a divider change asserts the core reset through the reset synchronizer's clear, which drops mat_ready, vec_ready and res_valid at once and feeds the spine reset register; the release is synchronized"
+reason = "a lost lock or a divider change asserts the core reset through the reset synchronizer's clear, which clears the port gates of mat_ready, vec_ready and res_valid, so the three pins drop at once, and feeds the spine reset register; no other register sees the assertion, and every release is synchronized"
 
 [[crossing]]
 scheme = "reset"
@@ -120,14 +120,14 @@ reason = "the command bits are held from the request toggle to the acknowledge a
 # core to apb
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_control.cmd_ack", "u_core_control.sum_exception", "u_core_control.running", "u_load_demux.swap_pending", "u_load_demux.active_buffer", "u_core_reset_sync.stage[1]"]
-reason = "the acknowledge toggle and single status bits, each read alone"
+from = ["u_core_control.cmd_ack", "u_core_control.sum_exception", "u_core_control.running", "u_load_demux.swap_status", "u_load_demux.active_buffer", "u_core_reset_sync.stage[1]"]
+reason = "the acknowledge toggle and status bits; the acknowledge leaves two core cycles after the state it reports and the swap status falls two core cycles after the active buffer changes, which the one-period bound on each path keeps in order, and the other bits are each read alone"
 
 [[crossing]]
 scheme = "other"
 from = ["u_core_control.counter_copy"]
 to = ["u_apb_regs.apb_prdata"]
-reason = "the snapshot copies are written two core cycles before the acknowledge leaves and are held until the next snapshot, which software cannot request before it has seen the acknowledge"
+reason = "the snapshot copies are written two core cycles before the acknowledge leaves and are held until the next snapshot, which software cannot request before it has seen the acknowledge, or until a core reset rewrites them to zero, so a read that meets the reset's assertion returns an unpredictable value"
 
 # test
 [[crossing]]
