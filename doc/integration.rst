@@ -773,8 +773,8 @@ rules. The integrator's sequence from power-up is this.
 1. Hold ``rst_n`` and ``presetn`` low with ``ref_clk`` and ``pclk``
    running and ``test_mode`` low.
 2. Release ``presetn``. The APB registers come out of reset with the
-   divider at 9, and ``apb_pready`` stays low until the fourth rising edge of
-   ``pclk`` after the release. The divider sequence holds the core in reset
+   divider at 9, and ``apb_pready`` rises as the register map of the
+   interface specification states. The divider sequence holds the core in reset
    for 64 ``pclk`` cycles and then until the PLL reports lock.
 3. Release ``rst_n``. The release is synchronized to ``clk_core``, and each
    tile then clears its accumulators in 128 cycles.

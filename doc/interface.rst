@@ -53,8 +53,12 @@ a budget taken from ``clk_core_out`` differs from one taken from the mean by
 no more than the window at any corner.
 
 ``mat_ready``, ``vec_ready`` and ``res_valid`` come from registers next to
-the port and are forced low while the core is in reset. ``apb_pready`` is
-forced low while ``presetn`` is low.
+the port. Each is forced low from the assertion of a core reset until the
+unit behind it has been reset. ``apb_pready`` is forced low while
+``presetn`` is low. A sender holds valid high and its data steady until the
+transfer, and the engine does the same with ``res_valid``, which only a
+core reset drops earlier. The data ports do not use ``pclk``, which may stop
+while they run.
 
 Vector beat
 -----------
@@ -147,11 +151,12 @@ Buffer swap
 
 Software requests a swap with ``CTRL.SWAP``. From then on, the port takes no
 new header beat, while the beats of an open packet are still taken. Once
-every word that was taken has been written in its tile, a swap marker is put
-into the vector stream at the next vector boundary, or at once when no
-vector is open. A vector is open from the transfer of its first beat to the
-transfer of its beat with ``last``, and while the marker waits at a boundary
-``vec_ready`` stays low. Each tile exchanges its active and inactive stores when its
+the open packet is complete and every word that was taken has been written
+in its tile, a swap marker is put into the vector stream at the next vector
+boundary, or at once when no vector is open. A vector is open from the
+transfer of its first beat to the transfer of its beat with ``last``.
+Vectors are taken as usual until the marker goes in, and ``vec_ready``
+stays low from the boundary where it goes in until it has left. Each tile exchanges its active and inactive stores when its
 own processing reaches the marker, so every vector that was taken before the
 marker uses the old stores in every tile, and every later vector uses the
 new ones. When all eight tiles have exchanged, ``STATUS.ACTIVE_BUFFER``
@@ -176,7 +181,8 @@ bits       field        meaning
 For each vector the engine reports every row whose sum is neither +0 nor -0,
 once, in strictly ascending row order, entry 0 ahead of entry 1 and beat by
 beat. Infinite and NaN sums are reported. ``last`` is set on the vector's
-final valid entry. A beat never holds entries of two vectors, so a vector
+final valid entry. Every beat of a vector but its last holds two valid
+entries. A beat never holds entries of two vectors, so a vector
 with an odd number of results ends with a beat whose entry 1 is zero, and a
 vector with no results gives one beat with entry 0 holding only ``last``.
 Results leave in the order of the vectors.
@@ -190,7 +196,8 @@ below apply to the product and to every addition.
 - Subnormal inputs are taken as zero of the same sign.
 - A result whose magnitude is below 2^-126 becomes zero with the sign of the
   exact result.
-- A result whose magnitude reaches 2^128 becomes infinity of its sign.
+- A result whose magnitude reaches 2^128 after rounding becomes infinity of
+  its sign.
 - Additions round to nearest, ties to even. A product of two BF16 values is
   exact in FP32, so it is never rounded.
 - Every NaN result, including infinity times zero and the sum of opposite
@@ -209,7 +216,9 @@ Bank grants
 Each tile accumulates in four banks, and local row ``r`` belongs to bank
 ``r mod 4``. A bank takes at most one product a cycle, and a granted product
 is written to the bank four cycles after its grant. A product is eligible
-once every product of its row granted before it has been written. Except
+once every product of its row granted before it has been written, from the
+cycle after that write, so grants to one row are at least five cycles
+apart. Except
 while the tile drains its banks at the end of a vector, the bank grants a
 product in every cycle in which some lane holds an eligible one for it. A lane whose product stays eligible is granted within ``LANES``
 cycles (four), however many lanes compete, and the order among the lanes is
@@ -219,7 +228,8 @@ Register map
 ------------
 
 Registers are 32 bits at word-aligned byte addresses. Reads of reserved bits
-return 0.
+return 0. Addresses not in the table, and every address whose bits 1 and 0
+are not both 0, are outside the map.
 
 =========  ===============  ======  =============  ===========================================
 address    name             access  reset          contents
@@ -263,7 +273,7 @@ bit    name             meaning
 2      CMD_BUSY         a command is on its way to the core
 3      CORE_RESET       the core is in reset
 4      RUNNING          the data ports are open
-5      SWAP_PENDING     a swap was requested and is not complete
+5      SWAP_PENDING     a swap has acted and is not complete
 6      ACTIVE_BUFFER    the buffer that vectors use
 7      SUM_EXCEPTION    a result with an infinite or NaN sum was sent
 =====  ===============  ================================================
@@ -272,8 +282,11 @@ Commands cross to ``clk_core`` by a request and acknowledge handshake, and
 ``CMD_BUSY`` is high until the core has acted. Several command bits in one
 write act together. A CTRL write while ``CMD_BUSY`` is high is refused with
 ``apb_pslverr`` and has no effect. A command that reaches the core while it
-is in reset is dropped. ``SWAP`` while ``SWAP_PENDING`` is high has no
-further effect.
+is in reset is dropped. A ``SWAP`` that acts before an earlier swap is
+complete has no further effect. ``SWAP_PENDING`` rises when ``SWAP`` acts in the core, so
+it is read in a STATUS read that shows ``CMD_BUSY`` low. It falls two
+``clk_core`` cycles after ``ACTIVE_BUFFER`` changes, so a STATUS read that
+shows it low shows the new ``ACTIVE_BUFFER``.
 
 ``SUM_EXCEPTION`` tells software after a batch whether any result that it
 received was infinite or NaN. The core sets it at a ``clk_core`` edge where
@@ -311,18 +324,20 @@ running without lock. An
 APB reset clears the bit's synchronizer and resets the core, so the bit
 reads 0 once ``apb_pready`` is high again.
 
-The counters count in ``clk_core`` and wrap at 2^32. Reads of 0x010 to
-0x07C return the values that the last ``SNAPSHOT`` copied, all from one
+The counters count in ``clk_core`` and wrap at 2^32. Reads of the counter
+registers return the values that the last ``SNAPSHOT`` copied, all from one
 ``clk_core`` edge. A counter read while ``CMD_BUSY`` is high after a
-``SNAPSHOT`` returns an unpredictable value. A tile's products are those granted to its banks, and
+``SNAPSHOT`` returns an unpredictable value, and so does a counter read
+that meets the assertion of a core reset. A tile's products are those granted to its banks, and
 its busy cycles are counted for each vector from the cycle of its first
 grant to the cycle of its last bank write, inclusive. The counters and the
 copies are cleared by a core reset.
 
 An APB transfer completes in its access phase with no wait state, except
-after an APB reset, where ``apb_pready`` stays low until the fourth rising
-edge of ``pclk`` after ``presetn`` rises, while the release passes its
-synchronizer and the reset register behind it.
+after an APB reset. The release passes a synchronizer and the reset
+register behind it, so ``apb_pready`` rises at the fourth rising edge of
+``pclk`` after ``presetn`` rises (the second in test mode), and a transfer
+completes at the fifth edge at the earliest (the third in test mode).
 ``apb_pslverr`` is set for an address outside the map, a write to a read-only
 register, a refused CTRL write, and a PLL_DIV write of 0 or while
 ``PLL_BUSY`` is high, and such a transfer changes nothing.
@@ -335,7 +350,8 @@ reset value of 9. Writing PLL_DIV with a new value starts a divider change,
 since the PLL needs static divider inputs. The core is put into reset first,
 the divider follows one ``pclk`` cycle later, and the core stays in reset for
 64 ``pclk`` cycles and then until lock is seen. ``PLL_BUSY`` is high
-throughout. A write of the value that is already set does nothing.
+throughout. A write while ``PLL_BUSY`` is high is refused, whatever its
+value. Otherwise a write of the value that is already set does nothing.
 
 Resets
 ------
@@ -347,7 +363,8 @@ reset, ``mat_ready``, ``vec_ready`` and ``res_valid`` are low, so no transfer
 happens at any edge where the reset is asserted. A transfer completed at an
 earlier edge counts. An open load packet, an open vector and any results not
 yet sent are lost, as are the counters, a pending swap and the active buffer
-choice. The matrix stores keep their contents, and buffer 0 becomes active.
+choice. Of the last data beat taken before a core reset, the words not yet
+written may be lost. The matrix stores keep their contents, and buffer 0 becomes active.
 The APB registers keep their values.
 
 After the core reset ends, each tile clears its accumulators, which takes
@@ -360,7 +377,8 @@ rises is taken as a header and as the first beat of a vector.
 ``presetn`` resets the APB domain. ``apb_pready`` is low while it is
 asserted. The registers return to their reset values, which returns the
 divider to 9. The divider sequence then runs as for a divider change, so an
-APB reset also resets the core, and ``START`` is needed afterwards.
+APB reset puts the core into reset at the second ``pclk`` edge after
+``presetn`` falls, and ``START`` is needed afterwards.
 
 The registers see ``presetn`` through a synchronizer and one more register,
 so they take the reset from the second ``pclk`` edge after it falls. A
@@ -377,7 +395,15 @@ Test mode
 
 With ``test_mode`` high, the PLL is bypassed and ``clk_core`` is ``ref_clk``,
 the divider is held at 9, the core reset follows ``rst_n`` alone with its
-synchronizers bypassed, and ``scan_en`` opens every clock gate. Scan chain
+synchronizers bypassed, the APB reset synchronizer is bypassed too, and
+``scan_en`` opens every clock gate. The core registers then take a reset
+only at a rising edge of ``clk_core`` while ``rst_n`` is low, so ``rst_n``
+must be held low over one. After a shorter pulse the data ports stay closed
+and the state of the core is unpredictable until a core reset that holds an
+edge. A ``PLL_DIV``
+write is taken by the register and ``PLL_BUSY`` runs its sequence as in
+func mode, but the PLL keeps the divider of 9 and the core is not reset,
+and neither is it by an APB reset. Scan chain
 ``k`` (0 to 7) runs through tile ``k`` and part of the core registers, and
 chain 8 holds the APB domain. Chains shift on the rising edge of ``ref_clk``
 (chains 0 to 7) and ``pclk`` (chain 8). Every scan register passes its bit
