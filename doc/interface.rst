@@ -397,10 +397,11 @@ With ``test_mode`` high, the PLL is bypassed and ``clk_core`` is ``ref_clk``,
 the divider is held at 9, the core reset follows ``rst_n`` alone with its
 synchronizers bypassed, the APB reset synchronizer is bypassed too, and
 ``scan_en`` opens every clock gate. The core registers then take a reset
-only at a rising edge of ``clk_core`` while ``rst_n`` is low, so ``rst_n``
-must be held low over one. After a shorter pulse the data ports stay closed
-and the state of the core is unpredictable until a core reset that holds an
-edge. A ``PLL_DIV``
+only at rising edges of ``clk_core`` while ``rst_n`` is low, and the tiles
+take it one edge after the spine, so ``rst_n`` must be held low over two
+rising edges. After a shorter pulse the state of the core is unpredictable,
+and the data ports may stay closed, until a core reset that holds two
+edges. A ``PLL_DIV``
 write is taken by the register and ``PLL_BUSY`` runs its sequence as in
 func mode, but the PLL keeps the divider of 9 and the core is not reset,
 and neither is it by an APB reset. Scan chain
