@@ -970,3 +970,91 @@ from the flow's scripts, the rule deck and the extraction rules (rows 71 to
      - Bound the second route at the smaller of that figure and 65 um, and
        state the pass and the release build's count in the plan.
      - ``make check-boundary-rule`` on the release build
+
+Release 2.4
+-----------
+
+Release 2.4 mends three faults of the spine's reset and status crossings
+that were found after release 2.3 was laid out (rows 75 to 78). The mended
+RTL was then worked through, edge by edge and in a zero-delay simulation,
+by a reviewer who had no part in it (rows 79 and 80).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 75
+     - ``rst_n`` falls 150 ps after a ``clk_core`` edge and rises 150 ps
+       before the next, at a divider of 9 (any pulse between two edges at a
+       divider of 1). The reset synchronizer releases at the second edge,
+       one edge before the units behind the ports see their reset, so
+       ``res_valid`` or ``vec_ready`` rises again with the units' state
+       from before the reset, and a result or vector beat is transferred at
+       the third edge with no ``START``.
+     - serious
+     - Each data port has a gate of two registers, cleared at once by the
+       core reset, that opens only after the unit's own reset register has
+       been low and is high again.
+     - TESTS75
+   * - 76
+     - ``rst_n`` (or lost lock, or the divider hold) falls inside the setup
+       window of the edge where a load header is taken. The handshake
+       (``take``) used the gated ``mat_ready``, so ``beat_valid`` and
+       ``beat_header`` could resolve apart, and the beat register's contents
+       could leave as data words outside any open packet before the unit's
+       reset. The vector broadcast and the merge had the same structure.
+     - serious
+     - The handshakes follow ``ready_reg`` and ``res_valid_reg`` alone, so
+       the assertion reaches only the pins, through the gates, and the reset
+       registers.
+     - TESTS76
+   * - 77
+     - ``SWAP_PENDING`` and ``ACTIVE_BUFFER`` change at one ``clk_core`` edge
+       and cross to ``pclk`` in separate synchronizers, each bounded alone
+       by 1,111 ps. A ``pclk`` edge between their arrivals gives one STATUS
+       read with the swap complete and the old buffer.
+     - major
+     - The load demux sends a status copy that rises with the pending swap
+       and falls two core cycles after the buffer changes, so the
+       one-period bound on each path keeps the pair in order.
+     - TESTS77
+   * - 78
+     - The snapshot copies' crossing reason and the SDC comment said that
+       the copies are held until the next snapshot, but a core reset
+       rewrites them to zero at an edge unrelated to ``pclk``.
+     - minor
+     - The reason, the comment and the register map say that a counter
+       read that meets a core reset's assertion is unpredictable.
+     - text only
+   * - 79
+     - Test mode, where the reset synchronizers are bypassed: an ``rst_n``
+       pulse over exactly one ``clk_core`` edge resets the spine units at
+       that edge and the tiles' registers one edge later, so a stale
+       ``ld_written`` counts one load word too many (513 of 512) and a
+       ``START`` in flight sees the tiles' stale ``clear_done`` and opens
+       the ports before they are clear. A pulse with no edge clears the
+       port gates, which then wait for a unit reset that never comes. The
+       first is older than this release.
+     - serious (test mode only)
+     - The interface specification requires a core reset in test mode to
+       hold two rising edges of ``clk_core``, as the tester's patterns do.
+       In func mode the synchronizer stretches every reset over two edges.
+       No RTL change.
+     - none: the input is outside the specification; zero-delay cases of
+       one and two edges were worked by the reviewer
+   * - 80
+     - ``spine_rst_n`` is a plain register that samples the asynchronous
+       assertion of the synchronized core reset and feeds 13 reset
+       registers across the spine. Its resolution time is one core period
+       less its wire, which is not derived.
+     - minor
+     - It is the reset pipeline's stage that the plan names, and the
+       crossing entry lists it as a destination of the assertion. A late
+       resolution only makes the units enter reset one edge apart, since
+       every release is synchronous. No change.
+     - crossings in sign-off (listed, not verified)
