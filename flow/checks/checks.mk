@@ -694,3 +694,37 @@ check-boundary-rule-bad:
 	test $$# = 4 -a "$$3" = $$(($$1 + 1)) -a "$$4" = $$(($$2 + 1)) \
 	  || { echo "boundary rule check found other misses than the two damaged nets: $$*"; exit 1; }
 	@echo "boundary rule check: failed on the bad input as it must"
+
+# Where the asserted core reset goes in the engine's synthesized netlist:
+# from the reset request and the outputs of the core reset synchronizer,
+# through every gate, it may end only at asynchronous clears and sets, at D
+# of the synchronizer's own next stage, of spine_rst_n and of the first
+# stage of the APB domain's synchronizer of CORE_RESET, and at no output.
+.PHONY: check-reset-reach check-reset-reach-bad
+CHECK_TARGETS += check-reset-reach
+REACH_NETLIST ?= $(ENGINE_NETLIST)
+REACH_BAD := $(CHECK_OUT)/bad/reset_reach
+reach_check = $(call layout_script,scripts/reset_reach.tcl,$(2),\
+  REACH_LIBS='$(SS_CELL_LIBS) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB)' ENGINE_NETLIST=$(1))
+
+check-reset-reach:
+	@$(call need,$(REACH_NETLIST) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB))
+	@mkdir -p $(CHECK_OUT)/reset_reach
+	@$(call reach_check,$(REACH_NETLIST),$(CHECK_OUT)/reset_reach/check.log); status=$$?; \
+	$(call show_verdict,$(CHECK_OUT)/reset_reach/check.log,reset reach: start nets); exit $$status
+
+# the beat clock gate's enable of the load demux and D of the merge's
+# result valid register each behind an AND with core_rst_n, and no other
+# pin may fail
+REACH_DAMAGED := u_load_demux.u_beat_gate.u_icg/ENA u_merge.res_valid_reg/D
+
+check-reset-reach-bad:
+	@$(call need,$(REACH_NETLIST) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB))
+	mkdir -p $(REACH_BAD)
+	tclsh tests/cases/checks/reset_reach_damage.tcl $(REACH_NETLIST) $(REACH_BAD)/engine.v
+	@if $(call reach_check,$(REACH_BAD)/engine.v,$(REACH_BAD)/check.log); then \
+	  echo "reset reach check passed an engine whose beat clock gate and result valid register see the core reset"; exit 1; fi
+	@grep -E "^(FAIL|  [0-9]+ )" $(REACH_BAD)/check.log || tail -20 $(REACH_BAD)/check.log
+	@test "$$(sed -n 's/^FAIL \([^ ]*\) (.*/\1/p' $(REACH_BAD)/check.log | sed 's/\$$_[A-Z0-9_]*//' | LC_ALL=C sort | tr '\n' ' ')" \
+	  = "$(sort $(REACH_DAMAGED)) " || { echo "reset reach check failed, but not on exactly the damaged pins"; exit 1; }
+	@echo "reset reach check: failed on the bad input as it must"
