@@ -728,3 +728,46 @@ check-reset-reach-bad:
 	@test "$$(sed -n 's/^FAIL \([^ ]*\) (.*/\1/p' $(REACH_BAD)/check.log | sed 's/\$$_[A-Z0-9_]*//' | LC_ALL=C sort | tr '\n' ' ')" \
 	  = "$(sort $(REACH_DAMAGED)) " || { echo "reset reach check failed, but not on exactly the damaged pins"; exit 1; }
 	@echo "reset reach check: failed on the bad input as it must"
+
+# The order of SWAP_PENDING and ACTIVE_BUFFER at the APB: the load demux and
+# the APB registers, with one crossing delayed by up to its 1,111 ps bound,
+# through swaps and core resets at every pclk phase in 25 ps steps.
+.PHONY: check-status-order check-status-order-bad
+CHECK_TARGETS += check-status-order
+STATUS_ORDER_UNITS := spmspv_pkg spmspv_sync spmspv_apb_regs spmspv_clock_gate spmspv_port_gate
+STATUS_ORDER_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+STATUS_ORDER_BAD := $(CHECK_OUT)/bad/status_order
+
+# $(call status_order_files,folder,load demux source,more lines)
+define status_order_files
+mkdir -p $(1) && { for unit in $(STATUS_ORDER_UNITS); do echo rtl/$$unit.sv; done; echo $(2); \
+  for model in $(STATUS_ORDER_MODELS); do echo "-v $$model"; done; $(3) echo tests/status_order/status_order_tb.sv; } > $(1)/files.f
+endef
+
+# the bench's summary, without the lines of single observations
+status_order_summary = grep -E "^(status order:|PASS|ERROR|FATAL)" $(1) | grep -v -E "^status order: .* at [0-9]+ ps, swap" || tail -20 $(1)
+
+check-status-order:
+	@$(call status_order_files,$(CHECK_OUT)/status_order,rtl/spmspv_load_demux.sv)
+	@$(call simulate,status_order_tb,$(CHECK_OUT)/status_order/files.f,$(CHECK_OUT)/status_order/sim.log); status=$$?; \
+	$(call status_order_summary,$(CHECK_OUT)/status_order/sim.log); \
+	grep -q "^PASS status order" $(CHECK_OUT)/status_order/sim.log || status=1; exit $$status
+
+# The load demux as it was before the status copy, which names its output
+# swap_pending. It must fail on the twelve pairs that delay the buffer
+# path, on none that delay the status path, and after dropped swaps too.
+check-status-order-bad:
+	rm -rf $(STATUS_ORDER_BAD)
+	mkdir -p $(STATUS_ORDER_BAD)/rtl
+	cp rtl/spmspv_load_demux.sv $(STATUS_ORDER_BAD)/rtl/
+	patch -s -p1 -d $(STATUS_ORDER_BAD) < tests/cases/checks/status_order_together.patch
+	@$(call status_order_files,$(STATUS_ORDER_BAD),$(STATUS_ORDER_BAD)/rtl/spmspv_load_demux.sv,echo +define+STATUS_PORT=swap_pending;)
+	@if $(call simulate,status_order_tb,$(STATUS_ORDER_BAD)/files.f,$(STATUS_ORDER_BAD)/sim.log); then \
+	  echo "status order check passed the load demux that changes swap_pending and active_buffer at one edge"; exit 1; fi
+	@$(call status_order_summary,$(STATUS_ORDER_BAD)/sim.log)
+	@test "$$(grep -c '^status order: status delay    0 ps, buffer delay' $(STATUS_ORDER_BAD)/sim.log)" = 12 \
+	  && ! grep -q '^status order: status delay *[1-9]' $(STATUS_ORDER_BAD)/sim.log \
+	  || { echo "status order check failed, but not on exactly the pairs that delay the buffer path"; exit 1; }
+	@grep -q -E "^status order: [0-9]+ synchronizer edges .*, [1-9][0-9]* of these after a dropped swap" $(STATUS_ORDER_BAD)/sim.log \
+	  || { echo "status order check failed, but not after a dropped swap"; exit 1; }
+	@echo "status order check: failed on the bad input as it must"
