@@ -21,12 +21,15 @@ floorplan: $(FLOORPLAN_TARGETS)
 place: $(PLACE_TARGETS)
 
 # continuous integration: function, the tile through placement with its
-# checks and equivalence, and the early constraint checks of both levels
+# checks and equivalence, the early constraint checks of both levels, and
+# the spine's reset and status crossings on the synthesized engine and the
+# RTL
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early
 
-ci: check-tools ci-function ci-tile equivalence-tile ci-early check-xcheck check-column-queue
+ci: check-tools ci-function ci-tile equivalence-tile ci-early check-xcheck check-column-queue check-reset-reach \
+  check-status-order
 
 ci-function:
 	signoff run signoff/spmspv_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/engine-function

@@ -241,9 +241,11 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the tile's flow through placement with its floorplan and integrity checks, the
 equivalence of the placed tile with the RTL, and the early constraint checks
-of both levels, the four-state reset simulation of the RTL and the column
-queue proof. From a fresh clone with an empty `HOME`, `.ci/run` takes 7
-to 10 minutes at eight threads, most of them in the mutants.
+of both levels, the four-state reset simulation of the RTL, the column
+queue proof, the reach of the core reset's assertion in the synthesized
+engine and the order of `SWAP_PENDING` and `ACTIVE_BUFFER` at the APB.
+From a fresh clone with an empty `HOME`, `.ci/run` takes 7 to 10 minutes
+at eight threads, most of them in the mutants.
 `make place` builds both levels to placement, and `make signoff` builds
 both levels to GDS from a clean checkout, then runs the sign-off of the
 tile and of the engine and the project's own checks on their views
@@ -259,8 +261,9 @@ the scan shift and capture simulation against the synthesized netlist,
 the four-state simulation, the column queue proof, the outline of both
 GDS files, the tile port budgets in every position, the spine register
 that faces every tile pin in the synthesized engine, the clock slew at
-SS on every net of the tree, the tile's output pin buffers and the
-boundary rule on the routed engine), and
+SS on every net of the tree, the tile's output pin buffers, the
+boundary rule on the routed engine, the reach of the core reset's
+assertion and the order of the swap status bits at the APB), and
 `make checks-bad` shows each of them failing on its bad input. `make handoff`
 writes the views that chip integration takes (GDS, abstracts, timing models
 per mode and corner, the engine's interface view of its streaming ports,
