@@ -842,3 +842,13 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - e59f159
+   * - spine-checks-1
+     - engine
+     - reset reach check on the synthesized engine and status order simulation of the load demux with the APB registers: PASS on afc6bf3, FAIL on 5acc5c0 (182 loads of the core reset outside the rule, 12 of 25 delay pairs out of order), each bad input failing
+     -
+     -
+     -
+     -
+     -
+     -
+     - afc6bf3, 5acc5c0
