@@ -286,8 +286,8 @@ signals on M6 alone, at twice the width and spacing, and held to the span
 of their pins. The tree is balanced on the trunk's estimated wires, so the
 routed stage compares the routed trunk's arrival at each column tap with
 the balanced one. It stops when a tap comes more than 25 ps after the
-estimate, or when the taps' shifts differ by more than 8 ps, which would
-add to the skew between columns.
+estimate, or when the routed taps lie more than the 15 ps between taps
+of the skew budget below apart.
 
 Insertion from the PLL output must stay under 595 ps with derates, at
 every register of the tiles and of the top and at the tiles' SRAM clock

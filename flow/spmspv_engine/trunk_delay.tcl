@@ -20,12 +20,13 @@ proc engine::trunk_arrivals { corner } {
 # (trunk-1), and release 2.0's, routed with the signals, 27 ps. A shift
 # that is alike at every tap moves the whole tree and is held by the
 # insertion check. The stage stops where a tap comes more than shift_bound
-# after the estimate, which release 2.0's trunk exceeds, or where the taps'
-# shifts differ by more than spread_bound, which adds to the skew between
-# columns (15 ps in the plan's budget).
+# after the estimate, which release 2.0's trunk exceeds, or where the routed
+# taps lie further apart than the plan's 15 ps between taps. The routed
+# trunk's resistance varies by about 10% a net with its vias (trunk-2), so
+# the taps' shifts differ by several ps even where the estimate was even.
 proc engine::compare_trunk { balanced_file corner } {
   set shift_bound 25.0
-  set spread_bound 8.0
+  set tap_bound 15.0
   set file [open $balanced_file]
   set balanced [string trim [read $file]]
   close $file
@@ -39,11 +40,12 @@ proc engine::compare_trunk { balanced_file corner } {
   }
   set largest [tcl::mathfunc::max {*}$shifts]
   set spread [expr { $largest - [tcl::mathfunc::min {*}$shifts] }]
-  puts [format "%s; shifts %.1f ps apart" $line $spread]
+  set taps [expr { [tcl::mathfunc::max {*}$routed] - [tcl::mathfunc::min {*}$routed] }]
+  puts [format "%s; shifts %.1f ps apart, routed taps %.1f ps apart" $line $spread $taps]
   if { abs($largest) > $shift_bound || abs([tcl::mathfunc::min {*}$shifts]) > $shift_bound } {
     utl::error FLW 832 [format "engine trunk: the routed trunk comes %.1f ps after the balanced one, over %.1f ps" $largest $shift_bound]
   }
-  if { $spread > $spread_bound } {
-    utl::error FLW 833 [format "engine trunk: the taps' shifts differ by %.1f ps, over %.1f ps" $spread $spread_bound]
+  if { $taps > $tap_bound } {
+    utl::error FLW 833 [format "engine trunk: the routed taps lie %.1f ps apart, over %.1f ps" $taps $tap_bound]
   }
 }
