@@ -126,14 +126,10 @@ set_false_path -hold -from [get_cells {*u_pll_control.hold*}] -to [get_clocks $c
 
 # pll
 # Lock is asynchronous and goes to the pclk synchronizer and the core reset
-# request. One core period keeps its wires short.
+# request, and through the core reset synchronizer's clear to the clears of
+# the port gates on mat_ready, vec_ready and res_valid, as the divider hold
+# does. One core period keeps its wires short.
 set_max_delay 1111 -ignore_clock_latency -from [get_pins u_pll/lock]
-# Lock loss and the divider hold reach the gated ready and valid outputs
-# through the clears of the core reset synchronizer and the port gates, at no
-# set phase of the core clock, so they take the bound of rst_n, which crosses
-# the die the same way.
-set_max_delay 2500 -ignore_clock_latency -from [get_pins u_pll/lock] -to [get_ports {mat_ready vec_ready res_valid}]
-set_max_delay 2500 -ignore_clock_latency -from [get_cells {*u_pll_control.hold*}] -to [get_ports {mat_ready vec_ready res_valid}]
 # The divider only changes while the core is held in reset and the PLL then
 # relocks, so its six bits need only arrive within one pclk period.
 set_max_delay 10000 -ignore_clock_latency -to [get_pins {u_pll/fb_div[*]}]

@@ -90,9 +90,16 @@ reason = "lock is asynchronous to pclk"
 [[crossing]]
 scheme = "other"
 from = ["u_pll.lock", "u_pll_control.hold"]
-to = ["mat_ready", "vec_ready", "res_valid", "spine_rst_n"]
+to = ["spine_rst_n"]
 modes = ["func"]
-reason = "a lost lock or a divider change asserts the core reset through the reset synchronizer's clear, which clears the port gates of mat_ready, vec_ready and res_valid, so the three pins drop at once, and feeds the spine reset register; no other register sees the assertion, and every release is synchronized"
+reason = "a lost lock or a divider change asserts the core reset through the reset synchronizer's clear, which feeds the spine reset register; the release is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_pll.lock", "u_pll_control.hold"]
+to = ["u_load_demux.u_port_gate.*", "u_vector_broadcast.u_port_gate.*", "u_merge.u_port_gate.*"]
+modes = ["func"]
+reason = "the core reset synchronizer's output clears the two registers of each port gate, so mat_ready, vec_ready and res_valid drop at the assertion; the gates feed only their pin and each other, and reopen synchronously, since the clear is released on clk_core and each gate follows its unit's reset register"
 
 [[crossing]]
 scheme = "reset"
