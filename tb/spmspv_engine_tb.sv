@@ -219,11 +219,63 @@ module spmspv_engine_tb;
   realtime pclk_edge_time = 0.0;
   realtime pclk_period = 10.0;
 
+  // Transfers are judged on the ports as they stood just before each edge.
+  // A pin that changes in the edge's own time step is taken at its value from
+  // before that step, whichever process runs first. A pin that the core reset
+  // drops or the test mode bypass raises between the falling and the rising
+  // edge is therefore seen as it was at the rising edge.
+  logic [2:0] pins_before = '0;
+  realtime    pins_changed = -1.0;
+  logic [2:0] pins_now = '0;
+  logic [2:0] pins_at_edge = '0;
+  bit         mat_transfer = 1'b0;
+  bit         vec_transfer = 1'b0;
+  bit         res_transfer = 1'b0;
+  logic       rst_at_edge = 1'b0;
+  bit         closed_at_edge = 1'b1;
+  bit         power_up_edge_seen = 1'b0;
+
+  // the START write's third clk_core edge, up to which the ports stay closed
+  int         start_edge = 0;
+
+  always @(mat_ready, vec_ready, res_valid) begin
+    if ($realtime != pins_changed) begin
+      pins_before = pins_now;
+      pins_changed = $realtime;
+    end
+    pins_now = {mat_ready, vec_ready, res_valid};
+  end
+
   always @(posedge clk_core_out) begin
     core_edges++;
     core_edge_time = $realtime;
     core_period = (core_edge_time - core_edge_times[core_edges % CORE_HISTORY]) / real'(CORE_HISTORY);
     core_edge_times[core_edges % CORE_HISTORY] = core_edge_time;
+
+    pins_at_edge = pins_changed == $realtime ? pins_before : {mat_ready, vec_ready, res_valid};
+    mat_transfer = mat_valid && pins_at_edge[2] === 1'b1;
+    vec_transfer = vec_valid && pins_at_edge[1] === 1'b1;
+    res_transfer = res_ready && pins_at_edge[0] === 1'b1;
+    rst_at_edge = rst_n;
+    closed_at_edge = ports_closed || core_edges <= start_edge;
+
+    // From a core reset until START has acted nothing may pass, and the
+    // outputs must not even offer a transfer.
+    if (power_up_edge_seen && closed_at_edge && pins_at_edge != 3'b000) begin
+      fail($sformatf("mat_ready, vec_ready, res_valid %b at clk_core edge %0d, before START has acted", pins_at_edge,
+                     core_edges));
+    end
+
+    // Nothing passes a port whose logic is in reset. At power-up the reset is
+    // judged from the second clock edge on: registers that start in any state
+    // take their clear at the first edge in simulation, where silicon would
+    // have cleared them at once.
+    if (power_up_edge_seen && !rst_n && (mat_ready || vec_ready || res_valid)) begin
+      fail("mat_ready, vec_ready or res_valid high at a clock edge during rst_n");
+    end
+    if (!rst_n) begin
+      power_up_edge_seen = 1'b1;
+    end
   end
 
   always @(posedge pclk) begin
@@ -231,23 +283,13 @@ module spmspv_engine_tb;
     pclk_edge_time = $realtime;
   end
 
-  // The engine's outputs leave registers, so the bench samples them at the
-  // falling edge and drives its inputs there. Sampling at the rising edge
-  // races the engine's flops when the bench's clock is a delta late.
-  logic rst_at_edge = 1'b0;
-  bit   closed_at_edge = 1'b1;
-
-  always @(posedge clk_core_out) begin
-    rst_at_edge = rst_n;
-    closed_at_edge = ports_closed;
-  end
+  // The bench drives its inputs at the falling edge, and reads the data that
+  // a transfer carries there too.
 
   // matrix sender
-  bit mat_fire = 1'b0;
-
   always @(negedge clk_core_out) begin
     bit taken;
-    taken = mat_fire && rst_at_edge;
+    taken = mat_transfer;
     if (taken) begin
       if (closed_at_edge) begin
         fail($sformatf("matrix beat %0d taken while the ports are closed", mat_pos));
@@ -266,15 +308,12 @@ module spmspv_engine_tb;
         mat_valid = 1'b0;
       end
     end
-    mat_fire = mat_valid && mat_ready;
   end
 
   // vector sender
-  bit vec_fire = 1'b0;
-
   always @(negedge clk_core_out) begin
     bit taken;
-    taken = vec_fire && rst_at_edge;
+    taken = vec_transfer;
     if (taken) begin
       if (closed_at_edge) begin
         fail($sformatf("vector beat %0d taken while the ports are closed", vec_pos));
@@ -293,14 +332,12 @@ module spmspv_engine_tb;
         vec_valid = 1'b0;
       end
     end
-    vec_fire = vec_valid && vec_ready;
     if (vec_valid && !vec_ready && !ports_closed && rst_n) begin
       vec_stalls++;
     end
   end
 
   // result checker
-  bit           res_fire = 1'b0;
   bit           res_waiting = 1'b0;
   logic [127:0] res_held = '0;
   int           res_hold = -1;
@@ -309,7 +346,7 @@ module spmspv_engine_tb;
   int           res_transfer_edge = 0;
 
   always @(negedge clk_core_out) begin
-    if (res_fire && rst_at_edge) begin
+    if (res_transfer) begin
       if (closed_at_edge) begin
         fail($sformatf("result beat %h sent while the ports are closed", res_held));
       end else if (res_pos >= res_end) begin
@@ -337,24 +374,8 @@ module spmspv_engine_tb;
       res_ready = res_release_at > 0.0 && $realtime + core_period / 2.0 > res_release_at - core_period / 4.0
                   && $realtime + core_period / 2.0 < res_release_at + core_period / 4.0;
     end
-    res_fire = res_valid && res_ready;
     res_waiting = res_valid && !res_ready;
     res_held = res_data;
-  end
-
-  // Nothing passes a port whose logic is in reset. At power-up the reset is
-  // judged from the second clock edge on: registers that start in any state
-  // take their clear at the first edge in simulation, where silicon would
-  // have cleared them at once.
-  bit power_up_edge_seen = 1'b0;
-
-  always @(posedge clk_core_out) begin
-    if (power_up_edge_seen && !rst_n && (mat_ready || vec_ready || res_valid)) begin
-      fail("mat_ready, vec_ready or res_valid high at a clock edge during rst_n");
-    end
-    if (!rst_n) begin
-      power_up_edge_seen = 1'b1;
-    end
   end
 
   always @(negedge clk_core_out) begin
@@ -970,6 +991,7 @@ module spmspv_engine_tb;
           if (12'(a) == ADDR_CTRL && (b & CTRL_START) != 0) begin
             ports_closed = 1'b0;
             internal_reset = 1'b0;
+            start_edge = apb_end_core_edges + 3;
           end
         end
         OP_WRITE_ERROR: apb_write(12'(a), b, 1'b1);
