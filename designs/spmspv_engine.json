@@ -68,7 +68,7 @@
       "+test=basic,exception_first",
       "+test=swap_mid_packet",
       "+test=swap_uneven",
-      "+test=core_reset,exception_core_reset",
+      "+test=core_reset,exception_core_reset,core_reset_pulse",
       "+test=apb_reset,exception_apb_reset",
       "+test=pll,exception_divider",
       "+test=backpressure,exception_race",

@@ -77,6 +77,8 @@ OP = {
     "core_reset_exception": 0x25,
     "apb_reset_status": 0x26,
     "read_delays": 0x27,
+    "reset_limits": 0x28,
+    "core_reset_pulse": 0x29,
 }
 
 
@@ -530,6 +532,111 @@ def run_packets(run, columns):
         packets += run.packets(tile, 1, pointers[tile])
         packets += run.packets(tile, 0, words[tile])
     return packets
+
+
+# A core reset pulse is (rising clk_core edges inside it, its fall in ps after
+# the edge before it, its rise in ps after the last edge before the rise). The
+# stalled ones leave results, a vector beat and a header waiting at the ports.
+PULSES_DIV_9 = ((0, 150, 961, True), (0, 600, 1000, False))
+PULSES_DIV_1 = ((0, 300, 9700, True), (0, 5300, 9600, False), (0, 200, 4700, False), (0, 4800, 5300, True))
+PULSES_TEST_MODE = ((1, 2500, 4000, True), (2, 7000, 600, False))
+
+
+def rewrite_inactive(run):
+    """Packets that write the inactive stores again with the words they hold."""
+    inactive = 1 - run.engine.active
+    packets = []
+    for tile in range(TILES):
+        pointers = {address: word for address, word in enumerate(run.engine.pointer_store[tile][inactive])
+                    if word is not None}
+        words = {address: word for address, word in enumerate(run.engine.nonzero_store[tile][inactive])
+                 if word is not None}
+        packets += run.packets(tile, 1, pointers) + run.packets(tile, 0, words)
+    return packets
+
+
+def pulse_segment(run, pulse):
+    """Traffic up, a core reset pulse, then START and checked traffic.
+
+    Buffer 0 holds the same matrix throughout, so the vectors after the reset
+    find it active. A new matrix is then loaded into buffer 1 and swapped in.
+    Loads before the reset only write the inactive stores again with what
+    they hold, so a load cut by the reset changes nothing.
+    """
+    rng = run.rng
+    edges, fall, rise, stalled = pulse
+    used = list(range(32))
+    start = len(run.vec)
+    if stalled:
+        # The first vector's results wait at a port that never takes them, so
+        # the second vector stays open and its beats back up to vec_ready. A
+        # swap then waits for that vector's end and holds off the next header.
+        run.op("gaps", 100 << 16)
+        long = [vector_beat(rng.choice(used), small_value(rng, (0,))) for _ in range(120)]
+        long[-1] |= 1 << 31
+        run.vectors([run.random_vector(used, 16), long])
+        run.op("wait_vec", start + 60)
+        run.op("cycles", 100)
+        run.op("write", CTRL, SWAP)
+        run.engine.swap()
+        run.op("wait_status", SWAP_PENDING | CMD_BUSY, SWAP_PENDING)
+        run.load(rewrite_inactive(run))
+        run.op("cycles", 20)
+    else:
+        run.op("gaps", (40 << 16) | (20 << 8) | 10)
+        run.load(rewrite_inactive(run))
+        run.vectors([run.random_vector(used, 12) for _ in range(5)])
+        run.op("wait_vec", start + 30)
+
+    # The streams after the reset are offered from its assertion on.
+    run.core_reset_state()
+    run.vectors([run.random_vector(used, 12) for _ in range(2)], release=False)
+    after = run.random_columns(used, lambda tile, column: rng.choice([1, 2, 4]))
+    run.load(run_packets(run, after), release=False)
+    run.op("reset_limits", len(run.mat), len(run.vec))
+    run.op("core_reset_pulse", edges, (rise << 16) | fall)
+    run.op("cycles", 300)
+    run.op("read_mask", STATUS, RUNNING << 16)
+    run.start()
+    run.op("wait_mat", len(run.mat))
+    run.op("wait_vec", len(run.vec))
+    run.swap()
+    run.vectors([run.random_vector(used, 12) for _ in range(2)])
+    run.wait_all()
+    run.snapshot_check()
+    return after
+
+
+def core_reset_pulse():
+    run = Run("core_reset_pulse", 112)
+    rng = run.rng
+    run.boot()
+    columns = run.random_columns(range(32), lambda tile, column: rng.choice([1, 2, 4]))
+    run.load_matrix(columns)
+    run.op("wait_mat", len(run.mat))
+    run.swap()
+    run.load_matrix(columns)
+    run.op("wait_mat", len(run.mat))
+
+    for pulse in PULSES_DIV_9:
+        pulse_segment(run, pulse)
+
+    # clk_core at 100 MHz, where a pulse of up to 10 ns fits between two edges
+    run.core_reset_state()
+    run.op("pll_div", 1)
+    run.op("wait_status", PLL_LOCK | PLL_BUSY | CORE_RESET | RUNNING, PLL_LOCK)
+    run.op("read_delays", 4, 5)
+    run.start()
+    for pulse in PULSES_DIV_1:
+        pulse_segment(run, pulse)
+
+    # test mode bypasses the reset synchronizers, so the pulse holds an edge
+    run.core_reset_state()
+    run.op("test_mode_reset", 6)
+    run.start()
+    for pulse in PULSES_TEST_MODE:
+        pulse_segment(run, pulse)
+    return run
 
 
 def apb_reset():
@@ -1263,6 +1370,7 @@ RUNS = {
     "swap_mid_packet": swap_mid_packet,
     "swap_uneven": swap_uneven,
     "core_reset": core_reset,
+    "core_reset_pulse": core_reset_pulse,
     "apb_reset": apb_reset,
     "pll": pll,
     "backpressure": backpressure,

@@ -179,7 +179,7 @@ fails = "bench:run/test=hazards,exception_finite"
 
 [[fault]]
 patch = "tests/faults/core_reset_ports_open.patch"
-fails = "bench:run/test=core_reset,exception_core_reset"
+fails = "bench:run/test=core_reset,exception_core_reset,core_reset_pulse"
 
 [[fault]]
 patch = "tests/faults/apb_reset_ready.patch"
@@ -187,7 +187,7 @@ fails = "bench:run/test=apb_reset,exception_apb_reset"
 
 [[fault]]
 patch = "tests/faults/ports_open_without_start.patch"
-fails = "bench:run/test=core_reset,exception_core_reset"
+fails = "bench:run/test=core_reset,exception_core_reset,core_reset_pulse"
 
 [[fault]]
 patch = "tests/faults/swap_marker_mid_vector.patch"
@@ -211,7 +211,7 @@ fails = "bench:run/test=arith,exception_inf,exception_nan"
 
 [[fault]]
 patch = "tests/faults/exception_lost_reset.patch"
-fails = "bench:run/test=core_reset,exception_core_reset"
+fails = "bench:run/test=core_reset,exception_core_reset,core_reset_pulse"
 
 [[fault]]
 patch = "tests/faults/exception_offered_beat.patch"

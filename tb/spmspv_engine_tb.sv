@@ -72,6 +72,8 @@ module spmspv_engine_tb;
   localparam logic [7:0] OP_CORE_RESET_EXCEPTION = 8'h25;
   localparam logic [7:0] OP_APB_RESET_STATUS = 8'h26;
   localparam logic [7:0] OP_READ_DELAYS = 8'h27;
+  localparam logic [7:0] OP_RESET_LIMITS = 8'h28;
+  localparam logic [7:0] OP_CORE_RESET_PULSE = 8'h29;
 
   // engine ports
   logic         ref_clk = 1'b0;
@@ -848,6 +850,67 @@ module spmspv_engine_tb;
     read_exception(1'b0, "in the first pclk cycle after rst_n");
   endtask
 
+  // A core reset pulse falls fall_ps after a clk_core edge and rises rise_ps
+  // after the last edge before its rise, with edges_inside rising edges
+  // between. Every port offers a transfer from the assertion on, from the
+  // streams' restart points up to the limits of OP_RESET_LIMITS, and the
+  // edge check above judges each edge until START has acted.
+  localparam real PULSE_MARGIN_NS = 0.05;
+
+  int pulse_mat_limit = 0;
+  int pulse_vec_limit = 0;
+
+  task automatic core_reset_pulse(input int edges_inside, input int fall_ps, input int rise_ps);
+    realtime edge_before;
+    realtime last_edge;
+    realtime fell;
+    realtime rose;
+    realtime edge_after;
+    int      edges_at_fall;
+    int      edges_at_rise;
+
+    @(posedge clk_core_out);
+    edge_before = $realtime;
+    #(real'(fall_ps) / 1000.0);
+    fell = $realtime;
+    edges_at_fall = core_edges;
+    if (core_edge_time != edge_before) begin
+      give_up($sformatf("a clk_core edge came within %0d ps of the one before the pulse", fall_ps));
+    end
+    rst_n = 1'b0;
+    internal_reset = 1'b1;
+    restart_streams();
+    mat_limit = pulse_mat_limit;
+    vec_limit = pulse_vec_limit;
+    mat_gap = 0;
+    vec_gap = 0;
+    res_stall = 0;
+
+    last_edge = edge_before;
+    repeat (edges_inside) begin
+      @(posedge clk_core_out);
+      last_edge = $realtime;
+      if (last_edge - fell < PULSE_MARGIN_NS) begin
+        give_up("rst_n fell too close to a clk_core edge");
+      end
+    end
+    #(last_edge + real'(rise_ps) / 1000.0 - $realtime);
+    edges_at_rise = core_edges;
+    rose = $realtime;
+    rst_n = 1'b1;
+
+    @(posedge clk_core_out);
+    edge_after = $realtime;
+    $display("rst_n low from %t to %t with %0d clk_core edges inside, %0.3f ns after the edge before and %0.3f ns before the edge after",
+             fell, rose, edges_at_rise - edges_at_fall, fell - edge_before, edge_after - rose);
+    if (edges_at_rise - edges_at_fall != edges_inside) begin
+      give_up($sformatf("the pulse held %0d clk_core edges, planned %0d", edges_at_rise - edges_at_fall, edges_inside));
+    end
+    if (edge_after - rose < PULSE_MARGIN_NS || rose - last_edge < PULSE_MARGIN_NS) begin
+      give_up("the pulse's edges lie too close to clk_core edges");
+    end
+  endtask
+
   task automatic wait_core(input string what, ref int position, input int target);
     for (int cycle = 0; position < target; cycle++) begin
       if (cycle == WAIT_LIMIT) begin
@@ -1034,6 +1097,11 @@ module spmspv_engine_tb;
         OP_HOLD_RESULT: res_hold = a;
         OP_RACE_CLEAR: race_clear(int'($signed(step[55:32])), b[0]);
         OP_CORE_RESET_EXCEPTION: core_reset_exception(a, int'(b));
+        OP_RESET_LIMITS: begin
+          pulse_mat_limit = a;
+          pulse_vec_limit = int'(b);
+        end
+        OP_CORE_RESET_PULSE: core_reset_pulse(a, int'(b[15:0]), int'(b[31:16]));
         OP_READ_DELAYS: begin
           exception_set_cycles = a;
           exception_reset_cycles = int'(b);
