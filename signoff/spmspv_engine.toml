@@ -182,6 +182,10 @@ patch = "tests/faults/core_reset_ports_open.patch"
 fails = "bench:run/test=core_reset,exception_core_reset,core_reset_pulse"
 
 [[fault]]
+patch = "tests/faults/core_reset_ports_reopen.patch"
+fails = "bench:run/test=core_reset,exception_core_reset,core_reset_pulse"
+
+[[fault]]
 patch = "tests/faults/apb_reset_ready.patch"
 fails = "bench:run/test=apb_reset,exception_apb_reset"
 
