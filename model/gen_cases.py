@@ -579,7 +579,8 @@ def pulse_segment(run, pulse):
         run.op("cycles", 100)
         run.op("write", CTRL, SWAP)
         run.engine.swap()
-        run.op("wait_status", SWAP_PENDING | CMD_BUSY, SWAP_PENDING)
+        run.op("wait_status", CMD_BUSY, 0)
+        run.op("read_mask", STATUS, (SWAP_PENDING << 16) | SWAP_PENDING)
         run.load(rewrite_inactive(run))
         run.op("cycles", 20)
     else:

@@ -29,6 +29,8 @@ module spmspv_engine_tb;
   localparam int STATUS_PLL_BUSY = 1;
   localparam int STATUS_CMD_BUSY = 2;
   localparam int STATUS_CORE_RESET = 3;
+  localparam int STATUS_SWAP_PENDING = 5;
+  localparam int STATUS_ACTIVE_BUFFER = 6;
   localparam int STATUS_SUM_EXCEPTION = 7;
 
   // program operations, as written by the case generator
@@ -466,6 +468,15 @@ module spmspv_engine_tb;
     logic [31:0] status;
     for (int poll = 0; poll < STATUS_POLLS; poll++) begin
       apb_read(ADDR_STATUS, status);
+
+      // ACTIVE_BUFFER changes before SWAP_PENDING falls, so once the swap
+      // command has acted, a read without SWAP_PENDING shows the new buffer
+      if (mask[STATUS_SWAP_PENDING] && mask[STATUS_ACTIVE_BUFFER] && !value[STATUS_SWAP_PENDING]
+          && !status[STATUS_CMD_BUSY] && !status[STATUS_SWAP_PENDING]
+          && status[STATUS_ACTIVE_BUFFER] != value[STATUS_ACTIVE_BUFFER]) begin
+        fail($sformatf("STATUS %h shows SWAP_PENDING low before ACTIVE_BUFFER changed", status));
+      end
+
       if ((status & mask) == value) begin
         return;
       end
