@@ -852,3 +852,14 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - afc6bf3, 5acc5c0
+   * - reset-bench-1
+     - engine
+     - bench, coverage, mutants and faults with the core reset pulses
+     - 12 of 12 runs, lines and branches 100%, survivors 14 and 17, faults
+       13 of 13 caught
+     -
+     -
+     -
+     -
+     -
+     - 71f658a
