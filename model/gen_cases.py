@@ -539,7 +539,7 @@ def run_packets(run, columns):
 # stalled ones leave results, a vector beat and a header waiting at the ports.
 PULSES_DIV_9 = ((0, 150, 961, True), (0, 600, 1000, False))
 PULSES_DIV_1 = ((0, 300, 9700, True), (0, 5300, 9600, False), (0, 200, 4700, False), (0, 4800, 5300, True))
-PULSES_TEST_MODE = ((1, 2500, 4000, True), (2, 7000, 600, False))
+PULSES_TEST_MODE = ((2, 2500, 4000, True), (2, 7000, 600, False))
 
 
 def rewrite_inactive(run):
@@ -631,7 +631,7 @@ def core_reset_pulse():
     for pulse in PULSES_DIV_1:
         pulse_segment(run, pulse)
 
-    # test mode bypasses the reset synchronizers, so the pulse holds an edge
+    # test mode bypasses the reset synchronizers, so a pulse holds two edges
     run.core_reset_state()
     run.op("test_mode_reset", 6)
     run.start()
