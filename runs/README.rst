@@ -862,4 +862,4 @@ global-route congestion markers of the placement's trial route.
      -
      -
      -
-     - 71f658a
+     - 7e92327
