@@ -287,7 +287,7 @@ case and the new cases nearest in subject.
        entry 1 stands in. The new faults fail ``backpressure,exception_race``
        (the clear winning, and a bit set by a beat offered but not taken),
        ``arith,exception_inf,exception_nan`` (entry 1 ignored) and
-       ``core_reset,exception_core_reset`` (no reset)
+       ``core_reset,exception_core_reset,core_reset_pulse`` (no reset)
    * - 24
      - No bench run exercises the new bits. The ECO's bench list is the
        twelve runs of release 1.0, and each of their STATUS reads is masked
@@ -305,7 +305,8 @@ case and the new cases nearest in subject.
      - bench runs ``arith,exception_inf,exception_nan``,
        ``hazards,exception_finite``, ``basic,exception_first``,
        ``counters,exception_clear``, ``backpressure,exception_race``,
-       ``core_reset,exception_core_reset``, ``apb_reset,exception_apb_reset``
+       ``core_reset,exception_core_reset,core_reset_pulse``,
+       ``apb_reset,exception_apb_reset``
        and ``pll,exception_divider``. Every case ends with the bit checked
        against the reference model.
 
@@ -1000,7 +1001,9 @@ by a reviewer who had no part in it (rows 79 and 80).
      - Each data port has a gate of two registers, cleared at once by the
        core reset, that opens only after the unit's own reset register has
        been low and is high again.
-     - TESTS75
+     - bench case ``core_reset_pulse`` (pulses between two edges at dividers
+       of 9 and 1, with traffic waiting), which fails on the RTL before the
+       mend; faults ``core_reset_ports_reopen`` and ``core_reset_ports_open``
    * - 76
      - ``rst_n`` (or lost lock, or the divider hold) falls inside the setup
        window of the edge where a load header is taken. The handshake
@@ -1012,7 +1015,9 @@ by a reviewer who had no part in it (rows 79 and 80).
      - The handshakes follow ``ready_reg`` and ``res_valid_reg`` alone, so
        the assertion reaches only the pins, through the gates, and the reset
        registers.
-     - TESTS76
+     - ``make check-reset-reach`` on the synthesized engine (182 loads
+       outside the rule before the mend, none after); no zero-delay bench
+       can show it
    * - 77
      - ``SWAP_PENDING`` and ``ACTIVE_BUFFER`` change at one ``clk_core`` edge
        and cross to ``pclk`` in separate synchronizers, each bounded alone
@@ -1022,7 +1027,9 @@ by a reviewer who had no part in it (rows 79 and 80).
      - The load demux sends a status copy that rises with the pending swap
        and falls two core cycles after the buffer changes, so the
        one-period bound on each path keeps the pair in order.
-     - TESTS77
+     - ``make check-status-order`` (a simulation with either crossing path
+       delayed by up to 1,111 ps at 400 ``pclk`` phases, which fails on the
+       load demux before the mend); the bench's swap reads
    * - 78
      - The snapshot copies' crossing reason and the SDC comment said that
        the copies are held until the next snapshot, but a core reset
