@@ -399,9 +399,10 @@ synchronizers bypassed, the APB reset synchronizer is bypassed too, and
 ``scan_en`` opens every clock gate. The core registers then take a reset
 only at rising edges of ``clk_core`` while ``rst_n`` is low, and the tiles
 take it one edge after the spine, so ``rst_n`` must be held low over two
-rising edges. After a shorter pulse the state of the core is unpredictable,
-and the data ports may stay closed, until a core reset that holds two
-edges. A ``PLL_DIV``
+rising edges. After a shorter pulse the data ports still stay low from
+the assertion at least until ``START`` acts, but the state of the core is
+unpredictable, and the ports may stay closed, until a core reset that holds
+two edges. A ``PLL_DIV``
 write is taken by the register and ``PLL_BUSY`` runs its sequence as in
 func mode, but the PLL keeps the divider of 9 and the core is not reset,
 and neither is it by an APB reset. Scan chain
