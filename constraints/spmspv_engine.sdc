@@ -111,8 +111,8 @@ if {$mode eq "func"} {
 # resets
 # rst_n asserts the core reset at once through the synchronizer's clear and
 # the clears of the port gates on mat_ready, vec_ready and res_valid, and its
-# release is resynchronized. The 2.5 ns bound counts the gated port's own
-# output delay.
+# release is resynchronized. The 2.5 ns bound ends at those clears, which
+# stand beside their pins, and leaves the pins' own output delay.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # presetn clears the APB reset synchronizer and gates apb_pready, whose

@@ -587,9 +587,10 @@ engine's hold on its inputs are the short sides.
      - 55.6 ps of hold either way
 
 ``rst_n`` and ``presetn`` are asynchronous. The constraints bound the path
-from ``rst_n`` to the gated ``mat_ready``, ``vec_ready`` and ``res_valid``
-to 2.5 ns and the path from ``presetn`` to ``apb_pready`` to 7 ns, each
-with the output's own budget included.
+from ``rst_n`` to the clears of the port gates beside ``mat_ready``,
+``vec_ready`` and ``res_valid`` to 2.5 ns, which leaves the pins' own output
+budget, and the path from ``presetn`` to ``apb_pready`` to 7 ns with the
+output's budget included.
 
 The core clock starts at the PLL output inside the engine, so the engine's
 timing models have no arcs on the streaming ports in func mode. They model
