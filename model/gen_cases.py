@@ -540,6 +540,7 @@ def run_packets(run, columns):
 PULSES_DIV_9 = ((0, 150, 961, True), (0, 600, 1000, False))
 PULSES_DIV_1 = ((0, 300, 9700, True), (0, 5300, 9600, False), (0, 200, 4700, False), (0, 4800, 5300, True))
 PULSES_TEST_MODE = ((2, 2500, 4000, True), (2, 7000, 600, False))
+PULSES_ONE_EDGE = ((1, 2500, 4000), (1, 7000, 600))
 
 
 def rewrite_inactive(run):
@@ -608,6 +609,48 @@ def pulse_segment(run, pulse):
     return after
 
 
+def one_edge_segment(run, pulse):
+    """A test mode pulse over one clk_core edge, then a reset of two edges.
+
+    Results wait at the result port while the matrix and vector ports stand
+    open and idle, so from the assertion on every port has a beat to pass.
+    The state after the short pulse is unpredictable, so the model takes its
+    core reset from the two-edge pulse that follows, and both stores are
+    loaded again before any vector reads them. The vectors offered across the
+    pulses are empty, so their results do not depend on the stores.
+    """
+    rng = run.rng
+    edges, fall, rise = pulse
+    used = list(range(32))
+    run.op("gaps", 100 << 16)
+    run.vectors([run.random_vector(used, 16)])
+    run.op("wait_vec", len(run.vec))
+    run.op("cycles", 100)
+
+    run.core_reset_state()
+    run.vectors([[vector_beat(0, 0, last=True, empty=True)] for _ in range(2)], release=False)
+    first = run.random_columns(used, lambda tile, column: rng.choice([1, 2, 4]))
+    run.load(run_packets(run, first), release=False)
+    run.op("reset_limits", len(run.mat), len(run.vec))
+    run.op("core_reset_pulse", edges, (rise << 16) | fall)
+    run.op("cycles", 200)
+    run.op("core_reset_pulse", 2, (4000 << 16) | 2500)
+    run.op("cycles", 300)
+    run.op("read_mask", STATUS, RUNNING << 16)
+    run.start()
+    run.op("wait_mat", len(run.mat))
+    run.op("wait_vec", len(run.vec))
+    run.swap()
+    run.vectors([run.random_vector(used, 12) for _ in range(2)])
+    second = run.random_columns(used, lambda tile, column: rng.choice([1, 2, 4]))
+    run.load_matrix(second)
+    run.op("wait_mat", len(run.mat))
+    run.swap()
+    run.vectors([run.random_vector(used, 12) for _ in range(2)])
+    run.wait_all()
+    run.snapshot_check()
+
+
 def core_reset_pulse():
     run = Run("core_reset_pulse", 112)
     rng = run.rng
@@ -637,6 +680,10 @@ def core_reset_pulse():
     run.start()
     for pulse in PULSES_TEST_MODE:
         pulse_segment(run, pulse)
+
+    # a shorter pulse in test mode must still keep the ports closed
+    for pulse in PULSES_ONE_EDGE:
+        one_edge_segment(run, pulse)
     return run
 
 
