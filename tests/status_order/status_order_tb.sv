@@ -12,6 +12,7 @@ module status_order_tb;
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
   localparam int SWAP_PENDING_BIT = 5;
   localparam int ACTIVE_BUFFER_BIT = 6;
+  localparam int CMD_BUSY_BIT = 2;
 
   // clk_core at PLL_DIV 9 and pclk, in ps
   localparam int CORE_HIGH = 556;
@@ -31,9 +32,9 @@ module status_order_tb;
   localparam int CHANGE_CYCLE = 140;
   localparam int RESET_CYCLES = 8;
 
-  // Delay pairs on the two crossings: the status path and the buffer path
-  // each delayed by 100 to 1,100 ps and by the full 1,111 ps bound with the
-  // other at 0, and both at 0.
+  // Delay pairs on the crossings: the status path and the buffer path each
+  // delayed by 100 to 1,100 ps and by the full 1,111 ps bound with the other
+  // at 0, and both at 0. The acknowledge takes the buffer path's delay.
   localparam int DELAY_STEPS = 12;
   localparam int PAIRS = 2 * DELAY_STEPS + 1;
 
@@ -121,6 +122,23 @@ module status_order_tb;
   always @(swap_status) status_crossed <= #(status_delay) swap_status;
   always @(active_buffer) buffer_crossed <= #(buffer_delay) active_buffer;
 
+  // The core's acknowledge of the swap command toggles two edges after the
+  // command acts, as the core control sends it.
+  logic command_acted = 1'b0;
+  logic ack_stage = 1'b0;
+  logic cmd_ack = 1'b0;
+  logic ack_crossed = 1'b0;
+
+  always @(posedge clk) begin
+    command_acted <= swap_request;
+    ack_stage <= command_acted;
+    if (ack_stage) begin
+      cmd_ack <= !cmd_ack;
+    end
+  end
+
+  always @(cmd_ack) ack_crossed <= #(buffer_delay) cmd_ack;
+
   // apb side
   logic        presetn = 1'b0;
   logic        apb_psel = 1'b0;
@@ -147,7 +165,7 @@ module status_order_tb;
     .apb_pslverr(apb_pslverr),
     .cmd_req(cmd_req),
     .cmd_bits(cmd_bits),
-    .cmd_ack(1'b0),
+    .cmd_ack(ack_crossed),
     .divider_write(divider_write),
     .divider_wdata(divider_wdata),
     .divider(6'd9),
@@ -174,14 +192,17 @@ module status_order_tb;
     end
   end
 
-  // the rule, judged at every pclk edge on the synchronizer outputs and on
+  // the rules, judged at every pclk edge on the synchronizer outputs and on
   // every completed STATUS read
   typedef struct {
     bit armed;
     bit judged;
+    bit acknowledged;
     int swaps_seen;
     int swaps_judged;
+    int swaps_acknowledged;
     int failures;
+    int ack_failures;
   } observer_t;
 
   bit        watching = 1'b0;
@@ -193,10 +214,30 @@ module status_order_tb;
   int        swap_number = 0;
   int        pair = 0;
   int        pair_failures [PAIRS];
+  int        pair_ack_failures [PAIRS];
+  bit        expected_ack = 1'b1;
   observer_t edges;
   observer_t reads;
 
-  function automatic void observe(ref observer_t observer, input string where, input bit pending, input bit buffer);
+  // No write sets cmd_req here, so CMD_BUSY shows the acknowledge level, and
+  // the swap's command has acted at the APB once it shows expected_ack. From
+  // then on the swap must show as pending before it can show as complete.
+  function automatic void observe(ref observer_t observer, input string where, input bit pending, input bit buffer,
+                                  input bit ack);
+    if (ack == expected_ack) begin
+      if (!observer.acknowledged) begin
+        observer.swaps_acknowledged++;
+      end
+      observer.acknowledged = 1'b1;
+      if (!pending && !observer.armed) begin
+        observer.ack_failures++;
+        pair_ack_failures[pair]++;
+        if (observer.ack_failures <= 5) begin
+          $display("status order: %s at %0t ps, swap %0d, status delay %0d ps, buffer delay %0d ps: CMD_BUSY 0 with SWAP_PENDING 0 before it was seen pending",
+                   where, $time, swap_number, status_delay, buffer_delay);
+        end
+      end
+    end
     if (pending) begin
       if (!observer.armed) begin
         observer.swaps_seen++;
@@ -221,9 +262,11 @@ module status_order_tb;
 
   always @(posedge pclk) begin
     if (watching) begin
-      observe(edges, "synchronizers", u_apb_regs.swap_pending_sync, u_apb_regs.active_buffer_sync);
+      observe(edges, "synchronizers", u_apb_regs.swap_pending_sync, u_apb_regs.active_buffer_sync,
+              u_apb_regs.ack_sync);
       if (apb_psel && apb_penable && apb_pready) begin
-        observe(reads, "STATUS read", apb_prdata[SWAP_PENDING_BIT], apb_prdata[ACTIVE_BUFFER_BIT]);
+        observe(reads, "STATUS read", apb_prdata[SWAP_PENDING_BIT], apb_prdata[ACTIVE_BUFFER_BIT],
+                apb_prdata[CMD_BUSY_BIT]);
       end
     end
   end
@@ -255,14 +298,54 @@ module status_order_tb;
     end
   endfunction
 
+  // Arrival times at the APB side. Two synchronizers that sample transitions
+  // arriving at one instant each resolve on their own, so the status must
+  // rise strictly before the acknowledge and fall strictly after the buffer.
+  longint status_rose_at = 0;
+  longint status_fell_at = 0;
+  longint buffer_changed_at = 0;
+  longint ack_changed_at = 0;
+  int     arrival_failures = 0;
+  int     pair_arrival_failures [PAIRS];
+
+  always @(status_crossed) begin
+    if (status_crossed) begin
+      status_rose_at = $time;
+    end else begin
+      status_fell_at = $time;
+    end
+  end
+
+  always @(buffer_crossed) buffer_changed_at = $time;
+  always @(ack_crossed) ack_changed_at = $time;
+
+  function automatic void judge_arrivals(input longint swap_started);
+    bit rise_late;
+    bit fall_early;
+    rise_late = status_rose_at < swap_started || ack_changed_at < swap_started || status_rose_at >= ack_changed_at;
+    fall_early = status_fell_at < swap_started || buffer_changed_at < swap_started || status_fell_at <= buffer_changed_at;
+    if (rise_late || fall_early) begin
+      arrival_failures++;
+      pair_arrival_failures[pair]++;
+      if (arrival_failures <= 5) begin
+        $display("status order: arrivals at %0t ps, swap %0d, status delay %0d ps, buffer delay %0d ps: status rose at %0d and fell at %0d ps, acknowledge at %0d ps, buffer at %0d ps",
+                 $time, swap_number, status_delay, buffer_delay, status_rose_at, status_fell_at, ack_changed_at,
+                 buffer_changed_at);
+      end
+    end
+  endfunction
+
   // A new swap disarms both observers until they see it pending.
   task automatic request_swap(input bit expected);
     @(posedge clk);
     expected_buffer = expected;
+    expected_ack = !cmd_ack;
     edges.armed = 1'b0;
     edges.judged = 1'b0;
+    edges.acknowledged = 1'b0;
     reads.armed = 1'b0;
     reads.judged = 1'b0;
+    reads.acknowledged = 1'b0;
     swap_request <= 1'b1;
     @(posedge clk);
     swap_request <= 1'b0;
@@ -273,7 +356,9 @@ module status_order_tb;
   task automatic run_swap(input bit dropped);
     int cycle;
     bit old_buffer;
+    longint started;
 
+    started = $time;
     old_buffer = active_buffer;
     swap_dropped = dropped;
     dropped_swaps += dropped;
@@ -294,6 +379,7 @@ module status_order_tb;
         core_rst_n <= 1'b1;
       end
     end
+    judge_arrivals(started);
     if (active_buffer != expected_buffer) begin
       errors++;
       $error("status order: swap %0d left the active buffer at %0d, not %0d", swap_number, active_buffer, expected_buffer);
@@ -341,15 +427,31 @@ module status_order_tb;
                  pair_status_delay(index), pair_buffer_delay(index), pair_failures[index]);
       end
     end
+    for (int index = 0; index < PAIRS; index++) begin
+      if (pair_ack_failures[index] > 0 || pair_arrival_failures[index] > 0) begin
+        failed_pairs += pair_failures[index] == 0;
+        $display("status order: acknowledge and arrivals with status delay %4d ps, buffer delay %4d ps: %0d observations with CMD_BUSY 0 ahead of SWAP_PENDING, %0d swaps with arrivals out of order",
+                 pair_status_delay(index), pair_buffer_delay(index), pair_ack_failures[index],
+                 pair_arrival_failures[index]);
+      end
+    end
     $display("status order: %0d swaps, %0d of them dropped; seen pending and then judged by the synchronizers in %0d and %0d, by STATUS reads in %0d and %0d",
              swap_number, dropped_swaps, edges.swaps_seen, edges.swaps_judged, reads.swaps_seen, reads.swaps_judged);
+    $display("status order: acknowledge seen by the synchronizers in %0d swaps and by STATUS reads in %0d",
+             edges.swaps_acknowledged, reads.swaps_acknowledged);
     $display("status order: %0d synchronizer edges and %0d STATUS reads out of order, %0d of these after a dropped swap",
              edges.failures, reads.failures, dropped_failures);
+    $display("status order: %0d synchronizer edges and %0d STATUS reads with the acknowledge ahead of SWAP_PENDING, %0d swaps with arrivals out of order",
+             edges.ack_failures, reads.ack_failures, arrival_failures);
     if (edges.swaps_judged != swap_number || reads.swaps_judged != swap_number) begin
       errors++;
       $error("status order: a swap was not seen pending and then complete, so the rule went unjudged for it");
     end
-    if (edges.failures + reads.failures > 0) begin
+    if (edges.swaps_acknowledged != swap_number || reads.swaps_acknowledged != swap_number) begin
+      errors++;
+      $error("status order: a swap's acknowledge was not seen, so the rule after CMD_BUSY went unjudged for it");
+    end
+    if (edges.failures + reads.failures + edges.ack_failures + reads.ack_failures + arrival_failures > 0) begin
       errors++;
       $error("FAIL status order: %0d of %0d delay pairs", failed_pairs, PAIRS);
     end
