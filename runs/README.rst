@@ -863,3 +863,13 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - 7e92327
+   * - reset-bench-1, survivors
+     - engine
+     - test mode pulses over one edge in the core reset run, and the reset reach and status order checks on the twelve surviving hand-made mutants: G3, G5, G7 caught by the bench, S1 to S5 by the status order check, G4 equivalent at the ports, H1 to H3 left
+     - 12 of 12 runs, lines and branches 100%, faults 13 of 13 caught
+     -
+     -
+     -
+     -
+     -
+     - 719d562

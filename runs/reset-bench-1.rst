@@ -75,23 +75,27 @@ Both runs pass with the same two survivors, 14 and 17 (mutants-2).
 The new and changed RTL was therefore mutated by hand in 24 scratch copies,
 each run through all twelve runs with both benches. The copies are not kept.
 
-======  =====================================================  ========  ========
-mutant  change                                                 afc6bf3   7e92327
-======  =====================================================  ========  ========
+======  =====================================================  ========  ========  ==========================
+mutant  change                                                 afc6bf3   7e92327   719d562, caught by
+======  =====================================================  ========  ========  ==========================
 G1, G2  the gate's ``reset_seen`` not held, or never set       caught    caught
-G3      ``open`` ignores ``reset_seen``                        survives  survives
-G4      ``open`` ignores the unit's ``rst_n``                  survives  survives
-G5, G7  ``reset_seen`` not cleared, or cleared to 1, by the    survives  survives
+G3      ``open`` ignores ``reset_seen``                        survives  survives  bench, one-edge pulse
+G4      ``open`` ignores the unit's ``rst_n``                  survives  survives  survives, equivalent
+G5, G7  ``reset_seen`` not cleared, or cleared to 1, by the    survives  survives  bench, one-edge pulse
         core reset
 G6      ``open`` not cleared by the core reset                 caught    caught
 P1-P3   one pin without its gate                               caught    caught
 P4-P6   one pin gated by ``port_rst_n``                        survives  caught
-H1-H3   a handshake taken from the gated pin                   survives  survives
-S1-S5   the status copy without one or two of its three terms  survives  survives
+H1-H3   a handshake taken from the gated pin                   survives  survives  survives, also reset reach
+S1      the status copy without ``pending_trail``              survives  survives  status order, arrivals
+S2      the status copy of ``pending_next`` alone              survives  survives  status order, reads
+S3      the status copy without ``pending_next``               survives  survives  status order, arrivals
+S4      the status copy of ``pending_trail`` alone             survives  survives  status order, acknowledge
+S5      the status copy of ``swap_pending`` alone              survives  survives  status order, arrivals
 S6      ``swap_pending`` kept through a core reset             survives  caught
 S7      the status copy stuck at 0                             survives  caught
 S8      the status copy falling when the marker is sent        survives  caught
-======  =====================================================  ========  ========
+======  =====================================================  ========  ========  ==========================
 
 The survivors went from 18 to 12. S7 is caught by the ``SWAP_PENDING`` read
 right after ``CMD_BUSY`` falls, and S8 by the rule that a read without
@@ -124,6 +128,90 @@ interface specification allows, and the RTL was left as it is.
   and the reset reach check judges what H1 to H3 change. Neither was run
   on these mutants.
 
+The twelve survivors
+--------------------
+
+The interface specification now promises that after a test mode pulse over
+fewer than two edges the data ports stay low from the assertion at least
+until ``START`` acts. ``core_reset_pulse`` therefore ends with two test mode
+pulses over exactly one ``clk_core`` edge (Bench cases, section Core reset
+pulses), each followed by a pulse over two edges before ``START`` and any
+data check. The twelve survivors were made again as patches in a scratch
+folder from their descriptions, and the last column gives what catches each
+on the bench of d65995b and the checks of 719d562. Rows without an entry
+were not run again.
+
+G3, G5 and G7 fail ``core_reset_pulse`` at both one-edge pulses and at no
+earlier one. At the first edge after the pulse the unit's reset register is
+still high, so each mutant's gate reopens there, and the pins show the
+state from before the reset::
+
+   rst_n low from 104667.500 ns to 104679.000 ns with 1 clk_core edges inside, 2.500 ns after the edge before and 6.000 ns before the edge after
+   ERROR at 104695.000 ns: mat_ready, vec_ready, res_valid 111 at clk_core edge 15876, before START has acted
+   ERROR at 104700.000 ns: matrix beat 3168 taken while the ports are closed
+   ERROR at 104700.000 ns: vector beat 1184 taken while the ports are closed
+   ERROR at 104700.000 ns: result beat 8000005941a800008000004dc2340000 sent while the ports are closed
+
+G4 is equivalent at the ports. Its gate differs from the design only after
+an edge at which the unit's ``rst_n`` is low while ``reset_seen`` is set. The
+gate and the unit's ready and valid registers take the same ``rst_n`` on the
+same clock, so that edge also clears ``ready_reg`` or ``res_valid_reg``, and
+the pin is low either way until the edge where ``rst_n`` is high again, at
+which both gates take the same value. Before that, both are cleared
+asynchronously. No input sequence, in func or test mode, gives another pin
+value, so no test was written for it.
+
+H1 to H3 pass the bench and the reset reach check, run on an engine
+synthesized from each mutant with the tile's placed views. The check stops
+at the port gates' asynchronous clears and does not follow the gate's
+register output, through which the mutants take the asserted reset to the
+port register's clock gate enable and D inputs. On all three, as on the
+design, it reports the same 8 clears and sets and 3 admitted D pins, after
+5 or 6 gate outputs (the design's lines)::
+
+   reset reach: 5 gate outputs passed, 0 loads outside the rule
+   PASS reset reach
+
+S1 to S5 move the status copy's rise after the command acts by zero to two
+core cycles and its fall after the buffer change by zero to two. Only S2,
+which falls with the buffer, was caught by the status order check as it
+stood, on the 12 pairs that delay the buffer path, as the RTL before the
+mend. The check's bench now also sends the core's acknowledge two edges
+after the command acts, over the buffer path's delay, and requires that a
+read with ``CMD_BUSY`` low shows the swap pending before it shows it
+complete. It also records when each crossing reaches the APB side and counts
+a swap out of order unless the status rises strictly before the
+acknowledge and falls strictly after the buffer, because two synchronizers
+that sample transitions arriving at one instant each resolve on their own.
+
+S4 rises with the acknowledge and is seen in reads on every pair that
+delays the status path (66 observations at 1,100 ps). S1, S3 and S5 lead
+by one core cycle, which the bound of 1,111 ps on each path can consume but
+not exceed. They can only arrive together with the other crossing, with one
+path at the full bound and the other at 0 ps, and there the arrival times
+catch them (400 swaps on one pair for S1 and S3, two pairs for S5). With
+ideal clocks a one-cycle lead thus leaves no margin for the synchronizers'
+sampling window, where the design's two cycles leave at least 1,111 ps.
+
+=======  ================  ================  ============  =========================
+mutant   rise after the    fall after the    reads out of  swaps with arrivals out
+         command acts      buffer changes    order         of order
+=======  ================  ================  ============  =========================
+design   0                 2                 0             0
+S1       0                 1                 0             400 (0 and 1,111 ps)
+S2       0                 0                 154           5,200 (13 pairs)
+S3       1                 2                 0             400 (1,111 and 0 ps)
+S4       2                 2                 154           5,200 (13 pairs)
+S5       1                 1                 0             800 (both pairs at the bound)
+=======  ================  ================  ============  =========================
+
+The rise and fall are in core cycles, and the acknowledge leaves two cycles
+after the command acts. The pairs name the status and the buffer delay.
+
+``make check-status-order-bad`` still fails on exactly the twelve pairs
+that delay the buffer path, and now also on the arrivals of the pair with
+no delay.
+
 Commands and figures
 --------------------
 
@@ -139,6 +227,15 @@ command                                                                         
 ``signoff run signoff/spmspv_tile.toml --only design,bench -j 4``                  PASS, 15 of 15
 the twelve runs in the simulator, ``tb/spmspv_engine_tb.sv`` on the RTL            all pass
 the core reset run on the RTL of 5acc5c0, in Verilator and in the simulator        fails at the first pulse
+``signoff run signoff/spmspv_engine.toml --only lock,design,bench,coverage -j 4``  PASS at 719d562, 12 runs in 33 s (the core
+``--out build/fn``                                                                 reset run simulates 163 us), lines 785 of
+                                                                                   785, branches 331 of 331
+``signoff run signoff/spmspv_engine.toml --only faults -j 4 --out build/faults``   PASS at 719d562, 13 of 13 caught, 247 s
+``core_reset_pulse`` in Verilator on each of the twelve survivors                  G3, G5 and G7 fail, the others pass
+``make synth-engine check-reset-reach THREADS=4`` on H1 to H3 and the design,      PASS on all four
+with ``ENGINE_SOURCES`` and ``ENGINE_SYNTH`` in the scratch folder
+``make check-status-order`` on S1 to S5 and the design, in a copy of the tree      design PASS at 719d562, S1 to S5 FAIL
+``make check-status-order check-status-order-bad THREADS=4``                       PASS, and the bad input fails as it must
 =================================================================================  =========================================
 
 The workload's ``lane_rate`` stays 0.745.
@@ -146,9 +243,15 @@ The workload's ``lane_rate`` stays 0.745.
 Not run or not checked
 ----------------------
 
-- The gate-level check (``--only gatesim``) and the layout were not run.
-- Test mode pulses over fewer than two edges are not run. In a scratch run a
-  pulse with no edge inside left the gates closed, ``RUNNING`` high and
-  ``START`` without effect, as the specification allows.
+- The gate-level check (``--only gatesim``) and the layout were not run,
+  and sign-off's mutants were not drawn again at 719d562.
+- A test mode pulse with no edge inside is not run. In a scratch run it left
+  the gates closed, ``RUNNING`` high and ``START`` without effect, as the
+  specification allows.
+- H1 to H3 survive every check. The reset reach check would need to follow
+  the port gates' register outputs, which it does not.
+- The status order bench's new judgments were seen to fail on S1, S3, S4 and
+  S5 in the scratch folder only. ``make check-status-order-bad`` runs the RTL
+  before the mend, which breaks neither new rule but for the tie at no delay.
 - No pulse edge lies within 50 ps of a clock edge, since the bench runs
   without delays.
