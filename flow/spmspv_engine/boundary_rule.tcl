@@ -236,6 +236,12 @@ dict for {key entry} $nets {
 }
 set nets [engine::boundary_nets]
 
+# The aim's spacing would give a chain over 225 um a sixth repeater, one
+# more than the rule allows (bc_data to column 3 at 239 um, boundary-nets-2),
+# so the count stops at the rule's, and the stages stay under its spacing up
+# to its reach.
+set repeaters_allowed [expr { int(ceil($reach_limit / double($spacing_limit) - 1e-9)) - 1 }]
+
 # Repeaters along the way from the driver to the far end, evenly spaced.
 # A net with several far pins (a column's copy into its north and south
 # tile, a tile output into the merge queue's entries) takes one chain to
@@ -258,10 +264,10 @@ dict for {key entry} $nets {
   set length [engine::way_length $way]
   set longest [expr { max($longest, $length) }]
   if { [llength $sinks] > 1 } {
-    set count [expr { int(ceil($length / $spacing_aim)) }]
+    set count [expr { min(int(ceil($length / $spacing_aim)), $repeaters_allowed) }]
     set step [expr { $count > 0 ? $length / $count : 0.0 }]
   } else {
-    set count [expr { max(0, int(ceil($length / $spacing_aim)) - 1) }]
+    set count [expr { min(max(0, int(ceil($length / $spacing_aim)) - 1), $repeaters_allowed) }]
     set step [expr { $length / ($count + 1) }]
   }
   if { $count == 0 } {
