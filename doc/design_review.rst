@@ -1029,7 +1029,8 @@ by a reviewer who had no part in it (rows 79 and 80).
        one-period bound on each path keeps the pair in order.
      - ``make check-status-order`` (a simulation with either crossing path
        delayed by up to 1,111 ps at 400 ``pclk`` phases, which fails on the
-       load demux before the mend); the bench's swap reads
+       load demux before the mend, and also judges the copy's lead on the
+       acknowledge); the bench's swap reads
    * - 78
      - The snapshot copies' crossing reason and the SDC comment said that
        the copies are held until the next snapshot, but a core reset
@@ -1049,11 +1050,14 @@ by a reviewer who had no part in it (rows 79 and 80).
        first is older than this release.
      - serious (test mode only)
      - The interface specification requires a core reset in test mode to
-       hold two rising edges of ``clk_core``, as the tester's patterns do.
-       In func mode the synchronizer stretches every reset over two edges.
-       No RTL change.
-     - none: the input is outside the specification; zero-delay cases of
-       one and two edges were worked by the reviewer
+       hold two rising edges of ``clk_core``, as the tester's patterns do,
+       and promises for a shorter pulse only that the data ports stay low
+       until ``START`` acts, which the port gates keep. In func mode the
+       synchronizer stretches every reset over two edges. No RTL change.
+     - bench case ``core_reset_pulse``: test mode pulses over exactly two
+       edges, and over exactly one edge, after which only the ports are
+       judged (low until ``START`` acts) and a reset over two edges follows
+       before any data check
    * - 80
      - ``spine_rst_n`` is a plain register that samples the asynchronous
        assertion of the synchronized core reset and feeds 13 reset
