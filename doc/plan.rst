@@ -125,8 +125,13 @@ The RTL is frozen as of commit dfff2fe, whose change the engine's first
 whole sign-off called for: its crossing check found the APB reset's
 asynchronous assertion reaching the APB registers' D inputs through
 ``apb_pready``. A later change needs a reason from a report, a review or a
-failing test, named in its commit. The outlines that 54% utilization gives
-at the frozen RTL are:
+failing test, named in its commit. Release 2.4 changes the spine alone, for
+the data ports' side of the same fault and two more that its review found
+(design review, rows 75 to 77): each data port has a gate that opens only
+after the unit behind it has been reset, the port handshakes follow
+registered state, and ``SWAP_PENDING`` crosses after ``ACTIVE_BUFFER``. The
+outlines are unchanged. The outlines that 54% utilization gives at the
+frozen RTL are:
 
 .. list-table::
    :header-rows: 1
@@ -535,8 +540,8 @@ Test
 With ``test_mode`` high the PLL is bypassed, the divider is held at 9, the
 core reset follows ``rst_n`` alone, and ``scan_en`` opens every clock gate.
 The flops are ASAP7 scan flops without asynchronous reset, so the RTL uses
-synchronous resets everywhere but in the reset synchronizers, which stay out
-of the chains. Each tile has four chains. Top chain ``k`` (0 to 7) runs
+synchronous resets everywhere but in the reset synchronizers and the gates
+of the three data ports, which stay out of the chains. Each tile has four chains. Top chain ``k`` (0 to 7) runs
 through tile ``k``'s four chains and part of the core registers of the top,
 and chain 8 holds the APB domain on ``clk_apb``.
 
@@ -567,8 +572,11 @@ every result beat bit-exact. It has these runs.
      - a swap between vectors of very uneven column lengths
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, ports closed until ``START``, the
-       first access after reset, no stale sums, and a short reset while
-       every drain waits on a stalled result port
+       first access after reset, no stale sums, a short reset while every
+       drain waits on a stalled result port, and (case ``core_reset_pulse``)
+       pulses between two ``clk_core`` edges at dividers of 9 and 1 and test
+       mode pulses over one and two edges, with traffic waiting at every
+       port
    * - ``apb_reset``
      - ``presetn`` alone in mid-traffic, the divider sequence, the first
        access after reset
