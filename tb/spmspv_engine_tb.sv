@@ -256,10 +256,12 @@ module spmspv_engine_tb;
     core_period = (core_edge_time - core_edge_times[core_edges % CORE_HISTORY]) / real'(CORE_HISTORY);
     core_edge_times[core_edges % CORE_HISTORY] = core_edge_time;
 
+    // The first edge of the power-up reset is left out here too, since the
+    // registers behind the pins may hold their random start state until it.
     pins_at_edge = pins_changed == $realtime ? pins_before : {mat_ready, vec_ready, res_valid};
-    mat_transfer = mat_valid && pins_at_edge[2] === 1'b1;
-    vec_transfer = vec_valid && pins_at_edge[1] === 1'b1;
-    res_transfer = res_ready && pins_at_edge[0] === 1'b1;
+    mat_transfer = power_up_edge_seen && mat_valid && pins_at_edge[2] === 1'b1;
+    vec_transfer = power_up_edge_seen && vec_valid && pins_at_edge[1] === 1'b1;
+    res_transfer = power_up_edge_seen && res_ready && pins_at_edge[0] === 1'b1;
     rst_at_edge = rst_n;
     closed_at_edge = ports_closed || core_edges <= start_edge;
 
