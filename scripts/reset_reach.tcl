@@ -26,6 +26,12 @@ set data_loads {
   {^u_apb_regs\.u_reset_sync\.meta$}   "APB synchronizer of the core reset, first stage"
 }
 
+# The port gates are found as the registers that the core reset clears.
+# Each drives its pin through an AND with the unit's ready or valid
+# register, and reset_seen feeds open, so behind a gate these ports and D of
+# the gate's own registers are allowed as well.
+set admitted_ports {mat_ready vec_ready res_valid}
+
 proc register_name { cell_name } {
   regsub {\$_[A-Z0-9_]+$} $cell_name {} name
   return $name
@@ -164,102 +170,171 @@ foreach {name reason} $starts {
   puts "  $name: $reason"
 }
 
-# Forward through every combinational gate from the start nets. Each net
-# keeps the gate that first reached it, so that a failure can show its way.
-set pending {}
-set came_from [dict create]
-foreach {name net} $start_nets {
-  lappend pending $net
-  dict set came_from $name ""
-}
+# Forward through every combinational gate from the given nets. Each net
+# keeps its way, the start net and the cell outputs passed to reach it, so
+# that a failure can show it. Behind a port gate (gate names the gate's
+# instance) the gated output ports and D of the gate's own registers are
+# loads of the rule too, the latter judged once every cleared register is
+# known.
+set failures [dict create]
 set counts [dict create]
-set failures {}
-set gates 0
-while { [llength $pending] > 0 } {
-  set pending [lassign $pending net]
-  set net_name [get_full_name $net]
-  foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
-    lappend failures [list [describe $port] "output port" $net_name]
+set cleared [dict create]
+set own_gate_loads {}
+set passed [dict create start 0 gate 0]
+
+proc fail_load { load kind way } {
+  global failures
+  if { ![dict exists $failures $load] } {
+    dict set failures $load [list $kind $way]
   }
-  foreach load [leaf_pins $net input] {
-    set cell [library_cell $load]
-    set instance [get_property $load instance]
-    set port_name [get_name $load]
-    if { [get_property $cell is_clock_gate] } {
-      set roles [pin_roles $cell]
-      set kind [expr { [dict exists $roles $port_name] && [dict get $roles $port_name] eq "clock" ? "clock gate clock" : "clock gate enable ($port_name)" }]
-      lappend failures [list [describe $load] $kind $net_name]
-      continue
+}
+
+proc follow { starts gate } {
+  global data_loads admitted_ports synchronizer failures counts cleared own_gate_loads passed
+  set pending {}
+  set ways [dict create]
+  foreach {net way} $starts {
+    lappend pending $net
+    dict set ways [get_full_name $net] $way
+  }
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    set way [dict get $ways [get_full_name $net]]
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+      if { $gate ne "" && [get_name $port] in $admitted_ports } {
+        dict lappend counts "output port behind a port gate" [get_name $port]
+      } else {
+        fail_load [describe $port] "output port" $way
+      }
     }
-    if { [get_property $cell is_macro] } {
-      lappend failures [list [describe $load] "macro or partition pin" $net_name]
-      continue
-    }
-    set roles [pin_roles $cell]
-    if { [dict exists $roles latch] } {
-      lappend failures [list [describe $load] "latch pin" $net_name]
-      continue
-    }
-    if { [is_register $cell] } {
-      set role [expr { [dict exists $roles $port_name] ? [dict get $roles $port_name] : "other" }]
-      if { $role eq "asynchronous" } {
-        dict lappend counts "asynchronous clear or set" [register_name [get_full_name $instance]]
+    foreach load [leaf_pins $net input] {
+      set cell [library_cell $load]
+      set instance [get_property $load instance]
+      set port_name [get_name $load]
+      if { [get_property $cell is_clock_gate] } {
+        set roles [pin_roles $cell]
+        set kind [expr { [dict exists $roles $port_name] && [dict get $roles $port_name] eq "clock" ? "clock gate clock" : "clock gate enable ($port_name)" }]
+        fail_load [describe $load] $kind $way
         continue
       }
-      if { $role eq "data" && $port_name eq "D" } {
+      if { [get_property $cell is_macro] } {
+        fail_load [describe $load] "macro or partition pin" $way
+        continue
+      }
+      set roles [pin_roles $cell]
+      if { [dict exists $roles latch] } {
+        fail_load [describe $load] "latch pin" $way
+        continue
+      }
+      if { [is_register $cell] } {
         set name [register_name [get_full_name $instance]]
-        set allowed ""
-        foreach {pattern label} $data_loads {
-          if { [regexp $pattern $name] } {
-            set allowed $label
-            break
+        set role [expr { [dict exists $roles $port_name] ? [dict get $roles $port_name] : "other" }]
+        if { $role eq "asynchronous" } {
+          dict lappend counts "asynchronous clear or set" $name
+          if { ![regexp $synchronizer $name] && ![dict exists $cleared $name] } {
+            dict set cleared $name [list $instance $port_name $way]
           }
-        }
-        if { $allowed ne "" } {
-          dict lappend counts "D of $allowed" $name
           continue
         }
-        lappend failures [list [describe $load] "register D pin" $net_name]
+        if { $role eq "data" && $port_name eq "D" } {
+          set allowed ""
+          foreach {pattern label} $data_loads {
+            if { [regexp $pattern $name] } {
+              set allowed $label
+              break
+            }
+          }
+          if { $allowed ne "" } {
+            dict lappend counts "D of $allowed" $name
+            continue
+          }
+          if { $gate ne "" && [gate_of $name] eq $gate } {
+            lappend own_gate_loads [list [describe $load] $name $way]
+            continue
+          }
+          fail_load [describe $load] "register D pin" $way
+          continue
+        }
+        set kind [expr { $role eq "clock" ? "register clock pin" : "register $port_name pin" }]
+        fail_load [describe $load] $kind $way
         continue
       }
-      set kind [expr { $role eq "clock" ? "register clock pin" : "register $port_name pin" }]
-      lappend failures [list [describe $load] $kind $net_name]
-      continue
-    }
-    if { [get_property $cell is_sequential] } {
-      lappend failures [list [describe $load] "sequential cell pin" $net_name]
-      continue
-    }
+      if { [get_property $cell is_sequential] } {
+        fail_load [describe $load] "sequential cell pin" $way
+        continue
+      }
 
-    # a combinational gate: follow its outputs
-    foreach output [get_pins -of_objects $instance -filter "direction == output"] {
-      set next [get_nets -quiet -of_objects $output]
-      if { $next eq "" } {
-        continue
-      }
-      set next_name [get_full_name $next]
-      if { ![dict exists $came_from $next_name] } {
-        dict set came_from $next_name [list $net_name [describe $output]]
+      # a combinational gate: follow its outputs
+      foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if { $next eq "" || [dict exists $ways [get_full_name $next]] } {
+          continue
+        }
+        lassign $way start steps
+        dict set ways [get_full_name $next] [list $start [concat $steps [list [describe $output]]]]
         lappend pending $next
-        incr gates
+        dict incr passed [expr { $gate eq "" ? "start" : "gate" }]
       }
     }
   }
 }
 
-# the gates between a start net and the net
-proc way_to { net_name } {
-  global came_from
-  set steps {}
-  while { [dict get $came_from $net_name] ne "" } {
-    lassign [dict get $came_from $net_name] previous gate
-    set steps [linsert $steps 0 $gate]
-    set net_name $previous
-  }
-  return [list $net_name $steps]
+# the instance that holds a register
+proc gate_of { name } {
+  regsub {\.[^.]+$} $name {} parent
+  return [expr { $parent eq $name ? "" : $parent }]
 }
 
-puts "reset reach: $gates gate outputs passed, [llength $failures] loads outside the rule"
+set starts {}
+foreach {name net} $start_nets {
+  lappend starts $net [list $name {}]
+}
+follow $starts ""
+
+# Every register that the core reset clears asynchronously takes its
+# outputs along, and what they reach is judged again, until no new
+# register is cleared.
+set followed [dict create]
+while { 1 } {
+  set register ""
+  foreach name [dict keys $cleared] {
+    if { ![dict exists $followed $name] } {
+      set register $name
+      break
+    }
+  }
+  if { $register eq "" } {
+    break
+  }
+  lassign [dict get $cleared $register] instance pin way
+  lassign $way start steps
+  set starts {}
+  set nets {}
+  foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if { $net ne "" } {
+      lappend starts $net [list $start [concat $steps [list [describe $output]]]]
+      lappend nets [get_full_name $net]
+    }
+  }
+  dict set followed $register "[get_name [get_property $instance liberty_cell]] cleared at $pin, outputs [join $nets {, }]"
+  follow $starts [gate_of $register]
+}
+
+foreach entry $own_gate_loads {
+  lassign $entry load name way
+  if { [dict exists $cleared $name] } {
+    dict lappend counts "D of a register of its own port gate" $name
+  } else {
+    fail_load $load "register D pin" $way
+  }
+}
+
+puts "reset reach: registers cleared by the core reset, outputs followed"
+foreach name [lsort [dict keys $followed]] {
+  puts "  $name: [dict get $followed $name]"
+}
+puts "reset reach: [dict get $passed start] gate outputs passed from the start nets, [dict get $passed gate] from the cleared registers, [dict size $failures] loads outside the rule"
 foreach kind [lsort [dict keys $counts]] {
   set names [lsort [dict get $counts $kind]]
   puts "  [llength $names] $kind: [join $names {, }]"
@@ -275,19 +350,24 @@ foreach {pattern label} $data_loads {
 if { ![dict exists $counts "asynchronous clear or set"] } {
   lappend missing "asynchronous clear or set"
 }
+foreach port $admitted_ports {
+  if { ![dict exists $counts "output port behind a port gate"] || $port ni [dict get $counts "output port behind a port gate"] } {
+    lappend missing "port $port behind a port gate"
+  }
+}
 
-foreach failure [lsort -index 0 $failures] {
-  lassign $failure load kind net_name
-  lassign [way_to $net_name] start steps
-  set way [expr { [llength $steps] == 0 ? "directly" : "through [llength $steps] gates: [join $steps {, }]" }]
-  puts "FAIL $load: $kind, reached from $start $way"
+foreach load [lsort [dict keys $failures]] {
+  lassign [dict get $failures $load] kind way
+  lassign $way start steps
+  set through [expr { [llength $steps] == 0 ? "directly" : "through [llength $steps] cells: [join $steps {, }]" }]
+  puts "FAIL $load: $kind, reached from $start $through"
 }
 if { [llength $missing] > 0 } {
-  puts "FAIL reset reach: no load of kind [join $missing {, }] reached, so the start nets are not the core reset"
+  puts "FAIL reset reach: no load of kind [join $missing {, }] reached, so the start nets are not the core reset or a port lacks its gate"
   exit 1
 }
-if { [llength $failures] > 0 } {
-  puts "FAIL reset reach: [llength $failures] loads of the asserted core reset outside its clears and reset registers"
+if { [dict size $failures] > 0 } {
+  puts "FAIL reset reach: [dict size $failures] loads of the asserted core reset outside its clears, reset registers and gated ports"
   exit 1
 }
 puts "PASS reset reach"

@@ -700,6 +700,9 @@ check-boundary-rule-bad:
 # through every gate, it may end only at asynchronous clears and sets, at D
 # of the synchronizer's own next stage, of spine_rst_n and of the first
 # stage of the APB domain's synchronizer of CORE_RESET, and at no output.
+# The outputs of every other register that it clears (the port gates) are
+# followed by the same rule, which there also admits mat_ready, vec_ready,
+# res_valid and D of the same gate's registers.
 .PHONY: check-reset-reach check-reset-reach-bad
 CHECK_TARGETS += check-reset-reach
 REACH_NETLIST ?= $(ENGINE_NETLIST)
@@ -713,21 +716,35 @@ check-reset-reach:
 	@$(call reach_check,$(REACH_NETLIST),$(CHECK_OUT)/reset_reach/check.log); status=$$?; \
 	$(call show_verdict,$(CHECK_OUT)/reset_reach/check.log,reset reach: start nets); exit $$status
 
-# the beat clock gate's enable of the load demux and D of the merge's
-# result valid register each behind an AND with core_rst_n, and no other
-# pin may fail
-REACH_DAMAGED := u_load_demux.u_beat_gate.u_icg/ENA u_merge.res_valid_reg/D
+# $(call reach_damage,damage,damaged pins,what the damage does)
+# runs the check on one damage and requires it to fail on exactly its pins
+define reach_damage
+mkdir -p $(REACH_BAD)/$(1)
+tclsh tests/cases/checks/reset_reach_damage.tcl $(1) $(REACH_NETLIST) $(REACH_BAD)/$(1)/engine.v
+@if $(call reach_check,$(REACH_BAD)/$(1)/engine.v,$(REACH_BAD)/$(1)/check.log); then \
+  echo "reset reach check passed an engine whose $(3)"; exit 1; fi
+@grep -E "^(FAIL|  [0-9]+ )" $(REACH_BAD)/$(1)/check.log || tail -20 $(REACH_BAD)/$(1)/check.log
+@test "$$(sed -n 's/^FAIL \([^ ]*\) (.*/\1/p' $(REACH_BAD)/$(1)/check.log | sed 's/\$$_[A-Z0-9_]*//' | LC_ALL=C sort | tr '\n' ' ')" \
+  = "$(sort $(2)) " || { echo "reset reach check failed on $(1), but not on exactly the damaged pins"; exit 1; }
+endef
+
+# core_reset: the beat clock gate's enable of the load demux and D of the
+# merge's result valid register each behind an AND with core_rst_n.
+# port_gate: D of the vector broadcast's head_valid behind an AND with
+# vec_ready and the merge's data clock gate enable behind one with
+# res_valid, each of which must be reported on its way through its own
+# unit's port gate.
+REACH_CORE_RESET_PINS := u_load_demux.u_beat_gate.u_icg/ENA u_merge.res_valid_reg/D
+REACH_PORT_GATE_PINS := u_vector_broadcast.head_valid/D u_merge.u_data_gate.u_icg/ENA
 
 check-reset-reach-bad:
 	@$(call need,$(REACH_NETLIST) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB))
-	mkdir -p $(REACH_BAD)
-	tclsh tests/cases/checks/reset_reach_damage.tcl $(REACH_NETLIST) $(REACH_BAD)/engine.v
-	@if $(call reach_check,$(REACH_BAD)/engine.v,$(REACH_BAD)/check.log); then \
-	  echo "reset reach check passed an engine whose beat clock gate and result valid register see the core reset"; exit 1; fi
-	@grep -E "^(FAIL|  [0-9]+ )" $(REACH_BAD)/check.log || tail -20 $(REACH_BAD)/check.log
-	@test "$$(sed -n 's/^FAIL \([^ ]*\) (.*/\1/p' $(REACH_BAD)/check.log | sed 's/\$$_[A-Z0-9_]*//' | LC_ALL=C sort | tr '\n' ' ')" \
-	  = "$(sort $(REACH_DAMAGED)) " || { echo "reset reach check failed, but not on exactly the damaged pins"; exit 1; }
-	@echo "reset reach check: failed on the bad input as it must"
+	$(call reach_damage,core_reset,$(REACH_CORE_RESET_PINS),beat clock gate and result valid register see the core reset)
+	$(call reach_damage,port_gate,$(REACH_PORT_GATE_PINS),head_valid and data clock gate take the gated pins)
+	@grep -q "^FAIL u_vector_broadcast\.head_valid.*: register D pin, .* u_vector_broadcast\.u_port_gate\.open[^ ]*/QN " $(REACH_BAD)/port_gate/check.log \
+	  && grep -q "^FAIL u_merge\.u_data_gate\.u_icg/ENA .*: clock gate enable (ENA), .* u_merge\.u_port_gate\.open[^ ]*/QN " $(REACH_BAD)/port_gate/check.log \
+	  || { echo "reset reach check failed on port_gate, but not through each unit's own port gate"; exit 1; }
+	@echo "reset reach check: failed on both bad inputs as it must"
 
 # The order of SWAP_PENDING and ACTIVE_BUFFER at the APB: the load demux and
 # the APB registers, with one crossing delayed by up to its 1,111 ps bound,
