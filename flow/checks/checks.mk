@@ -770,21 +770,50 @@ check-status-order:
 	$(call status_order_summary,$(CHECK_OUT)/status_order/sim.log); \
 	grep -q "^PASS status order" $(CHECK_OUT)/status_order/sim.log || status=1; exit $$status
 
-# The load demux as it was before the status copy, which names its output
-# swap_pending. It must fail on the twelve pairs that delay the buffer
-# path, on none that delay the status path, and after dropped swaps too.
+# $(call status_order_bad,name,patch,more lines of the file list)
+# simulates the load demux patched by one bad input, which must fail
+define status_order_bad
+rm -rf $(STATUS_ORDER_BAD)/$(1)
+mkdir -p $(STATUS_ORDER_BAD)/$(1)/rtl
+cp rtl/spmspv_load_demux.sv $(STATUS_ORDER_BAD)/$(1)/rtl/
+patch -s -p1 -d $(STATUS_ORDER_BAD)/$(1) < tests/cases/checks/$(2)
+@$(call status_order_files,$(STATUS_ORDER_BAD)/$(1),$(STATUS_ORDER_BAD)/$(1)/rtl/spmspv_load_demux.sv,$(3))
+@if $(call simulate,status_order_tb,$(STATUS_ORDER_BAD)/$(1)/files.f,$(STATUS_ORDER_BAD)/$(1)/sim.log); then \
+  echo "status order check passed the load demux of $(2)"; exit 1; fi
+@$(call status_order_summary,$(STATUS_ORDER_BAD)/$(1)/sim.log)
+endef
+
+# Three bad inputs, each of which must fail on exactly its judgment.
+# together: the load demux as it was before the status copy, which names
+# its output swap_pending. SWAP_PENDING low with the old ACTIVE_BUFFER on
+# the twelve pairs that delay the buffer path and on none that delay the
+# status path, after dropped swaps too.
+# lead_one: the copy one cycle ahead of the buffer instead of two. Arrivals
+# out of order on the pair with the buffer path at 1,111 ps alone, and
+# neither other judgment.
+# late_rise: the copy rising with the acknowledge. CMD_BUSY low ahead of
+# SWAP_PENDING on the twelve pairs that delay the status path, in
+# synchronizer edges and STATUS reads, and on none that delay the buffer
+# path.
 check-status-order-bad:
-	rm -rf $(STATUS_ORDER_BAD)
-	mkdir -p $(STATUS_ORDER_BAD)/rtl
-	cp rtl/spmspv_load_demux.sv $(STATUS_ORDER_BAD)/rtl/
-	patch -s -p1 -d $(STATUS_ORDER_BAD) < tests/cases/checks/status_order_together.patch
-	@$(call status_order_files,$(STATUS_ORDER_BAD),$(STATUS_ORDER_BAD)/rtl/spmspv_load_demux.sv,echo +define+STATUS_PORT=swap_pending;)
-	@if $(call simulate,status_order_tb,$(STATUS_ORDER_BAD)/files.f,$(STATUS_ORDER_BAD)/sim.log); then \
-	  echo "status order check passed the load demux that changes swap_pending and active_buffer at one edge"; exit 1; fi
-	@$(call status_order_summary,$(STATUS_ORDER_BAD)/sim.log)
-	@test "$$(grep -c '^status order: status delay    0 ps, buffer delay' $(STATUS_ORDER_BAD)/sim.log)" = 12 \
-	  && ! grep -q '^status order: status delay *[1-9]' $(STATUS_ORDER_BAD)/sim.log \
-	  || { echo "status order check failed, but not on exactly the pairs that delay the buffer path"; exit 1; }
-	@grep -q -E "^status order: [0-9]+ synchronizer edges .*, [1-9][0-9]* of these after a dropped swap" $(STATUS_ORDER_BAD)/sim.log \
-	  || { echo "status order check failed, but not after a dropped swap"; exit 1; }
-	@echo "status order check: failed on the bad input as it must"
+	$(call status_order_bad,together,status_order_together.patch,echo +define+STATUS_PORT=swap_pending;)
+	@log=$(STATUS_ORDER_BAD)/together/sim.log; \
+	test "$$(grep -c '^status order: status delay    0 ps, buffer delay' $$log)" = 12 \
+	  && ! grep -q '^status order: status delay *[1-9]' $$log \
+	  || { echo "status order check failed on together, but not on exactly the pairs that delay the buffer path"; exit 1; }; \
+	grep -q -E "^status order: [0-9]+ synchronizer edges .*, [1-9][0-9]* of these after a dropped swap" $$log \
+	  || { echo "status order check failed on together, but not after a dropped swap"; exit 1; }
+	$(call status_order_bad,lead_one,status_order_lead_one.patch)
+	@log=$(STATUS_ORDER_BAD)/lead_one/sim.log; \
+	test "$$(grep -c '^status order: acknowledge and arrivals with' $$log)" = 1 \
+	  && grep -q -E '^status order: acknowledge and arrivals with status delay    0 ps, buffer delay 1111 ps: 0 observations .*, [1-9][0-9]* swaps with arrivals out of order' $$log \
+	  && grep -q '^status order: 0 synchronizer edges and 0 STATUS reads out of order' $$log \
+	  && grep -q -E '^status order: 0 synchronizer edges and 0 STATUS reads with the acknowledge ahead of SWAP_PENDING, [1-9][0-9]* swaps' $$log \
+	  || { echo "status order check failed on lead_one, but not on the arrivals of the pair with the buffer path at 1111 ps alone"; exit 1; }
+	$(call status_order_bad,late_rise,status_order_late_rise.patch)
+	@log=$(STATUS_ORDER_BAD)/late_rise/sim.log; \
+	test "$$(grep -c -E '^status order: acknowledge and arrivals with status delay *[1-9][0-9]* ps, buffer delay    0 ps: [1-9][0-9]* observations' $$log)" = 12 \
+	  && ! grep -q -E '^status order: acknowledge and arrivals with status delay .* buffer delay *[1-9][0-9]* ps: [1-9]' $$log \
+	  && grep -q -E '^status order: [1-9][0-9]* synchronizer edges and [1-9][0-9]* STATUS reads with the acknowledge ahead of SWAP_PENDING' $$log \
+	  || { echo "status order check failed on late_rise, but not on the acknowledge in exactly the pairs that delay the status path"; exit 1; }
+	@echo "status order check: failed on all three bad inputs as it must"
