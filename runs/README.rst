@@ -873,3 +873,13 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - 719d562
+   * - spine-checks-1, second round
+     - engine
+     - reset reach check following the registers that the core reset clears: PASS on the design, FAIL on H1 to H3 (7, 38 and 134 loads) and P1, and on both damages; status order check failing on the status copy one cycle ahead and on the one rising late
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6a448c7
