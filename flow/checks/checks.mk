@@ -700,6 +700,9 @@ check-boundary-rule-bad:
 # through every gate, it may end only at asynchronous clears and sets, at D
 # of the synchronizer's own next stage, of spine_rst_n and of the first
 # stage of the APB domain's synchronizer of CORE_RESET, and at no output.
+# The outputs of every other register that it clears (the port gates) are
+# followed by the same rule, which there also admits mat_ready, vec_ready,
+# res_valid and D of the same gate's registers.
 .PHONY: check-reset-reach check-reset-reach-bad
 CHECK_TARGETS += check-reset-reach
 REACH_NETLIST ?= $(ENGINE_NETLIST)
@@ -713,21 +716,35 @@ check-reset-reach:
 	@$(call reach_check,$(REACH_NETLIST),$(CHECK_OUT)/reset_reach/check.log); status=$$?; \
 	$(call show_verdict,$(CHECK_OUT)/reset_reach/check.log,reset reach: start nets); exit $$status
 
-# the beat clock gate's enable of the load demux and D of the merge's
-# result valid register each behind an AND with core_rst_n, and no other
-# pin may fail
-REACH_DAMAGED := u_load_demux.u_beat_gate.u_icg/ENA u_merge.res_valid_reg/D
+# $(call reach_damage,damage,damaged pins,what the damage does)
+# runs the check on one damage and requires it to fail on exactly its pins
+define reach_damage
+mkdir -p $(REACH_BAD)/$(1)
+tclsh tests/cases/checks/reset_reach_damage.tcl $(1) $(REACH_NETLIST) $(REACH_BAD)/$(1)/engine.v
+@if $(call reach_check,$(REACH_BAD)/$(1)/engine.v,$(REACH_BAD)/$(1)/check.log); then \
+  echo "reset reach check passed an engine whose $(3)"; exit 1; fi
+@grep -E "^(FAIL|  [0-9]+ )" $(REACH_BAD)/$(1)/check.log || tail -20 $(REACH_BAD)/$(1)/check.log
+@test "$$(sed -n 's/^FAIL \([^ ]*\) (.*/\1/p' $(REACH_BAD)/$(1)/check.log | sed 's/\$$_[A-Z0-9_]*//' | LC_ALL=C sort | tr '\n' ' ')" \
+  = "$(sort $(2)) " || { echo "reset reach check failed on $(1), but not on exactly the damaged pins"; exit 1; }
+endef
+
+# core_reset: the beat clock gate's enable of the load demux and D of the
+# merge's result valid register each behind an AND with core_rst_n.
+# port_gate: D of the vector broadcast's head_valid behind an AND with
+# vec_ready and the merge's data clock gate enable behind one with
+# res_valid, each of which must be reported on its way through its own
+# unit's port gate.
+REACH_CORE_RESET_PINS := u_load_demux.u_beat_gate.u_icg/ENA u_merge.res_valid_reg/D
+REACH_PORT_GATE_PINS := u_vector_broadcast.head_valid/D u_merge.u_data_gate.u_icg/ENA
 
 check-reset-reach-bad:
 	@$(call need,$(REACH_NETLIST) $(ENGINE_TILE_LIB) $(ENGINE_PLL_LIB))
-	mkdir -p $(REACH_BAD)
-	tclsh tests/cases/checks/reset_reach_damage.tcl $(REACH_NETLIST) $(REACH_BAD)/engine.v
-	@if $(call reach_check,$(REACH_BAD)/engine.v,$(REACH_BAD)/check.log); then \
-	  echo "reset reach check passed an engine whose beat clock gate and result valid register see the core reset"; exit 1; fi
-	@grep -E "^(FAIL|  [0-9]+ )" $(REACH_BAD)/check.log || tail -20 $(REACH_BAD)/check.log
-	@test "$$(sed -n 's/^FAIL \([^ ]*\) (.*/\1/p' $(REACH_BAD)/check.log | sed 's/\$$_[A-Z0-9_]*//' | LC_ALL=C sort | tr '\n' ' ')" \
-	  = "$(sort $(REACH_DAMAGED)) " || { echo "reset reach check failed, but not on exactly the damaged pins"; exit 1; }
-	@echo "reset reach check: failed on the bad input as it must"
+	$(call reach_damage,core_reset,$(REACH_CORE_RESET_PINS),beat clock gate and result valid register see the core reset)
+	$(call reach_damage,port_gate,$(REACH_PORT_GATE_PINS),head_valid and data clock gate take the gated pins)
+	@grep -q "^FAIL u_vector_broadcast\.head_valid.*: register D pin, .* u_vector_broadcast\.u_port_gate\.open[^ ]*/QN " $(REACH_BAD)/port_gate/check.log \
+	  && grep -q "^FAIL u_merge\.u_data_gate\.u_icg/ENA .*: clock gate enable (ENA), .* u_merge\.u_port_gate\.open[^ ]*/QN " $(REACH_BAD)/port_gate/check.log \
+	  || { echo "reset reach check failed on port_gate, but not through each unit's own port gate"; exit 1; }
+	@echo "reset reach check: failed on both bad inputs as it must"
 
 # The order of SWAP_PENDING and ACTIVE_BUFFER at the APB: the load demux and
 # the APB registers, with one crossing delayed by up to its 1,111 ps bound,
@@ -753,21 +770,50 @@ check-status-order:
 	$(call status_order_summary,$(CHECK_OUT)/status_order/sim.log); \
 	grep -q "^PASS status order" $(CHECK_OUT)/status_order/sim.log || status=1; exit $$status
 
-# The load demux as it was before the status copy, which names its output
-# swap_pending. It must fail on the twelve pairs that delay the buffer
-# path, on none that delay the status path, and after dropped swaps too.
+# $(call status_order_bad,name,patch,more lines of the file list)
+# simulates the load demux patched by one bad input, which must fail
+define status_order_bad
+rm -rf $(STATUS_ORDER_BAD)/$(1)
+mkdir -p $(STATUS_ORDER_BAD)/$(1)/rtl
+cp rtl/spmspv_load_demux.sv $(STATUS_ORDER_BAD)/$(1)/rtl/
+patch -s -p1 -d $(STATUS_ORDER_BAD)/$(1) < tests/cases/checks/$(2)
+@$(call status_order_files,$(STATUS_ORDER_BAD)/$(1),$(STATUS_ORDER_BAD)/$(1)/rtl/spmspv_load_demux.sv,$(3))
+@if $(call simulate,status_order_tb,$(STATUS_ORDER_BAD)/$(1)/files.f,$(STATUS_ORDER_BAD)/$(1)/sim.log); then \
+  echo "status order check passed the load demux of $(2)"; exit 1; fi
+@$(call status_order_summary,$(STATUS_ORDER_BAD)/$(1)/sim.log)
+endef
+
+# Three bad inputs, each of which must fail on exactly its judgment.
+# together: the load demux as it was before the status copy, which names
+# its output swap_pending. SWAP_PENDING low with the old ACTIVE_BUFFER on
+# the twelve pairs that delay the buffer path and on none that delay the
+# status path, after dropped swaps too.
+# lead_one: the copy one cycle ahead of the buffer instead of two. Arrivals
+# out of order on the pair with the buffer path at 1,111 ps alone, and
+# neither other judgment.
+# late_rise: the copy rising with the acknowledge. CMD_BUSY low ahead of
+# SWAP_PENDING on the twelve pairs that delay the status path, in
+# synchronizer edges and STATUS reads, and on none that delay the buffer
+# path.
 check-status-order-bad:
-	rm -rf $(STATUS_ORDER_BAD)
-	mkdir -p $(STATUS_ORDER_BAD)/rtl
-	cp rtl/spmspv_load_demux.sv $(STATUS_ORDER_BAD)/rtl/
-	patch -s -p1 -d $(STATUS_ORDER_BAD) < tests/cases/checks/status_order_together.patch
-	@$(call status_order_files,$(STATUS_ORDER_BAD),$(STATUS_ORDER_BAD)/rtl/spmspv_load_demux.sv,echo +define+STATUS_PORT=swap_pending;)
-	@if $(call simulate,status_order_tb,$(STATUS_ORDER_BAD)/files.f,$(STATUS_ORDER_BAD)/sim.log); then \
-	  echo "status order check passed the load demux that changes swap_pending and active_buffer at one edge"; exit 1; fi
-	@$(call status_order_summary,$(STATUS_ORDER_BAD)/sim.log)
-	@test "$$(grep -c '^status order: status delay    0 ps, buffer delay' $(STATUS_ORDER_BAD)/sim.log)" = 12 \
-	  && ! grep -q '^status order: status delay *[1-9]' $(STATUS_ORDER_BAD)/sim.log \
-	  || { echo "status order check failed, but not on exactly the pairs that delay the buffer path"; exit 1; }
-	@grep -q -E "^status order: [0-9]+ synchronizer edges .*, [1-9][0-9]* of these after a dropped swap" $(STATUS_ORDER_BAD)/sim.log \
-	  || { echo "status order check failed, but not after a dropped swap"; exit 1; }
-	@echo "status order check: failed on the bad input as it must"
+	$(call status_order_bad,together,status_order_together.patch,echo +define+STATUS_PORT=swap_pending;)
+	@log=$(STATUS_ORDER_BAD)/together/sim.log; \
+	test "$$(grep -c '^status order: status delay    0 ps, buffer delay' $$log)" = 12 \
+	  && ! grep -q '^status order: status delay *[1-9]' $$log \
+	  || { echo "status order check failed on together, but not on exactly the pairs that delay the buffer path"; exit 1; }; \
+	grep -q -E "^status order: [0-9]+ synchronizer edges .*, [1-9][0-9]* of these after a dropped swap" $$log \
+	  || { echo "status order check failed on together, but not after a dropped swap"; exit 1; }
+	$(call status_order_bad,lead_one,status_order_lead_one.patch)
+	@log=$(STATUS_ORDER_BAD)/lead_one/sim.log; \
+	test "$$(grep -c '^status order: acknowledge and arrivals with' $$log)" = 1 \
+	  && grep -q -E '^status order: acknowledge and arrivals with status delay    0 ps, buffer delay 1111 ps: 0 observations .*, [1-9][0-9]* swaps with arrivals out of order' $$log \
+	  && grep -q '^status order: 0 synchronizer edges and 0 STATUS reads out of order' $$log \
+	  && grep -q -E '^status order: 0 synchronizer edges and 0 STATUS reads with the acknowledge ahead of SWAP_PENDING, [1-9][0-9]* swaps' $$log \
+	  || { echo "status order check failed on lead_one, but not on the arrivals of the pair with the buffer path at 1111 ps alone"; exit 1; }
+	$(call status_order_bad,late_rise,status_order_late_rise.patch)
+	@log=$(STATUS_ORDER_BAD)/late_rise/sim.log; \
+	test "$$(grep -c -E '^status order: acknowledge and arrivals with status delay *[1-9][0-9]* ps, buffer delay    0 ps: [1-9][0-9]* observations' $$log)" = 12 \
+	  && ! grep -q -E '^status order: acknowledge and arrivals with status delay .* buffer delay *[1-9][0-9]* ps: [1-9]' $$log \
+	  && grep -q -E '^status order: [1-9][0-9]* synchronizer edges and [1-9][0-9]* STATUS reads with the acknowledge ahead of SWAP_PENDING' $$log \
+	  || { echo "status order check failed on late_rise, but not on the acknowledge in exactly the pairs that delay the status path"; exit 1; }
+	@echo "status order check: failed on all three bad inputs as it must"
