@@ -842,6 +842,66 @@ global-route congestion markers of the placement's trial route.
      -
      -
      - e59f159
+   * - trunk-2
+     - engine
+     - release 2.4, first layout: the routed stage stopped on the taps' shifts 10.1 ps apart (bound 8 ps); the routed taps were 11.0 ps apart, and the stage now bounds them by the plan's 15 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - db014a2
+   * - boundary-nets-2
+     - engine
+     - release 2.4, second layout: three bc_data chains of 239.1 um took six repeaters (rule: five); the count capped at five, the engine rebuilt with 0 nets outside the rule and no chain net over 65 um (64.2 um)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 8314d83
+   * - engine-signoff-12
+     - engine
+     - release 2.4, first layout (clean clone at afc6bf3, the routed stage at db014a2 after trunk-2 stopped it), whole sign-off, SIGNOFF FAIL: crossings (the port gates taken as reset synchronizers, the lock entry naming the pins), exceptions (two 2.5 ns bounds on no path), faults (a planted fault that no longer applied); every other check passed, DRC included
+     - +10.1 (flow)
+     - 0
+     - +11.4 (flow, BC)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - db014a2
+   * - engine-signoff-13
+     - engine
+     - release 2.4, second layout (bb265e7, the SDC without the two bounds): crossings and exceptions passed, stopped in its rule checks; the boundary check failed on 3 nets with six repeaters (boundary-nets-2)
+     - +11.5 (flow)
+     - 0
+     - +11.6 (flow, BC)
+     -
+     - not run
+     - 727.2 x 221.1 um
+     - bb265e7
+   * - tile-signoff-14
+     - tile
+     - release 2.4 build from a clean clone, whole sign-off, SIGNOFF PASS
+     - +47.6
+     - 0
+     - +13.4 (FF)
+     -
+     - 0
+     - 158.4 x 105.6 um, 54.32% at the floorplan
+     - 3870591
+   * - engine-signoff-14
+     - engine
+     - the same build, whole sign-off, SIGNOFF PASS; every own check passes
+     - +19.5
+     - 0
+     - +7.8 (FF)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - 3870591
    * - spine-checks-1
      - engine
      - reset reach check on the synthesized engine and status order simulation of the load demux with the APB registers: PASS on afc6bf3, FAIL on 5acc5c0 (182 loads of the core reset outside the rule, 12 of 25 delay pairs out of order), each bad input failing

@@ -1,18 +1,18 @@
 name,figure,value
 spmspv_engine,bench_lane_rate,0.745
-spmspv_engine,cell_area_um2,3390.77
+spmspv_engine,cell_area_um2,3436.74
 spmspv_engine,core_area_um2,160405
 spmspv_engine,die_area_um2,160798
-spmspv_engine,excepted_endpoints,673
-spmspv_engine,exceptions,23
-spmspv_engine,hold_slack_ns,0.011804
+spmspv_engine,excepted_endpoints,339
+spmspv_engine,exceptions,21
+spmspv_engine,hold_slack_ns,0.007844
 spmspv_engine,max_delays_ns,22.833
 spmspv_engine,period_ns,10
-spmspv_engine,power_mw,514.121
-spmspv_engine,setup_slack_ns,0.029626
-spmspv_engine,synth_cells,14355
-spmspv_engine,timed_endpoints,24197
-spmspv_engine,wire_length_um,364092
+spmspv_engine,power_mw,514.218
+spmspv_engine,setup_slack_ns,0.01946
+spmspv_engine,synth_cells,14486
+spmspv_engine,timed_endpoints,24226
+spmspv_engine,wire_length_um,372502
 spmspv_tile,bench_lane_rate,0.745
 spmspv_tile,cell_area_um2,4687.81
 spmspv_tile,core_area_um2,16640.5

@@ -4,9 +4,9 @@ HANDOFF_WORK := $(BUILD)/handoff-work
 # Runs whose layouts the views come from, as named in runs/, and the run
 # that writes and reads the views. The manifest takes each run's commit from
 # the run table.
-HANDOFF_TILE_RUN ?= tile-signoff-13
-HANDOFF_ENGINE_RUN ?= engine-signoff-11
-HANDOFF_RUN ?= handoff-8
+HANDOFF_TILE_RUN ?= tile-signoff-14
+HANDOFF_ENGINE_RUN ?= engine-signoff-14
+HANDOFF_RUN ?= handoff-9
 HANDOFF_ENGINE_RESULTS ?= $(ENGINE_RESULTS)
 HANDOFF_ENGINE_SIGNOFF ?= spmspv_engine
 
