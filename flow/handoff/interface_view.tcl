@@ -63,6 +63,59 @@ foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
   }
 }
 
+# side cones
+# The timer takes a gate's output slew as the worst over its timed inputs,
+# so each other input of a streaming path's gates keeps its own cone back to
+# its registers on clk_core, which then come with their clock paths. Left
+# open, the handshake's ready registers let vec_data[31] read 4.6 ps more
+# optimistically than flat (release-8).
+set side_pins {}
+dict for {name inst} $path_cells {
+  if { [$inst findITerm CLK] ne "NULL" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    set driver NULL
+    foreach net_iterm [$net getITerms] {
+      if { [$net_iterm isOutputSignal] } {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if { $driver ne "NULL" && ![dict exists $path_cells [$driver getName]] } {
+      set pin [sta::db_to_sta_pin $iterm]
+      if { [sta::pin_sim_logic_value $pin] ni {0 1} } {
+        lappend side_pins $pin
+      }
+    }
+  }
+}
+set side_cells 0
+if { [llength $side_pins] } {
+  foreach cell [get_fanin -to $side_pins -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst ne "NULL" && ![dict exists $path_cells [$inst getName]] } {
+      dict set path_cells [$inst getName] $inst
+      incr side_cells
+    }
+  }
+  foreach pin [get_fanin -to $side_pins -flat -startpoints_only] {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { "clk_core" in [lmap clock [get_property $pin clocks] { get_name $clock }] } {
+      dict set launch [$inst getName] $inst
+      dict set path_cells [$inst getName] $inst
+    } else {
+      dict unset path_cells [$inst getName]
+    }
+  }
+}
+
 # clock paths
 # Every register and clock gate on a streaming path and the forwarded clock
 # port are traced back through the tree to the PLL output, and no further:
@@ -214,6 +267,7 @@ foreach {value pin_name} $held {
 }
 close $stream
 
+puts "interface view: [llength $side_pins] side inputs of streaming gates followed back through $side_cells cells to their registers"
 puts "interface view: $side_inputs side inputs of path cells left open"
 puts "interface view: $kept_count cells ([dict size $path_cells] on paths, [dict size $clock_cells] on clock paths), [dict size $kept_nets] nets, [expr {[llength $held] / 2}] held pins, $removed cells removed"
 puts "interface view: [dict size $capture] capturing and [dict size $launch] launching cells"
