@@ -14,23 +14,34 @@ note gives what the die needs to place, connect, time and test the engine.
 Figures name the run in ``runs/`` that made them. After a new release build
 the runs are renewed, and so are the tables here.
 
-Release 2.3 lets engines abut at their north and south edges. The memories
-along the tile's south edge stand one M4 pitch above it, and the engine's
-M8 straps are set back from both edges, so that every shape keeps half the
-rule deck's spacing from an abutting edge (see Outline and pins). The
-engine's layout flow holds the tile boundary rule through routing, with the
-chain nets routed first on M4 to M7, and ``make check-boundary-rule``
-judges the rule on the final layout (see Port budgets). In func the die
-times the streaming ports from an interface view, and the engine has a
-timing model for each mode and corner. ``make check-models`` compares every
-view with the layout timed flat, and the tile's views are written from
-sign-off's extraction (see Timing views). Both levels were laid out again,
-so their netlists, parasitics and views are new. The RTL, the constraints
-and the port budgets are those of release 2.2. The signal pins of both
-levels' final DEFs match, by name, layer, place and size, the pin tables
-that the flows place them from, which have not changed since release 1.1.
-The pins, their order, the outlines and the tiles' places are therefore
-those of release 2.2.
+Release 2.4 changes the spine's RTL, and with it the engine's constraints
+and layout flow. Each of ``mat_ready``, ``vec_ready`` and ``res_valid`` now
+leaves through a port gate of two registers, which the core reset clears at
+once and which opens only after the unit behind the port has been reset. The
+port handshakes follow the registered state behind the gates, and
+``SWAP_PENDING`` falls two core cycles after ``ACTIVE_BUFFER`` changes. The
+engine's constraints end the bound of ``rst_n`` at the gates' clears (see
+Port budgets). The layout flow judges the routed trunk's column taps against
+the 15 ps between taps of the skew budget (see Clocks) and places at most
+five repeaters on a tile boundary net. The interface view also keeps the
+cones of the other inputs of gates on the streaming paths (see Timing
+views). Both levels were laid out again, so their netlists, parasitics and
+views are new. The tile's RTL and constraints and the port budgets are those
+of release 2.2.
+
+What release 2.3 added still holds. Engines abut at their north and south
+edges, where every shape keeps half the rule deck's spacing from the edge
+(see Outline and pins). The engine's layout flow holds the tile boundary
+rule through routing, with the chain nets routed first on M4 to M7, and
+``make check-boundary-rule`` judges the rule on the final layout (see Port
+budgets). In func the die times the streaming ports from an interface view,
+the engine has a timing model for each mode and corner, the tile's views
+are written from sign-off's extraction, and ``make check-models`` compares
+every view with the layout timed flat (see Timing views). The signal pins
+of both levels' final DEFs match, by name, layer, place and size, the pin
+tables that the flows place them from, which have not changed since
+release 1.1. The pins, their order, the outlines and the tiles' places are
+therefore those of release 2.3.
 
 Views
 -----
@@ -112,7 +123,7 @@ Timing views
 
 The die times the engine's streaming ports in func from an interface view
 and everything else from the engine's timing models. Every view below is in
-``build/handoff/spmspv_engine/`` and is listed in the manifest (handoff-8).
+``build/handoff/spmspv_engine/`` and is listed in the manifest (handoff-9).
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +141,8 @@ and everything else from the engine's timing models. Every view below is in
    * - func
      - SS, TT, FF
      - ``spmspv_engine_func_SS.lib`` (``_TT``, ``_FF``)
-     - ``apb_*``, ``scan_*``, the reset arcs of ``rst_n`` and ``presetn``,
-       and the clock pins
+     - ``apb_*``, ``scan_in[8]`` and ``scan_out[8]`` against ``pclk``, the
+       arcs of ``presetn``, and the clock pins
    * - shift
      - SS, TT, FF
      - ``spmspv_engine_shift_SS.lib`` (``_TT``, ``_FF``)
@@ -140,20 +151,24 @@ and everything else from the engine's timing models. Every view below is in
 The interface view is the routed netlist from each streaming port to its
 first registers and from its last registers to the port, the core tree from
 ``u_pll/clk_out`` to those registers and to ``clk_core_out`` with the PLL's
-cell, and every load of those nets, with sign-off's extraction of them. Its
-module is ``spmspv_engine`` with all 528 ports, so the die's netlist
-instantiates it in place of the engine, and reads the view's extraction
-under the engine's instance path. The view's constraints are sourced for
-that instance. They create ``clk_core`` at the PLL's output pin and
-``clk_core_out`` as a generated clock on the port, as the engine's own
-constraints do, hold the scan enables and the PLL bypass at their func
-values, and give the streaming budgets against ``clk_core_out`` (Port
-budgets). The die replaces those port delays with its own fabric paths
-once it times the fabric flat.
+cell, and every load of those nets, with sign-off's extraction of them.
+Where a gate on those paths has another input, such as a unit's ready
+register in a port handshake, the view also keeps that input's cone back to
+its registers on ``clk_core``, with their clock paths. The timer takes a
+gate's output slew as the worst over its timed inputs, so a view without
+those cones reads the ports optimistically. Its module is ``spmspv_engine``
+with all 528 ports, so the die's netlist instantiates it in place of the
+engine, and reads the view's extraction under the engine's instance path.
+The view's constraints are sourced for that instance. They create
+``clk_core`` at the PLL's output pin and ``clk_core_out`` as a generated
+clock on the port, as the engine's own constraints do, hold the scan enables
+and the PLL bypass at their func values, and give the streaming budgets
+against ``clk_core_out`` (Port budgets). The die replaces those port delays
+with its own fabric paths once it times the fabric flat.
 
 In func the die therefore defines ``clk_core`` at ``u_pll/clk_out`` of each
-engine instance, and reads the APB, scan and reset arcs from the func model
-with ``clk_apb`` on ``pclk`` and ``clk_ref`` on ``ref_clk``. In shift it
+engine instance, and reads the APB, scan and ``presetn`` arcs from the func
+model with ``clk_apb`` on ``pclk`` and ``clk_ref`` on ``ref_clk``. In shift it
 defines ``clk_scan`` on ``ref_clk`` and ``clk_core_out`` as a clock
 generated from ``ref_clk`` on the engine's ``clk_core_out`` pin, and reads
 the shift model. The models carry no derate: the die's 5% cell delay derate
@@ -164,12 +179,13 @@ and hold arcs carry the engine's derates already.
 views with the engine timed flat on sign-off's extraction, in func and
 shift at SS and FF, and does the same for the tile's models. A view may be
 at most 4 ps more optimistic than the flat session (views-1). On the
-release 2.3 build every view is within it, and the interface view reads the
-setup of ``mat_valid`` 3.75 ps optimistically at SS, the most of any port
-(handoff-8). The shift model reads the streaming ports 34.2 to 68.5 ps
-pessimistically, because it gives the timer no common clock path between
-``clk_core_out`` and the port registers, and the func view does not have
-that error.
+release 2.4 build every view is within it (handoff-9). The interface view
+reads every streaming port within 0.1 ps of the flat session, and the most
+optimistic port of any view is ``scan_out`` of chains 0 to 7 in the shift
+model, whose setup it reads 3.18 ps optimistically at SS. The shift model
+reads the streaming ports 34.1 to 75.7 ps pessimistically, because it
+gives the timer no common clock path between ``clk_core_out`` and the port
+registers, and the func view does not have that error.
 
 Outline and pins
 ----------------
@@ -205,7 +221,7 @@ halo, runs from 0.046 to 66.046 um in x and from 82.72 to 138.72 um in y.
      - the PLL's own straps, over the PLL
 
 The engine's abstract has 528 signal pins and the four supply pins
-(handoff-8). Each signal pin is 0.084 by 0.024 um at the die edge, in the
+(handoff-9). Each signal pin is 0.084 by 0.024 um at the die edge, in the
 place that release 1.1 gave it.
 
 Engines abut only at their north and south edges, as the die stacks its
@@ -215,7 +231,7 @@ those edges every shape keeps half the rule deck's spacing of its layer from
 the edge, so that it meets a like shape of the neighbour at the full
 spacing. The table gives the nearest shape of each layer to the engine's
 edges, with the memories' pins and obstructions at their placements in
-brackets (``make check-outline``, engine-signoff-11). The tile's own south
+brackets (``make check-outline``, engine-signoff-14). The tile's own south
 edge reads the same on M1 to M6.
 
 .. list-table::
@@ -260,11 +276,11 @@ edge reads the same on M1 to M6.
    * - V6
      - V6.S.1-2-3, 22.5 nm
      - 1,750
-     - 874
+     - 810
    * - M7
      - M7.S.2, 20 nm
      - 500
-     - 863
+     - 799
    * - V7
      - V7.S.1-2-3, 22.5 nm
      - 509
@@ -335,7 +351,7 @@ digital supplies over the keep-out.
 
 The tile's abstract closes M1 to M4, and M5 but for a 1 um strip along its
 pin edge. On M6 it leaves the routing corridors open, which are 33.7% of the
-tile's height (tile-signoff-13), and closes the rest of the layer but the
+tile's height (tile-signoff-14), and closes the rest of the layer but the
 straps.
 
 Power hookup
@@ -457,62 +473,68 @@ of setup uncertainty in the constraints.
      - limit
      - run
    * - insertion from the PLL output to the tiles' registers
-     - 522.1 ps
-     - 342.9 ps
+     - 524.5 ps
+     - 345.4 ps
      - 595 ps
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
    * - insertion to the tiles' SRAM clock pins
-     - 527.5 ps
-     - 346.4 ps
+     - 529.8 ps
+     - 348.9 ps
      - 595 ps
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
    * - insertion to the top's own registers
-     - 567.9 ps
-     - 361.0 ps
+     - 551.9 ps
+     - 355.1 ps
      - 595 ps
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
    * - skew over the 53,072 tile registers
-     - 66.4 ps
-     - 43.0 ps
+     - 55.8 ps
+     - 36.3 ps
      - 100 ps
-     - engine-signoff-11 (own check)
-   * - mean arrival at the 595 port registers
-     - 486.2 ps
-     - 317.9 ps
+     - engine-signoff-14 (own check)
+   * - mean arrival at the 596 port registers
+     - 481.1 ps
+     - 316.5 ps
      -
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
    * - ``clk_core_out`` against that mean
-     - -6.5 ps
-     - -0.8 ps
+     - +2.8 ps
+     - +3.8 ps
      - 55.6 ps
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
    * - clock slew, worst pin of the trunk and branches (on the root net
-       of spine branch 1)
-     - 59.7 ps
+       of the clock gates of ``clk_face_2``)
+     - 56.5 ps
      - not run
      - 60 ps
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
    * - clock slew, worst clock gate output (``u_merge.u_data_gate``)
-     - 62.5 ps, over
+     - 46.1 ps
      - not run
      - 60 ps
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
    * - clock slew at ``clk_core_out``
      - 24.4 ps
      - not run
      - 60 ps
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
    * - clock slew, worst pin inside a tile
      - 39.0 ps
      - not run
      - 60 ps
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
 
 The clock slew figures come from the project's own check at SS, which holds
-every pin of the core tree to the kit's 60 ps for clock pins. It fails on
-one net, the output of the merge data clock gate (``u_merge.u_data_gate``),
-which drives one buffer and reads 62.5 ps in both modes. Sign-off judges
-clock slew at TT and passes, with 35.1 ps at worst (engine-signoff-11).
+every pin of the core tree to the kit's 60 ps for clock pins, and are the
+same in both modes. Sign-off judges clock slew at TT and passes, with
+34.1 ps at worst (engine-signoff-14).
+
+The trunk is balanced on estimated wires, so the layout flow compares the
+routed trunk's arrival at each column tap with the balanced one. It stops
+when a tap comes more than 25 ps after the estimate, or when the routed
+taps lie more than 15 ps apart, the share of the skew budget between taps.
+The routed taps lie 5.6 ps apart, each 3.1 to 8.0 ps earlier than the
+estimate (engine-signoff-14).
 
 Port budgets
 ------------
@@ -527,9 +549,9 @@ through ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
 
 Against the ``clk_core_out`` pin the fabric must take the window off every
 budget, since the pin may be up to 55.6 ps from the mean either way. The
-edge comes 6.5 ps before the mean at SS and 0.8 ps before it at FF
-(engine-signoff-11), so the fabric's setup on the engine's outputs and the
-engine's hold on its inputs are the short sides.
+edge comes 2.8 ps after the mean at SS and 3.8 ps after it at FF
+(engine-signoff-14), so the fabric's hold on the engine's outputs and the
+engine's setup on its inputs are the short sides.
 
 .. list-table::
    :header-rows: 1
@@ -587,16 +609,20 @@ engine's hold on its inputs are the short sides.
      - 55.6 ps of hold either way
 
 ``rst_n`` and ``presetn`` are asynchronous. The constraints bound the path
-from ``rst_n`` to the clears of the port gates beside ``mat_ready``,
-``vec_ready`` and ``res_valid`` to 2.5 ns, which leaves the pins' own output
-budget, and the path from ``presetn`` to ``apb_pready`` to 7 ns with the
-output's budget included.
+from ``rst_n`` to the clears of the port gates, which stand beside
+``mat_ready``, ``vec_ready`` and ``res_valid``, to 2.5 ns. The three pins
+leave from the gates' registers and the port registers on ``clk_core``, so
+they are timed as outputs within the budgets above. The path from
+``presetn`` to ``apb_pready`` is bounded to 7 ns with the output's budget
+included.
 
 The core clock starts at the PLL output inside the engine, so the engine's
-timing models have no arcs on the streaming ports in func mode. They model
-the APB ports against ``pclk``, the reset arcs to the gated outputs, and
-the clock pins. The streaming ports must be timed from the table above, or
-flat with the engine's netlist, parasitics and constraints.
+func models have no arcs on the streaming ports. They model the APB ports
+and chain 8's scan ports against ``pclk``, the arcs of ``presetn``, and the
+clock pins. ``rst_n`` has no arc in them, because its bound ends at the port
+gates' clears inside the engine. The streaming ports must be timed from the
+interface view (see Timing views), from the table above, or flat with the
+engine's netlist, parasitics and constraints.
 
 Tile
 ~~~~
@@ -639,19 +665,15 @@ tile's constraints, against which the tile signs off.
      - -30 ps
 
 ``make check-boundary-rule`` judges every item of the rule but the clock on
-the engine's final layout. On the release 2.3 build (engine-signoff-11) all
-1,124 boundary nets are inside the rule, with a reach of at most 237.1 um,
+the engine's final layout. On the release 2.4 build (engine-signoff-14) all
+1,124 boundary nets are inside the rule, with a reach of at most 241.2 um,
+none of the 3,211 routed chain nets is longer than 65 um (64.2 um at most),
 and no chain net has more than 2 um a pin below M4 (0.5 um at most). The
-check fails on 2 of the 3,198 routed chain nets, which are longer than
-65 um. Both leave the inverter of a load demux register and feed
-``u_tile_6`` and ``u_tile_7``: the net toward ``ld_addr[7]`` is routed
-69.7 um between pins 44.6 um apart, and the net toward ``ld_data[114]``
-66.0 um between pins 41.3 um apart. The layout flow's report after routing
-reads the same.
+layout flow's report after routing reads the same.
 
 Every signal output but ``scan_out`` leaves the tile through a BUFx4 or
 stronger within 10 um of its pin (``make check-pin-buffers``, the farthest
-2.0 um from its pin in tile-signoff-13), since the budgets put that
+2.0 um from its pin in tile-signoff-14), since the budgets put that
 buffer and its wire on the top's side.
 
 The tile's constraints load every output with 4 fF and drive every input
@@ -693,19 +715,20 @@ As the engine holds it, the rule is this.
      - the facing register's clock within 35 ps of the tile's reference
        edge
 
-The engine's layout flow enforces the rule after global placement. It
-moves each facing register that is out of reach toward its pins, takes the
+The engine's layout flow enforces the rule after global placement. It moves
+each facing register that is out of reach toward its pins, takes the
 repair's buffers out of the boundary nets, sizes the drivers, sets each
-reset gate beside its register, places the repeaters
-(``BUFx4_ASAP7_75t_L``) and keeps the chains from later repair. It reports
-every boundary net against the rule after global placement, after the tree
-and after routing, and after routing it also measures every routed net of
-a chain against 65 um. A net outside the rule is reported and not mended.
-The chain nets are routed ahead of the other signals on M4 to M7, each
-held to the segment bound, and those still over 65 um after the detailed
-route are routed once more. The routed stage reports the rule and keeps
-its database, and ``make check-boundary-rule`` judges the rule on the final
-layout. Two parts of the rule are held otherwise than the plan words them:
+reset gate beside its register, places the repeaters (``BUFx4_ASAP7_75t_L``)
+evenly along each chain, aiming at 45 um apart but never more than five on a
+net, and keeps the chains from later repair. It reports every boundary net
+against the rule after global placement, after the tree and after routing,
+and after routing it also measures every routed net of a chain against
+65 um. A net outside the rule is reported and not mended. The chain nets are
+routed ahead of the other signals on M4 to M7, each held to the segment
+bound, and those still over 65 um after the detailed route are routed once
+more. The routed stage reports the rule and keeps its database, and
+``make check-boundary-rule`` judges the rule on the final layout. Two parts
+of the rule are held otherwise than the plan words them:
 
 - The clock offset is not judged by the boundary check. The budget check
   below times every pin with the clock that its register has.
@@ -727,12 +750,12 @@ hold path that ends in a tile is judged at that tile's input, so
 ``scan_out[0]`` to ``scan_out[2]``, which feed the next chain of the same
 tile, have no -min side of their own.
 
-On the release 2.3 build (engine-signoff-11) no pin is over its figure in
-any of the four sessions. At SS in func the worst input takes 563.9 ps of
-its 740 ps (``ld_valid`` of tile 6), the worst output 408.0 ps of 740 ps
-(``stat_grants[1]`` of tile 0), and ``out_valid`` 422.7 ps of its 750 ps
-(tile 6). At FF every output stays at least 7.8 ps inside its -30 ps and
-every input at least 43.2 ps above 0 ps.
+On the release 2.4 build (engine-signoff-14) no pin is over its figure in
+any of the four sessions. At SS in func the worst input takes 540.0 ps of
+its 740 ps (``ld_data[25]`` of tile 7), the worst output 421.8 ps of 740 ps
+(``stat_grants[0]`` of tile 0), and ``out_valid`` 368.3 ps of its 750 ps
+(tile 4). At FF every output stays at least 8.5 ps inside its -30 ps and
+every input at least 43.3 ps above 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -743,25 +766,26 @@ every input at least 43.2 ps above 0 ps.
      - worst -min output at FF (figure -30 ps)
      - worst ``scan_in[0]``, shift SS (figure 5 ns)
    * - 0, 1
-     - 366.3 ps (``bc_swap``)
-     - 408.0 ps of 740 ps (``stat_grants[1]`` of tile 0)
-     - -4.3, -6.9 ps (``scan_out[3]``)
-     - 4,594.9, 4,823.7 ps
+     - 351.8 ps (``bc_valid``)
+     - 421.8 ps of 740 ps (``stat_grants[0]`` of tile 0)
+     - -4.8, -8.0 ps (``scan_out[3]``)
+     - 4,660.6, 4,608.4 ps
    * - 2, 3
-     - 227.2 ps (``scan_in[2]`` of tile 3)
-     - 289.2 ps of 750 ps (``out_valid`` of tile 3)
-     - -4.3, -3.0 ps (``scan_out[3]``)
-     - 4,422.9, 4,416.0 ps
+     - 226.3 ps (``scan_in[2]`` of tile 2)
+     - 310.1 ps of 750 ps (``out_valid`` of tile 2)
+     - -3.8, -3.8 ps (``scan_out[3]``)
+     - 4,564.3, 4,508.4 ps
    * - 4, 5
-     - 262.8 ps (``bc_data[18]``)
-     - 290.8 ps of 750 ps (``out_valid`` of tile 5)
-     - -21.1, -22.2 ps (``scan_out[3]``)
-     - 4,217.6, 4,224.9 ps
+     - 279.8 ps (``ld_data[12]`` of tile 4)
+     - 368.3 ps of 750 ps (``out_valid`` of tile 4)
+     - -21.5 ps (``scan_out[3]`` of tile 4), -3.6 ps (``clear_done`` of
+       tile 5)
+     - 4,249.8, 4,253.7 ps
    * - 6, 7
-     - 563.9 ps (``ld_valid`` of tile 6)
-     - 422.7 ps of 750 ps (``out_valid`` of tile 6)
-     - 10.2, 10.1 ps (``scan_out[3]``)
-     - 4,113.8, 4,117.6 ps
+     - 540.0 ps (``ld_data[25]`` of tile 7)
+     - 382.3 ps of 740 ps (``bc_credit`` of tile 6)
+     - 8.9, 9.3 ps (``scan_out[3]``)
+     - 4,141.3, 4,119.3 ps
 
 The ``scan_in[0]`` figures hold the engine's own 4 ns scan input budget.
 
@@ -783,11 +807,13 @@ rules. The integrator's sequence from power-up is this.
    ``STATUS.RUNNING`` rises. The first beat after that is taken as a header
    and as the first beat of a vector.
 
-While the core is in reset, ``mat_ready``, ``vec_ready`` and ``res_valid``
-are low. A loss of lock, a write of a new divider to ``PLL_DIV`` and an APB
-reset each put the core into reset, and ``START`` is needed again
-afterwards. The matrix stores keep their contents through a core reset, and
-buffer 0 becomes active.
+The port gates pull ``mat_ready``, ``vec_ready`` and ``res_valid`` low at
+the assertion of every core reset, without waiting for a clock edge, and the
+pins stay low until ``START`` has acted again and every tile is clear. A
+loss of lock, a write of a new divider to ``PLL_DIV`` and an APB reset each
+put the core into reset, and ``START`` is needed again afterwards. The
+matrix stores keep their contents through a core reset, and buffer 0 becomes
+active.
 
 Scan
 ----
@@ -795,9 +821,12 @@ Scan
 ``test_mode`` is held high by the tester for the whole test. It bypasses
 the PLL, so the core shifts on ``ref_clk``, holds the divider at 9, lets
 ``rst_n`` alone reset the core without its synchronizers, and with
-``scan_en`` high opens every clock gate. ``scan_en`` is high while the
-chains shift. Each scan register passes its bit on inverted, so a chain with
-an odd number of registers returns the complement of its input.
+``scan_en`` high opens every clock gate. The core registers then take the
+reset only at rising edges of ``ref_clk``, and the tiles one edge after the
+spine, so the tester must hold ``rst_n`` low over two rising edges.
+``scan_en`` is high while the chains shift. Each scan register passes its
+bit on inverted, so a chain with an odd number of registers returns the
+complement of its input.
 
 .. list-table::
    :header-rows: 1
@@ -810,33 +839,33 @@ an odd number of registers returns the complement of its input.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``ref_clk``
-     - 7,458
-     - true
+     - 7,445
+     - inverted
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``ref_clk``
-     - 7,458
-     - true
+     - 7,445
+     - inverted
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``ref_clk``
-     - 7,148
-     - true
+     - 7,153
+     - inverted
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``ref_clk``
-     - 7,148
+     - 7,154
      - true
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``ref_clk``
-     - 7,315
-     - inverted
+     - 7,322
+     - true
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``ref_clk``
-     - 7,316
-     - true
+     - 7,323
+     - inverted
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``ref_clk``
@@ -845,8 +874,8 @@ an odd number of registers returns the complement of its input.
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``ref_clk``
-     - 7,203
-     - inverted
+     - 7,206
+     - true
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``pclk``
@@ -857,10 +886,10 @@ Chain ``k`` (0 to 7) runs through the four chains of tile ``k`` and then
 part of the top's core registers. The tile's chains hold 1,658, 1,658,
 1,658 and 1,660 registers. Chain 8 holds the APB domain. The top's
 registers are stitched by their places, so the lengths of chains 0 to 7
-and their polarity follow the layout. They are those of the release 2.3
-build (engine-signoff-11), where the own scan check shifted every chain 64
-bits past its length without error. The reset synchronizers are in no
-chain.
+and their polarity follow the layout. They are those of the release 2.4
+build (engine-signoff-14), where the own scan check shifted every chain 64
+bits past its length without error. The reset synchronizers and the port
+gates have asynchronous clears and are in no chain.
 
 Power and IR drop
 -----------------
@@ -880,26 +909,26 @@ engine's grid and 0.6% inside a tile.
      - value
      - run
    * - engine power, estimate
-     - 514.1 mW
-     - engine-signoff-11
+     - 514.2 mW
+     - engine-signoff-14
    * - of which the tiles and the PLL, estimate
      - 508.9 mW
-     - engine-signoff-11
+     - engine-signoff-14
    * - tile power, estimate
      - 63.1 mW, 55.1 mW in its SRAMs
-     - tile-signoff-13
+     - tile-signoff-14
    * - PLL power on VDD_PLL, estimate
      - 2 mW, as stated
      - views
    * - engine drop, VDD and VSS
-     - 1.25% and 1.29% (7.87 and 8.10 mV)
-     - engine-signoff-11
+     - 1.26% and 1.29% (7.91 and 8.10 mV)
+     - engine-signoff-14
    * - engine drop, VDD_PLL and VSS_PLL
      - 0.26% and 0.47%
-     - engine-signoff-11
+     - engine-signoff-14
    * - tile drop, VDD and VSS
      - 0.361% and 0.338%
-     - tile-signoff-13
+     - tile-signoff-14
 
 What was checked
 ----------------
@@ -912,70 +941,71 @@ What was checked
      - run
      - result
    * - whole sign-off of the tile, both modes, SS, TT and FF
-     - tile-signoff-13
+     - tile-signoff-14
      - SIGNOFF PASS
    * - whole sign-off of the engine on the tile's views
-     - engine-signoff-11
+     - engine-signoff-14
      - SIGNOFF PASS
    * - release bars at both levels
-     - release-7
+     - release-8
      - tile SIGNOFF PASS, engine not read, see below
    * - flat timing across the engine and all eight tiles, ports included
-     - engine-signoff-11 (own check)
-     - setup +29.6 ps (func, SS), hold +11.8 ps (FF, both modes)
+     - engine-signoff-14 (own check)
+     - setup +19.4 ps (func, SS), hold +7.8 ps (FF, both modes)
    * - clock insertion, skew and ``clk_core_out``
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
      - met at the tiles' registers and SRAMs and at the top's registers,
        see Clocks
    * - clock slew at every pin of the core tree at SS, both modes
-     - engine-signoff-11 (own check)
-     - failed: one clock gate output at 62.5 ps, every other pin within
-       60 ps, see Clocks
+     - engine-signoff-14 (own check)
+     - every pin within 60 ps, the worst 56.5 ps, see Clocks
    * - tile port budgets in all eight positions, both modes
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
      - no pin over its figure, see Port budgets
    * - tile boundary rule on the engine's final layout
-     - engine-signoff-11 (own check)
-     - failed: no boundary net outside the rule, 2 of 3,198 routed chain
-       nets over 65 um, see Port budgets
+     - engine-signoff-14 (own check)
+     - every boundary net inside the rule, no routed chain net over
+       65 um, see Port budgets
    * - tile output pin buffers
-     - tile-signoff-13 (own check)
+     - tile-signoff-14 (own check)
      - every output but ``scan_out`` within 10 um, the farthest 2.0 um
    * - PLL keep-out and supply
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
      - no cell, wire or digital grid in the keep-out, own supply nets
    * - scan shift and capture through every chain
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
      - 9 chains, no shift error, no wrong bit in two captures against the
-       synthesized netlist, 3,536 bits not predicted
+       synthesized netlist, 4,322 bits not predicted
    * - SLVT share, tile utilization, tile pin structure, four-state reset
        run, column queue proof
-     - engine-signoff-11 (own checks)
-     - passed (SLVT 0.6% of the tile's cells and 3.7% of the engine's,
+     - engine-signoff-14 (own checks)
+     - passed (SLVT 0.6% of the tile's cells and 4.9% of the engine's,
        tile 54.32% at the floorplan)
+   * - the core reset's reach in the synthesized engine, and the order of
+       ``SWAP_PENDING`` and ``ACTIVE_BUFFER`` at the APB
+     - engine-signoff-14 (own checks)
+     - passed: the asserted core reset reaches only clears, admitted D pins
+       and the three pins behind their port gates, and no STATUS read of
+       10,000 swaps shows the two out of order
    * - every shape of either GDS inside its outline and clear of the
        abutting edges
-     - engine-signoff-11 (own check)
+     - engine-signoff-14 (own check)
      - passed, see Outline and pins
    * - every own check on its bad inputs
-     - release-7
+     - release-8
      - each failed as it must
    * - every hand-off view read back, manifest against sign-off's inputs
-     - handoff-8
+     - handoff-9
      - every view read back, manifest of 35 files passed
    * - models and interface view against the layout timed flat
-     - handoff-8
+     - handoff-9
      - passed at both levels within 4 ps, see Timing views
 
 These were not checked, or only in part.
 
-- The engine's release bars (release-7) had not finished when the figures
-  of the release 2.3 build were read into this note, so no result is given
+- The engine's release bars (release-8) had not finished when the figures
+  of the release 2.4 build were read into this note, so no result is given
   for them.
-- Two of the project's own checks fail on the release 2.3 build. The clock
-  slew check finds the output of the merge data clock gate at 62.5 ps at SS
-  in both modes, against 60 ps, and the boundary rule check finds 2 routed
-  chain nets 66.0 and 69.7 um long, against 65 um. Neither was mended.
 - The layout rules ran on the windows that the deck draws, 36 of 176 in the
   tile and 336 of 1,679 in the engine. Markers in the rules that stock
   blocks also break are not judged.
@@ -988,17 +1018,17 @@ These were not checked, or only in part.
 - ``make check-models`` compares the port slacks of every model and of the
   interface view with the level timed flat in func and shift at SS and FF,
   with a one-sided tolerance of 4 ps. Pessimism is not bounded (the shift
-  model reads the streaming ports up to 68.5 ps pessimistic), the TT views
-  are written and read back but not compared, and nine reset and
-  divider-hold slacks bounded by ``set_max_delay`` are left out. No
-  die-level timing with the views was run.
+  model reads the streaming ports up to 75.7 ps pessimistic), the TT views
+  are written and read back but not compared, and the slacks of ``rst_n``
+  and ``presetn`` bounded by ``set_max_delay`` are left out (two in func,
+  three in shift). No die-level timing with the views was run.
 - The tolerance of 4 ps is the largest optimism seen in views-1 (3.2 ps)
-  rounded up. On the release 2.3 build the interface view reads the setup
-  of ``mat_valid`` 3.75 ps optimistic at SS and 3.63 ps at FF, more than
-  that figure and 0.25 ps inside the tolerance.
+  rounded up. On the release 2.4 build the most optimistic port, the setup
+  of ``scan_out`` in the shift model at SS, reads 3.18 ps optimistic, within
+  that figure.
 - The bad inputs of the model check and of the hand-off read-back (``make
   check-models-bad``, ``make handoff-bad``) failed as they must on the
-  release 2.3 build (release-7).
+  release 2.4 build (release-8).
 - The PLL's timing views are written from the requirements, not
   characterized, and carry a 10% derate.
 - The tile's drop was computed with feeds at x = 2.7 + 5.4i um, and not at
@@ -1009,6 +1039,7 @@ These were not checked, or only in part.
   the final layout, all but its clock offset (see Port budgets, Tile). The
   derivation does not count the wire of up to 2 um a pin that the rule
   allows under M4 (design review, row 71).
-- Hold passes by 11.8 ps at FF in both modes (engine-signoff-11). The
-  layout flow repairs hold after routing on its own extraction, which read
-  +12.3 ps on the same layout (release-7).
+- Hold passes by 7.8 ps at FF in both modes (engine-signoff-14), on a scan
+  hop into ``u_merge.res_data[90]``. The layout flow repairs hold after
+  routing on its own extraction, which reads the same +7.8 ps on the same
+  layout (release-8).
