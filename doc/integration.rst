@@ -608,11 +608,12 @@ engine's setup on its inputs are the short sides.
      - 0
      - 55.6 ps of hold either way
 
-``rst_n`` and ``presetn`` are asynchronous. The constraints bound the path
-from ``rst_n`` to the clears of the port gates, which stand beside
-``mat_ready``, ``vec_ready`` and ``res_valid``, to 2.5 ns. The three pins
-leave from the gates' registers and the port registers on ``clk_core``, so
-they are timed as outputs within the budgets above. The path from
+``rst_n`` and ``presetn`` are asynchronous. The constraints bound the paths
+from ``rst_n`` to 2.5 ns, and they end at the clears of the core reset
+synchronizer and of the port gates, which stand beside ``mat_ready``,
+``vec_ready`` and ``res_valid``. The three pins leave from the gates'
+registers and the port registers on ``clk_core``, so they are timed as
+outputs within the budgets above. The path from
 ``presetn`` to ``apb_pready`` is bounded to 7 ns with the output's budget
 included.
 
@@ -948,7 +949,7 @@ What was checked
      - SIGNOFF PASS
    * - release bars at both levels
      - release-8
-     - tile SIGNOFF PASS, engine not read, see below
+     - SIGNOFF PASS at both levels
    * - flat timing across the engine and all eight tiles, ports included
      - engine-signoff-14 (own check)
      - setup +19.4 ps (func, SS), hold +7.8 ps (FF, both modes)
@@ -1003,9 +1004,6 @@ What was checked
 
 These were not checked, or only in part.
 
-- The engine's release bars (release-8) had not finished when the figures
-  of the release 2.4 build were read into this note, so no result is given
-  for them.
 - The layout rules ran on the windows that the deck draws, 36 of 176 in the
   tile and 336 of 1,679 in the engine. Markers in the rules that stock
   blocks also break are not judged.
