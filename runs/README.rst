@@ -902,6 +902,26 @@ global-route congestion markers of the placement's trial route.
      - 0
      - 727.2 x 221.1 um
      - 3870591
+   * - release-8
+     - both
+     - release 2.4 build: clean clone, both levels signed off, checks, checks-bad, hand-off with the model check after the interface view's mend, release bars
+     - +19.5
+     - 0
+     - +7.8 (FF)
+     -
+     - 0
+     - 727.2 x 221.1 um
+     - 3870591
+   * - handoff-9
+     - both
+     - hand-off views of the release 2.4 build: the first model check failed (interface view 4.59 ps optimistic), passed at d49b4fc with the side-input cones; read back, manifest, bad inputs
+     - see release-8
+     -
+     -
+     -
+     -
+     -
+     - d49b4fc
    * - spine-checks-1
      - engine
      - reset reach check on the synthesized engine and status order simulation of the load demux with the APB registers: PASS on afc6bf3, FAIL on 5acc5c0 (182 loads of the core reset outside the rule, 12 of 25 delay pairs out of order), each bad input failing

@@ -24,110 +24,109 @@ the column's broadcast stage registers in yellow and its tiles' result
 queues in magenta. The hatched bands are the tiles' own M6, and the dark
 bands between them are the corridors left to the top.
 
-This is **release 2.3**, which makes the engine's hand-off usable at the
-die. The function, the pins, the pin order, the outlines and the tile's
-port budgets are release 2.2's. What changed from 2.2:
+This is **release 2.4**, which mends the spine's handling of a core reset
+at the data ports and the order of two STATUS bits. The pins, their order,
+the outlines, the tile and its port budgets are release 2.3's. What changed
+from 2.3:
 
-- Engines abut at their north and south edges, and every shape there keeps
-  half the rule deck's spacing for its layer from the edge: the tile's
-  south memories stand one M4 pitch (48 nm) off its south edge, and the
-  engine's M8 straps are set back 500 nm or, for the westmost M9 strap,
-  meet the abutting engine's on the same net. `make check-outline` reads
-  each layer's clearance from the deck by rule name and judges both GDS
-  files and the memories' abstracts at their placements
-  (runs/edges-1.rst).
-- The engine holds the tile boundary rule: the inverters behind a facing
-  register stay on its own output net, registers near the die's middle
-  step into their tile's half, and the chain nets are routed ahead of the
-  rest on M4 to M7 under the rule's segment length, with a second route
-  for those left over it. The routed stage reports the rule and keeps its
-  database, and `make check-boundary-rule` judges the final layout
-  (runs/boundary-nets-1.rst).
-- The hand-off has a func interface view of the streaming ports (the
-  routed netlist from each port to its first register and back, the clock
-  path from the PLL with its cell, sign-off's extraction of those nets and
-  the func constraints), and a timing model per mode and corner. `make
-  check-models` compares every port's slack from the views with the level
-  timed flat, at both levels, in func and shift at SS and FF
-  (runs/views-1.rst). The tile's views are written from sign-off's
-  extraction, so the tile is signed off before the engine is built.
-- The routed stage aims hold at 11 ps, and reads and repairs slew on the
-  nets of `test_mode` and `scan_en` with their case analysis lifted, with a
-  limit of 280 ps.
-- The design review has rows 62 to 74 for this release.
+- Each data port (`mat_ready`, `vec_ready`, `res_valid`) has a gate of two
+  registers (`spmspv_port_gate`) that the core reset clears at once and
+  that opens only after the unit behind the port has been reset, however
+  short the reset. The port handshakes follow the units'
+  registers alone, so the reset's asynchronous assertion reaches only the
+  pins and the reset registers, and `SWAP_PENDING` falls at the APB two
+  core cycles after `ACTIVE_BUFFER` changes (design review, rows 75 to
+  80).
+- The bench has a case of reset pulses between two edges at dividers of 9
+  and 1 and in test mode (`core_reset_pulse`), and two own checks judge
+  what a zero-delay bench cannot: `make check-reset-reach` traces the core
+  reset's assertion through the synthesized engine, and `make
+  check-status-order` simulates the two STATUS bits' crossing with either
+  path delayed up to its bound (runs/reset-bench-1.rst,
+  runs/spine-checks-1.rst). Both run in CI.
+- The interface specification states the reset, STATUS and register map
+  rules that a reader could not settle, and a core reset in test mode
+  must hold two rising edges of `clk_core`.
+- The routed stage bounds the routed trunk taps by the plan's 15 ps
+  between taps (runs/trunk-2.rst), and the boundary flow puts at most the
+  rule's five repeaters on a chain (runs/boundary-nets-2.rst).
 
-The release was built from a clean clone of e59f159 with `make signoff
-THREADS=8` from an empty build folder. The tile signed off (tile-signoff-13,
-29 passed). The engine's first sign-off failed on five pins of the scan
-enable tree 1.6 ps over the slew limit, which the routed stage had not seen
-because it timed those nets under case analysis. 0693b4e has the stage read
-and repair them with the case lifted, and the engine was made again from
-its route stage in the same folder, since no earlier stage reads that
-change. Its sign-off gives `SIGNOFF PASS` (engine-signoff-11, 30 passed).
-Every own check passes but two, both in `signoff/pending`: the boundary
-rule check finds 2 of 3,198 chain nets over 65 um, and the clock slew check
-finds one clock gate output at 62.5 ps, so `make signoff` on this tree ends
-with an error. `make checks-bad` saw every own check fail on its bad inputs,
-including the outline check's four and the boundary rule check's. `make
-handoff` (handoff-8) wrote 35 views with the interface view, and the model
-check passed at both levels; `make handoff-bad` and `make check-models-bad`
-failed on every bad input. The release bars (`make release`) were started
-on the build and had not ended when this was written (runs/release-7.rst). The pictures above are drawn from the release
-build. Tile 158.436 by
+The release was built from a clean clone of 3870591 with an empty build
+folder, stage by stage as `make signoff` runs them (THREADS=10 to 12). Both
+levels give `SIGNOFF PASS` (tile-signoff-14, 29 passed; engine-signoff-14,
+30 passed), and `make checks` passes every own check, so the pending list
+is empty. The engine's first two layouts of this release did not sign off
+(engine-signoff-12 and 13, runs/release-8.rst). `make checks-bad`,
+`make handoff-bad` and `make check-models-bad` saw every check fail on its
+bad inputs. `make handoff` (handoff-9) wrote 35 views with the interface
+view and passed its model check once the view kept the cones of its gates'
+other inputs (d49b4fc). `make release` passed the release bars at both
+levels (tile 30, engine 31 passed).
+The pictures above are drawn from the release build. Tile 158.436 by
 105.57 um (16,726.1 um2), die 727.164 by 221.13 um (160,797.8 um2).
 
-Release 2.2 was built at 03cc111 (runs/release-6.rst), release 2.1 at
-07ea711 (runs/release-5.rst), release 2.0 at bba586d (runs/release-4.rst),
-and release 1.1 was a functional ECO on the frozen engine of release 1.0,
-which builds from its own commit, 8bd4bcd (runs/eco-1.rst).
+Release 2.3 was built at e59f159 with its engine remade at 0693b4e
+(runs/release-7.rst), release 2.2 at 03cc111 (runs/release-6.rst), release
+2.1 at 07ea711 (runs/release-5.rst), release 2.0 at bba586d
+(runs/release-4.rst), and release 1.1 was a functional ECO on the frozen
+engine of release 1.0, which builds from its own commit, 8bd4bcd
+(runs/eco-1.rst).
 
 ## Targets
 
-Figures come from the release build at e59f159, with the engine made again
-at 0693b4e (release-7), and name the sign-off or own check that made them.
+Figures come from the release build at 3870591 (release-8) and name the
+sign-off or own check that made them.
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +47.6 ps (func, SS), +4.73 ns (shift) | tile-signoff-13 | met |
-| hold, tile | 8 ps uncertainty, every corner | +13.4 ps (FF) | tile-signoff-13 | met |
-| core clock, engine | as above | setup +29.6 ps (func, SS), +104.2 ps (shift, SS); flat across the top and all tiles +29.6 ps and +103.7 ps | engine-signoff-11 | met |
-| hold, engine | as above | +11.8 ps (func and shift, FF); flat +11.8 ps in both | engine-signoff-11 | met |
-| insertion from the PLL | under 595 ps | 522.1 ps at SS to the tiles' registers, 527.5 ps to their SRAM clock pins and 567.9 ps to the top's own registers (own check) | engine-signoff-11 | met |
-| skew across tiles | under 100 ps | 66.4 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 74.1 ps | engine-signoff-11 | met |
-| `clk_core_out` | within the port window of 55.6 ps | -6.5 ps at SS, -0.8 ps at FF from the 595 port registers' mean (own check) | engine-signoff-11 | met |
-| clock slew at SS | sign-off's 60 ps clock-pin limit (at TT), read at SS on every tree net | 2 of 63,852 pins over in func and shift, on net `_05701_` of the merge's data clock gate (62.5 ps); every other pin at most 59.7 ps (own check) | engine-signoff-11 | missed (pending) |
-| static IR drop | 0.6% in a tile, 2.4% for the top | 0.361% (tile); 1.25% VDD, 1.29% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-13, engine-signoff-11 | met, estimate |
-| SLVT share | at most 25% of cells per level | 0.6% (tile), 3.7% (engine), final netlists (own check) | engine-signoff-11 | met |
+| core clock, tile | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, both modes | setup +47.6 ps (func, SS), +4.73 ns (shift) | tile-signoff-14 | met |
+| hold, tile | 8 ps uncertainty, every corner | +13.4 ps (FF) | tile-signoff-14 | met |
+| core clock, engine | as above | setup +19.5 ps (func, SS), +278.4 ps (shift, SS); flat across the top and all tiles +19.4 ps and +278.3 ps | engine-signoff-14 | met |
+| hold, engine | as above | +7.8 ps (func and shift, FF); flat +7.8 ps in both | engine-signoff-14 | met |
+| insertion from the PLL | under 595 ps | 524.5 ps at SS to the tiles' registers, 529.8 ps to their SRAM clock pins and 551.9 ps to the top's own registers (own check) | engine-signoff-14 | met |
+| skew across tiles | under 100 ps | 55.8 ps at SS over the 53,072 tile registers (own check); sign-off's figure over every clock pin is 65.6 ps | engine-signoff-14 | met |
+| `clk_core_out` | within the port window of 55.6 ps | +2.8 ps at SS, +3.8 ps at FF from the 596 port registers' mean (own check) | engine-signoff-14 | met |
+| clock slew at SS | sign-off's 60 ps clock-pin limit (at TT), read at SS on every tree net | every pin at most 56.5 ps in func and shift (own check); 34.1 ps at TT (sign-off) | engine-signoff-14 | met |
+| static IR drop | 0.6% in a tile, 2.4% for the top | 0.361% (tile); 1.26% VDD, 1.29% VSS, 0.26% and 0.47% on the PLL's supply (top) | tile-signoff-14, engine-signoff-14 | met, estimate |
+| SLVT share | at most 25% of cells per level | 0.6% (tile), 4.9% (engine), final netlists (own check) | engine-signoff-14 | met |
 | sustained rate | 0.7 products per lane per cycle | 0.745 (lowest tile) | bench-2, every sign-off run since | met on the RTL and the gate-level runs |
-| tile size | about 26,000 cells | 27,225 at four lanes (24,311 at three, 21,726 at two, release 2.0) | tile-signoff-13 | four lanes kept, 4.7% over |
-| top size | about 14,000 cells | 14,352 after synthesis, 20,555 placed with 1,253 hold cells | engine-signoff-11 | |
-| engine size | about 222,000 cells | 232,152 (eight tiles and the top), 64 SRAMs | engine-signoff-11 | 4.6% over, from the tiles |
-| tile utilization | 54% at about 1.5:1 | 54.32% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-13 | met |
-| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-11 | met |
-| outline and edges | every shape inside its outline, and half the deck's spacing at the abutting edges | no shape past the die, every abutting edge clear in both GDS files and the memories' abstracts (own check) | engine-signoff-11 | met |
-| engine hold cells and power | at most 1,500 hold cells, their area below release 1.1's 233.44 um2; at most 514.6 mW | 1,253 hold cells, 96.68 um2 (`make report-hold-engine`); 514.12 mW | engine-signoff-11 | met |
-| tile port budgets | one set in every position | 0 of 1,816 tile pins over their figure in any position and mode (own check): worst input 563.9 of 740 ps (`u_tile_6/ld_valid`), worst output 408.0 of 740 ps (`u_tile_0/stat_grants[1]`), `out_valid` 422.7 of 750 ps | engine-signoff-11 | met |
-| tile boundary rule | the rule that the budgets are derived from, held by the engine | 0 of 1,124 boundary nets outside the rule, 2 of 3,198 routed chain nets over 65 um, the longest 69.7 um (own check) | engine-signoff-11 | missed (pending) |
-| tile port structure | every tile port registered on the top's side | 1,800 of 1,808 signal pins face one register, the 8 `out_valid` pins are admitted with their own figure (own check) | engine-signoff-11 | met |
-| tile pin buffers | every signal output behind a BUFx4 or stronger within 10 um of its pin | every one of the 52 outputs (own check) | engine-signoff-11 | met |
-| timing views | every model and the interface view within the stated tolerance of the layout | `make check-models` passes at both levels in func and shift at SS and FF: the views read every port at most 3.75 ps more optimistically than flat timing (`mat_valid` setup in func at SS, against a tolerance of 4 ps); the tile's models within 0.31 ps | handoff-8 | met, one-sided |
-| function | bit-exact results, every bench run | 16 of 16 bench items pass at the engine and 15 of 15 at the tile; lines and branches 100% at both levels; mutants pass with two survivors listed below; the planted faults caught at the engine | engine-signoff-11 | met |
-| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-13, engine-signoff-11 | met |
+| tile size | about 26,000 cells | 27,225 at four lanes (24,311 at three, 21,726 at two, release 2.0) | tile-signoff-14 | four lanes kept, 4.7% over |
+| top size | about 14,000 cells | 14,483 after synthesis, 20,711 placed with 1,261 hold cells | engine-signoff-14 | |
+| engine size | about 222,000 cells | 232,283 (eight tiles and the top), 64 SRAMs | engine-signoff-14 | 4.6% over, from the tiles |
+| tile utilization | 54% at about 1.5:1 | 54.32% at the floorplan (own check); 158.4 by 105.6 um | tile-signoff-14 | met |
+| die | two rows of four tiles, spine and channels at most 10 um | 727.2 by 221.1 um, spine 9.99 um, channels 2.268 um | engine-signoff-14 | met |
+| outline and edges | every shape inside its outline, and half the deck's spacing at the abutting edges | no shape past the die, every abutting edge clear in both GDS files and the memories' abstracts (own check) | engine-signoff-14 | met |
+| engine hold cells and power | at most 1,500 hold cells, their area below release 1.1's 233.44 um2; at most 514.6 mW | 1,261 hold cells, 94.14 um2 (`make report-hold-engine`); 514.22 mW | engine-signoff-14 | met |
+| tile port budgets | one set in every position | 0 of 1,816 tile pins over their figure in any position and mode (own check): worst input 540.0 of 740 ps (`u_tile_7/ld_data[25]`), worst output 421.8 of 740 ps (`u_tile_0/stat_grants[0]`), `out_valid` 368.3 of 750 ps | engine-signoff-14 | met |
+| tile boundary rule | the rule that the budgets are derived from, held by the engine | 0 of 1,124 boundary nets outside the rule, 0 of 3,211 routed chain nets over 65 um, the longest 64.2 um (own check) | engine-signoff-14 | met |
+| tile port structure | every tile port registered on the top's side | 1,800 of 1,808 signal pins face one register, the 8 `out_valid` pins are admitted with their own figure (own check) | engine-signoff-14 | met |
+| tile pin buffers | every signal output behind a BUFx4 or stronger within 10 um of its pin | every one of the 52 outputs (own check) | engine-signoff-14 | met |
+| core reset at the data ports | no port accepts a transfer while the logic behind it is in reset | the core reset's assertion reaches only the reset registers, the port gates and, through them, the three pins in the synthesized engine; the two STATUS bits cross in order with either path delayed up to its bound (own checks); the bench's reset pulses pass | engine-signoff-14 | met |
+| timing views | every model and the interface view within the stated tolerance of the layout | `make check-models` passes at both levels in func and shift at SS and FF: the interface view reads every streaming port within 0.10 ps of flat timing, and the most optimistic model figure is 3.18 ps (`scan_out` setup in shift at SS, against a tolerance of 4 ps); the tile's models at most 0.01 ps more optimistic than flat | handoff-9 | met, one-sided |
+| function | bit-exact results, every bench run | 16 of 16 bench items pass at the engine and 15 of 15 at the tile; lines and branches 100% at both levels; mutants pass with two survivors listed below; the 13 planted faults caught at the engine | engine-signoff-14 | met |
+| layout rules, LVS | no violation | both levels clean on the windows that the deck draws (336 of 1,679 in the engine); LVS by metal trace; no router marker | tile-signoff-14, engine-signoff-14 | met |
 
 ## What is open
 
-- `signoff/pending` lists two own figures, so `make signoff` ends with an
-  error. The boundary rule check finds 2 of 3,198 routed chain nets over
-  the rule's 65 um segment (`boundary_net_12164005` of `_15505_`, 69.7 um
-  over 44.6 um of Manhattan distance, and `_06437_` of `_15620_`, 66.0 um
-  over 41.3 um). Both were routed first under the bound and again after
-  the detailed route under 1.2 times their Manhattan distance, and the
-  detailed router still left them long (release 2.2 had 7 nets outside the
-  rule and 377 long segments). The clock slew check finds the output net
-  of the merge's data clock gate (`u_merge.u_data_gate.u_icg`, ICGx1) at
-  62.5 ps against 60 ps, 3.0 fF of wire, where release 2.2 read 47.8 ps.
-  No path fails: every tile pin meets its figure and the flat timing
-  passes. Each was found on the release build and has had one layout.
+- The boundary rule and the clock slew, open in release 2.3, pass on this
+  layout, and no change was made for the clock gate output that read
+  62.5 ps there (56.5 ps at most here). The chain nets' second route still
+  does not bound the detailed router, so a later layout can leave a chain
+  net over 65 um again (release 2.3 had two, the first layout of this
+  release one). The engine's hold margin at FF fell from +11.8 ps to
+  +7.8 ps, 2.1 ps under release 2.1's +9.9 ps in func that the design
+  review asks to hold (row 54). The worst path is a scan hop from
+  `u_merge.skid_data[30]` to the scan input of `u_merge.res_data[90]`,
+  which the routed stage left at 7.8 ps against its aim of 11 ps; no ECO
+  was made for it.
+- The port gates hold a data port closed after a core reset in test mode
+  that is shorter than the two edges that the specification requires, so
+  only a reset that holds two edges opens it again; the core's state is
+  then unpredictable (design review, row 79). The spine reset register
+  samples the reset's assertion as a plain register, and its resolution
+  time is not derived (row 80). The reset reach check reads the
+  synthesized netlist, not the layout's, and the status order check
+  models no clock skew between the two launching registers.
 - The budget derivation times every stage wholly on M4, while the rule
   allows up to 2 um a pin on the layers below (the release build uses at
   most 0.5 um). The review estimates about 1 ps a stage, which would bring
@@ -155,14 +154,15 @@ at 0693b4e (release-7), and name the sign-off or own check that made them.
   with feeds at x = 2.7 + 5.4i um, up to 2.7 um from the engine's via
   stacks that feed it (integration note, Power hookup).
 - The rule's clock offset of 35 ps is judged by the budget check through
-  each register's own clock, not by the boundary check; 553 of the 2,148
+  each register's own clock, not by the boundary check; 546 of the 2,148
   facing registers hang on another column's branch, all in their tile's
   half.
-- The top's own registers reach 567.9 ps of insertion at SS, against
-  539.5 ps in release 2.2. Three spine branches (`clk_face_2`,
-  `clk_spine_3`, `clk_port`) are still set by their gated part: at the
-  tree's estimate their registers are balanced 16.7 to 31.9 ps after their
-  column's tile target.
+- The top's own registers reach 551.9 ps of insertion at SS (567.9 ps in
+  release 2.3). Three spine branches (`clk_face_2`, `clk_spine_3`,
+  `clk_port`) are still set by their gated part: at the tree's estimate
+  their registers are balanced 15.5 to 28.5 ps after their column's tile
+  target. The routed trunk taps lie 5.6 ps apart, where the tree balanced
+  them on estimated wires (runs/trunk-2.rst).
 - The trunk is routed first on M6 at three times the spacing, but its rule
   sets no width, and whether the router kept the spacing into the pins is
   not measured (runs/trunk-1.rst).
@@ -189,7 +189,11 @@ at 0693b4e (release-7), and name the sign-off or own check that made them.
   which a proof by induction shows never happens
   (`make check-column-queue`). The tile has no survivor. No mutant of the
   default draw falls in the logic of `SUM_EXCEPTION`; its four planted
-  faults stand for it there.
+  faults stand for it there. The draw holds one mutant of the new spine
+  logic, so 24 were made by hand: G4 (a port gate that ignores its unit's
+  reset register) is equivalent at the ports, and every other one is caught
+  by the bench, the reset reach check or the status order check
+  (runs/reset-bench-1.rst, runs/spine-checks-1.rst).
 - The bench runs without delays, so a clear always acts at the third
   `clk_core` edge after its write. The fourth and fifth edges, which the
   interface allows, are not produced. A core reset from lost lock at a
@@ -249,9 +253,10 @@ at eight threads, most of them in the mutants.
 `make place` builds both levels to placement, and `make signoff` builds
 both levels to GDS from a clean checkout, then runs the sign-off of the
 tile and of the engine and the project's own checks on their views
-(52 minutes at eight threads from an empty build folder on an idle
-machine, release-4; 126 minutes for release-6 on a shared one). `make release` then judges that build against the
-release bars. The README's pictures are generated by
+(50 minutes from an empty build folder to both sign-offs at ten to twelve
+threads, release-8, more than half of it in the engine's sign-off, and 17
+minutes for the own checks). `make release` then
+judges that build against the release bars. The README's pictures are generated by
 `make doc/images/engine_final.png`, `doc/images/tile_final.png` and
 `doc/images/engine_column.png`, the last two from the final DEF of each
 level after `make gds-tile gds-engine`. `make checks` runs the
