@@ -139,10 +139,13 @@ sign-off or own check that made them.
 - The model check's tolerance (4 ps, one-sided) comes from the largest
   optimism measured on one build, not from a bound for any layout.
   Pessimism is not bounded: the shift model reads the streaming ports up to
-  88 ps pessimistically, since it has no common clock path between
+  75.7 ps pessimistically, since it has no common clock path between
   `clk_core_out` and the port registers. The TT views are written and read
-  back but not compared, and nine reset and divider-hold slacks bounded by
-  `set_max_delay` are left out (runs/views-1.rst).
+  back but not compared, and five reset and divider-hold slacks bounded by
+  `set_max_delay` (two in func, three in shift) are left out
+  (runs/views-1.rst). The interface view still leaves 812 inputs of its
+  gates open, those driven from `pclk` registers or held constant
+  (runs/release-8.rst).
 - The edge check judges one rule a layer on M1 to M9 and their vias,
   against a neighbour that is this engine. Cell layers are reported, not
   judged, the memories count by their kit abstracts, and sign-off's rule
