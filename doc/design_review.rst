@@ -978,7 +978,9 @@ Release 2.4
 Release 2.4 mends three faults of the spine's reset and status crossings
 that were found after release 2.3 was laid out (rows 75 to 78). The mended
 RTL was then worked through, edge by edge and in a zero-delay simulation,
-by a reviewer who had no part in it (rows 79 and 80).
+by a reviewer who had no part in it (rows 79 and 80). Row 81 and the
+matrix stores of row 79 were found after the release was built, as
+statements of the interface specification that did not hold.
 
 .. list-table::
    :header-rows: 1
@@ -1046,14 +1048,20 @@ by a reviewer who had no part in it (rows 79 and 80).
        ``ld_written`` counts one load word too many (513 of 512) and a
        ``START`` in flight sees the tiles' stale ``clear_done`` and opens
        the ports before they are clear. A pulse with no edge clears the
-       port gates, which then wait for a unit reset that never comes. The
-       first is older than this release.
+       port gates, which then wait for a unit reset that never comes,
+       while the load demux's handshake behind the closed gate runs on
+       with its ready register from before the pulse: a load header
+       waiting at the matrix port is taken at each edge and written into
+       the inactive matrix store, which the next reset over two edges makes
+       active. The first is older than this release.
      - serious (test mode only)
      - The interface specification requires a core reset in test mode to
        hold two rising edges of ``clk_core``, as the tester's patterns do,
        and promises for a shorter pulse only that the data ports stay low
-       until ``START`` acts, which the port gates keep. In func mode the
-       synchronizer stretches every reset over two edges. No RTL change.
+       until ``START`` acts, which the port gates keep; the core's state,
+       the matrix stores included, is unpredictable until a reset over two
+       edges. In func mode the synchronizer stretches every reset over two
+       edges. No RTL change.
      - bench case ``core_reset_pulse``: test mode pulses over exactly two
        edges, and over exactly one edge, after which only the ports are
        judged (low until ``START`` acts) and a reset over two edges follows
@@ -1069,3 +1077,17 @@ by a reviewer who had no part in it (rows 79 and 80).
        resolution only makes the units enter reset one edge apart, since
        every release is synchronous. No change.
      - crossings in sign-off (listed, not verified)
+   * - 81
+     - Test mode, where the APB reset synchronizer is bypassed: a
+       ``presetn`` pulse with no ``pclk`` edge inside never resets the APB
+       registers, and a pulse over one edge lets ``apb_pready`` rise at the
+       first edge after the release, the edge at which the registers take
+       their reset, so a write that completes there is lost. ``apb_pready``
+       is gated by ``presetn`` itself, while the registers reset from the
+       register behind it, one ``pclk`` edge later.
+     - minor (test mode only)
+     - The interface specification requires ``presetn`` in test mode to be
+       held low over two rising edges of ``pclk`` and states what a
+       shorter pulse may do. In func mode the synchronizer stretches every
+       pulse over two edges. No RTL change.
+     - none (text only)

@@ -824,7 +824,9 @@ the PLL, so the core shifts on ``ref_clk``, holds the divider at 9, lets
 ``rst_n`` alone reset the core without its synchronizers, and with
 ``scan_en`` high opens every clock gate. The core registers then take the
 reset only at rising edges of ``ref_clk``, and the tiles one edge after the
-spine, so the tester must hold ``rst_n`` low over two rising edges.
+spine, so the tester must hold ``rst_n`` low over two rising edges, and
+``presetn`` over two rising edges of ``pclk``, since the APB reset
+synchronizer is bypassed too.
 ``scan_en`` is high while the chains shift. Each scan register passes its
 bit on inverted, so a chain with an odd number of registers returns the
 complement of its input.

@@ -400,18 +400,20 @@ synchronizers bypassed, the APB reset synchronizer is bypassed too, and
 only at rising edges of ``clk_core`` while ``rst_n`` is low, and the tiles
 take it one edge after the spine, so ``rst_n`` must be held low over two
 rising edges. After a shorter pulse the data ports still stay low from
-the assertion at least until ``START`` acts, but the state of the core is
-unpredictable, and the ports may stay closed, until a core reset that holds
-two edges. A ``PLL_DIV``
-write is taken by the register and ``PLL_BUSY`` runs its sequence as in
-func mode, but the PLL keeps the divider of 9 and the core is not reset,
-and neither is it by an APB reset. Scan chain
-``k`` (0 to 7) runs through tile ``k`` and part of the core registers, and
-chain 8 holds the APB domain. Chains shift on the rising edge of ``ref_clk``
-(chains 0 to 7) and ``pclk`` (chain 8). Every scan register passes its bit
-on inverted, so a chain with an even number of registers returns at
-``scan_out`` the pattern shifted into ``scan_in``, and a chain with an odd
-number returns its complement. Each tile chain holds an even number, and
+the assertion at least until ``START`` acts, but the state of the core, the
+matrix stores included, is unpredictable, and the ports may stay closed,
+until a core reset that holds two edges. ``presetn`` must likewise be held
+low over two rising edges of ``pclk``. After a shorter pulse the registers
+may keep their values, and ``apb_pready`` may rise at the first edge after
+the release. A ``PLL_DIV`` write is taken by the register and
+``PLL_BUSY`` runs its sequence as in func mode, but the PLL keeps the
+divider of 9 and the core is not reset, and neither is it by an APB reset.
+Scan chain ``k`` (0 to 7) runs through tile ``k`` and part of the core
+registers, and chain 8 holds the APB domain. Chains shift on the rising
+edge of ``ref_clk`` (chains 0 to 7) and ``pclk`` (chain 8). Every scan
+register passes its bit on inverted, so a chain with an even number of
+registers returns at ``scan_out`` the pattern shifted into ``scan_in``, and
+a chain with an odd number returns its complement. Each tile chain holds an even number, and
 the layout flow reports the order and length of every chain.
 
 Where requests meet

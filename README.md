@@ -45,8 +45,8 @@ from 2.3:
   path delayed up to its bound (runs/reset-bench-1.rst,
   runs/spine-checks-1.rst). Both run in CI.
 - The interface specification states the reset, STATUS and register map
-  rules that a reader could not settle, and a core reset in test mode
-  must hold two rising edges of `clk_core`.
+  rules that a reader could not settle, and in test mode a core reset
+  must hold two rising edges of `clk_core` and an APB reset two of `pclk`.
 - The routed stage bounds the routed trunk taps by the plan's 15 ps
   between taps (runs/trunk-2.rst), and the boundary flow puts at most the
   rule's five repeaters on a chain (runs/boundary-nets-2.rst).
@@ -121,10 +121,12 @@ sign-off or own check that made them.
   was made for it.
 - The port gates hold a data port closed after a core reset in test mode
   that is shorter than the two edges that the specification requires, so
-  only a reset that holds two edges opens it again; the core's state is
-  then unpredictable (design review, row 79). The spine reset register
-  samples the reset's assertion as a plain register, and its resolution
-  time is not derived (row 80). The reset reach check reads the
+  only a reset that holds two edges opens it again; the core's state, the
+  matrix stores included, is then unpredictable. An APB reset in test mode
+  must likewise hold two edges of `pclk`, or the APB registers may keep
+  their values (interface specification, Test mode; design review, rows 79
+  and 81). The spine reset register samples the reset's assertion as a
+  plain register, and its resolution time is not derived (row 80). The reset reach check reads the
   synthesized netlist, not the layout's, and the status order check
   models no clock skew between the two launching registers.
 - The budget derivation times every stage wholly on M4, while the rule
